@@ -1,0 +1,201 @@
+Sector switch
+=============
+
+The switch (``zc_switch``) connects the eight slices' switch ports to the
+eight L2 ports. It contains three networks and a completion path:
+
+- the write network, 128-bit beats from each slice to the port that the
+  interleave setting selects;
+- the read request network, one 32-bit transfer (address and tag) per read;
+- the response network, 128-bit beats from each port back to the slice named
+  in ``l2_rsp_tag[6:4]``;
+- the completion path, one pulse per accepted write back to its slice.
+
+Every network is built the same way. A register stage sits next to each
+source's pins, a link runs along the spine to the far end, and the far end
+arbitrates and loads a register stage next to the destination's pins.
+
+======================= ===============================================================
+module                  contents
+======================= ===============================================================
+``zc_switch``           port decode, packing, reset gating of the readies
+``zc_sw_requests``      slice-side skid buffers, spine links, port merges and port skid buffers (write and read)
+``zc_sw_responses``     port-side skid buffers, per-slice merges at each spine end, links, slice merges
+``zc_sw_done``          completion pulses from the ports to the slices
+``zc_sw_link``          a link of 0, 1 or 2 register stages
+``zc_sw_merge``         round-robin arbiter and one-hot select
+``zc_sw_arbiter``       round-robin arbiter that holds its owner between two beats
+``zc_sw_skid``          2-entry buffer with a registered ready
+``zc_sw_pipe``          1-entry register whose ready passes through
+``zc_sw_route``         interleave decode
+======================= ===============================================================
+
+Structure
+---------
+
+Each slice's write and read requests enter a skid buffer next to its pins,
+after the port number has been decoded from the address. The skid buffer
+gives ``slice_wr_ready`` and ``slice_rd_ready`` straight from a register. Its
+head is steered to one of two links by bit 2 of the port number, so that
+ports 0 to 3 are reached through the west link and ports 4 to 7 through the
+east link. Each link ends next to its port group, where one arbiter per port
+chooses among the eight links of that side whose head is addressed to it.
+The winner is loaded into a skid buffer that drives the L2 pins, so the late
+``l2_wr_ready`` and ``l2_rd_ready`` only reach logic next to the port. The
+port register also keeps the number of the slice that sent the beat, which
+becomes ``l2_rd_tag[6:4]`` for reads and selects the completion for writes.
+
+Responses enter a skid buffer next to each port, which gives
+``l2_rsp_ready`` from a register. At each spine end a 4-input merge per slice
+chooses among the four ports of that side and feeds that slice's link. Next
+to the slice a 2-input merge chooses between the west and east links and
+loads a skid buffer that drives the ``slice_rsp_*`` pins.
+
+When a port accepts a write's second beat, a pulse is registered next to the
+port and carried to the slice through as many registers as that slice's
+response link has, so ``slice_wr_done`` is driven from a register next to
+the slice.
+
+Every ready between stages comes either from a register or through one
+1-entry stage from the next arbiter. No cycle holds more than one stretch of
+spine wire and one arbitration.
+
+Stages by distance
+------------------
+
+You can derive the link stages from the top floorplan. Slice column *c*
+(slices *c* and *c* + 4) spans x = 45 + 160c to 195 + 160c um. The request
+pins are about 40 um into the slice's west half, the response pins about
+110 um into it, and about 60 um is added for the run to the spine centre and
+along the edge to the port. With about 400 um of buffered wire per cycle, a
+link uses:
+
+- no register (class 0) when the far arbiter's grant can return to the
+  source in the same cycle, which holds up to about 200 um;
+- a 1-entry landing register next to the arbiter (class 1) up to 400 um;
+- a skid buffer at most 400 um from the source and a landing register next
+  to the arbiter (class 2) up to 800 um.
+
+========================== ========== ========== ========== ==========
+link                       column 0   column 1   column 2   column 3
+========================== ========== ========== ========== ==========
+requests, to west ports    145 um, 0  305 um, 1  465 um, 2  625 um, 2
+requests, to east ports    650 um, 2  490 um, 2  330 um, 1  170 um, 0
+responses, from west ports 215 um, 1  375 um, 1  535 um, 2  695 um, 2
+responses, from east ports 580 um, 2  420 um, 2  260 um, 1  100 um, 0
+========================== ========== ========== ========== ==========
+
+The classes are set in ``zc_switch`` (``REQUEST_WEST``, ``REQUEST_EAST``,
+``RESPONSE_WEST``, ``RESPONSE_EAST``, two bits per column) and can be
+changed there if the floorplan moves. The tightest cycle is a class 1
+response link, in which the slice merge's grant passes the landing register,
+crosses up to 375 um and reaches the port-end merge.
+
+Latency
+-------
+
+Cycle 0 is the cycle in which a transfer takes place at the source pin. The
+latency is the first cycle in which the transfer is valid at the destination
+pin, without contention and with every ready high.
+
+============================================ ========= ========= =========
+path                                         class 0   class 1   class 2
+============================================ ========= ========= =========
+write first beat, slice pin to L2 pin        2         3         4
+read, slice pin to L2 pin                    2         3         4
+response first beat, L2 pin to slice pin     2         3         4
+completion, L2 accept to ``slice_wr_done``   2         2         3
+============================================ ========= ========= =========
+
+A write therefore reaches its port in at most 4 cycles, within the 5 that
+the interface allows. The second beat follows one cycle behind the first.
+
+Arbitration
+-----------
+
+Each port arbiter is round-robin over the eight slices, and the pointer
+moves past the winner when the winner's last beat is taken. After a write's
+first beat the arbiter holds that slice until its second beat has passed, so
+a write's beats reach the L2 pins back to back, with a bubble only where the
+slice left one. Reads are single transfers and never hold the arbiter.
+
+Responses are arbitrated in two levels. The 4-input merge at each spine end
+is round-robin over that side's ports and the 2-input merge next to the
+slice alternates between the two sides, both holding their owner between a
+response's two beats. With every port sending to one slice, each port gets
+an equal share (one response in eight).
+
+Order
+-----
+
+Every stage is first in first out, and each (slice, port) pair uses exactly
+one path through the switch. Writes and reads from one slice to one port
+therefore arrive in the order in which they left the slice, and responses
+from one port to one slice in the order in which the port sent them. Nothing
+is ordered between different pairs, nor between the write and read
+networks. A link head that waits for a busy port also holds back later
+transfers of that slice to the other ports of the same side.
+
+The response merges assume that an L2 port sends a response's two beats with
+no other response between them. Bubbles between the beats are allowed.
+
+Reset
+-----
+
+``rst_n`` is synchronous. Every valid register is cleared, so ``l2_*_valid``,
+``slice_rsp_valid`` and ``slice_wr_done`` are low from the first clock edge
+in reset. ``slice_wr_ready``, ``slice_rd_ready`` and ``l2_rsp_ready`` are
+gated with ``rst_n`` and are low for as long as it is. Payload registers
+have no reset. Transfers in flight are dropped. ``interleave`` must be
+stable while ``rst_n`` is high.
+
+Verification
+------------
+
+The testbench (``tb/unit/zc_switch_tb.sv``) is built and run by
+``tb/unit/run_switch.sh`` into ``build/switch/``. ``SEED`` sets the random
+seed. The testbench models the slices and the L2 ports and checks:
+
+- that every write, read and response arrives at the right port or slice
+  with its data, address and tag intact;
+- the order of each (slice, port) pair in both directions;
+- that the two beats of a write and of a response arrive together;
+- one completion per accepted write, on the right bit, never before the
+  accept;
+- that held outputs do not change, and the valid and ready levels in reset.
+
+It runs these phases:
+
+================================= ==========================================================
+phase                             pass condition
+================================= ==========================================================
+uncontended latency               every slice to every port, write latency at most 5 cycles
+random traffic, interleave 0 to 3 random back-pressure, out-of-order responses, no error, no transfer waits over 1,000 cycles
+write fairness at ports 6 and 1   all slices saturate one port, per-slice shares differ by at most 1
+read fairness at port 3           shares differ by at most 8
+response fairness at slices 0, 7  all ports send to one slice, shares differ by at most 4
+reset in traffic                  nothing left or replayed after a reset
+================================= ==========================================================
+
+Results
+-------
+
+The testbench passes (``switch: 12 passed, 0 failed``) for seeds 1 to 5.
+The longest waits in random traffic are about 45 cycles for writes, 20 for
+reads and 30 for responses.
+
+A quick generic synthesis of ``zc_switch`` gives:
+
+========================== ========
+item                       count
+========================== ========
+cells, generic             75,536
+flops                      20,796
+one-hot select gates       about 42,000
+========================== ========
+
+About 9,600 of the flops are in the write network, 2,100 in the read
+network and 8,300 in the response network. Each network has two beats of
+buffering next to every slice and every port, and 28 to 30 link entries.
+The count is above the switch's share of the top's 38,000 cells, so its
+size is still open.
