@@ -1,7 +1,7 @@
 // Switch write completions
 
 module zc_sw_done #(
-    parameter [7:0] WEST_STAGES = 8'b10_10_01_01,
+    parameter [7:0] WEST_STAGES = 8'b11_10_01_01,
     parameter [7:0] EAST_STAGES = 8'b00_01_10_10
 ) (
     input  wire           clk,
@@ -40,7 +40,7 @@ module zc_sw_done #(
             wire [3:0] carried;
             reg  [3:0] arrival;
 
-            if (STAGES == 2) begin : transport
+            if (STAGES >= 2) begin : transport
                 reg [3:0] middle;
 
                 always @(posedge clk) begin

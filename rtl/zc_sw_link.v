@@ -6,6 +6,7 @@ module zc_sw_link #(
 ) (
     input  wire             clk,
     input  wire             rst_n,
+    input  wire             test_enable,
     input  wire             in_valid,
     output wire             in_ready,
     input  wire [WIDTH-1:0] in_data,
@@ -14,49 +15,47 @@ module zc_sw_link #(
     output wire [WIDTH-1:0] out_data
 );
 
+    wire             middle_valid;
+    wire             middle_ready;
+    wire [WIDTH-1:0] middle_data;
+
     generate
-        if (STAGES == 0) begin : direct
-            assign out_valid = in_valid;
-            assign out_data  = in_data;
-            assign in_ready  = out_ready;
-        end else if (STAGES == 1) begin : landing
-            zc_sw_pipe #(.WIDTH(WIDTH)) u_landing (
-                .clk       (clk),
-                .rst_n     (rst_n),
-                .in_valid  (in_valid),
-                .in_ready  (in_ready),
-                .in_data   (in_data),
-                .out_valid (out_valid),
-                .out_ready (out_ready),
-                .out_data  (out_data)
+        // transport FIFO, registered ready toward the source
+        if (STAGES >= 2) begin : transport
+            zc_sw_fifo #(.WIDTH(WIDTH)) u_transport (
+                .clk         (clk),
+                .rst_n       (rst_n),
+                .test_enable (test_enable),
+                .in_valid    (in_valid),
+                .in_ready    (in_ready),
+                .in_data     (in_data),
+                .out_valid   (middle_valid),
+                .out_ready   (middle_ready),
+                .out_data    (middle_data)
             );
-        end else begin : transport
-            wire             middle_valid;
-            wire             middle_ready;
-            wire [WIDTH-1:0] middle_data;
+        end else begin : no_transport
+            assign middle_valid = in_valid;
+            assign middle_data  = in_data;
+            assign in_ready     = middle_ready;
+        end
 
-            // registered ready cuts the ready path at the midpoint
-            zc_sw_skid #(.WIDTH(WIDTH)) u_transport (
-                .clk       (clk),
-                .rst_n     (rst_n),
-                .in_valid  (in_valid),
-                .in_ready  (in_ready),
-                .in_data   (in_data),
-                .out_valid (middle_valid),
-                .out_ready (middle_ready),
-                .out_data  (middle_data)
-            );
-
+        // landing register next to the far arbiter
+        if (STAGES == 1 || STAGES == 3) begin : landing
             zc_sw_pipe #(.WIDTH(WIDTH)) u_landing (
-                .clk       (clk),
-                .rst_n     (rst_n),
-                .in_valid  (middle_valid),
-                .in_ready  (middle_ready),
-                .in_data   (middle_data),
-                .out_valid (out_valid),
-                .out_ready (out_ready),
-                .out_data  (out_data)
+                .clk         (clk),
+                .rst_n       (rst_n),
+                .test_enable (test_enable),
+                .in_valid    (middle_valid),
+                .in_ready    (middle_ready),
+                .in_data     (middle_data),
+                .out_valid   (out_valid),
+                .out_ready   (out_ready),
+                .out_data    (out_data)
             );
+        end else begin : no_landing
+            assign out_valid    = middle_valid;
+            assign out_data     = middle_data;
+            assign middle_ready = out_ready;
         end
     endgenerate
 

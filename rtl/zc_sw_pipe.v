@@ -5,6 +5,7 @@ module zc_sw_pipe #(
 ) (
     input  wire             clk,
     input  wire             rst_n,
+    input  wire             test_enable,
     input  wire             in_valid,
     output wire             in_ready,
     input  wire [WIDTH-1:0] in_data,
@@ -12,6 +13,8 @@ module zc_sw_pipe #(
     input  wire             out_ready,
     output reg  [WIDTH-1:0] out_data
 );
+
+    wire data_clk;
 
     assign in_ready = !out_valid || out_ready;
 
@@ -22,9 +25,14 @@ module zc_sw_pipe #(
             out_valid <= in_valid;
     end
 
-    always @(posedge clk) begin
-        if (in_ready && in_valid)
-            out_data <= in_data;
-    end
+    zc_clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (in_ready && in_valid),
+        .test_enable (test_enable),
+        .gated_clk   (data_clk)
+    );
+
+    always @(posedge data_clk)
+        out_data <= in_data;
 
 endmodule

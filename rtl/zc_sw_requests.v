@@ -2,11 +2,12 @@
 
 module zc_sw_requests #(
     parameter       WIDTH       = 156,
-    parameter [7:0] WEST_STAGES = 8'b10_10_01_00,
-    parameter [7:0] EAST_STAGES = 8'b00_01_10_10
+    parameter [7:0] WEST_STAGES = 8'b11_10_01_00,
+    parameter [7:0] EAST_STAGES = 8'b00_01_10_11
 ) (
     input  wire               clk,
     input  wire               rst_n,
+    input  wire               test_enable,
 
     input  wire [7:0]         slice_valid,
     output wire [7:0]         slice_ready,
@@ -47,15 +48,16 @@ module zc_sw_requests #(
         wire [HEAD_WIDTH-1:0] head = head_data[slice*HEAD_WIDTH +: HEAD_WIDTH];
         wire                  east = head[WIDTH+3];
 
-        zc_sw_skid #(.WIDTH(HEAD_WIDTH)) u_ingress (
-            .clk       (clk),
-            .rst_n     (rst_n),
-            .in_valid  (slice_valid[slice]),
-            .in_ready  (slice_ready[slice]),
-            .in_data   ({slice_port[slice*3 +: 3], slice_last[slice], slice_data[slice*WIDTH +: WIDTH]}),
-            .out_valid (head_valid[slice]),
-            .out_ready (head_ready[slice]),
-            .out_data  (head_data[slice*HEAD_WIDTH +: HEAD_WIDTH])
+        zc_sw_fifo #(.WIDTH(HEAD_WIDTH)) u_ingress (
+            .clk         (clk),
+            .rst_n       (rst_n),
+            .test_enable (test_enable),
+            .in_valid    (slice_valid[slice]),
+            .in_ready    (slice_ready[slice]),
+            .in_data     ({slice_port[slice*3 +: 3], slice_last[slice], slice_data[slice*WIDTH +: WIDTH]}),
+            .out_valid   (head_valid[slice]),
+            .out_ready   (head_ready[slice]),
+            .out_data    (head_data[slice*HEAD_WIDTH +: HEAD_WIDTH])
         );
 
         // split by spine end
@@ -74,14 +76,15 @@ module zc_sw_requests #(
             wire [HEAD_WIDTH-1:0] head = head_data[slice*HEAD_WIDTH +: HEAD_WIDTH];
 
             zc_sw_link #(.WIDTH(LINK_WIDTH), .STAGES(STAGES)) u_link (
-                .clk       (clk),
-                .rst_n     (rst_n),
-                .in_valid  (link_in_valid[LINK]),
-                .in_ready  (link_in_ready[LINK]),
-                .in_data   (head[LINK_WIDTH-1:0]),
-                .out_valid (link_valid[LINK]),
-                .out_ready (link_ready[LINK]),
-                .out_data  (link_data[LINK*LINK_WIDTH +: LINK_WIDTH])
+                .clk         (clk),
+                .rst_n       (rst_n),
+                .test_enable (test_enable),
+                .in_valid    (link_in_valid[LINK]),
+                .in_ready    (link_in_ready[LINK]),
+                .in_data     (head[LINK_WIDTH-1:0]),
+                .out_valid   (link_valid[LINK]),
+                .out_ready   (link_ready[LINK]),
+                .out_data    (link_data[LINK*LINK_WIDTH +: LINK_WIDTH])
             );
 
             assign link_ready[LINK] = accept[(side*4 + 0)*8 + slice]
@@ -115,26 +118,27 @@ module zc_sw_requests #(
         end
 
         zc_sw_merge #(.COUNT(8), .WIDTH(MERGE_WIDTH)) u_merge (
-            .clk       (clk),
-            .rst_n     (rst_n),
-            .in_valid  (request),
-            .in_ready  (accept[port*8 +: 8]),
-            .in_last   (request_last),
-            .in_data   (request_data),
-            .out_valid (merge_valid),
-            .out_ready (merge_ready),
-            .out_data  (merge_data)
+            .clk         (clk),
+            .rst_n       (rst_n),
+            .in_valid    (request),
+            .in_ready    (accept[port*8 +: 8]),
+            .in_last     (request_last),
+            .in_data     (request_data),
+            .out_valid   (merge_valid),
+            .out_ready   (merge_ready),
+            .out_data    (merge_data)
         );
 
-        zc_sw_skid #(.WIDTH(MERGE_WIDTH)) u_egress (
-            .clk       (clk),
-            .rst_n     (rst_n),
-            .in_valid  (merge_valid),
-            .in_ready  (merge_ready),
-            .in_data   (merge_data),
-            .out_valid (port_valid[port]),
-            .out_ready (port_ready[port]),
-            .out_data  (output_data)
+        zc_sw_fifo #(.WIDTH(MERGE_WIDTH)) u_egress (
+            .clk         (clk),
+            .rst_n       (rst_n),
+            .test_enable (test_enable),
+            .in_valid    (merge_valid),
+            .in_ready    (merge_ready),
+            .in_data     (merge_data),
+            .out_valid   (port_valid[port]),
+            .out_ready   (port_ready[port]),
+            .out_data    (output_data)
         );
 
         assign port_slice[port*3 +: 3]         = output_data[WIDTH+3:WIDTH+1];

@@ -2,11 +2,12 @@
 
 module zc_sw_responses #(
     parameter       WIDTH       = 132,
-    parameter [7:0] WEST_STAGES = 8'b10_10_01_01,
+    parameter [7:0] WEST_STAGES = 8'b11_10_01_01,
     parameter [7:0] EAST_STAGES = 8'b00_01_10_10
 ) (
     input  wire               clk,
     input  wire               rst_n,
+    input  wire               test_enable,
 
     input  wire [7:0]         port_valid,
     output wire [7:0]         port_ready,
@@ -43,15 +44,16 @@ module zc_sw_responses #(
         localparam SIDE  = port / 4;
         localparam LOCAL = port % 4;
 
-        zc_sw_skid #(.WIDTH(HEAD_WIDTH)) u_ingress (
-            .clk       (clk),
-            .rst_n     (rst_n),
-            .in_valid  (port_valid[port]),
-            .in_ready  (port_ready[port]),
-            .in_data   ({port_slice[port*3 +: 3], port_last[port], port_data[port*WIDTH +: WIDTH]}),
-            .out_valid (head_valid[port]),
-            .out_ready (head_ready[port]),
-            .out_data  (head_data[port*HEAD_WIDTH +: HEAD_WIDTH])
+        zc_sw_fifo #(.WIDTH(HEAD_WIDTH)) u_ingress (
+            .clk         (clk),
+            .rst_n       (rst_n),
+            .test_enable (test_enable),
+            .in_valid    (port_valid[port]),
+            .in_ready    (port_ready[port]),
+            .in_data     ({port_slice[port*3 +: 3], port_last[port], port_data[port*WIDTH +: WIDTH]}),
+            .out_valid   (head_valid[port]),
+            .out_ready   (head_ready[port]),
+            .out_data    (head_data[port*HEAD_WIDTH +: HEAD_WIDTH])
         );
 
         assign head_ready[port] = |{accept[(SIDE*8 + 7)*4 + LOCAL],
@@ -87,26 +89,27 @@ module zc_sw_responses #(
             end
 
             zc_sw_merge #(.COUNT(4), .WIDTH(LINK_WIDTH)) u_merge (
-                .clk       (clk),
-                .rst_n     (rst_n),
-                .in_valid  (request),
-                .in_ready  (accept[LINK*4 +: 4]),
-                .in_last   (request_last),
-                .in_data   (request_data),
-                .out_valid (merge_valid),
-                .out_ready (merge_ready),
-                .out_data  (merge_data)
+                .clk         (clk),
+                .rst_n       (rst_n),
+                .in_valid    (request),
+                .in_ready    (accept[LINK*4 +: 4]),
+                .in_last     (request_last),
+                .in_data     (request_data),
+                .out_valid   (merge_valid),
+                .out_ready   (merge_ready),
+                .out_data    (merge_data)
             );
 
             zc_sw_link #(.WIDTH(LINK_WIDTH), .STAGES(STAGES)) u_link (
-                .clk       (clk),
-                .rst_n     (rst_n),
-                .in_valid  (merge_valid),
-                .in_ready  (merge_ready),
-                .in_data   (merge_data),
-                .out_valid (link_valid[LINK]),
-                .out_ready (link_ready[LINK]),
-                .out_data  (link_data[LINK*LINK_WIDTH +: LINK_WIDTH])
+                .clk         (clk),
+                .rst_n       (rst_n),
+                .test_enable (test_enable),
+                .in_valid    (merge_valid),
+                .in_ready    (merge_ready),
+                .in_data     (merge_data),
+                .out_valid   (link_valid[LINK]),
+                .out_ready   (link_ready[LINK]),
+                .out_data    (link_data[LINK*LINK_WIDTH +: LINK_WIDTH])
             );
         end
     end
@@ -124,29 +127,30 @@ module zc_sw_responses #(
         wire [LINK_WIDTH-1:0]   output_data;
 
         zc_sw_merge #(.COUNT(2), .WIDTH(LINK_WIDTH)) u_merge (
-            .clk       (clk),
-            .rst_n     (rst_n),
-            .in_valid  (request),
-            .in_ready  (grant_ready),
-            .in_last   (request_last),
-            .in_data   ({east, west}),
-            .out_valid (merge_valid),
-            .out_ready (merge_ready),
-            .out_data  (merge_data)
+            .clk         (clk),
+            .rst_n       (rst_n),
+            .in_valid    (request),
+            .in_ready    (grant_ready),
+            .in_last     (request_last),
+            .in_data     ({east, west}),
+            .out_valid   (merge_valid),
+            .out_ready   (merge_ready),
+            .out_data    (merge_data)
         );
 
         assign link_ready[slice]     = grant_ready[0];
         assign link_ready[8 + slice] = grant_ready[1];
 
-        zc_sw_skid #(.WIDTH(LINK_WIDTH)) u_egress (
-            .clk       (clk),
-            .rst_n     (rst_n),
-            .in_valid  (merge_valid),
-            .in_ready  (merge_ready),
-            .in_data   (merge_data),
-            .out_valid (slice_valid[slice]),
-            .out_ready (slice_ready[slice]),
-            .out_data  (output_data)
+        zc_sw_fifo #(.WIDTH(LINK_WIDTH)) u_egress (
+            .clk         (clk),
+            .rst_n       (rst_n),
+            .test_enable (test_enable),
+            .in_valid    (merge_valid),
+            .in_ready    (merge_ready),
+            .in_data     (merge_data),
+            .out_valid   (slice_valid[slice]),
+            .out_ready   (slice_ready[slice]),
+            .out_data    (output_data)
         );
 
         assign slice_last[slice]                = output_data[WIDTH];

@@ -38,12 +38,12 @@ module zc_switch (
     input  wire [7:0]         l2_rsp_last
 );
 
-    // Stages per spine link, two bits per slice column (west to east): 0 is a
-    // direct connection, 1 a landing register at the far end, 2 a transport
-    // skid buffer and a landing register. Set from the floorplan distances.
-    localparam [7:0] REQUEST_WEST  = 8'b10_10_01_00;
-    localparam [7:0] REQUEST_EAST  = 8'b00_01_10_10;
-    localparam [7:0] RESPONSE_WEST = 8'b10_10_01_01;
+    // Link stages per slice column, two bits each, column 3 first: 0 direct,
+    // 1 landing register, 2 transport FIFO, 3 transport FIFO and landing
+    // register. The classes follow the floorplan distances.
+    localparam [7:0] REQUEST_WEST  = 8'b11_10_01_00;
+    localparam [7:0] REQUEST_EAST  = 8'b00_01_10_11;
+    localparam [7:0] RESPONSE_WEST = 8'b11_10_01_01;
     localparam [7:0] RESPONSE_EAST = 8'b00_01_10_10;
 
     wire [8*3-1:0]   write_port;
@@ -108,6 +108,7 @@ module zc_switch (
     ) u_write (
         .clk         (clk),
         .rst_n       (rst_n),
+        .test_enable (scan_en),
         .slice_valid (slice_wr_valid),
         .slice_ready (write_ready),
         .slice_last  (slice_wr_last),
@@ -127,6 +128,7 @@ module zc_switch (
     ) u_read (
         .clk         (clk),
         .rst_n       (rst_n),
+        .test_enable (scan_en),
         .slice_valid (slice_rd_valid),
         .slice_ready (read_ready),
         .slice_last  (8'hff),
@@ -146,6 +148,7 @@ module zc_switch (
     ) u_response (
         .clk         (clk),
         .rst_n       (rst_n),
+        .test_enable (scan_en),
         .port_valid  (l2_rsp_valid),
         .port_ready  (response_ready),
         .port_last   (l2_rsp_last),

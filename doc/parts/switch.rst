@@ -19,13 +19,13 @@ arbitrates and loads a register stage next to the destination's pins.
 module                  contents
 ======================= ===============================================================
 ``zc_switch``           port decode, packing, reset gating of the readies
-``zc_sw_requests``      slice-side skid buffers, spine links, port merges and port skid buffers (write and read)
-``zc_sw_responses``     port-side skid buffers, per-slice merges at each spine end, links, slice merges
+``zc_sw_requests``      slice-side FIFOs, spine links, port merges and port FIFOs (write and read)
+``zc_sw_responses``     port-side FIFOs, per-slice merges at each spine end, links, slice merges
 ``zc_sw_done``          completion pulses from the ports to the slices
-``zc_sw_link``          a link of 0, 1 or 2 register stages
+``zc_sw_link``          transport FIFO, landing register, both or neither
 ``zc_sw_merge``         round-robin arbiter and one-hot select
 ``zc_sw_arbiter``       round-robin arbiter that holds its owner between two beats
-``zc_sw_skid``          2-entry buffer with a registered ready
+``zc_sw_fifo``          2-entry FIFO with a registered ready
 ``zc_sw_pipe``          1-entry register whose ready passes through
 ``zc_sw_route``         interleave decode
 ======================= ===============================================================
@@ -33,23 +33,23 @@ module                  contents
 Structure
 ---------
 
-Each slice's write and read requests enter a skid buffer next to its pins,
-after the port number has been decoded from the address. The skid buffer
-gives ``slice_wr_ready`` and ``slice_rd_ready`` straight from a register. Its
-head is steered to one of two links by bit 2 of the port number, so that
-ports 0 to 3 are reached through the west link and ports 4 to 7 through the
-east link. Each link ends next to its port group, where one arbiter per port
+Each slice's write and read requests enter a 2-entry FIFO next to its pins,
+after the port number has been decoded from the address. The FIFO gives
+``slice_wr_ready`` and ``slice_rd_ready`` straight from a register. Its head
+is steered to one of two links by bit 2 of the port number, so that ports 0
+to 3 are reached through the west link and ports 4 to 7 through the east
+link. Each link ends next to its port group, where one arbiter per port
 chooses among the eight links of that side whose head is addressed to it.
-The winner is loaded into a skid buffer that drives the L2 pins, so the late
+The winner is loaded into a FIFO that drives the L2 pins, so the late
 ``l2_wr_ready`` and ``l2_rd_ready`` only reach logic next to the port. The
 port register also keeps the number of the slice that sent the beat, which
 becomes ``l2_rd_tag[6:4]`` for reads and selects the completion for writes.
 
-Responses enter a skid buffer next to each port, which gives
-``l2_rsp_ready`` from a register. At each spine end a 4-input merge per slice
-chooses among the four ports of that side and feeds that slice's link. Next
-to the slice a 2-input merge chooses between the west and east links and
-loads a skid buffer that drives the ``slice_rsp_*`` pins.
+Responses enter a FIFO next to each port, which gives ``l2_rsp_ready`` from
+a register. At each spine end a 4-input merge per slice chooses among the
+four ports of that side and feeds that slice's link. Next to the slice a
+2-input merge chooses between the west and east links and loads a FIFO that
+drives the ``slice_rsp_*`` pins.
 
 When a port accepts a write's second beat, a pulse is registered next to the
 port and carried to the slice through as many registers as that slice's
@@ -59,6 +59,13 @@ the slice.
 Every ready between stages comes either from a register or through one
 1-entry stage from the next arbiter. No cycle holds more than one stretch of
 spine wire and one arbitration.
+
+Each FIFO slot and each landing register is clock-gated through
+``zc_clock_gate``, with ``scan_en`` as the gates' test enable. A slot's gate
+opens on a push into that slot, so its enable depends on the input side
+only and never on a late ready such as ``l2_wr_ready``. The FIFO's output is
+a 2:1 select of its two slots by the read pointer, which is the one gate
+level between a port FIFO's slots and the L2 pins.
 
 Stages by distance
 ------------------
@@ -73,15 +80,17 @@ link uses:
 - no register (class 0) when the far arbiter's grant can return to the
   source in the same cycle, which holds up to about 200 um;
 - a 1-entry landing register next to the arbiter (class 1) up to 400 um;
-- a skid buffer at most 400 um from the source and a landing register next
-  to the arbiter (class 2) up to 800 um.
+- a transport FIFO at most 400 um from the source and within about 200 um
+  of the arbiter, which pops it directly (class 2), up to about 600 um;
+- a transport FIFO at most 400 um from the source and a landing register
+  next to the arbiter (class 3), up to 800 um.
 
 ========================== ========== ========== ========== ==========
 link                       column 0   column 1   column 2   column 3
 ========================== ========== ========== ========== ==========
-requests, to west ports    145 um, 0  305 um, 1  465 um, 2  625 um, 2
-requests, to east ports    650 um, 2  490 um, 2  330 um, 1  170 um, 0
-responses, from west ports 215 um, 1  375 um, 1  535 um, 2  695 um, 2
+requests, to west ports    145 um, 0  305 um, 1  465 um, 2  625 um, 3
+requests, to east ports    650 um, 3  490 um, 2  330 um, 1  170 um, 0
+responses, from west ports 215 um, 1  375 um, 1  535 um, 2  695 um, 3
 responses, from east ports 580 um, 2  420 um, 2  260 um, 1  100 um, 0
 ========================== ========== ========== ========== ==========
 
@@ -98,14 +107,14 @@ Cycle 0 is the cycle in which a transfer takes place at the source pin. The
 latency is the first cycle in which the transfer is valid at the destination
 pin, without contention and with every ready high.
 
-============================================ ========= ========= =========
-path                                         class 0   class 1   class 2
-============================================ ========= ========= =========
-write first beat, slice pin to L2 pin        2         3         4
-read, slice pin to L2 pin                    2         3         4
-response first beat, L2 pin to slice pin     2         3         4
-completion, L2 accept to ``slice_wr_done``   2         2         3
-============================================ ========= ========= =========
+============================================ ======= ======= ======= =======
+path                                         class 0 class 1 class 2 class 3
+============================================ ======= ======= ======= =======
+write first beat, slice pin to L2 pin        2       3       3       4
+read, slice pin to L2 pin                    2       3       3       4
+response first beat, L2 pin to slice pin     2       3       3       4
+completion, L2 accept to ``slice_wr_done``   2       2       3       3
+============================================ ======= ======= ======= =======
 
 A write therefore reaches its port in at most 4 cycles, within the 5 that
 the interface allows. The second beat follows one cycle behind the first.
@@ -142,12 +151,12 @@ no other response between them. Bubbles between the beats are allowed.
 Reset
 -----
 
-``rst_n`` is synchronous. Every valid register is cleared, so ``l2_*_valid``,
-``slice_rsp_valid`` and ``slice_wr_done`` are low from the first clock edge
-in reset. ``slice_wr_ready``, ``slice_rd_ready`` and ``l2_rsp_ready`` are
-gated with ``rst_n`` and are low for as long as it is. Payload registers
-have no reset. Transfers in flight are dropped. ``interleave`` must be
-stable while ``rst_n`` is high.
+``rst_n`` is synchronous. Every valid register and FIFO pointer is cleared,
+so ``l2_*_valid``, ``slice_rsp_valid`` and ``slice_wr_done`` are low from
+the first clock edge in reset. ``slice_wr_ready``, ``slice_rd_ready`` and
+``l2_rsp_ready`` are gated with ``rst_n`` and are low for as long as it is.
+Payload registers have no reset. Transfers in flight are dropped.
+``interleave`` must be stable while ``rst_n`` is high.
 
 Verification
 ------------
@@ -180,22 +189,21 @@ reset in traffic                  nothing left or replayed after a reset
 Results
 -------
 
-The testbench passes (``switch: 12 passed, 0 failed``) for seeds 1 to 5.
-The longest waits in random traffic are about 45 cycles for writes, 20 for
+The testbench passes (``switch: 12 passed, 0 failed``) for seeds 1 to 6.
+The longest waits in random traffic are about 50 cycles for writes, 20 for
 reads and 30 for responses.
 
-A quick generic synthesis of ``zc_switch`` gives:
+=================================================== ========
+item                                                count
+=================================================== ========
+cells, quick generic synthesis                      74,808
+cells, quick mapping onto the ASAP7 RVT cells       61,845
+flops                                               19,352
+clock gates                                         168
+=================================================== ========
 
-========================== ========
-item                       count
-========================== ========
-cells, generic             75,536
-flops                      20,796
-one-hot select gates       about 42,000
-========================== ========
-
-About 9,600 of the flops are in the write network, 2,100 in the read
-network and 8,300 in the response network. Each network has two beats of
-buffering next to every slice and every port, and 28 to 30 link entries.
-The count is above the switch's share of the top's 38,000 cells, so its
-size is still open.
+About 8,900 of the flops are in the write network, 2,000 in the read
+network and 7,500 in the response network. Each network has two beats of
+buffering next to every slice and every port, 16 transport FIFO entries
+and 8 landing registers. The count is above the switch's share of the top's
+38,000 cells, so its size is still open.

@@ -1,0 +1,70 @@
+// Switch 2-entry FIFO
+
+module zc_sw_fifo #(
+    parameter WIDTH = 8
+) (
+    input  wire             clk,
+    input  wire             rst_n,
+    input  wire             test_enable,
+    input  wire             in_valid,
+    output wire             in_ready,
+    input  wire [WIDTH-1:0] in_data,
+    output wire             out_valid,
+    input  wire             out_ready,
+    output wire [WIDTH-1:0] out_data
+);
+
+    reg [1:0]       occupied;
+    reg             write_slot;
+    reg             read_slot;
+    reg [WIDTH-1:0] slot_zero;
+    reg [WIDTH-1:0] slot_one;
+
+    wire push = in_valid && in_ready;
+    wire pop  = out_valid && out_ready;
+
+    assign in_ready  = !occupied[write_slot];
+    assign out_valid = occupied[read_slot];
+    assign out_data  = read_slot ? slot_one : slot_zero;
+
+    // advance the slot pointers
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            occupied   <= 2'b00;
+            write_slot <= 1'b0;
+            read_slot  <= 1'b0;
+        end else begin
+            if (push)
+                write_slot <= !write_slot;
+            if (pop)
+                read_slot <= !read_slot;
+            occupied <= (occupied | ({1'b0, push} << write_slot)) & ~({1'b0, pop} << read_slot);
+        end
+    end
+
+    // Gate each slot on its own push. The gate enables depend on the input
+    // side only, so a late out_ready never reaches a gate.
+    wire slot_zero_clk;
+    wire slot_one_clk;
+
+    zc_clock_gate u_slot_zero_gate (
+        .clk         (clk),
+        .enable      (push && !write_slot),
+        .test_enable (test_enable),
+        .gated_clk   (slot_zero_clk)
+    );
+
+    zc_clock_gate u_slot_one_gate (
+        .clk         (clk),
+        .enable      (push && write_slot),
+        .test_enable (test_enable),
+        .gated_clk   (slot_one_clk)
+    );
+
+    always @(posedge slot_zero_clk)
+        slot_zero <= in_data;
+
+    always @(posedge slot_one_clk)
+        slot_one <= in_data;
+
+endmodule
