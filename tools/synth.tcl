@@ -1,0 +1,60 @@
+# Synthesis script
+
+set level  $::env(FLOW_LEVEL)
+set out    $::env(SYNTH_OUT)
+source flow/lib/platform.tcl
+source flow/$level/setup.tcl
+file mkdir $out
+set_thread_count $::env(SYNTH_THREADS)
+
+# Read the cell libraries, LVT first, macros last
+set libs {}
+foreach vt $synth(vts) {
+    lappend libs {*}[platform_libs SS $vt]
+}
+foreach macro $design(macros) {
+    lappend libs [platform_macro_lib $macro]
+}
+read_liberty {*}$libs
+read_lef $platform(tech_lef)
+foreach vt $synth(vts) {
+    read_lef $platform(lef,$vt)
+}
+
+# Bar cells that scan or layout cannot take
+set_dont_use [get_lib_cells $synth(dont_use)]
+set_tie_cells -per_port -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
+
+# Keep registers as written
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity -keep_tap_names
+set_reset_inputs $synth(reset)
+
+# Read the RTL
+set params {}
+foreach param $::env(SYNTH_PARAMS) {
+    lappend params -parameter $param
+}
+read_rtl -top $design(top) {*}$params {*}$::env(SYNTH_FILES)
+link_design
+
+# Constrain for the functional mode
+read_sdc -read_dir /opt/signoff $synth(sdc)
+
+# Keep every instantiated clock gate, also those that are always open
+set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
+if {[llength $gates]} {
+    set_dont_touch $gates
+}
+puts "synth: [llength $gates] clock gates kept"
+
+# Build and write
+synthesize -stages $out/stages
+write_netlist $out/$design(top).v
+report_results > $out/results.rpt
+report_cell_usage > $out/cells.rpt
+report_design_area > $out/area.rpt
+report_checks -path_count 20 > $out/paths.rpt
+report_estimate > $out/estimate.rpt
+puts "synth: netlist in $out/$design(top).v"
