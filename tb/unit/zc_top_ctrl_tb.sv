@@ -50,6 +50,7 @@ module zc_top_ctrl_tb;
     reg     watch_ctrl;
     integer ctrl_changes;
     real    ctrl_change_ns;
+    reg     seen_core_reset;
 
     // Generate the reference clock
     initial begin
@@ -123,6 +124,13 @@ module zc_top_ctrl_tb;
         ctrl_change_ns = $realtime;
         if (watch_ctrl) begin
             ctrl_changes = ctrl_changes + 1;
+        end
+    end
+
+    // Note the core reset as the reference domain sees it
+    always @(posedge ref_clk) begin
+        if (core_in_reset) begin
+            seen_core_reset = 1'b1;
         end
     end
 
@@ -399,6 +407,21 @@ module zc_top_ctrl_tb;
             wait_lock;
             expect_register(ADDR_STATUS, {12'h000, STATUS_LOCK_LOST | STATUS_LOCK}, "lock_lost after a short loss");
             write_register(ADDR_CLEAR, 16'h0006, 1'b0);
+        end
+
+        $display("core reset of the minimum length, at several phases");
+        for (cycles = 0; cycles < 10; cycles = cycles + 1) begin
+            write_register(ADDR_INTERLEAVE, {14'h0000, cycles[1:0]}, 1'b0);
+            seen_core_reset = 1'b0;
+            #(0.77 * cycles);
+            @(posedge core_clk);
+            rst_n = 1'b0;
+            core_cycles(40);
+            rst_n = 1'b1;
+            ref_cycles(6);
+            check(seen_core_reset, "reference domain sees a 40-cycle core reset");
+            check(core_interleave == cycles[1:0], "core copy loads in a 40-cycle core reset");
+            check(core_reset_n, "core runs after the reset");
         end
 
         $display("%0d passed, %0d failed", passed, failed);
