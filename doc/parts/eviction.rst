@@ -231,7 +231,7 @@ fill probe of a tile still at the pins           hits from the cycle after its f
 read in flight at the first write                tile held in the stage until ``rdq_probe_hit`` is low
 loader and writer on one SRAM                    writer goes first, loader one cycle later
 lookup and update on one bank                    lookup first
-lookup of a word with an update in progress    lookup waits for the write, then reads the new word
+lookup of a word with an update in progress      lookup waits for the write, then reads the new word
 second update of a word                          waits, updates are serial
 packet with a new base                           sweep, ports closed 256 cycles
 packet with the same base                        no sweep, compression setting changes only
