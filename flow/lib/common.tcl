@@ -1,0 +1,68 @@
+# Shared flow procedures
+
+set level $::env(FLOW_LEVEL)
+set build $::env(FLOW_BUILD)
+source flow/lib/platform.tcl
+source flow/$level/setup.tcl
+file mkdir $build/reports
+
+# Read technology, cells and macros, slow corner first
+proc read_libraries {} {
+    global platform design layout
+    foreach vt $layout(vts) {
+        foreach lib [platform_libs SS $vt] {
+            read_liberty $lib
+        }
+    }
+    foreach macro $design(macros) {
+        read_liberty [platform_macro_lib $macro]
+    }
+    read_lef $platform(tech_lef)
+    foreach vt $layout(vts) {
+        read_lef $platform(lef,$vt)
+    }
+    foreach macro $design(macros) {
+        read_lef [platform_macro_lef $macro]
+    }
+}
+
+# Read the constraints and wire values
+proc read_constraints {} {
+    global platform layout
+    read_sdc $layout(sdc)
+
+    # Free the shift enable so that the scan paths get hold repair in the same run. It is static in the
+    # functional mode and slow in shift, so its own setup paths are left out.
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+
+    source $platform(rc)
+    set_wire_rc -clock -layer M5
+    set_dont_use $layout(dont_use)
+}
+
+# Load the database of an earlier stage
+proc load_stage {stage} {
+    read_libraries
+    read_db $::build/$stage.odb
+    read_constraints
+}
+
+# Save a stage as a database and as DEF
+proc save_stage {stage} {
+    write_db $::build/$stage.odb.tmp
+    write_def $::build/$stage.def
+    file rename -force $::build/$stage.odb.tmp $::build/$stage.odb
+    puts "flow: saved $stage"
+}
+
+# Report area and timing of a stage
+proc report_stage {stage} {
+    set file $::build/reports/$stage.rpt
+    report_design_area > $file
+    report_worst_slack -max >> $file
+    report_worst_slack -min >> $file
+    report_tns >> $file
+    report_checks -path_delay max -group_path_count 10 -format end >> $file
+    puts "flow: report in $file"
+}
