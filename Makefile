@@ -1,0 +1,72 @@
+# Tekapo-ZC build
+
+include tools/tools.mk
+
+.PHONY: synth-slice floor-slice place-slice picture-slice check-slice early-slice clean FORCE
+
+# Slice
+SLICE_BUILD    ?= build/zc_slice
+LANES          ?= 32
+SLICE_RTL      ?= $(if $(wildcard designs/zc_slice.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/zc_slice.json"))["files"]))'))
+SLICE_SETTINGS := flow/lib/platform.tcl flow/zc_slice/setup.tcl constraints/zc_slice.func.sdc
+SLICE_NETLIST  := $(SLICE_BUILD)/synth/zc_slice.v
+
+synth-slice: $(SLICE_NETLIST)
+floor-slice: $(SLICE_BUILD)/floorplan.odb
+place-slice: $(SLICE_BUILD)/place.odb
+
+# Refresh a checksum file only when the content of its inputs changes, so that stages rerun on content, not dates
+define checksum
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $(@F:.sum=) changed"; fi
+endef
+
+# Run a command into a log, and show the log's end if it fails
+define logged
+	@echo "make: $(2)"
+	@$(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+endef
+
+# Synthesis
+$(SLICE_BUILD)/synth.sum: FORCE
+	$(call checksum,$(SLICE_RTL) tools/synth.tcl $(SLICE_SETTINGS),LANES=$(LANES) $(SLICE_RTL))
+
+$(SLICE_NETLIST): $(SLICE_BUILD)/synth.sum
+	@mkdir -p $(@D)
+	$(call logged,$(call synthesize,zc_slice,$(@D),$(SLICE_RTL),LANES=$(LANES)),$(@D)/synth.log)
+
+# Layout stages: $(call slice_stage,STAGE,INPUT,MORE INPUTS)
+define slice_stage
+$(SLICE_BUILD)/$(1).sum: FORCE | $(SLICE_BUILD)/$(2)
+	$$(call checksum,$(SLICE_BUILD)/$(2) flow/lib/common.tcl flow/lib/$(1).tcl $(SLICE_SETTINGS) $(3))
+
+$(SLICE_BUILD)/$(1).odb: $(SLICE_BUILD)/$(1).sum
+	$$(call logged,$$(call place_route,zc_slice,$(SLICE_BUILD),flow/lib/$(1).tcl),$(SLICE_BUILD)/$(1).log)
+endef
+
+$(eval $(call slice_stage,floorplan,synth/zc_slice.v,flow/zc_slice/floorplan.tcl))
+$(eval $(call slice_stage,scan_swap,floorplan.odb))
+$(eval $(call slice_stage,global_place,scan_swap.odb))
+$(eval $(call slice_stage,scan_stitch,global_place.odb))
+$(eval $(call slice_stage,repair,scan_stitch.odb))
+$(eval $(call slice_stage,place,repair.odb))
+
+# Picture of the placed slice
+picture-slice: runs/zc_slice_place.png
+
+runs/zc_slice_place.png: $(SLICE_BUILD)/place.odb flow/lib/picture.tcl
+	FLOW_LEVEL=zc_slice PICTURE_DEF=$(SLICE_BUILD)/place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.12 \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/picture.tcl
+
+# Floorplan and scan targets
+check-slice: $(SLICE_BUILD)/place.odb
+	FLOW_LEVEL=zc_slice FLOW_BUILD=$(SLICE_BUILD) CHECK_DEF=$(SLICE_BUILD)/place.def \
+		openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Constraints and taps before routing
+early-slice: $(SLICE_BUILD)/place.odb
+	signoff run signoff/zc_slice.toml --early $(SLICE_BUILD)/place.def
+
+clean:
+	rm -rf $(SLICE_BUILD)

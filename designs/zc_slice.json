@@ -1,0 +1,62 @@
+{
+  "top": "zc_slice",
+  "files": [
+    "rtl/zc_anchor_select.v",
+    "rtl/zc_clock_gate.v",
+    "rtl/zc_decoder.v",
+    "rtl/zc_decoder_csa.v",
+    "rtl/zc_decoder_sample.v",
+    "rtl/zc_decoder_unpack.v",
+    "rtl/zc_ev_input.v",
+    "rtl/zc_ev_queue.v",
+    "rtl/zc_ev_staging.v",
+    "rtl/zc_fill_gather.v",
+    "rtl/zc_fill_path.v",
+    "rtl/zc_fill_request.v",
+    "rtl/zc_fill_staging.v",
+    "rtl/zc_fitter.v",
+    "rtl/zc_fitter_slot.v",
+    "rtl/zc_lane.v",
+    "rtl/zc_packer.v",
+    "rtl/zc_plane_coef.v",
+    "rtl/zc_sector_buffer.v",
+    "rtl/zc_size_table.v",
+    "rtl/zc_slice.v",
+    "rtl/zc_sram_256x64.v",
+    "rtl/zc_sram_64x256.v",
+    "rtl/zc_tile_register.v",
+    "rtl/zc_wr_tracker.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.709,
+      "target_ns": 0.709
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": null,
+  "spec": "doc/interface.rst",
+  "model": "model/zc_ref.py",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/zc_slice/setup.tcl",
+    "sdc": [
+      "constraints/zc_slice.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
