@@ -251,7 +251,7 @@ macro models, and run it there so that it finds ``tests/cases``.
 ========================= =========================================================
 plusarg                   effect
 ========================= =========================================================
-``+fit_stall=N``          a behavioural fitter drops ``load_ready`` in N % of cycles
+``+fit_stall=N``          the behavioural stand-in drops ``load_ready`` in N % of cycles
 ``+done_per_port``        completions in order per L2 port only, not in write order
 ``+verilator+seed+N``     random seed
 ========================= =========================================================
@@ -273,28 +273,30 @@ packet behind tiles             applies only after the queue drains and lookups 
 compression disabled            24 raw tiles, 288 beats in 288 cycles, no sweep for the same base
 read in flight                  no write of the held tile until the read is released
 workload rate                   128 tiles accepted in at most 772 cycles
-three-sector tiles              78 tiles, 468 beats within 12 cycles of 468
+three-sector tiles              60 two-plane tiles with W = 4, 360 beats within 12 cycles of 360
 =============================== ================================================================
 
 Results
 ~~~~~~~
 
-The testbench was run with a behavioural stand-in for the fitter.
+The testbench was run with ``zc_fitter`` and with a behavioural stand-in
+for it that can stall ``load_ready``.
 
-======================= ============= ============================================
-fitter stalls           seeds         result
-======================= ============= ============================================
-0 %                     1 to 6        pass, 6.00 cycles a tile, 468 beats in 468 cycles
-30 %                    1 to 6        pass (rate checks skipped)
-0 %, ``+done_per_port`` 1             fails, size codes written before their tile's writes
-======================= ============= ============================================
+======================= ============== ======= ==============================================
+fitter                  option         seeds   result
+======================= ============== ======= ==============================================
+``zc_fitter``           none           1 to 4  pass, 6.00 cycles a tile, 360 beats in 360 to 363 cycles
+stand-in                0 % stalls     1 to 6  pass, 6.00 cycles a tile, 360 beats in 360 cycles
+stand-in                30 % stalls    1 to 6  pass (rate checks skipped)
+``zc_fitter``           per-port order 1       fails, 84 size codes written before their tile's writes
+======================= ============== ======= ==============================================
 
 Open points
 -----------
 
 Completion counting is not exact when completions return out of write order
 across L2 ports, which the switch allows. The ``+done_per_port`` run shows
-it in the first hundred cycles (for example a two-sector tile whose code is
-written with one of its writes done). An exact count needs the port of each
+it within a few hundred cycles (for example a three-sector tile whose code is
+written with two of its writes done). An exact count needs the port of each
 write, which the slice could form from its address if it received the
 switch's interleave setting, and then compare per-port counts.

@@ -671,10 +671,13 @@ module zc_evict_tb;
             $display("[%0d] three-sector tiles back to back", cycle);
             first_write_cycle = -1;
             count3 = 0;
-            for (int i = 0; i < 256; i++) begin
-                if (expect_mixed[i][775:772] == 4'd3) begin
-                    queue_tile(spread_tile(i, 6), tiles_mixed[i], expect_mixed[i]);
-                    count3++;
+            // Two-plane tiles with 4-bit residuals, which the fitter takes every 6 cycles
+            for (int pass = 0; pass < 3; pass++) begin
+                for (int i = 0; i < 256; i++) begin
+                    if (expect_mixed[i][775:772] == 4'd3 && expect_mixed[i][771:770] == 2'd1) begin
+                        queue_tile(spread_tile(i, 6 + pass), tiles_mixed[i], expect_mixed[i]);
+                        count3++;
+                    end
                 end
             end
             drain("three-sector tiles");
