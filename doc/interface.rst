@@ -93,7 +93,7 @@ P         W = 0     W = 2       W = 4
 ========= ========= =========== ========
 1         1 sector  1 sector    2 sectors
 2         2         2           3
-3         2         3           3
+3         2         2           3
 4         2         3           3
 ========= ========= =========== ========
 
@@ -158,6 +158,7 @@ sw_wr_data          out   128    half sector, low half first
 sw_wr_addr          out   28     sector address, equal on both beats
 sw_wr_last          out   1      second beat of the sector
 sw_wr_done          in    8      write completions, one bit per L2 port
+interleave          in    2      sector interleave in force (static out of reset)
 sw_rd_valid         out   1      sector read valid
 sw_rd_ready         in    1      sector read accepted
 sw_rd_addr          out   28     sector address
@@ -204,24 +205,32 @@ Fills and texture reads
 
 A fill request returns the tile as six beats on ``rop_fill_*`` with its kind
 and tag on every beat. Both kinds behave alike. Fills return in the order in
-which they were accepted. The data is that of the last eviction of the tile
-accepted before the fill, or of the surface as L2 holds it when no eviction
-of the tile is queued. A fill's sector addresses use the configuration in
+which they were accepted. A fill's sector addresses use the configuration in
 force when it is accepted.
 
-A fill of a tile that is still in the eviction queue (from the first beat's
-acceptance until its size code is written) waits until that write, and then
-reads the new size code.
+A fill reaches the head of the fill queue and then checks the eviction
+queue. While an eviction of its tile is queued (from the acceptance of the
+eviction's first beat until its size code is written) the fill waits, and
+then reads the new size code. The data returned is therefore that of the
+last eviction of the tile accepted before the fill, or of a later eviction
+of the tile accepted while the fill was still waiting, but never older than
+the last one before the fill and never a mix. Which of those it is depends
+on timing, so a testbench must accept any eviction of the tile accepted
+between the fill's acceptance and its first data beat. With no eviction of
+the tile in that window, the data is that of the surface as L2 holds it.
 
 Switch side
 ~~~~~~~~~~~
 
 A sector write is two beats on ``sw_wr_*`` with the same address, the low half
 first and ``sw_wr_last`` on the second. A tile's sectors are written in
-increasing order. Each high bit of ``sw_wr_done`` in a cycle reports one write
-of this slice whose second beat an L2 port has accepted. The slice writes a
-tile's size code only after every sector write of that tile has been reported
-done.
+increasing order. Bit M of ``sw_wr_done``, high for one cycle, reports that L2
+port M has accepted the second beat of one write of this slice. Completions
+from one port come in the order of that slice's writes to the port, but
+completions from different ports can come in any order. The slice finds each
+write's port from its address and ``interleave`` (see Switch), and writes a
+tile's size code only after every earlier write to each port that the tile
+used has been reported done.
 
 A sector read is one transfer on ``sw_rd_*``. Its response is two beats on
 ``sw_rsp_*`` with the read's tag on both, the low half first and ``sw_rsp_last``
@@ -241,7 +250,10 @@ The L2 side must:
 
 - return, for a read, the data of the last write to that sector that it had
   accepted before it accepted the read;
-- report a write done only after it has accepted the write's second beat;
+- accept a write's two beats in order (the switch reports the write done to
+  the slice when the second beat is accepted);
+- send a response's two beats back to back on its ``rsp`` channel, with no
+  other response between them (valid may drop between the beats);
 - drop every outstanding read and partial transfer while ``rst_out_n`` (top)
   or ``rst_n`` (slice) is low, and drive no valid then.
 
@@ -391,6 +403,7 @@ Requests that can meet on one address or resource resolve as follows.
 case                                           outcome
 ============================================== =================================================
 fill of a tile still in the eviction queue     waits for the size-code write, returns new data
+fill between two evictions of one tile         either eviction's data (order free), never a mix
 eviction of a tile with reads of it in flight  first write waits for those reads to return
 two evictions of one tile                      applied in order; the later one is final
 size-table lookup and update on one bank       the lookup goes first
