@@ -23,7 +23,7 @@ foreach vt $synth(vts) {
 
 # Bar cells that scan or layout cannot take
 set_dont_use [get_lib_cells $synth(dont_use)]
-set_tie_cells -per_port -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
+set_tie_cells -per_port -high $platform(tie_high) -low $platform(tie_low)
 
 # Keep registers as written
 set_register_policy keep
