@@ -39,6 +39,44 @@ proc read_constraints {} {
     source $platform(rc)
     set_wire_rc -clock -layer M5
     set_dont_use $layout(dont_use)
+    set_dont_use $layout(slvt_barred)
+}
+
+# Let SLVT cells in, flops and delay cells aside
+proc allow_slvt {} {
+    global layout
+    unset_dont_use [get_lib_cells $layout(slvt_barred)]
+    set_dont_use $layout(dont_use)
+}
+
+# Swap the SLVT cells with the most setup slack back to LVT until their share is under the cap
+proc limit_slvt {cap} {
+    set cells 0
+    foreach cell [get_cells *] {
+        if {![string match TAPCELL* [get_property $cell ref_name]] && ![string match fakeram* [get_property $cell ref_name]]} {
+            incr cells
+        }
+    }
+    set slvt [get_cells -filter "ref_name =~ *_SL"]
+    set excess [expr {[llength $slvt] - int($cap * $cells)}]
+    puts [format "flow: SLVT in %d of %d cells (%.1f%%), cap %.0f%%" [llength $slvt] $cells \
+        [expr {100.0 * [llength $slvt] / $cells}] [expr {100 * $cap}]]
+    if {$excess <= 0} {
+        return
+    }
+    set ranked {}
+    foreach cell $slvt {
+        set slack 1e9
+        foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+            set slack [expr {min($slack, [get_property $pin slack_max])}]
+        }
+        lappend ranked [list $slack $cell]
+    }
+    foreach entry [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$excess - 1}]] {
+        set cell [lindex $entry 1]
+        replace_cell $cell [regsub {_SL$} [get_property $cell ref_name] _L]
+    }
+    puts "flow: $excess SLVT cells back to LVT"
 }
 
 # Load the database of an earlier stage

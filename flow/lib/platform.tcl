@@ -5,10 +5,19 @@ set platform(lib_dir)  $platform(dir)/lib/NLDM
 set platform(lef_dir)  $platform(dir)/lef
 
 set platform(site)     asap7sc7p5t
+set platform(site_width) 0.054
+set platform(row_height) 0.27
 set platform(tap)      TAPCELL_ASAP7_75t_L
+set platform(tie_low)  {TIELOx1_ASAP7_75t_L L}
+set platform(tie_high) {TIEHIx1_ASAP7_75t_L H}
+set platform(inverter) INVx1_ASAP7_75t_L
 set platform(tracks)   $platform(dir)/openRoad/make_tracks.tcl
 set platform(rc)       $platform(dir)/setRC.tcl
 set platform(tech_lef) $platform(lef_dir)/asap7_tech_1x_201209.lef
+
+# Macro origins on this grid put the SRAMs' M4 pins on M4 tracks and their edges in step with the rows.
+set platform(macro_grid_x) 0.432
+set platform(macro_grid_y) 2.16
 
 # Cell LEF and Liberty by threshold flavour
 set platform(suffix,LVT)  L

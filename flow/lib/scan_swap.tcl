@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
     if {$q ne "NULL"} {
         set inverse [odb::dbNet_create $block ${name}_qn]
         [$inst findITerm QN] connect $inverse
-        set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_L] ${name}_q]
+        set inverter [odb::dbInst_create $block [$db findMaster $platform(inverter)] ${name}_q]
         [$inverter findITerm A] connect $inverse
         [$inverter findITerm Y] connect $output
         incr inverted

@@ -50,10 +50,10 @@ foreach inst $west {
 }
 
 # Size a near-square core
-set site_width 0.054
-set row_height 0.27
-set macro_grid_x 0.432
-set macro_grid_y 2.16
+set site_width $platform(site_width)
+set row_height $platform(row_height)
+set macro_grid_x $platform(macro_grid_x)
+set macro_grid_y $platform(macro_grid_y)
 set margin $floorplan(core_space)
 proc make_core {tap_area} {
     global cell_area macro_area floorplan column site_width row_height margin

@@ -4,42 +4,45 @@ set design(top)    zc_slice
 set design(macros) {fakeram7_64x256 fakeram_256x64}
 
 # Synthesis
+# Flops stay LVT and keep a scan twin with the same output; scan flops and delay cells come later.
 set synth(vts)      {LVT RVT}
 set synth(sdc)      constraints/zc_slice.func.sdc
 set synth(reset)    rst_n
-# Flops stay LVT and always have a scan twin with the same output.
 set synth(dont_use) {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DFF*_R DFF*_SL DHL* DLL* SDF* HB*}
 
 # Layout libraries
-set layout(vts)      {LVT RVT SLVT}
-# SLVT stays barred until a capped swap by slack, and the HB delay cells wait for hold repair.
-set layout(dont_use) {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DFF*_R DFF*_SL SDF*_R SDF*_SL DHL* DLL* HB* *_SL}
-set layout(sdc)      constraints/zc_slice.func.sdc
+# The HB delay cells wait for hold repair. SLVT comes in only after a first repair with LVT and
+# RVT, and stays under its cap.
+set layout(vts)         {LVT RVT SLVT}
+set layout(sdc)         constraints/zc_slice.func.sdc
+set layout(dont_use)    {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DFF*_R DFF*_SL SDF*_R SDF*_SL DHL* DLL* HB*}
+set layout(slvt_barred) {*_SL}
+set layout(slvt_cap)    0.28
 
 # Floorplan
-set floorplan(growth)      1.24
-set floorplan(utilization) 0.66
-set floorplan(core_space)  2.16
-set floorplan(halo)        2.0
+set floorplan(growth)       1.24
+set floorplan(utilization)  0.66
+set floorplan(core_space)   2.16
+set floorplan(halo)         2.0
 set floorplan(tap_distance) 25
-set floorplan(layers)      M2-M6
-set floorplan(pin_layer_h) M4
-set floorplan(pin_layer_v) M5
-set floorplan(evict)       *ev_*
-set floorplan(fill)        *fill*
-set floorplan(size)        *
+set floorplan(layers)       M2-M6
+set floorplan(pin_layer_h)  M4
+set floorplan(pin_layer_v)  M5
+set floorplan(evict)        *ev_*
+set floorplan(fill)         *fill*
+set floorplan(size)         *
 
 # Power grid
-set grid(rail_width)     0.018
-set grid(m5_width)       0.12
-set grid(m5_spacing)     0.072
-set grid(m5_pitch)       5.4
-set grid(m5_offset)      0.3
-set grid(sram_offset)    1.0
-set grid(m6_width)       0.288
-set grid(m6_spacing)     0.096
-set grid(m6_pitch)       5.4
-set grid(m6_offset)      0.513
+set grid(rail_width)  0.018
+set grid(m5_width)    0.12
+set grid(m5_spacing)  0.072
+set grid(m5_pitch)    5.4
+set grid(m5_offset)   0.3
+set grid(sram_offset) 1.0
+set grid(m6_width)    0.288
+set grid(m6_spacing)  0.096
+set grid(m6_pitch)    5.4
+set grid(m6_offset)   0.513
 
 # Global placement
 set place(density) 0.70
@@ -51,6 +54,6 @@ set scan(sync_first)  {\.meta\[}
 set scan(sync_second) {.q[}
 
 # Placement repair
-set repair(setup_margin) 0
+set repair(setup_margin)    0
 set repair(max_utilization) 80
 set repair(port_buffer)     BUFx2_ASAP7_75t_L
