@@ -56,7 +56,7 @@ $(eval $(call slice_stage,place,repair.odb))
 picture-slice: runs/zc_slice_place.png
 
 runs/zc_slice_place.png: $(SLICE_BUILD)/place.odb flow/lib/picture.tcl
-	FLOW_LEVEL=zc_slice PICTURE_DEF=$(SLICE_BUILD)/place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.12 \
+	FLOW_LEVEL=zc_slice PICTURE_DEF=$(SLICE_BUILD)/place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.2 \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/picture.tcl
 
 # Floorplan and scan targets

@@ -96,7 +96,7 @@ foreach inst $macros {
     }
     set inside [expr {[um [$box yMin]] >= $core_ly - 0.01 && [um [$box yMax]] <= $core_uy + 0.01}]
     check "macro $name" [expr {$orient eq $wanted && $flush && $inside}] \
-        "$master $orient on the $side edge, [expr {$flush ? "flush" : "not flush"}], pins face the centre only as $wanted"
+        "$master $orient on the $side edge, [expr {$flush ? "flush" : "not flush"}], pins face the centre as $wanted"
 }
 check "macro count" [expr {[llength $macros] == 6 && [llength $banks] == 2}] "[llength $macros] macros, [llength $banks] size banks"
 

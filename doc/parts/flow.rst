@@ -1,0 +1,228 @@
+Implementation flow
+===================
+
+The slice is built from RTL to a placed layout by make, one stage at a time.
+Each stage is a short Tcl script of OpenROAD commands under ``flow/lib/``,
+which reads the level's settings from ``flow/<level>/setup.tcl`` and saves a
+database (``.odb``) for the next stage and a DEF for every other tool. The
+tools that run each step, and their versions, are listed in ``tools/``.
+
+Stages
+------
+
+=============== ============================ ==========================================
+stage           script                       result in ``build/zc_slice/``
+=============== ============================ ==========================================
+synthesis       ``tools/synth.tcl``          ``synth/zc_slice.v``, ``synth/cells.rpt``
+floorplan       ``flow/lib/floorplan.tcl``   ``floorplan.odb``: core, macros, taps, pins,
+                (``flow/zc_slice/``          power grid
+                ``floorplan.tcl``)
+scan swap       ``flow/lib/scan_swap.tcl``   ``scan_swap.odb``: every flop a scan flop
+global place    ``flow/lib/global_place.tcl`` ``global_place.odb``
+scan stitch     ``flow/lib/scan_stitch.tcl`` ``scan_stitch.odb``: four chains
+repair          ``flow/lib/repair.tcl``      ``repair.odb``: port buffers, slew, setup
+detailed place  ``flow/lib/place.tcl``       ``place.odb``, ``place.def``
+=============== ============================ ==========================================
+
+You run the flow with these targets:
+
+================== =============================================================
+target             does
+================== =============================================================
+``synth-slice``    synthesizes the slice (``LANES=16`` sets the sizing parameter)
+``floor-slice``    runs up to the floorplan
+``place-slice``    runs up to detailed placement
+``picture-slice``  draws the placed slice into ``runs/zc_slice_place.png``
+``check-slice``    holds the placed slice to the floorplan and scan targets
+``early-slice``    runs sign-off's early checks on the placed DEF
+``clean``          removes ``build/zc_slice``
+================== =============================================================
+
+A stage reruns only when the content of one of its inputs changes: make keeps
+a SHA-256 sum of the inputs beside each result (``floorplan.sum`` and so on)
+and rewrites it only when it differs. Touching a file, or rebuilding a stage
+that gives the same bytes, starts nothing downstream. The settings file is an
+input of every stage, so an edit there reruns the whole flow (about one
+minute to placement).
+
+Logs stand beside the results (``floorplan.log``), and each stage writes a
+short area and timing report into ``reports/``.
+
+Settings
+--------
+
+Everything that belongs to one level stands in ``flow/<level>/setup.tcl``,
+grouped by stage (``synth``, ``layout``, ``floorplan``, ``grid``, ``place``,
+``scan``, ``repair``). The flow library holds no level's numbers, so the top
+reuses it with its own settings file and floorplan script. The platform's
+files are named once, in ``flow/lib/platform.tcl``.
+
+Synthesis maps to LVT and RVT, LVT first, and bars every flop whose scan twin
+has a different output: DFFHQx4 and DFFLQx4 (their twins have only QN), the
+flop with asynchronous set and clear (no twin), RVT and SLVT flops (flops stay
+LVT) and latches. SLVT is allowed in layout only, in a second round of setup
+repair after LVT and RVT have done what they can, and a swap by slack then
+holds it under 28% of the cells (``limit_slvt`` in ``flow/lib/common.tcl``):
+the SLVT cells with the most setup slack go back to LVT first.
+
+Constraints
+-----------
+
+``constraints/zc_slice.func.sdc`` and ``constraints/zc_slice.shift.sdc`` are
+in picoseconds and femtofarads. The functional mode clocks ``clk`` as
+``core_clk`` at 709 ps and holds ``scan_en`` at 0. The shift mode clocks it as
+``scan_clk`` at 10 ns and holds ``scan_en`` at 1. Both set 25 ps of setup and
+8 ps of hold uncertainty, 5% early and late derates on cells and nets and 10%
+on the SRAMs, whose Liberty is typical only. Every port is driven by a
+BUFx4 and loaded with 5 fF, and every budget counts from the mean clock
+arrival at the registers (``at_mean_arrival``).
+
+The flow reads the functional constraints with ``scan_en`` left free, so that
+the chains get hold repair in the same run, and drops the setup paths that
+start at ``scan_en``, which is static in the functional mode.
+
+Floorplan
+---------
+
+The core is sized from the synthesized cell area, grown by 24% for scan, the
+clock tree and repair, plus the taps and the six SRAMs, at 66% utilization,
+and is square to within a row. The floorplan script sizes it twice: once to
+count the taps, then again with their area. The first synthesis of the
+committed RTL (run s01) gave these figures:
+
+============================== ================
+figure                         value
+============================== ================
+standard-cell area (LEF)       12,151 um2
+grown by 24%                   15,068 um2
+taps                           90 um2
+SRAMs (4 x 1,556 + 2 x 702)    7,629 um2
+core at 66%                    185.8 x 185.8 um
+============================== ================
+
+The eviction staging SRAMs and size-table bank 0 stand in a column on the
+west edge, mirrored (MY) so that their pins, on the left edge of the macro in
+M4, face the centre. The fill staging SRAMs and bank 1 stand on the east edge
+unmirrored. Each column is flush with its core edge, the 64x256 SRAMs at the
+top and the bank at the bottom, with equal channels between them, which the
+placer fills with logic. Every macro sits on a 0.432 x 2.16 um grid, so that
+its M4 pins lie on M4 tracks and the rows line up with it. Rows are cut 2 um
+around each macro.
+
+Pins are placed by group. ``clk`` is at the middle of the south edge, with
+``rst_n``, ``slice_id``, ``scan_en`` and ``scan_in`` just west of it and
+``scan_out`` just east. The ROP ports are on the north edge: ``rop_ev_*`` in the
+west half, ``rop_fill_req_*`` and ``rop_fill_*`` in the east half. The switch
+ports are on the south edge: ``sw_wr_*`` and ``sw_rd_*`` in the west half,
+``sw_rsp_*`` and ``sw_wr_done`` in the east half. North and south pins are on
+M5, and signals route on M2 to M6.
+
+The power grid has M1 and M2 rails on the rows, M5 straps (0.12 um, in pairs
+every 5.4 um) and M6 straps (0.288 um, every 5.4 um), which are the block's
+supply pins. Over each SRAM a macro grid adds M5 straps of its own and vias
+down to the SRAM's M4 supply pins. That grid has no halo, so that the core
+straps still reach the rails beside the macro.
+
+Scan
+----
+
+After the floorplan, every flop is rebuilt as its scan twin under the same
+name (DFFHQNx1 becomes SDFHx1, and so on), its SE pin on ``scan_en``. ASAP7's
+scan flops have only QN. A DFFHQN already drives QN, so its function is kept
+as it is. A flop with a Q output would get an inverter behind the twin's QN,
+but synthesis bars those flops, so none occurs.
+
+After global placement the flops are cut into four strips of equal count from
+west to east, one chain each (``scan_in[n]`` to ``scan_out[n]``). A chain runs
+up the west half of its strip and down the east half in 5.4 um bands, each
+band the other way round, so that it starts and ends near the scan pins on
+the south edge. The chains differ by one flop at most. A synchronizer's first
+stage (a register named ``meta``) is kept right ahead of its second stage, so
+it feeds nothing else and never ends a chain. The slice has no synchronizer
+today, but the top's flow uses the same script.
+
+Each chain shifts through QN, so a bit is inverted at every flop. A shift
+test must expect ``scan_out[n]`` to carry the value shifted in, inverted once
+for every flop of the chain, which ``build/zc_slice/reports/scan_chains.txt``
+counts.
+
+Port budgets
+------------
+
+The top is not placed yet, so the slice's budgets come from the floorplan of
+the top: the slices stand in two rows against the north and south edges,
+their switch pins face the spine, and the switch has a register stage next to
+each slice's switch pins. The budget is the delay outside the slice, counted
+from the mean clock arrival. These figures are used (SS, with derates):
+
+==================================== ========
+item                                 delay
+==================================== ========
+flop clock to output                 60 ps
+flop setup                           25 ps
+port buffer                          15 ps
+wire, 30 um of M4/M5 with buffers    15 ps
+skew between spine and slice flops   60 ps
+==================================== ========
+
+============ ======================= ============ ============= ==========================================
+group        ports                   input (ps)   output (ps)   derivation
+============ ======================= ============ ============= ==========================================
+ROP          ``rop_*``               310          310           partner's 285 at the top pin, plus 10 um
+                                                                to the slice pin and the top's port buffer
+switch       ``sw_*``                370          340           top side needs 150 in, 115 out; the slice
+                                                                needs 85 in, 120 out; the 450 ps left is
+                                                                split evenly
+reset        ``rst_n``, ``slice_id`` 150                        the top's last reset stage stands at the
+                                                                pin: clock to output, wire and skew
+scan (func)  ``scan_*``              370          340           as the switch ports
+shift mode   every port              2,000        2,000         up to 800 um of top wiring from the west
+                                                                edge (about 500 ps), 20% of 10 ns
+============ ======================= ============ ============= ==========================================
+
+The reset budget is tighter than the others because ``rst_n`` also reaches the
+ready outputs through logic (``rop_ev_ready``, ``rop_fill_req_ready`` and
+``sw_rsp_ready`` are forced low during reset). That path has 684 - 150 - 310 =
+224 ps inside the slice, for up to 190 um from the south edge to a north pin,
+so the reset must meet the registered ready at the last gate before the
+output. The budgets stand as ``[[timing.port]]`` entries in
+``signoff/zc_slice.toml``, and the top's flow must hold its side to them.
+
+Checks
+------
+
+``make check-slice`` runs ``scripts/check_floorplan.tcl`` on the placed DEF
+and the settings. It fails if any of these does not hold:
+
+- the core is within 10% of square;
+- the planned utilization is 66% within one point and the placed one is not
+  above 67%, and the sizing record belongs to this core;
+- the six SRAMs stand in their columns, flush with the edge, west ones MY and
+  east ones R0;
+- every pin is on its edge and in its half, and ``clk`` within 1 um of the
+  middle of the south edge;
+- the signal layers lie within M1 to M6, and no pin or strap is above M6;
+- every flop is a scan flop, four chains run from ``scan_in[n]`` to
+  ``scan_out[n]`` through buffers and inverters only, they hold every scan flop
+  and differ by one flop at most, and none ends on a synchronizer's first
+  stage.
+
+To see it fail, rotate one macro in a copy of the DEF and check the copy (the
+sizing record stays the same):
+
+.. code-block:: sh
+
+   sed 's/\(u_ev_staging.u_stage_0.u_ram fakeram7_64x256 .* \)FN ;/\1N ;/' \
+       build/zc_slice/place.def > build/zc_slice/rotated.def
+   FLOW_LEVEL=zc_slice FLOW_BUILD=build/zc_slice CHECK_DEF=build/zc_slice/rotated.def \
+       openroad -no_init -exit scripts/check_floorplan.tcl
+
+It then reports ``check: macro u_ev_staging.u_stage_0.u_ram FAILED
+(fakeram7_64x256 R0 on the west edge, flush, pins face the centre as MY)`` and
+``check: 1 FAILED``, and ends with exit code 1. This was run on the placed slice of run p03, whose
+own DEF passes every check.
+
+The growth of 24% stands until a routed figure exists. On run p03 it was
+already used up at placement (66.05%), before the clock tree and hold repair,
+so the routed slice will come out above 66% unless the next floorplan grows
+the area further.
