@@ -1,0 +1,31 @@
+# Slice clock tree settings
+
+# Tree cells, all LVT, the strongest at the root
+set clock(buffers)     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock(root_buffer) BUFx12f_ASAP7_75t_L
+
+# The platform's clock wire estimate is 51 ohm/um, but the tree routes on M5 at 19 ohm/um.
+set clock(wire_layer)  M5
+set clock(layers)      M4-M6
+
+# The top budgets 200 ps from the slice's clock pin to its registers.
+set clock(max_latency) 200
+
+# Port registers must lie within 30 ps of the mean arrival.
+set clock(max_skew)    30
+
+# Clock pin slew and leaf clusters
+set clock(max_slew)    60
+set clock(sink_cluster_size)     20
+set clock(sink_cluster_diameter) 40
+
+# Double width and spacing on the upper levels of the tree
+set clock(ndr) half
+
+# The tree builder puts SRAM clock pins on a macro tree of their own, ahead of the registers. Their
+# pins are taken off the clock before the tree and joined to the register tree after it.
+set clock(sram_pins) {fakeram7_64x256/clk fakeram_256x64/clk}
+
+# Hold repair keeps 10 ps in hand, since flat timing across both levels reads hold up to 6 ps worse
+# than the slice alone.
+set clock(hold_margin) 10
