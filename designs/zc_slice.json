@@ -40,7 +40,32 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "zc_slice_tb",
+    "files": [
+      "tb/zc_bench_pkg.sv",
+      "tb/zc_rop_agent.sv",
+      "tb/zc_l2_model.sv",
+      "tb/zc_slice_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2",
+      "+test=raw +seed=3",
+      "+test=r1",
+      "+test=r2 +seed=4",
+      "+test=latency +seed=5",
+      "+test=late_writes +seed=6",
+      "+test=held_read +seed=7",
+      "+test=reset +seed=8",
+      "+test=random_start +seed=9 +verilator+rand+reset+2 +verilator+seed+9"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/zc_ref.py",
   "macros": [
