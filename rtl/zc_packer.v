@@ -26,10 +26,10 @@ module zc_packer (
     output reg  [127:0]  sw_wr_data,
     output reg  [27:0]   sw_wr_addr,
     output reg           sw_wr_last,
+    output reg           sw_wr_tile_last,
 
     output wire          pack_valid,
-    output wire [1:0]    pack_code,
-    output wire [2:0]    pack_sectors
+    output wire [1:0]    pack_code
 );
 
     // Compact the residuals to the tile width
@@ -102,6 +102,7 @@ module zc_packer (
     reg [127:0]  skid_data;
     reg [27:0]   skid_address;
     reg          skid_last;
+    reg          skid_tile_last;
 
     wire pop = sw_wr_valid & sw_wr_ready;
     wire push = buffer_valid & ~skid_valid;
@@ -212,7 +213,6 @@ module zc_packer (
 
     assign pack_valid = load;
     assign pack_code = stage_raw ? 2'd0 : stage_sectors;
-    assign pack_sectors = stage_raw ? 3'd6 : {1'b0, stage_sectors};
 
     // Pick the next beat from the buffer
     reg [127:0] push_data;
@@ -250,15 +250,18 @@ module zc_packer (
             sw_wr_data <= skid_data;
             sw_wr_addr <= skid_address;
             sw_wr_last <= skid_last;
+            sw_wr_tile_last <= skid_tile_last;
         end else if (push & (~sw_wr_valid | pop)) begin
             sw_wr_data <= push_data;
             sw_wr_addr <= buffer_address;
             sw_wr_last <= buffer_beat[0];
+            sw_wr_tile_last <= push_last;
         end
         if (push & sw_wr_valid & ~pop) begin
             skid_data <= push_data;
             skid_address <= buffer_address;
             skid_last <= buffer_beat[0];
+            skid_tile_last <= push_last;
         end
     end
 

@@ -36,6 +36,7 @@ module zc_slice #(
     output wire [27:0]  sw_wr_addr,
     output wire         sw_wr_last,
     input  wire [7:0]   sw_wr_done,
+    input  wire [1:0]   interleave,
 
     output wire         sw_rd_valid,
     input  wire         sw_rd_ready,
@@ -54,9 +55,11 @@ module zc_slice #(
     wire scan_in_unused = ^scan_in;
 
     reg [2:0] slice_id_q;
+    reg [1:0] interleave_q;
 
     always @(posedge clk) begin
         slice_id_q <= slice_id;
+        interleave_q <= interleave;
     end
 
     // Eviction input and configuration
@@ -175,49 +178,54 @@ module zc_slice #(
     wire        rdq_probe_hit;
     wire        pack_valid;
     wire [1:0]  pack_code;
-    wire [2:0]  pack_sectors;
+    wire        sw_wr_tile_last;
 
     zc_packer u_packer (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .out_valid      (fit_valid),
-        .out_ready      (fit_ready),
-        .out_tile       (fit_tile),
-        .out_raw        (fit_raw),
-        .out_planes     (fit_planes),
-        .out_width      (fit_width),
-        .out_coef       (fit_coef),
-        .out_index      (fit_index),
-        .out_residual   (fit_residual),
-        .out_data       (fit_data),
-        .cfg_base       (cfg_base),
-        .slice_id       (slice_id_q),
-        .rdq_probe_tile (rdq_probe_tile),
-        .rdq_probe_hit  (rdq_probe_hit),
-        .sw_wr_valid    (sw_wr_valid),
-        .sw_wr_ready    (sw_wr_ready),
-        .sw_wr_data     (sw_wr_data),
-        .sw_wr_addr     (sw_wr_addr),
-        .sw_wr_last     (sw_wr_last),
-        .pack_valid     (pack_valid),
-        .pack_code      (pack_code),
-        .pack_sectors   (pack_sectors)
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .out_valid       (fit_valid),
+        .out_ready       (fit_ready),
+        .out_tile        (fit_tile),
+        .out_raw         (fit_raw),
+        .out_planes      (fit_planes),
+        .out_width       (fit_width),
+        .out_coef        (fit_coef),
+        .out_index       (fit_index),
+        .out_residual    (fit_residual),
+        .out_data        (fit_data),
+        .cfg_base        (cfg_base),
+        .slice_id        (slice_id_q),
+        .rdq_probe_tile  (rdq_probe_tile),
+        .rdq_probe_hit   (rdq_probe_hit),
+        .sw_wr_valid     (sw_wr_valid),
+        .sw_wr_ready     (sw_wr_ready),
+        .sw_wr_data      (sw_wr_data),
+        .sw_wr_addr      (sw_wr_addr),
+        .sw_wr_last      (sw_wr_last),
+        .sw_wr_tile_last (sw_wr_tile_last),
+        .pack_valid      (pack_valid),
+        .pack_code       (pack_code)
     );
 
-    // Write completions
-    wire [9:0] pack_target;
+    // Write completions per L2 port
+    wire [5:0] pack_sequence;
+    wire [9:0] pack_target = {4'd0, pack_sequence};
     wire [9:0] update_target;
     wire       update_reached;
+    wire       update_target_unused = ^update_target[9:6];
 
     zc_wr_tracker u_wr_tracker (
-        .clk           (clk),
-        .rst_n         (rst_n),
-        .sw_wr_done    (sw_wr_done),
-        .load_valid    (pack_valid),
-        .load_sectors  (pack_sectors),
-        .load_target   (pack_target),
-        .check_target  (update_target),
-        .check_reached (update_reached)
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .interleave      (interleave_q),
+        .sw_wr_done      (sw_wr_done),
+        .write_valid     (sw_wr_valid & sw_wr_ready & sw_wr_last),
+        .write_address   (sw_wr_addr[11:0]),
+        .write_tile_last (sw_wr_tile_last),
+        .load_valid      (pack_valid),
+        .load_sequence   (pack_sequence),
+        .check_sequence  (update_target[5:0]),
+        .check_reached   (update_reached)
     );
 
     // Eviction queue

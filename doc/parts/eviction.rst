@@ -14,7 +14,7 @@ module              contents
 ``zc_ev_staging``   two ``zc_sram_64x256``, slot bookkeeping, loader to the fitter
 ``zc_ev_queue``     32-entry eviction queue, fill probe, size-code update issue
 ``zc_packer``       stream network, 1,536-bit stream buffer, ``sw_wr`` output
-``zc_wr_tracker``   running counts of sector writes and completions
+``zc_wr_tracker``   per-port completion credits, 32 tile records of port counts
 ``zc_size_table``   two ``zc_sram_256x64`` banks, read-modify-write, lookups, sweep
 ``zc_slice``        slice top with the fitter and the fill path
 =================== ==================================================================
@@ -90,7 +90,7 @@ field       bits   meaning
 =========== ====== ==========================================================
 tile        13     written when the tile's first beat enters staging
 code        2      size code, written when the tile enters the stream buffer
-target      10     write count through the tile's last sector
+target      10     tile's sequence number in pack order (low 6 bits used)
 valid       1      the entry counts for the probe
 packed      1      code and target are written and the update is not yet issued
 =========== ====== ==========================================================
@@ -143,19 +143,47 @@ eviction queue blocks every new fill of it at the fill side's queue check.
 Write tracker
 ~~~~~~~~~~~~~
 
-The tracker registers ``sw_wr_done`` at the pins and adds the number of high
-bits to a 10-bit completion count. When a tile enters the stream buffer its
-queue entry records the running write count through its last sector. The
-entry's size-code update is offered to the size table once the completion
-count has reached that target (the counts are compared by the sign of their
-difference, which is exact while fewer than 512 writes separate them). At
-most 32 tiles of at most 6 sectors are in the queue, so 192 writes at most.
+The tracker finds the L2 port of each sector write from its address and the
+slice's ``interleave`` input, using the interleave table of the interface
+specification (Switch). Completions of one port arrive in the order of this
+slice's writes to that port, so a port has finished a given write once it has
+reported as many completions as the slice had written to it up to that write.
 
-Note that the count proves the tile's own writes done only if this slice's
-completions arrive in the order of its writes. The switch keeps order for
-each L2 port but not between ports, so a later tile's write to a fast port
-can be counted before an earlier tile's write to a slow one. See Open
-points.
+Tiles are numbered in pack order (6 bits, modulo 64), and the number is
+stored as the queue entry's target. While a tile's sectors leave the pins
+the tracker counts its writes to each port (3 bits a port). After its last
+sector it writes these counts to a record, one of 32 used in order. The
+packer marks the last sector of a tile for this purpose.
+
+The oldest tile that is not yet complete is checked against eight 9-bit
+credits, one for each port. Each credit adds the port's completions and
+subtracts the port's writes through that tile, so it is negative exactly
+while one of those writes is outstanding. The tile's record is subtracted in
+one cycle. The tile is complete in a later cycle in which no credit is
+negative, and then the next record is loaded. A tile therefore waits for
+every earlier write on every port, which includes the ports that it used.
+The check takes two cycles a tile, which is as fast as one-sector tiles
+arrive.
+
+=================== ===== ==================================================
+register            bits  use
+=================== ===== ==================================================
+pack count          6     number of the next tile to enter the stream buffer
+issue count         6     tiles whose last write has left the pins
+complete count      6     tiles whose writes are all done
+credit (8)          9     completions minus writes through the checked tile
+tile writes         24    writes of the tile on the pins, 3 bits a port
+record (32)         24    one tile's writes per port
+=================== ===== ==================================================
+
+A tile's update may be issued when its number differs from the complete
+count. Updates are issued in order, so the tile at the update pointer is
+either complete or the oldest incomplete tile. At most 32 tiles of at most
+6 sectors are in the queue, so a credit stays within 192 writes either side
+of zero and 9 bits are enough. ``sw_wr_done`` and each accepted write are
+registered in the tracker before they change a credit or a count, which
+keeps ``sw_wr_ready`` off these paths. No adder in the tracker is wider than
+9 bits.
 
 Size table
 ~~~~~~~~~~
@@ -243,8 +271,10 @@ Verification
 The testbench ``tb/unit/zc_evict_tb.sv`` instantiates the eviction side
 with ``zc_fitter`` and wires it as ``zc_slice`` does. It drives the fill
 side's probe, lookup and ``fill_lookups_pending`` signals itself, and models
-L2 with random ``sw_wr_ready`` stalls and delayed completions on random
-``sw_wr_done`` bits. You build it with Verilator from the top of the
+L2 with random ``sw_wr_ready`` stalls. Each write goes to the port that the
+interleave setting selects, and each port returns its completions in order
+with a latency of its own, drawn again every 40 cycles, so completions leave
+the ports out of write order. You build it with Verilator from the top of the
 repository, giving the testbench, the eviction-side RTL, the fitter and the
 macro models, and run it there so that it finds ``tests/cases``.
 
@@ -252,13 +282,16 @@ macro models, and run it there so that it finds ``tests/cases``.
 plusarg                   effect
 ========================= =========================================================
 ``+fit_stall=N``          the behavioural stand-in drops ``load_ready`` in N % of cycles
-``+done_per_port``        completions in order per L2 port only, not in write order
+``+interleave=N``         interleave setting 0 to 3 (default 0)
+``+done_in_order``        completions in the order of the writes across all ports
 ``+verilator+seed+N``     random seed
 ========================= =========================================================
 
 The testbench checks the address and data of every sector write against
-``tests/cases``, the order of size-code updates and that each one waits for
-all of its tile's completions, the queue probe in every cycle against a
+``tests/cases``, the order of size-code updates, and that each update is
+accepted by the size table only after all of its tile's writes and every
+earlier write to the ports it used have been reported done. It also checks
+the queue probe in every cycle against a
 model of the queue, background lookups of settled tiles while updates of
 neighbouring tiles run, and the table contents read back through the lookup
 port after each phase.
@@ -280,23 +313,19 @@ Results
 ~~~~~~~
 
 The testbench was run with ``zc_fitter`` and with a behavioural stand-in
-for it that can stall ``load_ready``.
+for it that can stall ``load_ready``, with completions in order per port.
 
-======================= ============== ======= ==============================================
-fitter                  option         seeds   result
-======================= ============== ======= ==============================================
-``zc_fitter``           none           1 to 4  pass, 6.00 cycles a tile, 360 beats in 360 to 363 cycles
-stand-in                0 % stalls     1 to 6  pass, 6.00 cycles a tile, 360 beats in 360 cycles
-stand-in                30 % stalls    1 to 6  pass (rate checks skipped)
-``zc_fitter``           per-port order 1       fails, 84 size codes written before their tile's writes
-======================= ============== ======= ==============================================
+======================= ============== ========== ======= ==============================================
+fitter                  option         interleave seeds   result
+======================= ============== ========== ======= ==============================================
+``zc_fitter``           none           0 to 3     1 to 4  pass, 6.00 cycles a tile, 360 beats in 360 to 363 cycles
+stand-in                0 % stalls     0 to 3     1 to 3  pass, 6.00 cycles a tile, 360 beats in 360 cycles
+stand-in                30 % stalls    0 to 3     1 to 3  pass (rate checks skipped)
+``zc_fitter``           issue order    0, 3       1       pass
+======================= ============== ========== ======= ==============================================
 
-Open points
------------
-
-Completion counting is not exact when completions return out of write order
-across L2 ports, which the switch allows. The ``+done_per_port`` run shows
-it within a few hundred cycles (for example a three-sector tile whose code is
-written with two of its writes done). An exact count needs the port of each
-write, which the slice could form from its address if it received the
-switch's interleave setting, and then compare per-port counts.
+With the previous tracker, which compared a single count of completions
+with the running write count, every run with completions in order per port
+fails. Between 185 and 304 size codes were issued early in each run (for
+example tile 185 with 2 of its 3 writes done), and the runs in issue order
+pass.

@@ -23,6 +23,7 @@ module zc_evict_tb;
     wire [27:0]  sw_wr_addr;
     wire         sw_wr_last;
     reg  [7:0]   sw_wr_done = 8'd0;
+    reg  [1:0]   interleave = 2'd0;
 
     // Fill side, driven by the bench
     reg          fill_pending = 1'b0;
@@ -70,8 +71,9 @@ module zc_evict_tb;
     wire [1535:0] fit_data;
     wire         pack_valid;
     wire [1:0]   pack_code;
-    wire [2:0]   pack_sectors;
-    wire [9:0]   pack_target;
+    wire         sw_wr_tile_last;
+    wire [5:0]   pack_sequence;
+    wire [9:0]   pack_target = {4'd0, pack_sequence};
     wire [9:0]   update_target;
     wire         update_reached;
     wire         upd_valid;
@@ -121,14 +123,16 @@ module zc_evict_tb;
         .cfg_base (cfg_base), .slice_id (SLICE),
         .rdq_probe_tile (rdq_probe_tile), .rdq_probe_hit (rdq_probe_hit),
         .sw_wr_valid (sw_wr_valid), .sw_wr_ready (sw_wr_ready), .sw_wr_data (sw_wr_data),
-        .sw_wr_addr (sw_wr_addr), .sw_wr_last (sw_wr_last),
-        .pack_valid (pack_valid), .pack_code (pack_code), .pack_sectors (pack_sectors)
+        .sw_wr_addr (sw_wr_addr), .sw_wr_last (sw_wr_last), .sw_wr_tile_last (sw_wr_tile_last),
+        .pack_valid (pack_valid), .pack_code (pack_code)
     );
 
     zc_wr_tracker u_wr_tracker (
-        .clk (clk), .rst_n (rst_n), .sw_wr_done (sw_wr_done),
-        .load_valid (pack_valid), .load_sectors (pack_sectors), .load_target (pack_target),
-        .check_target (update_target), .check_reached (update_reached)
+        .clk (clk), .rst_n (rst_n), .interleave (interleave), .sw_wr_done (sw_wr_done),
+        .write_valid (sw_wr_valid & sw_wr_ready & sw_wr_last), .write_address (sw_wr_addr[11:0]),
+        .write_tile_last (sw_wr_tile_last),
+        .load_valid (pack_valid), .load_sequence (pack_sequence),
+        .check_sequence (update_target[5:0]), .check_reached (update_reached)
     );
 
     zc_ev_queue u_ev_queue (
@@ -335,27 +339,46 @@ module zc_evict_tb;
         end
     end
 
+    // L2 port of a sector, as the switch routes it
+    function automatic int l2_port(input bit [27:0] address);
+        bit [2:0] port;
+        case (interleave)
+            2'd0: port = address[2:0];
+            2'd1: port = address[5:3];
+            2'd2: port = address[2:0] ^ address[5:3];
+            default: port = address[2:0] ^ address[5:3] ^ address[8:6] ^ address[11:9];
+        endcase
+        l2_port = int'(port);
+    endfunction
+
     // Sector write checker and L2 completion model
     int   write_index = 0;
     int   write_sector = 0;
     int   write_beat = 0;
     int   sectors_written = 0;
-    int   done_reported[int];
     int   wr_stall_percent = 0;
     int   done_delay_max = 12;
-    longint done_due[$];
-    int   done_eviction[$];
-    int   done_port[$];
-    int   done_order_per_port = 0;
+    int   done_in_order = 0;
     longint first_write_cycle = -1;
     longint last_write_cycle = -1;
     int   write_idle_cycles = 0;
-    bit   [127:0] low_half;
-    bit   [27:0] low_address;
+
+    // Writes waiting at each L2 port, oldest first
+    longint port_due[8][$];
+    int     port_eviction[8][$];
+    int     port_write[8][$];
+    int     port_latency[8];
+    int     done_owner[8][$];
+    int     write_count = 0;
+    int     next_done_write = 0;
+
+    // Per-port counts at the tile's last write, and the ports it used
+    int     port_issued[8];
+    int     tile_port_target[int][8];
+    bit [7:0] tile_ports[int];
 
     always @(posedge clk) begin
         bit [7:0] bits;
-        int used;
         if (!rst_n) begin
             sw_wr_done <= 8'd0;
         end else begin
@@ -379,12 +402,19 @@ module zc_evict_tb;
                         fail($sformatf("tile %0d sector %0d beat %0d data mismatch", item.tile, write_sector, write_beat));
                     end
                     if (write_beat == 1) begin
-                        done_due.push_back(cycle + longint'($urandom_range(done_delay_max)) + 1);
-                        done_eviction.push_back(item.id);
-                        done_port.push_back(int'(sw_wr_addr[2:0]));
+                        int port;
+                        port = l2_port(sw_wr_addr);
+                        port_due[port].push_back(cycle + longint'(port_latency[port]) + longint'($urandom_range(3)));
+                        port_eviction[port].push_back(item.id);
+                        port_write[port].push_back(write_count);
+                        write_count++;
+                        port_issued[port]++;
+                        if (!tile_ports.exists(item.id)) tile_ports[item.id] = 8'd0;
+                        tile_ports[item.id][port] = 1'b1;
                         sectors_written++;
                         write_beat = 0;
                         if (write_sector == item.sectors - 1) begin
+                            for (int p = 0; p < 8; p++) tile_port_target[item.id][p] = port_issued[p];
                             write_sector = 0;
                             void'(expect_queue.pop_front());
                             write_index++;
@@ -398,31 +428,74 @@ module zc_evict_tb;
             end
             sw_wr_ready <= ($urandom_range(99) >= wr_stall_percent);
 
-            // Report due completions, in issue order or in order per port only
+            // Give every port its own latency, drawn again from time to time
+            if (cycle % 40 == 0) begin
+                for (int p = 0; p < 8; p++) port_latency[p] = 1 + $urandom_range(done_delay_max);
+            end
+
+            // Complete due writes in order per port, or in issue order
             bits = 8'd0;
-            used = 0;
-            for (int i = 0; i < done_due.size() && used < 8; i++) begin
-                bit blocked;
-                blocked = 0;
-                for (int j = 0; j < i; j++) begin
-                    if (done_order_per_port == 0 || done_port[j] == done_port[i]) blocked = 1;
+            for (int n = 0; n < 8; n++) begin
+                int pick;
+                pick = -1;
+                for (int p = 0; p < 8; p++) begin
+                    if (!bits[p] && port_due[p].size() > 0 && port_due[p][0] <= cycle) begin
+                        if (!done_in_order || port_write[p][0] == next_done_write) pick = p;
+                    end
                 end
-                if (!blocked && done_due[i] <= cycle && !bits[done_port[i]]) begin
-                    bits[done_port[i]] = 1'b1;
-                    used++;
-                    done_reported[done_eviction[i]] = (done_reported.exists(done_eviction[i]) ? done_reported[done_eviction[i]] : 0) + 1;
-                    done_due.delete(i);
-                    done_eviction.delete(i);
-                    done_port.delete(i);
-                    i--;
+                if (pick >= 0) begin
+                    bits[pick] = 1'b1;
+                    void'(port_due[pick].pop_front());
+                    done_owner[pick].push_back(port_eviction[pick].pop_front());
+                    void'(port_write[pick].pop_front());
+                    next_done_write++;
                 end
             end
             sw_wr_done <= bits;
         end
     end
 
+    // Completions on the pins, counted in the cycle the tracker samples them
+    int done_reported[int];
+    int port_done[8];
+
     // Size-code updates: order, code, and every write reported done first
     int update_index = 0;
+    int accept_index = 0;
+    int early_updates = 0;
+
+    always @(posedge clk) begin
+        if (rst_n && upd_valid && upd_ready) begin
+            item_t item;
+            int done;
+            item = evictions[accept_index];
+            done = done_reported.exists(item.id) ? done_reported[item.id] : 0;
+            if (done != item.sectors) begin
+                early_updates++;
+                fail($sformatf("tile %0d size code issued with %0d of %0d writes done", item.tile, done, item.sectors));
+            end else begin
+                for (int p = 0; p < 8; p++) begin
+                    if (tile_ports[item.id][p] && port_done[p] < tile_port_target[item.id][p]) begin
+                        early_updates++;
+                        fail($sformatf("tile %0d size code issued with an earlier write to port %0d not done", item.tile, p));
+                    end
+                end
+            end
+            tile_ports.delete(item.id);
+            tile_port_target.delete(item.id);
+            accept_index++;
+        end
+        if (rst_n) begin
+            for (int p = 0; p < 8; p++) begin
+                if (sw_wr_done[p]) begin
+                    int id;
+                    id = done_owner[p].pop_front();
+                    done_reported[id] = (done_reported.exists(id) ? done_reported[id] : 0) + 1;
+                    port_done[p]++;
+                end
+            end
+        end
+    end
 
     always @(posedge clk) begin
         if (rst_n && u_size_table.upd_done) begin
@@ -434,10 +507,6 @@ module zc_evict_tb;
             end
             if (int'(u_size_table.update_code) != item.code) begin
                 fail($sformatf("tile %0d size code %0d, expected %0d", item.tile, u_size_table.update_code, item.code));
-            end
-            if (!done_reported.exists(item.id) || done_reported[item.id] != item.sectors) begin
-                fail($sformatf("tile %0d size code written with %0d of %0d writes done", item.tile,
-                               done_reported.exists(item.id) ? done_reported[item.id] : 0, item.sectors));
             end
             table_model[int'(item.tile)] = item.code;
             queued_count[int'(item.tile)]--;
@@ -551,8 +620,10 @@ module zc_evict_tb;
         $readmemh("tests/cases/edge.expect.hex", expect_edge);
 
         if (!$value$plusargs("fit_stall=%d", fitter_stall)) fitter_stall = 0;
-        if ($test$plusargs("done_per_port")) done_order_per_port = 1;
-        $display("fitter stalls %0d%%, completions %s", fitter_stall, done_order_per_port ? "in order per port only" : "in issue order");
+        if ($test$plusargs("done_in_order")) done_in_order = 1;
+        if (!$value$plusargs("interleave=%d", interleave)) interleave = 2'd0;
+        $display("fitter stalls %0d%%, interleave %0d, completions %s", fitter_stall, interleave,
+                 done_in_order ? "in issue order" : "in order per port, random latency a port");
 
         // Reset, then the sweep after reset
         repeat (10) @(posedge clk);
@@ -688,6 +759,7 @@ module zc_evict_tb;
         end
 
         $display("[%0d] %0d probe checks (%0d hits), %0d size updates, %0d sectors", cycle, probe_checks, probe_hits, updates_seen, sectors_written);
+        $display("[%0d] %0d size codes issued before their writes were done", cycle, early_updates);
         if (errors == 0) $display("PASS");
         else $display("FAIL: %0d errors", errors);
         $finish;
