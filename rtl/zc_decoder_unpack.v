@@ -5,7 +5,7 @@ module zc_decoder_unpack (
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [683:0] stream,
     /* verilator lint_on UNUSEDSIGNAL */
-    output wire [287:0] coef,
+    output wire [479:0] coef,
     output reg  [127:0] index,
     output reg  [255:0] residual
 );
@@ -13,12 +13,18 @@ module zc_decoder_unpack (
     genvar k;
     integer i;
 
-    // Plane coefficients, low 24 bits of each gradient
+    // Plane coefficients and triple gradients, modulo 2^24
     generate
         for (k = 0; k < 4; k = k + 1) begin : g_plane
-            assign coef[72*k+23:72*k]    = stream[74*k+27:74*k+4];
-            assign coef[72*k+47:72*k+24] = stream[74*k+51:74*k+28];
-            assign coef[72*k+71:72*k+48] = stream[74*k+76:74*k+53];
+            wire [23:0] z0   = stream[74*k+27:74*k+4];
+            wire [23:0] dzdx = stream[74*k+51:74*k+28];
+            wire [23:0] dzdy = stream[74*k+76:74*k+53];
+
+            assign coef[120*k+23:120*k]     = z0;
+            assign coef[120*k+47:120*k+24]  = dzdx;
+            assign coef[120*k+71:120*k+48]  = dzdy;
+            assign coef[120*k+95:120*k+72]  = dzdx + {dzdx[22:0], 1'b0};
+            assign coef[120*k+119:120*k+96] = dzdy + {dzdy[22:0], 1'b0};
         end
     endgenerate
 

@@ -13,8 +13,11 @@ module zc_fill_gather (
     output wire         head_pop,
 
     input  wire [15:0]  full,
+    input  wire         sector_done,
+    input  wire [3:0]   sector_done_tag,
     output wire [3:0]   read_entry,
     input  wire [255:0] read_data,
+    input  wire         raw_busy,
     input  wire         raw_read_valid,
     input  wire [3:0]   raw_read_entry,
     output wire [2:0]   entries_freed,
@@ -54,32 +57,46 @@ module zc_fill_gather (
 
     assign head_pop = tile_take;
 
-    // Full flags of the tile's entries
-    reg [5:0] window;
+    // Full flags of the tile's entries, with the sector completing now
+    wire [15:0] full_soon = full | ({15'd0, sector_done} << sector_done_tag);
+    reg  [5:0]  window;
     integer j;
 
     always @(*) begin
         for (j = 0; j < 6; j = j + 1) begin
-            window[j] = full[tile_first + j[3:0]];
+            window[j] = full_soon[tile_first + j[3:0]];
         end
     end
 
     // Pick one full sector not yet copied
+    // The pick is registered and read the next cycle, which a raw tile in the decoder would need.
     wire [2:0] needed = (sectors == 2'd1) ? 3'b001 :
                         (sectors == 2'd2) ? 3'b011 : 3'b111;
     wire [2:0] candidate = window[2:0] & ~gathered & needed &
-                           {3{loaded & ~tile_raw & ~raw_read_valid}};
+                           {3{loaded & ~tile_raw & ~raw_busy}};
     wire [1:0] pick = candidate[0] ? 2'd0 :
                       candidate[1] ? 2'd1 : 2'd2;
-    wire       copy = |candidate;
 
-    assign read_entry = raw_read_valid ? raw_read_entry :
-                        tile_first + {2'b00, pick};
+    reg       copy;
+    reg [1:0] copy_sector;
+    reg [3:0] copy_entry;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            copy <= 1'b0;
+        end else begin
+            copy <= |candidate;
+        end
+        copy_sector <= pick;
+        copy_entry  <= tile_first + {2'b00, pick};
+    end
+
+    assign read_entry = copy ? copy_entry : raw_read_entry;
 
     always @(posedge clk) begin
         if (!rst_n || tile_take) begin
             gathered <= 3'b000;
-        end else if (copy) begin
+        end else if (|candidate) begin
             gathered <= gathered | (3'b001 << pick);
         end
     end
@@ -94,7 +111,7 @@ module zc_fill_gather (
 
             zc_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (copy & (pick == INDEX)),
+                .enable      (copy & (copy_sector == INDEX)),
                 .test_enable (scan_en),
                 .gated_clk   (clk_sector)
             );
@@ -108,7 +125,18 @@ module zc_fill_gather (
     endgenerate
 
     // Tile ready for the decoder
-    wire complete = tile_raw ? (&window) : ((gathered | ~needed) == 3'b111);
+    // The raw check is registered to keep the entry decode off the take path.
+    reg raw_complete;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            raw_complete <= 1'b0;
+        end else begin
+            raw_complete <= loaded & (&window);
+        end
+    end
+
+    wire complete = tile_raw ? raw_complete : (((gathered | ~needed) == 3'b111) & ~copy);
 
     assign tile_ready = loaded & complete;
 

@@ -72,6 +72,7 @@ module zc_fill_path (
     wire         tile_take;
     wire         space_ok;
 
+    wire         raw_busy;
     wire         raw_read_valid;
     wire [3:0]   raw_read_entry;
     wire         beat_valid;
@@ -146,9 +147,12 @@ module zc_fill_path (
         .head_kind      (head_kind),
         .head_tag       (head_tag),
         .head_pop       (head_pop),
-        .full           (full),
+        .full            (full),
+        .sector_done     (sector_done),
+        .sector_done_tag (sector_done_tag),
         .read_entry     (read_entry),
         .read_data      (read_data),
+        .raw_busy       (raw_busy),
         .raw_read_valid (raw_read_valid),
         .raw_read_entry (raw_read_entry),
         .entries_freed  (entries_freed),
@@ -172,6 +176,7 @@ module zc_fill_path (
         .stream         (stream),
         .space_ok       (space_ok),
         .tile_take      (tile_take),
+        .raw_busy       (raw_busy),
         .raw_read_valid (raw_read_valid),
         .raw_read_entry (raw_read_entry),
         .read_data      (read_data),

@@ -46,6 +46,7 @@ module zc_fill_request (
 );
 
     localparam DEPTH = 8;
+    localparam [3:0] ROOM_LIMIT = DEPTH - 1;
 
     integer i;
 
@@ -86,10 +87,21 @@ module zc_fill_request (
     reg [3:0] issue;
     reg [3:0] head;
 
-    wire [3:0] occupied = tail - head;
+    // Room for one more request, counting the pin register as full
+    wire [3:0] tail_next = tail + {3'd0, pin_valid};
+    wire [3:0] head_next = head + {3'd0, head_pop};
+    wire [3:0] occupied_next = tail_next - head_next;
+    reg        room;
 
-    assign rop_fill_req_ready = rst_n & ~sweep_busy & ~fill_hold &
-                                ({1'b0, occupied} + {4'd0, pin_valid} < DEPTH);
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            room <= 1'b0;
+        end else begin
+            room <= occupied_next < ROOM_LIMIT;
+        end
+    end
+
+    assign rop_fill_req_ready = rst_n & ~sweep_busy & ~fill_hold & room;
 
     assign fill_lookups_pending = pin_valid | (answered != tail);
 
@@ -131,14 +143,12 @@ module zc_fill_request (
 
     // Sector reservation at the oldest coded request
     reg  [4:0] allocated;
-    reg  [4:0] released;
+    reg  [4:0] entries_free;
     reg  [2:0] read_left;
 
     wire [2:0] issue_slot = issue[2:0];
     wire [3:0] issue_code = entry_code[issue_slot];
     wire [2:0] issue_count = (issue_code == 4'd0) ? 3'd6 : issue_code[2:0];
-    wire [4:0] entries_used = allocated - released;
-    wire [4:0] entries_free = 5'd16 - entries_used;
     wire       reserve = (issue != answered) & ~sw_rd_valid &
                          (entries_free >= {2'b00, issue_count});
 
@@ -199,7 +209,7 @@ module zc_fill_request (
             issue         <= 4'd0;
             head          <= 4'd0;
             allocated     <= 5'd0;
-            released      <= 5'd0;
+            entries_free  <= 5'd16;
             entry_pending <= {DEPTH{1'b0}};
         end else begin
             if (pin_valid) begin
@@ -217,13 +227,14 @@ module zc_fill_request (
                 issue     <= issue + 4'd1;
                 allocated <= allocated + {2'b00, issue_count};
             end
+            entries_free <= entries_free + {2'b00, entries_freed} -
+                            (reserve ? {2'b00, issue_count} : 5'd0);
             if (sector_done & done_all) begin
                 entry_pending[done_slot] <= 1'b0;
             end
             if (head_pop) begin
                 head <= head + 4'd1;
             end
-            released <= released + {2'b00, entries_freed};
         end
     end
 
