@@ -235,6 +235,7 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
     set length 0
     set last ""
     set ending "none"
+    set strays {}
     while {1} {
         set stops [next_stops $net]
         if {[llength $stops] != 1} {
@@ -247,6 +248,10 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
             break
         }
         incr length
+        if {$last ne "" && [regexp $scan(sync_first) [$last getName]]
+            && [$what getName] ne [regsub $scan(sync_first) [$last getName] $scan(sync_second)]} {
+            lappend strays [$last getName]
+        }
         set last $what
         set net [[$what findITerm QN] getNet]
         if {$length > $flops} {
@@ -256,7 +261,9 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
     }
     set good_end [expr {$ending eq "scan_out\[$chain\]"}]
     set sync_end [expr {$last ne "" && [regexp $scan(sync_first) [$last getName]]}]
-    check "chain $chain" [expr {$good_end && !$sync_end}] "$length flops, ends at $ending[expr {$sync_end ? " on a synchronizer's first stage" : ""}]"
+    check "chain $chain" [expr {$good_end && !$sync_end && ![llength $strays]}] \
+        "$length flops, ends at $ending[expr {$sync_end ? " on a synchronizer's first stage" : ""}],\
+        first stages ahead of another flop: [llength $strays]"
     lappend lengths $length
     incr stitched $length
 }

@@ -137,8 +137,9 @@ west to east, one chain each (``scan_in[n]`` to ``scan_out[n]``). A chain runs
 up the west half of its strip and down the east half in 5.4 um bands, each
 band the other way round, so that it starts and ends near the scan pins on
 the south edge. The chains differ by one flop at most. A synchronizer's first
-stage (a register named ``meta``) is kept right ahead of its second stage, so
-it feeds nothing else and never ends a chain. The slice has no synchronizer
+stage (register ``meta`` of a ``zc_sync`` instance, whose names end in
+``sync``) is kept right ahead of its second stage (``q``), so it feeds nothing
+else and never ends a chain. The slice has no synchronizer
 today, but the top's flow uses the same script.
 
 Each chain shifts through QN, so a bit is inverted at every flop. A shift
@@ -204,8 +205,8 @@ and the settings. It fails if any of these does not hold:
 - the signal layers lie within M1 to M6, and no pin or strap is above M6;
 - every flop is a scan flop, four chains run from ``scan_in[n]`` to
   ``scan_out[n]`` through buffers and inverters only, they hold every scan flop
-  and differ by one flop at most, and none ends on a synchronizer's first
-  stage.
+  and differ by one flop at most, and a synchronizer's first stage is always
+  followed by its own second stage, never by another flop or ``scan_out``.
 
 To see it fail, rotate one macro in a copy of the DEF and check the copy (the
 sizing record stays the same):

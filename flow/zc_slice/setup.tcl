@@ -50,8 +50,10 @@ set place(density) 0.70
 # Scan
 set scan(chains)      4
 set scan(band)        5.4
-set scan(sync_first)  {\.meta\[}
-set scan(sync_second) {.q[}
+# Synchronizer stages: the meta and q registers of an instance named *sync, with the brackets that
+# the database escapes
+set scan(sync_first)  {(sync)\.meta(?=\\?\[)}
+set scan(sync_second) {\1.q}
 
 # Placement repair
 set repair(setup_margin)    0
