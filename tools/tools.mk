@@ -3,7 +3,6 @@
 # Thread counts
 SYNTH_THREADS := 8
 PNR_THREADS   := 8
-SIM_THREADS   := 4
 
 # Synthesis: $(call synthesize,LEVEL,OUT,FILES,PARAMETERS)
 SYNTH := gatesyn
