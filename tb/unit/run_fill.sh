@@ -8,7 +8,7 @@ seed="${1:-1}"
 mkdir -p "$build"
 
 echo "fill testbench: building in $build"
-verilator --binary --timing -j 4 -Wno-fatal \
+verilator --binary --timing -j 4 -Wno-fatal --x-initial unique --x-assign unique \
     --top-module zc_fill_tb -Mdir "$build/obj" -o zc_fill_tb \
     "$root/tb/unit/zc_fill_tb.sv" \
     "$root/rtl/zc_fill_path.v" \
@@ -26,5 +26,7 @@ verilator --binary --timing -j 4 -Wno-fatal \
     "$root/models/ICGx1_ASAP7_75t_R.v" \
     > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
 
+# Start every register from a random value
 echo "fill testbench: running seed $seed"
-"$build/obj/zc_fill_tb" +seed="$seed" +cases="$root/tests/cases" | tee "$build/run_$seed.log"
+"$build/obj/zc_fill_tb" +seed="$seed" +cases="$root/tests/cases" \
+    +verilator+rand+reset+2 +verilator+seed+"$seed" | tee "$build/run_$seed.log"
