@@ -10,19 +10,18 @@ tools that run each step, and their versions, are listed in ``tools/``.
 Stages
 ------
 
-=============== ============================ ==========================================
-stage           script                       result in ``build/zc_slice/``
-=============== ============================ ==========================================
-synthesis       ``tools/synth.tcl``          ``synth/zc_slice.v``, ``synth/cells.rpt``
-floorplan       ``flow/lib/floorplan.tcl``   ``floorplan.odb``: core, macros, taps, pins,
-                (``flow/zc_slice/``          power grid
-                ``floorplan.tcl``)
-scan swap       ``flow/lib/scan_swap.tcl``   ``scan_swap.odb``: every flop a scan flop
-global place    ``flow/lib/global_place.tcl`` ``global_place.odb``
-scan stitch     ``flow/lib/scan_stitch.tcl`` ``scan_stitch.odb``: four chains
-repair          ``flow/lib/repair.tcl``      ``repair.odb``: port buffers, slew, setup
-detailed place  ``flow/lib/place.tcl``       ``place.odb``, ``place.def``
-=============== ============================ ==========================================
+=============== ================================ ============================================
+stage           script                           result in ``build/zc_slice/``
+=============== ================================ ============================================
+synthesis       ``tools/synth.tcl``              ``synth/zc_slice.v``, ``synth/cells.rpt``
+floorplan       ``flow/lib/floorplan.tcl`` with  ``floorplan.odb``: core, macros, taps, pins,
+                ``flow/zc_slice/floorplan.tcl``  power grid
+scan swap       ``flow/lib/scan_swap.tcl``       ``scan_swap.odb``: every flop a scan flop
+global place    ``flow/lib/global_place.tcl``    ``global_place.odb``
+scan stitch     ``flow/lib/scan_stitch.tcl``     ``scan_stitch.odb``: four chains
+repair          ``flow/lib/repair.tcl``          ``repair.odb``: port buffers, slew, setup
+detailed place  ``flow/lib/place.tcl``           ``place.odb``, ``place.def``
+=============== ================================ ============================================
 
 You run the flow with these targets:
 
