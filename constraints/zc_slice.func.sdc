@@ -52,6 +52,11 @@ set control_inputs [get_ports {rst_n slice_id}]
 set_input_delay {*}$outside -max 150 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 
+# Interleave setting, static out of reset
+set static_inputs [get_ports interleave]
+set_input_delay {*}$outside -max 370 $static_inputs
+set_input_delay {*}$outside -min 0 $static_inputs
+
 # Scan ports
 set scan_inputs [get_ports {scan_en scan_in}]
 set scan_outputs [get_ports scan_out]

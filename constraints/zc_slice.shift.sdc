@@ -36,7 +36,7 @@ set_output_delay {*}$outside -max 2000 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
 # Functional ports
-set functional_inputs [get_ports {rst_n slice_id rop_* sw_*} -filter "direction == input"]
+set functional_inputs [get_ports {rst_n slice_id interleave rop_* sw_*} -filter "direction == input"]
 set functional_outputs [get_ports {rop_* sw_*} -filter "direction == output"]
 set_input_delay {*}$outside -max 2000 $functional_inputs
 set_input_delay {*}$outside -min 0 $functional_inputs
