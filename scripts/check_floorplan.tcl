@@ -107,7 +107,7 @@ set pin_rules [list \
     {rop_fill_*}                  top    $middle $die_width \
     {sw_wr_valid sw_wr_ready sw_wr_data* sw_wr_addr* sw_wr_last sw_rd_*} bottom 0 $middle \
     {sw_rsp_* sw_wr_done*}        bottom $middle $die_width \
-    {rst_n slice_id* scan_*}      bottom [expr {$middle - 10}] [expr {$middle + 10}] \
+    {rst_n slice_id* interleave* scan_*} bottom [expr {$middle - 10}] [expr {$middle + 10}] \
 ]
 proc pin_place {bterm} {
     set box [[lindex [$bterm getBPins] 0] getBBox]

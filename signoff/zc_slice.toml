@@ -70,3 +70,8 @@ input_ns = [0.0, 0.150]
 name = "slice_id"
 modes = ["func"]
 input_ns = [0.0, 0.150]
+
+[[timing.port]]
+name = "interleave"
+modes = ["func"]
+input_ns = [0.0, 0.370]

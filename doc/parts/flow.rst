@@ -109,7 +109,7 @@ its M4 pins lie on M4 tracks and the rows line up with it. Rows are cut 2 um
 around each macro.
 
 Pins are placed by group. ``clk`` is at the middle of the south edge, with
-``rst_n``, ``slice_id``, ``scan_en`` and ``scan_in`` just west of it and
+``rst_n``, ``slice_id``, ``interleave``, ``scan_en`` and ``scan_in`` just west of it and
 ``scan_out`` just east. The ROP ports are on the north edge: ``rop_ev_*`` in the
 west half, ``rop_fill_req_*`` and ``rop_fill_*`` in the east half. The switch
 ports are on the south edge: ``sw_wr_*`` and ``sw_rd_*`` in the west half,
@@ -175,6 +175,8 @@ switch       ``sw_*``                370          340           top side needs 1
                                                                 split evenly
 reset        ``rst_n``, ``slice_id`` 150                        the top's last reset stage stands at the
                                                                 pin: clock to output, wire and skew
+interleave   ``interleave``          370                        static out of reset; the top stages it
+                                                                beside the switch ports
 scan (func)  ``scan_*``              370          340           as the switch ports
 shift mode   every port              2,000        2,000         up to 800 um of top wiring from the west
                                                                 edge (about 500 ps), 20% of 10 ns

@@ -184,7 +184,7 @@ set_io_pin_constraint -region [format "bottom:%.2f-%.2f" 2 $west_end] \
 set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $east_start [expr {$die_width - 2}]] \
     -pin_names [ports_of {sw_rsp_* sw_wr_done*}]
 set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $west_end $middle] \
-    -pin_names [ports_of {rst_n slice_id* scan_en scan_in*}]
+    -pin_names [ports_of {rst_n slice_id* interleave* scan_en scan_in*}]
 set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $middle $east_start] \
     -pin_names [ports_of {scan_out*}]
 place_pins -hor_layers $floorplan(pin_layer_h) -ver_layers $floorplan(pin_layer_v) -corner_avoidance 2
