@@ -49,9 +49,16 @@ if {[llength $gates]} {
 }
 puts "synth: [llength $gates] clock gates kept"
 
-# Build and write
-synthesize -stages $out/stages
+# Gate the clocks of enabled register groups
+if {[info exists synth(clock_gate)]} {
+    set_clock_gating -cells $synth(clock_gate) -min_bits $synth(clock_gate_bits)
+}
+
+# Build and write, with the stages and gate hints that guide the equivalence checker
+synthesize -stages $out/hints
 write_netlist $out/$design(top).v
+write_hints $out/hints
+puts "synth: [llength [get_cells -quiet -filter "ref_name =~ ICG*"]] clock gates in the netlist"
 report_results > $out/results.rpt
 report_cell_usage > $out/cells.rpt
 report_design_area > $out/area.rpt
