@@ -270,6 +270,44 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 check "chain balance" [expr {$stitched == $flops && $spread <= 1}] "$stitched of $flops flops stitched, lengths $lengths"
 
+# Shift enable: every scan flop and clock gate takes scan_en through buffers only
+proc from_scan_enable {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "scan_en"} {
+                return 1
+            }
+        }
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+set gates 0
+set strays {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(SDF|ICG)} $master]} {
+        continue
+    }
+    if {[string match ICG* $master]} {
+        incr gates
+    }
+    if {![from_scan_enable [[$inst findITerm SE] getNet]]} {
+        lappend strays [$inst getName]
+    }
+}
+check "shift enable" [expr {![llength $strays]}] \
+    "$flops scan flops and $gates clock gates, not on scan_en: [llength $strays] [lrange $strays 0 4]"
+
 if {$failures} {
     puts "check: $failures FAILED"
     exit 1

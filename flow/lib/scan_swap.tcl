@@ -55,8 +55,47 @@ foreach inst [$block getInsts] {
     [$inst findITerm SE] connect $enable
     incr swapped
 }
-global_connect
 puts "scan: $swapped flops swapped to scan twins, $inverted of them behind an inverter"
+
+# Driver of a net that is a tie cell, or nothing
+proc tie_driver {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal] && [string match TIE* [[[$pin getInst] getMaster] getName]]} {
+            return [$pin getInst]
+        }
+    }
+    return ""
+}
+
+# Open every clock gate in shift mode. Synthesis ties the test enable of the gates that it infers
+# low, so those are moved to scan_en, and a tie cell left without loads is removed.
+set moved 0
+set kept 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set pin [$inst findITerm SE]
+    set net [$pin getNet]
+    if {$net ne "NULL" && [$net getName] eq [$enable getName]} {
+        incr kept
+        continue
+    }
+    set tie [expr {$net eq "NULL" ? "" : [tie_driver $net]}]
+    if {$net ne "NULL" && $tie eq ""} {
+        puts "scan: clock gate [$inst getName] has its test enable on [$net getName], left as it is"
+        continue
+    }
+    $pin disconnect
+    $pin connect $enable
+    incr moved
+    if {$tie ne "" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+    }
+}
+global_connect
+puts "scan: $moved clock gates moved from a tie to scan_en, $kept already on it"
 
 save_stage scan_swap
 report_stage scan_swap

@@ -9,6 +9,9 @@ set synth(vts)      {LVT RVT}
 set synth(sdc)      constraints/zc_slice.func.sdc
 set synth(reset)    rst_n
 set synth(dont_use) {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DFF*_R DFF*_SL DHL* DLL* SDF* HB*}
+# Groups of eight or more enabled bits get an inferred gate in place of their hold muxes.
+set synth(clock_gate)      ICGx1_ASAP7_75t_R
+set synth(clock_gate_bits) 8
 
 # Layout libraries
 # The HB delay cells wait for hold repair. SLVT comes in only after a first repair with LVT and
@@ -56,6 +59,7 @@ set scan(sync_first)  {(sync)\.meta(?=\\?\[)}
 set scan(sync_second) {\1.q}
 
 # Placement repair
-set repair(setup_margin)    0
+# Setup repair works on to 20 ps of slack, because detailed placement takes back 5 to 9 ps.
+set repair(setup_margin)    20
 set repair(max_utilization) 80
 set repair(port_buffer)     BUFx2_ASAP7_75t_L
