@@ -1,0 +1,63 @@
+# Top scan shift mode
+
+# Scan clock
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 25 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# Reference clock, which still reaches the PLL
+create_clock -name ref_clk -period 10000 [get_ports pll_ref_clk]
+set_clock_uncertainty -setup 25 [get_clocks ref_clk]
+set_clock_uncertainty -hold 8 [get_clocks ref_clk]
+
+# Scan mode and shift enable held high
+# scan_mode gives both clock muxes the scan clock and the resets straight from their pins, and scan_en
+# selects the scan inputs and opens the clock gates, so the shift mode holds both at 1.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival scan_clk]
+
+# Scan ports
+set_input_delay {*}$outside -max 2000 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 2000 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Functional ports
+set functional_inputs [get_ports {rop* l2p* pll_ctrl_*} -filter "direction == input"]
+set functional_outputs [get_ports {rop* l2p* pll_ctrl_* rst_out_n} -filter "direction == output"]
+set_input_delay {*}$outside -max 2000 $functional_inputs
+set_input_delay {*}$outside -min 0 $functional_inputs
+set_output_delay {*}$outside -max 2000 $functional_outputs
+set_output_delay {*}$outside -min 0 $functional_outputs
+
+# Asynchronous resets and lock
+# The resets come straight from their pins and the tester holds them while it shifts, and the lock
+# only reaches the first stages of two synchronizers, so their paths are bounded and have no hold check.
+set async_starts [list [get_ports rst_n] [get_ports ref_rst_n] [get_pins u_pll/lock]]
+set_max_delay 2000 -ignore_clock_latency -from $async_starts
+set_false_path -hold -from $async_starts
+
+# Asynchronous resets at the outputs
+# The gated readies and rst_out_n carry the partner's share on top of the 2 ns inside the top.
+set_max_delay 4000 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {rst_out_n l2p*_rsp_ready}]
+set_max_delay 4000 -ignore_clock_latency -from [get_ports ref_rst_n] -to [get_ports pll_ctrl_ready]
+
+# Control word into the PLL
+# The control-word registers shift on scan_clk while the PLL samples its control pins on ref_clk. The
+# PLL's output is not used in this mode, so the crossing is only bounded.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks ref_clk]
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks ref_clk]

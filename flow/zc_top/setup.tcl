@@ -1,0 +1,103 @@
+# Top settings
+
+set design(top)    zc_top
+set design(macros) {zc_slice zc_pll}
+
+# Macro views
+# The slice's abstract comes from its placed layout. SLICE_VIEWS can point at another copy of it.
+if {[info exists ::env(SLICE_VIEWS)]} {
+    set slice_views $::env(SLICE_VIEWS)
+} else {
+    set slice_views build/zc_slice/abstract
+}
+set views(lef,zc_slice) $slice_views/zc_slice.lef
+set views(lef,zc_pll)   views/zc_pll.lef
+foreach corner {SS TT FF} {
+    set views(lib,zc_slice,$corner) $slice_views/zc_slice_$corner.lib
+    set views(lib,zc_pll,$corner)   views/zc_pll_[string tolower $corner].lib
+}
+
+# Take the top's own macros from their views and the SRAMs from the kit.
+# The shared platform procs know only the kit's folder.
+proc platform_macro_lib {name {corner SS}} {
+    if {[info exists ::views(lib,$name,$corner)]} {
+        return $::views(lib,$name,$corner)
+    }
+    return $::platform(lib_dir)/$name.lib
+}
+proc platform_macro_lef {name} {
+    if {[info exists ::views(lef,$name)]} {
+        return $::views(lef,$name)
+    }
+    return $::platform(lef_dir)/$name.lef
+}
+
+# Synthesis
+set synth(vts)      {LVT RVT}
+set synth(sdc)      constraints/zc_top.func.sdc
+set synth(reset)    {rst_n ref_rst_n}
+# Flops stay LVT and always have a scan twin with the same output.
+set synth(dont_use) {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DFF*_R DFF*_SL DHL* DLL* SDF* HB*}
+
+# Layout libraries
+# The HB delay cells wait for hold repair. SLVT comes in only after a first repair with LVT and
+# RVT, and stays under its cap.
+set layout(vts)         {LVT RVT SLVT}
+set layout(sdc)         constraints/zc_top.func.sdc
+set layout(dont_use)    {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DFF*_R DFF*_SL SDF*_R SDF*_SL DHL* DLL* HB*}
+set layout(slvt_barred) {*_SL}
+set layout(slvt_cap)    0.28
+
+# Floorplan
+set floorplan(west_column)  45.0
+set floorplan(channel)      10.0
+set floorplan(east_margin)  10.0
+set floorplan(spine)        95.0
+set floorplan(pll_offset)   5.0
+set floorplan(pll_halo)     5.0
+set floorplan(slice_halo)   1.0
+set floorplan(slice_band)   25.0
+set floorplan(port_band)    60.0
+set floorplan(tap_distance) 25
+set floorplan(layers)       M2-M7
+set floorplan(pin_layer_h)  M4
+set floorplan(pin_layer_v)  M5
+
+# Power grid
+set grid(rail_width)  0.018
+set grid(m7_width)    0.544
+set grid(m7_spacing)  0.192
+set grid(m7_pitch)    10.8
+set grid(m7_offset)   2.0
+set grid(m8_width)    1.6
+set grid(m8_spacing)  1.0
+set grid(m8_pitch)    10.0
+set grid(m8_offset)   5.0
+set grid(m9_width)    1.6
+set grid(m9_spacing)  1.0
+set grid(m9_pitch)    10.0
+set grid(m9_offset)   5.0
+set grid(pll_m8_pitch)  10.0
+set grid(pll_m8_offset) 2.0
+set grid(pll_m9_pitch)  10.0
+set grid(pll_m9_offset) 2.0
+set grid(bump_pitch)    40.0
+set grid(bump_pad)      16.0
+
+# Global placement
+# Regions hold the switch's port FIFOs (port_fifos), port arbiters and spine-end merges (port_arbiters)
+# and slice-side FIFOs (slice_fifos) next to their pins.
+set place(density) 0.60
+set place(regions) {port_fifos port_arbiters}
+
+# Scan
+set scan(chains)      8
+set scan(column)      5.4
+set scan(sync_first)  {\.meta(\\?\[[0-9]+\\?\])?$}
+set scan(sync_second) {.q\1}
+
+# Placement repair
+# The slices fill two thirds of the core, so the cap on utilization stands well above the cells' share.
+set repair(setup_margin)    0
+set repair(max_utilization) 90
+set repair(port_buffer)     BUFx2_ASAP7_75t_L

@@ -1,0 +1,51 @@
+# Top stages
+
+.PHONY: synth-top floor-top place-top picture-top early-top
+
+TOP_BUILD    ?= build/zc_top
+SLICE_VIEWS  ?= build/zc_slice/abstract
+export SLICE_VIEWS
+TOP_RTL      := rtl/zc_top.v rtl/zc_switch.v $(sort $(wildcard rtl/zc_sw_*.v)) rtl/zc_cfg.v rtl/zc_pll_ctrl.v \
+	rtl/zc_clock_mux.v rtl/zc_reset_sync.v rtl/zc_sync.v rtl/zc_clock_gate.v
+TOP_VIEWS    := $(SLICE_VIEWS)/zc_slice.lef $(SLICE_VIEWS)/zc_slice_SS.lib views/zc_pll.lef views/zc_pll_ss.lib
+TOP_SETTINGS := flow/lib/platform.tcl flow/zc_top/setup.tcl constraints/zc_top.func.sdc
+TOP_NETLIST  := $(TOP_BUILD)/synth/zc_top.v
+
+synth-top: $(TOP_NETLIST)
+floor-top: $(TOP_BUILD)/floorplan.odb
+place-top: $(TOP_BUILD)/place.odb
+
+# Synthesis, with the slices and the PLL as macros
+$(TOP_BUILD)/synth.sum: FORCE
+	$(call checksum,$(TOP_RTL) $(TOP_VIEWS) tools/synth.tcl $(TOP_SETTINGS),$(TOP_RTL))
+
+$(TOP_NETLIST): $(TOP_BUILD)/synth.sum
+	@mkdir -p $(@D)
+	$(call logged,$(call synthesize,zc_top,$(@D),$(TOP_RTL),),$(@D)/synth.log)
+
+# Layout stages: $(call top_stage,STAGE,INPUT,SCRIPT,MORE INPUTS)
+define top_stage
+$(TOP_BUILD)/$(1).sum: FORCE | $(TOP_BUILD)/$(2)
+	$$(call checksum,$(TOP_BUILD)/$(2) flow/lib/common.tcl $(3) $(TOP_SETTINGS) $(TOP_VIEWS) $(4))
+
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).sum
+	$$(call logged,$$(call place_route,zc_top,$(TOP_BUILD),$(3)),$(TOP_BUILD)/$(1).log)
+endef
+
+$(eval $(call top_stage,floorplan,synth/zc_top.v,flow/lib/floorplan.tcl,flow/zc_top/floorplan.tcl))
+$(eval $(call top_stage,scan_swap,floorplan.odb,flow/lib/scan_swap.tcl))
+$(eval $(call top_stage,global_place,scan_swap.odb,flow/zc_top/global_place.tcl))
+$(eval $(call top_stage,scan_stitch,global_place.odb,flow/zc_top/scan_stitch.tcl))
+$(eval $(call top_stage,repair,scan_stitch.odb,flow/lib/repair.tcl))
+$(eval $(call top_stage,place,repair.odb,flow/lib/place.tcl))
+
+# Picture of the placed top
+picture-top: runs/zc_top_place.png
+
+runs/zc_top_place.png: $(TOP_BUILD)/place.odb flow/lib/picture.tcl
+	FLOW_LEVEL=zc_top PICTURE_DEF=$(TOP_BUILD)/place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.4 \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/picture.tcl
+
+# Constraints before routing
+early-top: $(TOP_BUILD)/place.odb
+	signoff run signoff/zc_top.toml --early $(TOP_BUILD)/place.def
