@@ -17,6 +17,26 @@ place_route = FLOW_LEVEL=$(1) FLOW_BUILD=$(2) $(PNR) -no_init -threads $(PNR_THR
 SIM := poppy
 simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3)
 
-# Equivalence checker: $(call prove,JOB)
-EQUIV := eqcheck
-prove = $(EQUIV) --config $(1)
+# Equivalence checker
+EQUIV         := eqcheck
+EQUIV_THREADS := 8
+EQUIV_BUDGET  := 600
+
+# Reference of the RTL without some outputs: $(call reference,TOP,OUT,FILES,PARAMETERS,REMOVED OUTPUTS,LIBERTY)
+reference = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(6)) $(addprefix -G ,$(4)) \
+	$(addprefix --remove-port ,$(5)) --findings $(2).findings -o $(2) $(3)
+
+# Job file: $(call equiv_job,TOP,GOLDEN,NETLIST,HINTS,LIBERTY,CLOCKS,CONSTANTS,NAME), paths from the run folder
+comma := ,
+empty :=
+space := $(empty) $(empty)
+yaml_list = [$(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))]
+yaml_map = {$(subst =,: ,$(subst $(space),$(comma)$(space),$(strip $(1))))}
+equiv_job = sed -e "s|@TOP@|$(1)|g" -e "s|@GOLDEN@|$(2)|g" -e "s|@NETLIST@|$(3)|g" -e "s|@HINTS@|$(4)|g" \
+	-e "s|@LIBRARIES@|$(call yaml_list,$(5))|" -e "s|@CLOCKS@|$(call yaml_list,$(6))|" \
+	-e "s|@CONSTANTS@|$(call yaml_map,$(7))|" -e "s|@NAME@|$(8)|g" \
+	-e "s|@BUDGET@|$(EQUIV_BUDGET)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" tools/eqcheck.yaml
+
+# $(call prove,FOLDER,JOB): the checker refuses paths through a link and inputs in its own folder, so it
+# runs in the real folder with its inputs one folder below.
+prove = (cd $(realpath $(1)) && $(EQUIV) --config $(2))
