@@ -2,7 +2,7 @@
 
 include tools/tools.mk
 
-.PHONY: synth-slice floor-slice place-slice picture-slice check-slice early-slice clean FORCE
+.PHONY: synth-slice floor-slice place-slice picture-slice check-slice early-slice eq-slice clean FORCE
 
 # Slice
 SLICE_BUILD    ?= build/zc_slice
@@ -67,6 +67,29 @@ check-slice: $(SLICE_BUILD)/place.odb
 # Constraints and taps before routing
 early-slice: $(SLICE_BUILD)/place.odb
 	signoff run signoff/zc_slice.toml --early $(SLICE_BUILD)/place.def
+
+# Equivalence of the synthesized and placed netlists with the RTL, in the functional mode
+SLICE_EQ       := $(SLICE_BUILD)/eq
+SLICE_LIBERTY   = $(shell tclsh flow/lib/liberty.tcl zc_slice SS)
+SLICE_CLOCKS   ?= $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("designs/zc_slice.json"))["clocks"]))')
+SLICE_HELD     := scan_en=0
+SLICE_SCAN_OUT := scan_out
+
+# Prove one netlist of eq/ against the reference: $(call slice_proof,NAME)
+define slice_proof
+	@$(call equiv_job,zc_slice,eq/ref.v,eq/$(1).v,synth/hints,$(SLICE_LIBERTY),$(SLICE_CLOCKS),$(SLICE_HELD),eq/$(1)) \
+		> $(SLICE_EQ)/$(1).yaml
+	$(call logged,$(call prove,$(SLICE_BUILD),eq/$(1).yaml),$(SLICE_EQ)/$(1).out)
+	@grep -o 'Verdict: [A-Z ]* (exit [0-9])' $(SLICE_EQ)/$(1).out
+endef
+
+eq-slice: $(SLICE_NETLIST) $(SLICE_BUILD)/place.odb
+	@mkdir -p $(SLICE_EQ)
+	$(call logged,$(call reference,zc_slice,$(SLICE_EQ)/ref.v,$(SLICE_RTL),LANES=$(LANES),$(SLICE_SCAN_OUT),$(SLICE_LIBERTY)),$(SLICE_EQ)/ref.log)
+	@scripts/remove_ports.py $(SLICE_NETLIST) $(SLICE_EQ)/synth.v $(SLICE_SCAN_OUT)
+	@scripts/remove_ports.py $(SLICE_BUILD)/place.v $(SLICE_EQ)/place.v $(SLICE_SCAN_OUT)
+	$(call slice_proof,synth)
+	$(call slice_proof,place)
 
 clean:
 	rm -rf $(SLICE_BUILD)

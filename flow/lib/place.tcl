@@ -11,6 +11,10 @@ estimate_parasitics -placement
 save_stage place
 report_stage place
 
+# Write the netlist for the equivalence check, without the taps, which have no function
+write_verilog -remove_cells [list $platform(tap)] $build/place.v
+puts "flow: netlist in $build/place.v"
+
 # Worst paths, hold and the figures of the run
 set file $build/reports/place_paths.rpt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $file
