@@ -1,0 +1,268 @@
+# Top floorplan
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set tech  [ord::get_db_tech]
+set db    [ord::get_db]
+
+# Snap a length in microns to a grid
+proc snap {value grid} {
+    expr {floor($value / $grid + 1e-6) * $grid}
+}
+proc um {value} {
+    expr {double($value) / $::dbu}
+}
+
+# Read the slice size from its abstract
+set slice_master [$db findMaster zc_slice]
+set slice_width  [um [$slice_master getWidth]]
+set slice_height [um [$slice_master getHeight]]
+set pll_master   [$db findMaster zc_pll]
+set pll_width    [um [$pll_master getWidth]]
+set pll_height   [um [$pll_master getHeight]]
+
+# Size the die from the slices, the west column, the channels and the spine
+# Macro origins stay on 0.192 um, the common grid of the M5 and M7 tracks.
+set macro_grid 0.192
+set column  [expr {ceil($floorplan(west_column) / $macro_grid) * $macro_grid}]
+set channel [snap [expr {$floorplan(channel) + 1e-6}] $macro_grid]
+set pitch   [expr {ceil($slice_width / $macro_grid - 1e-6) * $macro_grid + $channel}]
+set die_width  [expr {$column + 3 * $pitch + $slice_width + $floorplan(east_margin)}]
+set die_width  [expr {ceil($die_width / $macro_grid) * $macro_grid}]
+set north_row  [expr {ceil(($slice_height + $floorplan(spine)) / $macro_grid) * $macro_grid}]
+set die_height [expr {$north_row + $slice_height}]
+set spine_low  $slice_height
+set spine_high $north_row
+puts [format "floorplan: slice %.3f x %.3f um, die %.3f x %.3f um, spine %.3f um" \
+    $slice_width $slice_height $die_width $die_height [expr {$spine_high - $spine_low}]]
+
+# Rows cover the whole die. The slices stand flush with the north and south edges, so that the top's
+# ROP pins sit on the slices' own.
+initialize_floorplan -site $platform(site) \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height]
+source $platform(tracks)
+
+# Place the slices
+# The south row is mirrored about the x axis, so that its switch pins face the spine.
+for {set slice 0} {$slice < 8} {incr slice} {
+    set column_index [expr {$slice % 4}]
+    set x [expr {$column + $column_index * $pitch}]
+    if {$slice < 4} {
+        set y $north_row
+        set orient R0
+    } else {
+        set y 0
+        set orient MX
+    }
+    # The rows end below the die's north edge, so the north row is placed through the database rather
+    # than by the macro command, which keeps macros inside the rows.
+    set inst [$block findInst u_slice_$slice]
+    $inst setOrient $orient
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    puts [format "floorplan: u_slice_%d at %.3f %.3f %s" $slice $x $y $orient]
+}
+
+# Place the PLL in the northwest corner
+set pll_x [expr {ceil($floorplan(pll_offset) / $macro_grid) * $macro_grid}]
+set pll_y [snap [expr {$die_height - $pll_height - $floorplan(pll_offset)}] $macro_grid]
+place_macro -macro_name u_pll -location [list $pll_x $pll_y] -orientation R0 -exact
+set pll [$block findInst u_pll]
+$pll setPlacementStatus FIRM
+puts [format "floorplan: u_pll at %.3f %.3f" $pll_x $pll_y]
+
+# Keep cells off the PLL and a ring around it, and signal wires below M7 off the PLL
+set halo [expr {round($floorplan(pll_halo) * $dbu)}]
+set box [$pll getBBox]
+set pll_keepout [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+odb::dbBlockage_create $block {*}$pll_keepout
+foreach layer {M1 M2 M3 M4 M5 M6} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# Keep cells a little off the slices' edges
+set slice_halo [expr {round($floorplan(slice_halo) * $dbu)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "zc_slice"} {
+        set box [$inst getBBox]
+        odb::dbBlockage_create $block [expr {max(0, [$box xMin] - $slice_halo)}] \
+            [expr {max(0, [$box yMin] - $slice_halo)}] [expr {[$box xMax] + $slice_halo}] \
+            [expr {min([$box yMax] + $slice_halo, round($die_height * $dbu))}]
+    }
+}
+
+# Cut the rows around the macros and add taps
+cut_rows -halo_width_x $floorplan(slice_halo) -halo_width_y $floorplan(slice_halo)
+tapcell -distance $floorplan(tap_distance) -tapcell_master $platform(tap) -endcap_master $platform(tap)
+
+# Remove the rows and taps that the PLL's keep-out covers
+set removed 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+        set box [$inst getBBox]
+        lassign $pll_keepout x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+    }
+}
+puts "floorplan: $removed taps removed under the PLL keep-out"
+
+# Routing layers
+set_routing_layers -signal $floorplan(layers) -clock $floorplan(layers)
+
+# Keep the ROP nets free of buffers, since each top pin lies on its slice's pin
+foreach bterm [$block getBTerms] {
+    if {[string match rop* [$bterm getName]]} {
+        [$bterm getNet] setDoNotTouch 1
+    }
+}
+
+# Place each ROP pin right on its slice's pin
+set placed 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^rop([0-7])_(.*)$} $name -> slice pin]} {
+        continue
+    }
+    set iterm [[$block findInst u_slice_$slice] findITerm rop_$pin]
+    set box [$iterm getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [expr {$slice < 4 ? $die_height : 0}]
+    set layer [[[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] \
+        -pin_size [list [um [$box dx]] [um [$box dy]]] -force_to_die_boundary
+    incr placed
+}
+puts "floorplan: $placed ROP pins placed on their slices' pins"
+
+# Ports of a group, by name patterns
+proc ports_of {patterns} {
+    set names {}
+    foreach bterm [$::block getBTerms] {
+        set name [$bterm getName]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend names $name
+                break
+            }
+        }
+    }
+    return $names
+}
+
+# L2 ports at the spine's ends, control and scan pins below the PLL, partner clocks on their edges
+set band_low  [expr {$spine_low + 2}]
+set band_high [expr {$spine_high - 2}]
+set_io_pin_constraint -region [format "left:%.2f-%.2f" $band_low $band_high] \
+    -pin_names [ports_of {l2p0_* l2p1_* l2p2_* l2p3_* clk_out_west}]
+set_io_pin_constraint -region [format "right:%.2f-%.2f" $band_low $band_high] \
+    -pin_names [ports_of {l2p4_* l2p5_* l2p6_* l2p7_* clk_out_east}]
+set control_high [expr {$pll_y - $floorplan(pll_halo)}]
+set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$spine_high + 2}] $control_high] \
+    -pin_names [ports_of {pll_ref_clk pll_ctrl_* ref_rst_n rst_n rst_out_n scan_*}]
+set middle [expr {$column + 2 * $pitch - $channel / 2}]
+set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$middle - 2}] [expr {$middle + 2}]] \
+    -pin_names clk_out_north
+set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$middle - 2}] [expr {$middle + 2}]] \
+    -pin_names clk_out_south
+place_pins -hor_layers "$floorplan(pin_layer_h) M6" -ver_layers $floorplan(pin_layer_v) \
+    -min_distance 1 -min_distance_in_tracks
+
+# Power nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDDPLL -inst_pattern {^u_pll$} -pin_pattern {^VDDPLL$} -power
+add_global_connection -net VSSPLL -inst_pattern {^u_pll$} -pin_pattern {^VSSPLL$} -ground
+global_connect
+
+# Cut the core grid out over the PLL
+set cutout {}
+foreach layer {M7 M8 M9} {
+    lappend cutout [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$pll_keepout]
+}
+
+# Core grid: rails, M7 straps over everything, M8 and M9 mesh
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width $grid(rail_width) -followpins
+add_pdn_stripe -grid core -layer M2 -width $grid(rail_width) -followpins
+add_pdn_stripe -grid core -layer M7 -width $grid(m7_width) -spacing $grid(m7_spacing) \
+    -pitch $grid(m7_pitch) -offset $grid(m7_offset)
+add_pdn_stripe -grid core -layer M8 -width $grid(m8_width) -spacing $grid(m8_spacing) \
+    -pitch $grid(m8_pitch) -offset $grid(m8_offset)
+add_pdn_stripe -grid core -layer M9 -width $grid(m9_width) -spacing $grid(m9_spacing) \
+    -pitch $grid(m9_pitch) -offset $grid(m9_offset)
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+# The default via arrays between M8 and M9 break the spacing rule, so their cuts are spread.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Slices: their M6 straps join the M7 straps above
+# The default via arrays between M6 and M7 break the V6 spacing rule, so their cuts are spread.
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells zc_slice -halo {0 0 0 0}
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+pdngen
+
+# PLL supply: own M8 and M9 straps over the macro, joined to its M7 stripes
+foreach obstruction $cutout {
+    odb::dbObstruction_destroy $obstruction
+}
+pdngen -reset
+set_voltage_domain -name CORE -power VDDPLL -ground VSSPLL
+define_pdn_grid -name pll -voltage_domains CORE -macro -cells zc_pll -halo {0 0 0 0} -grid_over_boundary
+add_pdn_stripe -grid pll -layer M8 -width $grid(m8_width) -spacing $grid(m8_spacing) \
+    -pitch $grid(pll_m8_pitch) -offset $grid(pll_m8_offset)
+add_pdn_stripe -grid pll -layer M9 -width $grid(m9_width) -spacing $grid(m9_spacing) \
+    -pitch $grid(pll_m9_pitch) -offset $grid(pll_m9_offset)
+add_pdn_connect -grid pll -layers {M7 M8}
+add_pdn_connect -grid pll -layers {M8 M9} -cut_pitch 0.114
+pdngen
+
+# Record the feed points: a point on each M9 strap under a bump's pad, the two rails' bumps half a
+# pitch apart in both axes
+proc m9_straps {net} {
+    set found {}
+    foreach swire [[$::block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+                lappend found [list [um [$box xMin]] [um [$box xMax]] [um [$box yMin]] [um [$box yMax]]]
+            }
+        }
+    }
+    return $found
+}
+proc feed_points {net shift} {
+    set bump $::grid(bump_pitch)
+    set pad [expr {$::grid(bump_pad) / 2}]
+    set straps [m9_straps $net]
+    set points {}
+    for {set x [expr {(0.5 + $shift) * $bump}]} {$x < $::die_width} {set x [expr {$x + $bump}]} {
+        for {set y [expr {(0.5 + $shift) * $bump}]} {$y < $::die_height} {set y [expr {$y + $bump}]} {
+            foreach strap $straps {
+                lassign $strap x0 x1 y0 y1
+                set middle [expr {($x0 + $x1) / 2}]
+                if {abs($middle - $x) <= $pad && $y > $y0 && $y < $y1} {
+                    lappend points [format {["M9", %.3f, %.3f]} $middle $y]
+                }
+            }
+        }
+    }
+    return $points
+}
+set record [open $build/reports/power_sources.toml w]
+foreach net {VDD VSS} shift {0 0.5} {
+    set points [feed_points $net $shift]
+    puts $record "sources.$net = \[[join $points {, }]\]"
+    puts "floorplan: [llength $points] feed points for $net"
+}
+foreach net {VDDPLL VSSPLL} {
+    lassign [lindex [m9_straps $net] 0] x0 x1 y0 y1
+    puts $record [format {sources.%s = [["M9", %.3f, %.3f]]} $net [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+close $record

@@ -1,0 +1,163 @@
+# Top scan stitch stage
+
+source flow/lib/common.tcl
+load_stage global_place
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Find the reference-domain clock net behind its mux
+set reference_clock [[[$block findInst u_ref_clock_mux.u_mux] findITerm Y] getNet]
+
+# Collect the top's scan flops with their centres, reference domain apart
+set core_flops {}
+set reference_flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]] || [$inst findITerm SI] eq "NULL"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set flop [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[[$inst findITerm CLK] getNet] eq $reference_clock} {
+        lappend reference_flops $flop
+    } else {
+        lappend core_flops $flop
+    }
+}
+set count [expr {[llength $core_flops] + [llength $reference_flops]}]
+puts "scan: $count top flops, [llength $reference_flops] of them in the reference domain"
+
+# Order flops in upright columns, each column the other way round, from west to east
+proc serpentine {flops} {
+    set width [expr {round($::scan(column) * $::dbu)}]
+    set order {}
+    set column {}
+    set current ""
+    set upward 1
+    foreach flop [lsort -integer -index 1 $flops] {
+        set index [expr {[lindex $flop 1] / $width}]
+        if {$current ne "" && $index != $current} {
+            lappend order {*}[lsort -integer -index 2 [expr {$upward ? "-increasing" : "-decreasing"}] $column]
+            set column {}
+            set upward [expr {!$upward}]
+        }
+        set current $index
+        lappend column $flop
+    }
+    lappend order {*}[lsort -integer -index 2 [expr {$upward ? "-increasing" : "-decreasing"}] $column]
+    return $order
+}
+
+# Cut the flops into eight chains of equal length, the north half for chains 0 to 3 and the south
+# half for chains 4 to 7, each half in strips from west to east, so that chain c ends at slice c.
+# The reference-domain flops start chain 0, next to the scan pins, so that a chain changes clock domain
+# at most once.
+set lengths {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    lappend lengths [expr {($chain + 1) * $count / 8 - $chain * $count / 8}]
+}
+set north_count [expr {[tcl::mathop::+ {*}[lrange $lengths 0 3]] - [llength $reference_flops]}]
+set by_y [lsort -integer -decreasing -index 2 $core_flops]
+set halves [list [lrange $by_y 0 [expr {$north_count - 1}]] [lrange $by_y $north_count end]]
+set chains {}
+foreach row $halves {
+    set by_x [lsort -integer -index 1 $row]
+    set first 0
+    for {set strip 0} {$strip < 4} {incr strip} {
+        set wanted [lindex $lengths [llength $chains]]
+        if {![llength $chains]} {
+            set wanted [expr {$wanted - [llength $reference_flops]}]
+        }
+        set order [serpentine [lrange $by_x $first [expr {$first + $wanted - 1}]]]
+        if {![llength $chains]} {
+            set order [concat [serpentine $reference_flops] $order]
+        }
+        lappend chains [lmap flop $order { lindex $flop 0 }]
+        incr first $wanted
+    }
+}
+
+# Keep each synchronizer's first stage right ahead of its second stage, so that it feeds nothing else
+# and never ends a chain.
+proc base_name {inst} {
+    regsub {\$.*$} [$inst getName] {}
+}
+proc keep_synchronizers {chain} {
+    set names [lmap inst $chain { base_name $inst }]
+    foreach inst $chain {
+        set name [base_name $inst]
+        if {![regexp $::scan(sync_first) $name]} {
+            continue
+        }
+        set partner [regsub $::scan(sync_first) $name $::scan(sync_second)]
+        set from [lsearch -exact $names $partner]
+        if {$from < 0} {
+            error "scan: no second stage $partner for $name"
+        }
+        set moved [lindex $chain $from]
+        set names [lreplace $names $from $from]
+        set chain [lreplace $chain $from $from]
+        set at [expr {[lsearch -exact $names $name] + 1}]
+        set names [linsert $names $at $partner]
+        set chain [linsert $chain $at $moved]
+    }
+    return $chain
+}
+set chains [lmap chain $chains { keep_synchronizers $chain }]
+
+# Net on a flop's QN, made if it has none
+proc output_net {inst} {
+    set pin [$inst findITerm QN]
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block [$inst getName]_scan]
+        $pin connect $net
+    }
+    return $net
+}
+
+# Remove the buffers that placement put between a scan input and its slice
+proc remove_buffer_chain {net source} {
+    while {$net ne $source} {
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength [$net getITerms]] > 1} {
+            error "scan: [$net getName] is not a buffered copy of [$source getName]"
+        }
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+# Stitch chain c from scan_in[c] through its flops into the first chain of slice c
+set record [open $build/reports/scan_chains.txt w]
+for {set chain 0} {$chain < 8} {incr chain} {
+    set insts [lindex $chains $chain]
+    set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set slice_input [[$block findInst u_slice_$chain] findITerm "scan_in\[0\]"]
+    set net [$slice_input getNet]
+    $slice_input disconnect
+    remove_buffer_chain $net $source
+    foreach inst $insts {
+        [$inst findITerm SI] connect $source
+        set source [output_net $inst]
+    }
+    $slice_input connect $source
+    set last [lindex $insts end]
+    if {[regexp $scan(sync_first) [base_name $last]]} {
+        error "scan: chain $chain ends on a synchronizer's first stage"
+    }
+    puts $record "chain $chain [llength $insts] [[lindex $insts 0] getName] [$last getName] u_slice_$chain"
+    puts [format "scan: chain %d has %d top flops, %s to %s, then u_slice_%d" $chain [llength $insts] \
+        [[lindex $insts 0] getName] [$last getName] $chain]
+}
+close $record
+
+save_stage scan_stitch
+report_stage scan_stitch
