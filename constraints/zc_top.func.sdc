@@ -67,10 +67,11 @@ set_output_delay {*}$core_outside -max 355 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
 # Scan data in the functional mode
-# With scan_en at 0 the scan inputs feed only the flops' unselected scan pins and the scan outputs are
-# read by no partner, so their setup paths across the die are false. Hold stays checked.
-set_false_path -setup -from [get_ports scan_in*]
-set_false_path -setup -to [get_ports scan_out*]
+# With scan_en at 0 the scan inputs feed only the flops' unselected scan pins and no partner reads the
+# scan outputs, so their paths across the die are only bounded, to the shift mode's 2 ns. Hold stays
+# checked. Chain 0 starts in the reference domain, whose hold the clock crossing below leaves out.
+set_max_delay 2000 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay 2000 -ignore_clock_latency -to [get_ports scan_out*]
 
 # PLL control ports
 set ctrl_inputs [get_ports pll_ctrl_* -filter "direction == input"]

@@ -10,6 +10,14 @@ create_clock -name ref_clk -period 10000 [get_ports pll_ref_clk]
 set_clock_uncertainty -setup 25 [get_clocks ref_clk]
 set_clock_uncertainty -hold 8 [get_clocks ref_clk]
 
+# Partner clocks, which carry the scan clock in this mode
+foreach side {north south west east} {
+    create_generated_clock -name clk_out_$side -source [get_ports scan_clk] -divide_by 1 \
+        [get_ports clk_out_$side]
+    set_clock_uncertainty -setup 25 [get_clocks clk_out_$side]
+    set_clock_uncertainty -hold 8 [get_clocks clk_out_$side]
+}
+
 # Scan mode and shift enable held high
 # scan_mode gives both clock muxes the scan clock and the resets straight from their pins, and scan_en
 # selects the scan inputs and opens the clock gates, so the shift mode holds both at 1.

@@ -85,10 +85,10 @@ set grid(bump_pitch)    40.0
 set grid(bump_pad)      16.0
 
 # Global placement
-# Regions hold the switch's port FIFOs (port_fifos), port arbiters and spine-end merges (port_arbiters)
-# and slice-side FIFOs (slice_fifos) next to their pins.
+# Regions can hold the switch's port-side FIFOs (port_outputs, port_inputs), port arbiters and spine-end
+# merges (port_arbiters) and slice-side FIFOs (slice_fifos) next to their pins.
 set place(density) 0.60
-set place(regions) {port_fifos port_arbiters}
+set place(regions) {port_outputs}
 
 # Scan
 set scan(chains)      8
