@@ -2,7 +2,7 @@
 
 include tools/tools.mk
 
-.PHONY: synth-slice floor-slice place-slice picture-slice check-slice early-slice eq-slice clean FORCE
+.PHONY: synth-slice floor-slice place-slice picture-slice check-slice early-slice eq-slice views-slice clean FORCE
 
 # Slice
 SLICE_BUILD    ?= build/zc_slice
@@ -67,6 +67,18 @@ check-slice: $(SLICE_BUILD)/place.odb
 # Constraints and taps before routing
 early-slice: $(SLICE_BUILD)/place.odb
 	signoff run signoff/zc_slice.toml --early $(SLICE_BUILD)/place.def
+
+# Abstract and timing views of the placed slice for the top, each in a session of its own
+SLICE_VIEWS := $(SLICE_BUILD)/views
+views-slice: $(SLICE_VIEWS)/zc_slice.lef $(foreach corner,ss tt ff,$(SLICE_VIEWS)/zc_slice_$(corner).lib)
+
+$(SLICE_VIEWS)/zc_slice.lef: $(SLICE_BUILD)/place.odb flow/lib/views.tcl
+	@mkdir -p $(@D)
+	$(call logged,FLOW_VIEW=lef $(call place_route,zc_slice,$(SLICE_BUILD),flow/lib/views.tcl),$(SLICE_VIEWS)/lef.log)
+
+$(SLICE_VIEWS)/zc_slice_%.lib: $(SLICE_BUILD)/place.odb flow/lib/views.tcl $(SLICE_SETTINGS)
+	@mkdir -p $(@D)
+	$(call logged,FLOW_VIEW=$* $(call place_route,zc_slice,$(SLICE_BUILD),flow/lib/views.tcl),$(SLICE_VIEWS)/$*.log)
 
 # Equivalence of the synthesized and placed netlists with the RTL, in the functional mode
 SLICE_EQ       := $(SLICE_BUILD)/eq

@@ -6,11 +6,11 @@ source flow/lib/platform.tcl
 source flow/$level/setup.tcl
 file mkdir $build/reports
 
-# Read technology, cells and macros, slow corner first
-proc read_libraries {} {
+# Read technology, cells and macros, at the slow corner unless another is named
+proc read_libraries {{corner SS}} {
     global platform design layout
     foreach vt $layout(vts) {
-        foreach lib [platform_libs SS $vt] {
+        foreach lib [platform_libs $corner $vt] {
             read_liberty $lib
         }
     }
