@@ -2,7 +2,8 @@
 
 include tools/tools.mk
 
-.PHONY: synth-slice floor-slice place-slice picture-slice check-slice early-slice eq-slice views-slice clean FORCE
+.PHONY: synth-slice floor-slice place-slice picture-slice check-slice timing-slice early-slice eq-slice views-slice ci-slice \
+	clean FORCE
 
 # Slice
 SLICE_BUILD    ?= build/zc_slice
@@ -64,9 +65,14 @@ check-slice: $(SLICE_BUILD)/place.odb
 	FLOW_LEVEL=zc_slice FLOW_BUILD=$(SLICE_BUILD) CHECK_DEF=$(SLICE_BUILD)/place.def \
 		openroad -no_init -exit scripts/check_floorplan.tcl
 
+# Placement timing, constraints, legality and supplies
+timing-slice: $(SLICE_BUILD)/place.odb
+	FLOW_LEVEL=zc_slice FLOW_BUILD=$(SLICE_BUILD) CHECK_DEF=$(SLICE_BUILD)/place.def \
+		openroad -no_init -threads 8 -exit scripts/check_flow_timing.tcl
+
 # Constraints and taps before routing
 early-slice: $(SLICE_BUILD)/place.odb
-	signoff run signoff/zc_slice.toml --early $(SLICE_BUILD)/place.def
+	signoff run signoff/zc_slice.toml -j 8 --out build/signoff-early/zc_slice --early $(SLICE_BUILD)/place.def
 
 # Abstract and timing views of the placed slice for the top, each in a session of its own
 SLICE_VIEWS := $(SLICE_BUILD)/views
@@ -102,6 +108,16 @@ eq-slice: $(SLICE_NETLIST) $(SLICE_BUILD)/place.odb
 	@scripts/remove_ports.py $(SLICE_BUILD)/place.v $(SLICE_EQ)/place.v $(SLICE_SCAN_OUT)
 	$(call slice_proof,synth)
 	$(call slice_proof,place)
+
+# Slice checks for CI, one after another
+SLICE_CI := synth-slice place-slice check-slice timing-slice early-slice eq-slice
+ci-slice:
+	@start=$$(date +%s); \
+	for target in $(SLICE_CI); do \
+		echo "ci: $$target"; \
+		$(MAKE) --no-print-directory $$target || exit 1; \
+	done; \
+	echo "ci: slice checks passed in $$(( $$(date +%s) - start )) s"
 
 clean:
 	rm -rf $(SLICE_BUILD)

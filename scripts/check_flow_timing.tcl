@@ -1,0 +1,116 @@
+# Placement timing and legality check
+
+source flow/lib/common.tcl
+set sdc_file [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : $layout(sdc)}]
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+set failures 0
+
+# Report one check as it runs
+proc check {name passed detail} {
+    if {$passed} {
+        puts "timing check: $name ok ($detail)"
+    } else {
+        puts "timing check: $name FAILED ($detail)"
+        incr ::failures
+    }
+}
+
+# Read the placed layout
+read_libraries
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+puts "timing check: [llength [$block getInsts]] instances in $::env(CHECK_DEF)"
+
+# Read the constraints as the flow does, keeping what they print
+set layout(sdc) $sdc_file
+tee -quiet -variable sdc_log { read_constraints }
+set unmatched {}
+foreach line [split $sdc_log \n] {
+    if {[regexp {STA-[0-9]+} $line] && [string match "*not found*" $line]} {
+        lappend unmatched [string trim $line]
+    }
+}
+check "constraints" [expr {![llength $unmatched]}] \
+    "$sdc_file, objects not found: [llength $unmatched] [lrange $unmatched 0 2]"
+
+# Setup slack at placement, unless the pending list carries it
+set key ${level}_place_wns
+set waived 0
+if {[file exists $pending_file]} {
+    set pending [open $pending_file]
+    foreach line [split [read $pending] \n] {
+        if {[regexp {^\s*(\S+)} $line -> first] && $first eq $key} {
+            set waived 1
+        }
+    }
+    close $pending
+}
+estimate_parasitics -placement
+set wns [sta::worst_slack -max]
+set tns [sta::total_negative_slack -max]
+check "setup slack" [expr {$wns >= 0 || $waived}] [format "WNS %.2f ps, TNS %.2f ps%s" $wns $tns \
+    [expr {$waived ? ", $key in $pending_file" : ""}]]
+
+# Endpoints without a timing check
+tee -quiet -variable setup_log { check_setup -verbose -unconstrained_endpoints }
+set untimed {}
+foreach line [split $setup_log \n] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match "Warning*" $line] && ![regexp {^\[[A-Z]+ } $line]} {
+        lappend untimed $line
+    }
+}
+check "constrained endpoints" [expr {![llength $untimed]}] \
+    "unconstrained: [llength $untimed] [lrange $untimed 0 2]"
+
+# Legal cells, and macros placed inside the core without overlap
+set placement_error [catch { check_placement -verbose } placement_result]
+check "placement" [expr {!$placement_error}] [expr {$placement_error ? $placement_result : "legal"}]
+set core [$block getCoreArea]
+set macros {}
+set misplaced {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}
+        || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend misplaced [$inst getName]
+    }
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+            && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            lappend misplaced "[$inst getName] over [$other getName]"
+        }
+    }
+    lappend macros $inst
+}
+check "macro placement" [expr {![llength $misplaced]}] \
+    "[llength $macros] macros, outside the core or overlapping: [llength $misplaced] [lrange $misplaced 0 2]"
+
+# Supply pins of every instance on a net, and each supply grid joined
+set open_pins {}
+foreach inst [$block getInsts] {
+    foreach pin [$inst getITerms] {
+        if {[[$pin getMTerm] getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
+            lappend open_pins "[$inst getName]/[[$pin getMTerm] getName]"
+        }
+    }
+}
+check "supply pins" [expr {![llength $open_pins]}] "unconnected: [llength $open_pins] [lrange $open_pins 0 2]"
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    set grid_error [catch { check_power_grid -net [$net getName] } grid_result]
+    check "grid [$net getName]" [expr {!$grid_error}] [expr {$grid_error ? $grid_result : "every shape joined"}]
+}
+
+if {$failures} {
+    puts "timing check: $failures FAILED"
+    exit 1
+}
+puts "timing check: all passed"
