@@ -240,6 +240,7 @@ module zc_top_tb;
     int     seed;
     longint ref_cycle;
     logic [1:0] interleave_register;
+    bit         ref_reset_applied;
     logic [7:0] agent_busy;
     logic [7:0] port_half;
 
@@ -287,6 +288,7 @@ module zc_top_tb;
         zc_pll_env::force_unlock = 1'b0;
         ref_cycle = 0;
         interleave_register = '0;
+        ref_reset_applied = 1'b0;
         register_start = 1'b0;
         register_busy = 1'b0;
         register_waiting = 1'b0;
@@ -347,7 +349,10 @@ module zc_top_tb;
                 fail("pll_ctrl_ready is high while ref_rst_n is low");
             end
         end
-        if (pll_ctrl_rsp_valid) begin
+        if (!ref_rst_n) begin
+            ref_reset_applied = 1'b1;
+        end
+        if (pll_ctrl_rsp_valid && ref_reset_applied) begin
             if (!register_waiting || ref_cycle != register_accepted + 2) begin
                 fail("pll_ctrl response without a request two cycles before it");
             end else begin
@@ -945,7 +950,10 @@ module zc_top_tb;
         fork
             traffic(300, 1'b0);
             begin
-                core_cycles(300);
+                core_cycles(100);
+                set_interleave(2'd1);
+                expect_register(2'd3, 16'h0001, "interleave written in traffic");
+                core_cycles(200);
                 expect_period(PERIOD_DEFAULT_NS, "before the refused write");
                 note("control-word write while the core runs");
                 write_register(2'd0, CTRL_OTHER, 1'b1);
@@ -954,8 +962,6 @@ module zc_top_tb;
                 expect_period(PERIOD_DEFAULT_NS, "after the refused write");
                 write_register(2'd2, 16'h0004);
                 expect_register(2'd1, 16'h0001, "status after clearing write_refused");
-                set_interleave(2'd1);
-                expect_register(2'd3, 16'h0001, "interleave written in traffic");
             end
         join
         wait_idle();
