@@ -7,8 +7,10 @@ module zc_anchor_select (
     input  wire [1535:0] tile,
     input  wire [71:0]   fresh_samples,
     output reg  [23:0]   anchor_z,
-    output reg  [23:0]   horizontal_z,
-    output reg  [23:0]   vertical_z,
+    output reg  [23:0]   plus_x,
+    output reg  [23:0]   minus_x,
+    output reg  [23:0]   plus_y,
+    output reg  [23:0]   minus_y,
     output reg  [2:0]    anchor_x,
     output reg  [2:0]    anchor_y
 );
@@ -107,21 +109,42 @@ module zc_anchor_select (
         end
     end
 
+    // Orient the differences
+    // At x = 7 or y = 7 the neighbour lies behind the anchor, so dzdx and
+    // dzdy are always a plus sample less a minus sample. The edge flags settle
+    // long before the samples, so the swap costs one mux level at most.
+    reg edge_x;
+
+    always @* begin : find_edge
+        integer row;
+
+        edge_x = 1'b0;
+        for (row = 0; row < 8; row = row + 1) begin
+            edge_x = edge_x | (row_first[row] & column_first[8*row+7]);
+        end
+    end
+
+    wire edge_y = row_first[7];
+
     // Register, or take samples 0, 1 and 8 of a new tile
     // The flops load in every cycle to keep an enable mux off the loop.
     always @(posedge clk) begin
         if (fresh) begin
-            anchor_z     <= fresh_samples[23:0];
-            horizontal_z <= fresh_samples[47:24];
-            vertical_z   <= fresh_samples[71:48];
-            anchor_x     <= 3'd0;
-            anchor_y     <= 3'd0;
+            anchor_z <= fresh_samples[23:0];
+            plus_x   <= fresh_samples[47:24];
+            minus_x  <= fresh_samples[23:0];
+            plus_y   <= fresh_samples[71:48];
+            minus_y  <= fresh_samples[23:0];
+            anchor_x <= 3'd0;
+            anchor_y <= 3'd0;
         end else begin
-            anchor_z     <= next_anchor;
-            horizontal_z <= next_horizontal;
-            vertical_z   <= next_vertical;
-            anchor_x     <= next_x;
-            anchor_y     <= next_y;
+            anchor_z <= next_anchor;
+            plus_x   <= edge_x ? next_anchor : next_horizontal;
+            minus_x  <= edge_x ? next_horizontal : next_anchor;
+            plus_y   <= edge_y ? next_anchor : next_vertical;
+            minus_y  <= edge_y ? next_vertical : next_anchor;
+            anchor_x <= next_x;
+            anchor_y <= next_y;
         end
     end
 

@@ -105,7 +105,7 @@ module zc_fitter #(
     reg  [5:0] planes;
     reg        turn;
 
-    reg  [1:0] out_register;
+    reg  [3:0] out_pick;
 
     wire       out_free = !out_valid || out_ready;
 
@@ -117,7 +117,6 @@ module zc_fitter #(
     wire [591:0] slot_coef;
 
     wire [1:0] anchor_now;
-    wire [1:0] issue_now;
     wire [1:0] next_ready;
     wire [1:0] next_raw;
     wire [1:0] finished;
@@ -126,20 +125,20 @@ module zc_fitter #(
     wire [1:0] fresh;
     wire [1:0] again;
     wire [1:0] last_update;
-    wire [143:0]  next_samples;
+
+    wire [143:0] next_samples;
 
     genvar slot;
     generate
         for (slot = 0; slot < 2; slot = slot + 1) begin : g_slot
             localparam [0:0] SLOT = slot;
 
-            wire [3:0] sp        = slot_phase[4*slot+:4];
-            wire [1:0] next_q    = {SLOT, !current[slot]};
+            wire [3:0] sp     = slot_phase[4*slot+:4];
+            wire [1:0] next_q = {SLOT, !current[slot]};
 
-            assign next_samples[72*slot+:72]     = {tiles[1536*next_q+192+:24], tiles[1536*next_q+:48]};
+            assign next_samples[72*slot+:72] = {tiles[1536*next_q+192+:24], tiles[1536*next_q+:48]};
 
             assign anchor_now[slot] = (sp == 4'd0);
-            assign issue_now[slot]  = (sp >= 4'd2) && (sp < ISSUE_END);
             assign next_ready[slot] = (state[2*next_q+:2] == READY);
             assign next_raw[slot]   = tile_raw[next_q];
 
@@ -156,11 +155,11 @@ module zc_fitter #(
 
             always @(posedge clk) begin
                 if (!rst_n) begin
-                    active[slot]           <= 1'b0;
-                    current[slot]          <= 1'b1;
-                    live[slot]             <= 1'b0;
-                    raw_active[slot]       <= 1'b0;
-                    planes[3*slot+:3]      <= 3'd0;
+                    active[slot]      <= 1'b0;
+                    current[slot]     <= 1'b1;
+                    live[slot]        <= 1'b0;
+                    raw_active[slot]  <= 1'b0;
+                    planes[3*slot+:3] <= 3'd0;
                 end else begin
                     if (start[slot]) begin
                         active[slot]      <= 1'b1;
@@ -186,7 +185,6 @@ module zc_fitter #(
     endgenerate
 
     // Anchor step
-    wire        anchor_slot = (phase == PHASE_SECOND);
     reg  [63:0] anchor_coverage;
     reg         coef_valid;
 
@@ -200,13 +198,49 @@ module zc_fitter #(
         end
     end
 
-    // Pick the anchor slot's tile register one cycle ahead
-    wire       coming_slot = (phase == PHASE_BEFORE);
-    wire [1:0] coming_q    = {coming_slot, current[coming_slot]};
-    reg  [3:0] anchor_pick;
+    // Decode the next cycle's steps
+    wire [3:0] phase_next    = (phase == PHASE_LAST) ? 4'd0 : phase + 4'd1;
+    wire [3:0] coming_phase0 = phase_next;
+    wire [3:0] coming_phase1 = (phase_next >= PHASE_SECOND) ? phase_next - PHASE_SECOND
+                                                            : phase_next + PHASE_WRAP;
+    wire       coming_issue0 = (coming_phase0 >= 4'd2) && (coming_phase0 < ISSUE_END);
+    wire       coming_issue1 = (coming_phase1 >= 4'd2) && (coming_phase1 < ISSUE_END);
+    wire [3:0] coming_count  = (coming_issue1 ? coming_phase1 : coming_phase0) - 4'd2;
 
-    always @(posedge clk) begin
-        anchor_pick <= 4'b0001 << coming_q;
+    // Register one-hot picks of tile register and half, so that the wide
+    // AND-OR selects start from flops. A slot's current register only
+    // changes when it starts a tile, and then no pick of it is used.
+    wire       coming_slot = coming_issue1;
+    wire [1:0] coming_q    = {coming_slot, current[coming_slot]};
+    wire       anchor_slot = (phase_next == PHASE_SECOND);
+    wire [1:0] anchor_q    = {anchor_slot, current[anchor_slot]};
+
+    reg                 anchor_second;
+    reg  [3:0]          anchor_pick;
+    reg                 issue_window;
+    reg                 issue_slot;
+    reg  [HALVES-1:0]   issue_half;
+    reg  [4*HALVES-1:0] lane_pick;
+
+    always @(posedge clk) begin : decode_steps
+        integer part;
+        integer pick;
+
+        if (!rst_n) begin
+            issue_window <= 1'b0;
+        end else begin
+            issue_window <= coming_issue0 || coming_issue1;
+        end
+        anchor_second <= anchor_slot;
+        anchor_pick   <= 4'b0001 << anchor_q;
+        issue_slot    <= coming_slot;
+        for (part = 0; part < HALVES; part = part + 1) begin
+            issue_half[part] <= (coming_count == part[3:0]);
+            for (pick = 0; pick < 4; pick = pick + 1) begin
+                lane_pick[HALVES*pick+part] <= (coming_issue0 || coming_issue1)
+                    && (coming_q == pick[1:0]) && (coming_count == part[3:0]);
+            end
+        end
     end
 
     reg [1535:0] anchor_tile;
@@ -219,23 +253,28 @@ module zc_fitter #(
             anchor_tile = anchor_tile | ({1536{anchor_pick[pick]}} & tiles[1536*pick+:1536]);
         end
     end
-    wire [71:0]   fresh_samples = anchor_slot ? next_samples[143:72] : next_samples[71:0];
+
+    wire [71:0] fresh_samples = anchor_second ? next_samples[143:72] : next_samples[71:0];
 
     wire [23:0] anchor_z;
-    wire [23:0] horizontal_z;
-    wire [23:0] vertical_z;
+    wire [23:0] plus_x;
+    wire [23:0] minus_x;
+    wire [23:0] plus_y;
+    wire [23:0] minus_y;
     wire [2:0]  anchor_x;
     wire [2:0]  anchor_y;
 
     zc_anchor_select u_anchor (
         .clk           (clk),
-        .fresh         (fresh[anchor_slot]),
+        .fresh         (fresh[anchor_second]),
         .coverage      (anchor_coverage),
         .tile          (anchor_tile),
         .fresh_samples (fresh_samples),
         .anchor_z      (anchor_z),
-        .horizontal_z  (horizontal_z),
-        .vertical_z    (vertical_z),
+        .plus_x        (plus_x),
+        .minus_x       (minus_x),
+        .plus_y        (plus_y),
+        .minus_y       (minus_y),
         .anchor_x      (anchor_x),
         .anchor_y      (anchor_y)
     );
@@ -249,6 +288,8 @@ module zc_fitter #(
     end
 
     // Coefficient step
+    wire [23:0]  z0_sum;
+    wire [23:0]  z0_carry;
     wire [23:0]  z0;
     wire [24:0]  dzdx;
     wire [24:0]  dzdy;
@@ -257,12 +298,17 @@ module zc_fitter #(
 
     zc_plane_coef u_coef (
         .clk          (clk),
+        .scan_en      (scan_en),
         .load         (coef_valid),
         .anchor_z     (anchor_z),
-        .horizontal_z (horizontal_z),
-        .vertical_z   (vertical_z),
+        .plus_x       (plus_x),
+        .minus_x      (minus_x),
+        .plus_y       (plus_y),
+        .minus_y      (minus_y),
         .anchor_x     (anchor_x),
         .anchor_y     (anchor_y),
+        .z0_sum       (z0_sum),
+        .z0_carry     (z0_carry),
         .z0           (z0),
         .dzdx         (dzdx),
         .dzdy         (dzdy),
@@ -271,20 +317,8 @@ module zc_fitter #(
     );
 
     // Issue
-    wire       issue_slot  = issue_now[1];
-    wire       issue_valid = |(issue_now & live);
-    wire [3:0] issue_count = slot_phase[4*issue_slot+:4] - 4'd2;
+    wire       issue_valid  = issue_window && live[issue_slot];
     wire [2:0] issue_planes = planes[3*issue_slot+:3];
-
-    reg [HALVES-1:0] issue_half;
-
-    always @* begin : decode_half
-        integer part;
-
-        for (part = 0; part < HALVES; part = part + 1) begin
-            issue_half[part] = (issue_count == part[3:0]);
-        end
-    end
 
     // Store the coefficients in the first issue cycle
     wire [1:0] store;
@@ -293,11 +327,11 @@ module zc_fitter #(
     assign store[1] = issue_valid && issue_slot && issue_half[0];
 
     // Lane pipeline control
-    reg              residual_valid;
-    reg              residual_slot;
-    reg [HALVES-1:0] residual_half;
-    reg [1:0]        residual_plane;
-    reg              residual_first;
+    reg              classify_valid;
+    reg              classify_slot;
+    reg [HALVES-1:0] classify_half;
+    reg [1:0]        classify_plane;
+    reg              classify_first;
     reg              update_valid;
     reg              update_slot;
     reg [HALVES-1:0] update_half;
@@ -306,36 +340,24 @@ module zc_fitter #(
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            residual_valid <= 1'b0;
+            classify_valid <= 1'b0;
             update_valid   <= 1'b0;
         end else begin
-            residual_valid <= issue_valid;
-            update_valid   <= residual_valid;
+            classify_valid <= issue_valid;
+            update_valid   <= classify_valid;
         end
-        residual_slot  <= issue_slot;
-        residual_half  <= issue_half;
-        residual_plane <= issue_planes[1:0] - 2'd1;
-        residual_first <= (issue_planes == 3'd1);
-        update_slot    <= residual_slot;
-        update_half    <= residual_half;
-        update_plane   <= residual_plane;
-        update_first   <= residual_first;
+        classify_slot  <= issue_slot;
+        classify_half  <= issue_half;
+        classify_plane <= issue_planes[1:0] - 2'd1;
+        classify_first <= (issue_planes == 3'd1);
+        update_slot    <= classify_slot;
+        update_half    <= classify_half;
+        update_plane   <= classify_plane;
+        update_first   <= classify_first;
     end
 
     assign last_update[0] = update_valid && !update_slot && update_half[HALVES-1];
     assign last_update[1] = update_valid && update_slot && update_half[HALVES-1];
-
-    // Pick register and half for the residual stage one cycle ahead
-    wire [1:0]          issue_q = {issue_slot, current[issue_slot]};
-    reg  [4*HALVES-1:0] residual_pick;
-
-    always @(posedge clk) begin : pick_residual
-        integer pick;
-
-        for (pick = 0; pick < 4; pick = pick + 1) begin
-            residual_pick[HALVES*pick+:HALVES] <= (issue_q == pick[1:0]) ? issue_half : {HALVES{1'b0}};
-        end
-    end
 
     // Lanes
     wire [2*LANES-1:0] lane_class;
@@ -357,12 +379,13 @@ module zc_fitter #(
                 .LANES (LANES)
             ) u_lane (
                 .clk            (clk),
-                .z0             (z0),
+                .z0_sum         (z0_sum),
+                .z0_carry       (z0_carry),
                 .x_term         (x_multiples[24*(lane%8)+:24]),
                 .y_multiples    (y_multiples),
                 .half           (issue_half),
                 .samples        (samples),
-                .sample_select  (residual_pick),
+                .sample_select  (lane_pick),
                 .residual_class (lane_class[2*lane+:2]),
                 .residual       (lane_residual[4*lane+:4])
             );
@@ -376,6 +399,7 @@ module zc_fitter #(
                 .LANES (LANES)
             ) u_state (
                 .clk           (clk),
+                .scan_en       (scan_en),
                 .update        (update_valid && (update_slot == (slot == 1))),
                 .update_half   (update_half),
                 .update_plane  (update_plane),
@@ -421,19 +445,41 @@ module zc_fitter #(
         end else if (out_ready) begin
             out_valid <= 1'b0;
         end
-        if (|handoff) begin
-            out_register <= handoff_q;
-            out_tile     <= tile_id[13*handoff_q+:13];
-            out_raw      <= raw_active[handoff_slot] || !all_covered[handoff_slot];
-            out_planes   <= handoff_planes[1:0] - 2'd1;
-            out_width    <= slot_width[2*handoff_slot+:2];
-            out_coef     <= handoff_coef;
-            out_index    <= slot_index[128*handoff_slot+:128];
-            out_residual <= slot_residual[256*handoff_slot+:256];
+    end
+
+    // Gate the output payload, it loads once a tile
+    wire out_clk;
+
+    zc_clock_gate u_out_gate (
+        .clk         (clk),
+        .enable      (|handoff),
+        .test_enable (scan_en),
+        .gated_clk   (out_clk)
+    );
+
+    always @(posedge out_clk) begin
+        out_pick     <= 4'b0001 << handoff_q;
+        out_tile     <= tile_id[13*handoff_q+:13];
+        out_raw      <= raw_active[handoff_slot] || !all_covered[handoff_slot];
+        out_planes   <= handoff_planes[1:0] - 2'd1;
+        out_width    <= slot_width[2*handoff_slot+:2];
+        out_coef     <= handoff_coef;
+        out_index    <= slot_index[128*handoff_slot+:128];
+        out_residual <= slot_residual[256*handoff_slot+:256];
+    end
+
+    reg [1535:0] out_tile_data;
+
+    always @* begin : pick_out
+        integer pick;
+
+        out_tile_data = 1536'd0;
+        for (pick = 0; pick < 4; pick = pick + 1) begin
+            out_tile_data = out_tile_data | ({1536{out_pick[pick]}} & tiles[1536*pick+:1536]);
         end
     end
 
-    assign out_data = tiles[1536*out_register+:1536];
+    assign out_data = out_tile_data;
 
     // Register states and loader pointers
     always @(posedge clk) begin : track_registers
@@ -454,7 +500,7 @@ module zc_fitter #(
                 if (start[q/2] && (current[q/2] != q[0])) begin
                     state[2*q+:2] <= BUSY;
                 end
-                if (out_valid && out_ready && (out_register == q[1:0])) begin
+                if (out_valid && out_ready && out_pick[q]) begin
                     state[2*q+:2] <= FREE;
                 end
             end

@@ -4,6 +4,7 @@ module zc_fitter_slot #(
     parameter LANES = 32
 ) (
     input  wire                 clk,
+    input  wire                 scan_en,
     input  wire                 update,
     input  wire [64/LANES-1:0]  update_half,
     input  wire [1:0]           update_plane,
@@ -18,7 +19,7 @@ module zc_fitter_slot #(
     output wire [1:0]           width,
     output reg  [127:0]         index,
     output reg  [255:0]         residual,
-    output reg  [295:0]         coef
+    output wire [295:0]         coef
 );
 
     reg [127:0] kept_class;
@@ -63,11 +64,26 @@ module zc_fitter_slot #(
     end
 
     // Store the plane coefficients
-    always @(posedge clk) begin
-        if (store) begin
-            coef[74*store_plane+:74] <= store_coef;
+    genvar plane;
+    generate
+        for (plane = 0; plane < 4; plane = plane + 1) begin : g_plane
+            wire        plane_clk;
+            reg  [73:0] value;
+
+            zc_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (store && (store_plane == plane)),
+                .test_enable (scan_en),
+                .gated_clk   (plane_clk)
+            );
+
+            always @(posedge plane_clk) begin
+                value <= store_coef;
+            end
+
+            assign coef[74*plane+:74] = value;
         end
-    end
+    endgenerate
 
     // Take the widest residual class
     reg any_two;
