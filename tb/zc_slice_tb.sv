@@ -101,7 +101,7 @@ module zc_slice_tb;
     assign sw_rsp_tag         = junk_on ? junk[50:47]    : model_rsp_tag;
     assign sw_rsp_last        = junk_on ? junk[51]       : model_rsp_last;
 
-    zc_slice u_dut (
+    zc_slice dut (
         .clk                (clk),
         .rst_n              (rst_n),
         .slice_id           (slice_id),

@@ -112,7 +112,7 @@ module zc_top_tb;
     logic [6:0]   l2_rsp_tag [8];
     logic [7:0]   l2_rsp_last;
 
-    zc_top u_dut (
+    zc_top dut (
         .pll_ref_clk        (pll_ref_clk),
         .ref_rst_n          (ref_rst_n),
         .rst_n              (rst_n),
