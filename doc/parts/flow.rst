@@ -13,14 +13,17 @@ Stages
 =============== ================================ ============================================
 stage           script                           result in ``build/zc_slice/``
 =============== ================================ ============================================
-synthesis       ``tools/synth.tcl``              ``synth/zc_slice.v``, ``synth/cells.rpt``
+synthesis       ``tools/synth.tcl``              ``synth/zc_slice.v``, ``synth/cells.rpt``,
+                                                 ``synth/hints/`` for the equivalence check
 floorplan       ``flow/lib/floorplan.tcl`` with  ``floorplan.odb``: core, macros, taps, pins,
                 ``flow/zc_slice/floorplan.tcl``  power grid
-scan swap       ``flow/lib/scan_swap.tcl``       ``scan_swap.odb``: every flop a scan flop
+scan swap       ``flow/lib/scan_swap.tcl``       ``scan_swap.odb``: every flop a scan flop,
+                                                 every clock gate's SE on ``scan_en``
 global place    ``flow/lib/global_place.tcl``    ``global_place.odb``
 scan stitch     ``flow/lib/scan_stitch.tcl``     ``scan_stitch.odb``: four chains
 repair          ``flow/lib/repair.tcl``          ``repair.odb``: port buffers, slew, setup
-detailed place  ``flow/lib/place.tcl``           ``place.odb``, ``place.def``
+detailed place  ``flow/lib/place.tcl``           ``place.odb``, ``place.def``, ``place.v``
+views           ``flow/lib/views.tcl``           ``views/``: LEF and Liberty for the top
 =============== ================================ ============================================
 
 You run the flow with these targets:
@@ -33,7 +36,11 @@ target             does
 ``place-slice``    runs up to detailed placement
 ``picture-slice``  draws the placed slice into ``runs/zc_slice_place.png``
 ``check-slice``    holds the placed slice to the floorplan and scan targets
+``timing-slice``   checks timing, constraints, legality and supplies at placement
 ``early-slice``    runs sign-off's early checks on the placed DEF
+``eq-slice``       proves the synthesized and placed netlists equal to the RTL
+``views-slice``    writes the slice's LEF and its SS, TT and FF Liberty models
+``ci-slice``       runs synthesis, placement and every check above but the views
 ``clean``          removes ``build/zc_slice``
 ================== =============================================================
 
@@ -62,7 +69,16 @@ flop with asynchronous set and clear (no twin), RVT and SLVT flops (flops stay
 LVT) and latches. SLVT is allowed in layout only, in a second round of setup
 repair after LVT and RVT have done what they can, and a swap by slack then
 holds it under 28% of the cells (``limit_slvt`` in ``flow/lib/common.tcl``):
-the SLVT cells with the most setup slack go back to LVT first.
+the SLVT cells with the most setup slack go back to LVT first. Both rounds
+work on to 20 ps of slack (``repair(setup_margin)``), because detailed
+placement takes back 5 to 9 ps.
+
+Synthesis puts an ICGx1_ASAP7_75t_R in front of every group of eight or more
+registers that share an enable (``synth(clock_gate)``,
+``synth(clock_gate_bits)``), in place of the hold multiplexer of each bit.
+The gates that the RTL instantiates are kept as they are. At ``LANES=32``
+this gives 1,178 inferred gates over 9,134 bits beside the RTL's 62, and the
+slice shrinks from 90,760 to 82,152 cells (run s04).
 
 Constraints
 -----------
@@ -87,16 +103,16 @@ The core is sized from the synthesized cell area, grown by 24% for scan, the
 clock tree and repair, plus the taps and the six SRAMs, at 66% utilization,
 and is square to within a row. The floorplan script sizes it twice: once to
 count the taps, then again with their area. The first synthesis of the
-committed RTL (run s01) gave these figures:
+committed RTL with clock gating (run s04) gave these figures:
 
 ============================== ================
 figure                         value
 ============================== ================
-standard-cell area (LEF)       12,151 um2
-grown by 24%                   15,068 um2
+standard-cell area (LEF)       12,374 um2
+grown by 24%                   15,344 um2
 taps                           90 um2
 SRAMs (4 x 1,556 + 2 x 702)    7,629 um2
-core at 66%                    185.8 x 185.8 um
+core at 66%                    186.9 x 186.8 um
 ============================== ================
 
 The eviction staging SRAMs and size-table bank 0 stand in a column on the
@@ -126,7 +142,11 @@ Scan
 ----
 
 After the floorplan, every flop is rebuilt as its scan twin under the same
-name (DFFHQNx1 becomes SDFHx1, and so on), its SE pin on ``scan_en``. ASAP7's
+name (DFFHQNx1 becomes SDFHx1, and so on), its SE pin on ``scan_en``.
+Synthesis ties the test enable (SE) of the clock gates that it infers low, so
+the same stage moves every SE that a tie cell drives to ``scan_en`` and
+removes a tie cell left without loads. Every gate is then open in shift mode
+and every flop shifts. ASAP7's
 scan flops have only QN. A DFFHQN already drives QN, so its function is kept
 as it is. A flop with a Q output would get an inverter behind the twin's QN,
 but synthesis bars those flops, so none occurs.
@@ -207,7 +227,9 @@ and the settings. It fails if any of these does not hold:
 - every flop is a scan flop, four chains run from ``scan_in[n]`` to
   ``scan_out[n]`` through buffers and inverters only, they hold every scan flop
   and differ by one flop at most, and a synchronizer's first stage is always
-  followed by its own second stage, never by another flop or ``scan_out``.
+  followed by its own second stage, never by another flop or ``scan_out``;
+- the SE pin of every scan flop and every clock gate is driven from
+  ``scan_en`` through buffers only.
 
 To see it fail, rotate one macro in a copy of the DEF and check the copy (the
 sizing record stays the same):
@@ -224,7 +246,116 @@ It then reports ``check: macro u_ev_staging.u_stage_0.u_ram FAILED
 ``check: 1 FAILED``, and ends with exit code 1. This was run on the placed slice of run p03, whose
 own DEF passes every check.
 
-The growth of 24% stands until a routed figure exists. On run p03 it was
-already used up at placement (66.05%), before the clock tree and hold repair,
-so the routed slice will come out above 66% unless the next floorplan grows
-the area further.
+The growth of 24% stands until a routed figure exists. On runs p03 and p05
+it was already used up at placement (66.05% and 66.07%), before the clock tree
+and hold repair, so the routed slice will come out above 66% unless the next
+floorplan grows the area further.
+
+Placement timing check
+----------------------
+
+``make timing-slice`` runs ``scripts/check_flow_timing.tcl`` on the placed DEF
+with the constraints as the flow reads them and wires estimated from the
+placement. It fails if any of these does not hold:
+
+- no line of the constraint read reports an object ``not found`` (a warning
+  STA-xxxx);
+- the worst setup slack is not negative, unless ``signoff/pending`` has a
+  row whose first word is ``zc_slice_place_wns`` (a project key, which
+  sign-off leaves alone because it has no colon);
+- ``check_setup -unconstrained_endpoints`` finds no untimed output or data
+  pin;
+- ``check_placement`` passes, and every macro is placed inside the core
+  without overlapping another;
+- every supply pin of every instance is on a net, and ``check_power_grid``
+  finds every shape of VDD and VSS joined.
+
+You can point it at other inputs with ``CHECK_DEF``, ``CHECK_SDC`` and
+``CHECK_PENDING``. To see it fail, give it a copy of the functional
+constraints with the clock at 600 ps, the output delays of ``scan_out``
+left out and a misspelled port, and a copy of the DEF in which
+size-table bank 0 is moved onto the second eviction SRAM:
+
+.. code-block:: sh
+
+   sed -e 's/-period 709/-period 600/' -e '/^set_output_delay .*scan_outputs$/d' \
+       constraints/zc_slice.func.sdc > bad.sdc
+   echo 'set_input_delay 10 -clock core_clk [get_ports sw_wr_redy]' >> bad.sdc
+   sed 's/\(g_bank\\\[0\\\].u_bank.u_ram fakeram_256x64 + FIXED \)( 2160 2160 )/\1( 2160 69120 )/' \
+       build/zc_slice/place.def > bad.def
+   FLOW_LEVEL=zc_slice FLOW_BUILD=build/zc_slice CHECK_DEF=bad.def CHECK_SDC=bad.sdc \
+       openroad -no_init -threads 8 -exit scripts/check_flow_timing.tcl
+
+On the placed slice of run p05 it then reports these lines and ends with exit
+code 1, while the slice's own DEF and constraints pass every check:
+
+.. code-block:: text
+
+   timing check: constraints FAILED (bad.sdc, objects not found: 1 {[WARNING STA-0366] port 'sw_wr_redy' not found.})
+   timing check: setup slack FAILED (WNS -102.21 ps, TNS -78361.84 ps)
+   timing check: constrained endpoints FAILED (unconstrained: 4 {scan_out[0]} {scan_out[1]} {scan_out[2]})
+   timing check: macro placement FAILED (6 macros, outside the core or overlapping: 1 {u_size_table.g_bank\[0\].u_bank.u_ram over u_ev_staging.u_stage_1.u_ram})
+   timing check: 4 FAILED
+
+With a pending list that holds ``zc_slice_place_wns`` the 600 ps clock alone
+passes. Note that ``check_placement`` did not report the moved bank, which
+overlaps standard cells, so the macro check of the script is needed. No fault
+was put into the supplies, so the last two checks have been seen to pass
+only.
+
+Equivalence
+-----------
+
+``make eq-slice`` proves the synthesized netlist and the placed netlist
+(``place.v``, scan stitched, taps left out) equal to the RTL. Synthesis
+writes the reference of the RTL without ``scan_out`` and
+``scripts/remove_ports.py`` takes ``scan_out`` off a copy of each netlist, so
+that the chains are not compared. The proof holds ``scan_en`` at 0, lists
+every clock of ``designs/zc_slice.json`` (only ``clk``) and takes clock gates
+as enables. Each proof has a budget of 600 s, and only a proven equivalence
+passes. On run p05 both proofs passed in about 21 s each:
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0)
+
+The shift mode is not proved. The chains are held to their order by
+``check-slice`` alone.
+
+Views for the top
+-----------------
+
+``make views-slice`` writes the slice's views into ``build/zc_slice/views/``
+from the placed database:
+
+===================== =============================================================
+file                  contains
+===================== =============================================================
+``zc_slice.lef``      the outline, the signal pins on M5, the M6 straps of VDD and
+                      VSS as supply pins and an obstruction over M1 to M6
+``zc_slice_ss.lib``   library ``zc_slice_ss``, cell ``zc_slice``, at SS
+``zc_slice_tt.lib``   library ``zc_slice_tt`` at TT
+``zc_slice_ff.lib``   library ``zc_slice_ff`` at FF
+===================== =============================================================
+
+Each Liberty model is written in a session of its own with that corner's
+libraries alone, because a session with several corners gives every model
+the slow clock-to-output. The models are timed from a copy of the functional
+constraints without ``set_driving_cell`` (``views/zc_slice.views.sdc``),
+because the driving cell of the clock port would otherwise be counted into
+every arc. ``scan_en`` is held at 0, so the models have no scan arcs.
+
+The placed slice has no clock tree yet. Its models therefore give the clock
+pin the load of every register clock pin (4.2 pF) and no insertion delay,
+and their internal minimum period (702 ps at SS) holds with ideal clocks
+only. They serve for the top's floorplan and placement, and must be written
+again once the slice has its tree.
+
+Continuous integration
+----------------------
+
+``make ci-slice`` runs ``synth-slice``, ``place-slice``, ``check-slice``,
+``timing-slice``, ``early-slice`` and ``eq-slice`` in turn, with 8 threads
+each, and stops at the first failure. The early sign-off writes to
+``build/signoff-early/zc_slice``. From an empty build folder the whole run
+took 315 s.

@@ -116,7 +116,7 @@ proc output_net {inst} {
     return $net
 }
 
-# Remove the buffers that placement put between a scan input and its slice
+# Remove the buffers and inverters that placement put between a scan input and its slice
 proc remove_buffer_chain {net source} {
     while {$net ne $source} {
         set driver ""
@@ -125,7 +125,7 @@ proc remove_buffer_chain {net source} {
                 set driver [$pin getInst]
             }
         }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength [$net getITerms]] > 1} {
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]] || [llength [$net getITerms]] > 1} {
             error "scan: [$net getName] is not a buffered copy of [$source getName]"
         }
         set input [[$driver findITerm A] getNet]

@@ -1,0 +1,318 @@
+Top flow
+========
+
+The top is built with the same stage scripts as the slice (Implementation
+flow), from its own settings file ``flow/zc_top/setup.tcl``, its own floorplan
+script and its own scan stitch. The eight slices and the PLL are macros
+throughout: synthesis reads their Liberty, and layout reads their LEF. Only
+the switch, the configuration registers, PLL control, the clock muxes and the
+reset logic are synthesized at this level.
+
+Stages
+------
+
+=============== ===================================== ==============================================
+stage           script                                result in ``build/zc_top/``
+=============== ===================================== ==============================================
+synthesis       ``tools/synth.tcl``                   ``synth/zc_top.v``, ``synth/cells.rpt``
+floorplan       ``flow/lib/floorplan.tcl`` with       ``floorplan.odb``: die, macros, regions, taps,
+                ``flow/zc_top/floorplan.tcl``         pins, power grid, ``reports/power_sources.toml``
+scan swap       ``flow/lib/scan_swap.tcl``            ``scan_swap.odb``: every top flop a scan flop
+global place    ``flow/lib/global_place.tcl``         ``global_place.odb``
+scan stitch     ``flow/zc_top/scan_stitch.tcl``       ``scan_stitch.odb``: eight chains into the slices
+repair          ``flow/lib/repair.tcl``               ``repair.odb``: port buffers, slew, setup
+detailed place  ``flow/lib/place.tcl``                ``place.odb``, ``place.def``
+=============== ===================================== ==============================================
+
+The make rules stand in ``mk/zc_top.mk``:
+
+================== =============================================================
+target             does
+================== =============================================================
+``synth-top``      synthesizes the top
+``floor-top``      runs up to the floorplan
+``place-top``      runs up to detailed placement
+``picture-top``    draws the placed top into ``runs/zc_top_place.png``
+``early-top``      runs sign-off's early checks on the placed DEF
+================== =============================================================
+
+A stage reruns only when the content of one of its inputs changes, as for the
+slice. The slice's abstract is one of those inputs. It is read from
+``build/zc_slice/abstract/`` (``zc_slice.lef`` and ``zc_slice_SS.lib``,
+``_TT`` and ``_FF``). ``SLICE_VIEWS=DIR`` on the make command line points the
+flow at another copy, such as a provisional abstract made from the slice's
+ports before the placed slice exists.
+
+Synthesis
+---------
+
+Synthesis maps to LVT and RVT with the slice's rules (flops LVT, with a scan
+twin of the same output), keeps every register and every instantiated clock
+gate, and treats ``rst_n`` and ``ref_rst_n`` as resets. It reads only the
+top's own RTL. The slices and the PLL stay instances of their Liberty cells.
+
+=================================== ==========
+figure (run ts01)                   value
+=================================== ==========
+cells, macros aside                 49,148
+registers                           19,437
+clock gates                         168
+standard-cell area                  8,254 um2
+=================================== ==========
+
+The switch holds all but about a hundred of the registers. The count is
+above the plan's 38,000 for the top, as the switch's own estimate had
+foreseen.
+
+Floorplan
+---------
+
+Die size
+~~~~~~~~
+
+The die is sized from the slice's abstract. The floorplan script reads the
+slice's width W and height H from its LEF and places every macro origin on a
+0.192 um grid, the common multiple of the M5 and M7 track pitches.
+
+=============================== =================================== ============================
+item                            rule                                with the 150 um abstract
+=============================== =================================== ============================
+west column                     PLL 30 um, 5 um keep-out each side,  45.12 um
+                                PLL control and west pins
+slices                          4 W                                 600.00 um
+channels                        3 x 10 um (9.984 on the grid)       29.95 um
+east margin                     rows beside the east pins           10.00 um
+width                                                               685.63 um
+spine                           crossing wires over usable tracks   95.18 um
+height                          2 H + spine                         395.18 um
+=============================== =================================== ============================
+
+With the slice at its first placed size (190.08 um square) the same rules give
+845.57 x 475.20 um.
+
+The spine is sized by the wires that cross its middle. Each direction carries
+the traffic of four slices: writes (about 160 bits each), read requests
+(about 40) and responses (about 140), 2,720 wires in all. M2, M4 and M6 run
+east and west with 27.8, 20.8 and 15.6 tracks per um. Taking about 45% of
+them as usable beside the cells' pins, the rails and the vias down to the
+cells gives 29 tracks per um, so the spine needs 94 um, rounded to 95.
+
+Macros
+~~~~~~
+
+Slices 0 to 3 stand in the north row (R0), flush with the north edge, and
+slices 4 to 7 in the south row, mirrored about the x axis (MX) and flush with
+the south edge. Their switch pins then face the spine, and their ROP pins lie
+on the die's edges. The rows of standard cells cover the whole die, and the
+placer keeps 1 um off every slice.
+
+The PLL is placed unflipped in the northwest corner, 5 um from both edges, on
+the 0.192 um grid. A placement blockage covers it and 5 um around it, and a
+routing obstruction on M1 to M6 covers the PLL itself, so that nothing but
+M7 and above passes over it. The taps under the keep-out are removed with
+their rows.
+
+Regions
+~~~~~~~
+
+Each network of the switch has a register stage next to every source and
+every destination. Inclusive regions hold those registers there:
+
+============= ============================================================ ==========================
+region        registers                                                    area
+============= ============================================================ ==========================
+``slice_N``   write and read ingress FIFOs, response egress FIFO and       25 um of the spine along
+              merge of slice N, reset branch N                             slice N
+``west_ports`` port FIFOs and arbiters of ports 0 to 3, their completion   west 80 um of the spine's
+              launch, the west spine-end response merges                   middle 45 um
+``east_ports`` the same for ports 4 to 7 and the east spine end            east 80 um of the same band
+============= ============================================================ ==========================
+
+Logic between the stages follows by wire length. The links stay free and
+spread along the middle of the spine.
+
+Pins
+~~~~
+
+Each ROP pin is placed right on its slice's own pin (M5, same x, same size),
+at the north edge for slices 0 to 3 and the south edge for slices 4 to 7. The
+top pin and the slice pin then overlap, and the nets have no wire and no
+buffer (they are marked don't-touch, so that repair leaves them alone).
+
+=========================================== ======================================= ================
+pins                                        edge                                    layers
+=========================================== ======================================= ================
+``rop<N>_*``                                on slice N's pins, north or south       M5
+``l2p0_*`` to ``l2p3_*``, ``clk_out_west``  west, across the spine                  M4, M6
+``l2p4_*`` to ``l2p7_*``, ``clk_out_east``  east, across the spine                  M4, M6
+``pll_ref_clk``, ``pll_ctrl_*``,            west, between the spine and the PLL     M4, M6
+``rst_n``, ``ref_rst_n``, ``rst_out_n``,
+``scan_*``
+``clk_out_north``, ``clk_out_south``        middle channel, north and south          M5
+=========================================== ======================================= ================
+
+Each group of four L2 ports has 1,337 pins for 91 um of edge, which M4 and M6
+at one track apart hold with about 3,300 places. Signals route on M2 to M7,
+and cross the slices only on M7.
+
+Power grid
+----------
+
+============ ======== =============== ===================================================
+layer        width    pitch of a pair use
+============ ======== =============== ===================================================
+M1, M2       0.018 um row             rails on the top's rows
+M7           0.544 um 10.8 um         straps over the whole die, joined to the rails
+                                      below and to the slices' M6 straps
+M8           1.6 um   10 um           mesh
+M9           1.6 um   10 um           mesh and feed points
+============ ======== =============== ===================================================
+
+The rails join the M7 straps through via stacks. A macro grid over the
+slices joins their M6 supply straps to the M7 straps above them, with cuts at
+0.078 um pitch, because the default via arrays break the V6 spacing rule.
+M8 and M9 are joined with cuts at 0.114 um for the same reason.
+
+The core grid's M7, M8 and M9 are cut out over the PLL and its 5 um
+keep-out. The PLL's own pair, ``VDDPLL`` and ``VSSPLL``, has M8 straps across
+the macro that land on its M7 stripes and M9 straps above them, 1.6 um wide
+every 10 um, with a feed point for each net above the PLL.
+
+Bumps
+~~~~~
+
+The supply comes from bumps above M9, at a pitch of 40 um for each rail, with
+the VSS bumps offset from the VDD bumps by half a pitch in both axes, so that
+no two bumps are closer than 28 um. A bump's pad is 16 um wide, which covers
+one or two M9 straps of its net at a 10 um pitch. Sign-off takes a feed point
+on each M9 strap of the net under each pad, at the pad's centre. The
+floorplan writes the points into ``build/zc_top/reports/power_sources.toml``,
+and ``signoff/zc_top.toml`` lists them (336 for VDD and 296 for VSS on the
+provisional die).
+
+The pitch follows from the drop that is left to the top. Of the 2% limit,
+1.4% (9.8 mV at 0.7 V) is the top's, from the feed points to the slices' M6
+pins. At about 0.9 A over 0.27 mm2, each VDD bump carries about 5 mA over
+1,600 um2. The M8 and M9 mesh (1.6 um of each net every 10 um, 0.4 ohm a
+square on M9) spreads like a sheet of about 2.5 ohm a square in each
+direction, and the drop from a pad of 16 um to the middle between four bumps
+is about I x Rs / (2 pi) x ln(pitch / pad) = 5 mA x 2.5 / 6.3 x 0.9, or
+2 mV. The M7 straps and the vias down to the slices add about as much again,
+which leaves half the budget for what this estimate leaves out. A 50 um pitch
+with one point a bump, which the kit's notes put at 2.7% for a whole grid,
+would not do.
+
+Clock trunk
+-----------
+
+The clock tree is not built yet. The plan for it follows the budget of the
+Tekapo-ZC plan (650 ps from the PLL output to any register, 120 ps of skew
+across both levels).
+
+The PLL's ``clk_out`` pin is on its east edge (M4, about 20 um below its top).
+``u_core_clock_mux`` is placed beside it in the west column, so that the mux
+and its wire take about 30 ps. The trunk runs from there south down the west
+column to the spine's centre line (about 170 um), then east along the centre
+line to the last slice column (about 560 um), in large buffers on M6 and M7
+with a double-width rule. The farthest slice pin is about 800 um of trunk
+from the PLL. Each slice's clock pin sits at the middle of its spine-side
+edge, about 47 um off the centre line, and its branch is matched to the
+slice's own insertion delay. The partner clocks ``clk_out_west`` and
+``clk_out_east`` are tapped at the spine's ends, and ``clk_out_north`` and
+``clk_out_south`` from the middle channel, each at the point whose delay
+matches the insertion of the port registers.
+
+Two generated clocks on the mux output stop the tree builder, so the tree is
+built for ``core_clk`` alone (with ``scan_mode`` held at 0), and the scan
+clock's generated clock is added only after the tree.
+
+Constraints
+-----------
+
+``constraints/zc_top.func.sdc`` and ``constraints/zc_top.shift.sdc`` are in
+picoseconds and femtofarads. Both set 25 ps of setup and 8 ps of hold
+uncertainty on every clock, 5% early and late derates on cells and nets, a
+BUFx4 driver on every input and 5 fF on every output.
+
+========== ================================= =========== ======================
+clock      source                            period      modes
+========== ================================= =========== ======================
+core_clk   ``u_pll/clk_out``                 709 ps      func
+ref_clk    ``pll_ref_clk``                   10 ns       func, shift
+scan_clk   ``scan_clk``                      10 ns       shift
+clk_out_*  the four output ports             709 ps      func (generated from core_clk)
+========== ================================= =========== ======================
+
+The functional mode holds ``scan_mode`` and ``scan_en`` at 0, so both clock
+muxes pass their functional clock. The shift mode holds both at 1, so both
+pass ``scan_clk``, and ``ref_clk`` then reaches only the PLL's reference pin.
+
+Every budget counts from the mean clock arrival at the registers
+(``at_mean_arrival``).
+
+=================== =========== ============ ========== =================================
+ports               clock       input (ps)   output     note
+=================== =========== ============ ========== =================================
+``rop*``            core_clk    285          285        the limits
+``l2p*``            core_clk    355          355        the limits
+``rst_out_n``       core_clk                 355        as the L2 ports
+``scan_in``,        core_clk    355          355        setup paths false in this mode
+``scan_out``
+``pll_ctrl_*``      ref_clk     4,500        4,500      the limits
+every port (shift)  scan_clk    2,000        2,000      20% of 10 ns
+=================== =========== ============ ========== =================================
+
+These exceptions stand in the functional mode:
+
+- ``rst_n``, ``ref_rst_n`` and ``u_pll/lock`` are asynchronous. Their paths
+  are bounded to 1 ns (``set_max_delay -ignore_clock_latency``), so that every
+  ready and valid falls within three core cycles, and have no hold check.
+  Paths that end at ``rst_out_n`` and the L2 response readies get 1,355 ps,
+  and ``ref_rst_n`` to ``pll_ctrl_ready`` 5,500 ps, which is the same 1 ns
+  inside the top plus the port's budget.
+- Between ``core_clk`` and ``ref_clk`` every path is bounded to one core
+  period with no hold check. These are the core-reset flag into
+  ``u_pll_ctrl.u_core_reset_sync``, the interleave setting into
+  ``u_pll_ctrl.u_interleave_sync``, and the one scan connection in chain 0
+  where the reference-domain flops meet the core flops.
+- The scan ports' setup paths are false, because with ``scan_en`` at 0 the
+  inputs reach only unselected scan pins and no partner reads the outputs.
+- The core copy of the interleave setting (``u_pll_ctrl.interleave``) has four
+  cycles for setup, because it loads only while the core is held in reset and
+  no slice sends before its 256-cycle sweep ends.
+- The release of the switch's reset (``g_reset_branch[8].stage_2``) has two
+  cycles to the L2 response readies and the slices' write and read readies,
+  because after a core reset no read is outstanding at an L2 port and no
+  slice sends before its sweep ends. A copy of that branch register at each
+  spine end would make this exception unnecessary.
+
+In the shift mode the resets and the lock are bounded to 2 ns with no hold
+check, and the control word into the PLL (``scan_clk`` to ``ref_clk``) to
+10 ns.
+
+Scan
+----
+
+After the floorplan every top flop becomes its scan twin (the slice's
+``scan_swap`` script). After global placement ``scan_stitch.tcl`` builds the
+eight chains that ``zc_top`` describes: ``scan_in[c]`` passes the top's
+chain c and then enters chain 0 of slice c, whose four chains run on to
+``scan_out[c]``. The top's flops are cut into eight lengths that differ by one
+flop at most, the northern half for chains 0 to 3 and the southern half for
+chains 4 to 7, each half in strips from west to east, so that chain c ends
+at slice c. Within a strip a chain runs in columns 5.4 um wide, each column
+the other way round.
+
+The 68 reference-domain flops (``u_cfg``, the reference half of
+``u_pll_ctrl`` and ``u_ref_reset_sync``) start chain 0, next to the scan pins,
+so that a chain changes clock domain at most once. In shift mode they run on
+``scan_clk`` through ``u_ref_clock_mux``. A synchronizer's first stage
+(``meta``) is kept right ahead of its own second stage (``q``), so it feeds
+nothing else and never ends a chain. The stitch removes any buffer that
+placement had put between ``scan_in[c]`` and the slice's pin, and writes the
+chains into ``build/zc_top/reports/scan_chains.txt``.
+
+Placement results
+-----------------
+
+See the run records ``runs/tp01.rst`` and later for the placed timing.
