@@ -3,7 +3,7 @@
 include tools/tools.mk
 
 .PHONY: synth-slice floor-slice place-slice picture-slice check-slice timing-slice early-slice eq-slice views-slice ci-slice \
-	clean FORCE
+	bench model cases ci clean FORCE
 
 # Slice
 SLICE_BUILD    ?= build/zc_slice
@@ -76,7 +76,7 @@ early-slice: $(SLICE_BUILD)/place.odb
 
 # Abstract and timing views of the placed slice for the top, each in a session of its own
 SLICE_VIEWS := $(SLICE_BUILD)/views
-views-slice: $(SLICE_VIEWS)/zc_slice.lef $(foreach corner,ss tt ff,$(SLICE_VIEWS)/zc_slice_$(corner).lib)
+views-slice: $(SLICE_VIEWS)/zc_slice.lef $(foreach corner,SS TT FF,$(SLICE_VIEWS)/zc_slice_$(corner).lib)
 
 $(SLICE_VIEWS)/zc_slice.lef: $(SLICE_BUILD)/place.odb flow/lib/views.tcl
 	@mkdir -p $(@D)
@@ -119,5 +119,25 @@ ci-slice:
 	done; \
 	echo "ci: slice checks passed in $$(( $$(date +%s) - start )) s"
 
+# Testbenches of both levels
+bench:
+	tb/run_bench.sh zc_slice
+	tb/run_bench.sh zc_top
+
+# Protocol models, outside CI
+model:
+	sh model/run_models.sh
+
+# Reference model self-test and cases
+cases:
+	python3 model/test_ref.py
+	python3 model/gen_cases.py
+
+# Integration checks, as CI runs them
+ci:
+	scripts/ci.sh
+
 clean:
 	rm -rf $(SLICE_BUILD)
+
+include mk/zc_top.mk

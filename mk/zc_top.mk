@@ -1,9 +1,9 @@
 # Top stages
 
-.PHONY: synth-top floor-top place-top picture-top early-top
+.PHONY: synth-top floor-top place-top picture-top early-top timing-top ci-top
 
 TOP_BUILD    ?= build/zc_top
-SLICE_VIEWS  ?= build/zc_slice/abstract
+SLICE_VIEWS  ?= build/zc_slice/views
 export SLICE_VIEWS
 TOP_RTL      := rtl/zc_top.v rtl/zc_switch.v $(sort $(wildcard rtl/zc_sw_*.v)) rtl/zc_cfg.v rtl/zc_pll_ctrl.v \
 	rtl/zc_clock_mux.v rtl/zc_reset_sync.v rtl/zc_sync.v rtl/zc_clock_gate.v
@@ -48,4 +48,19 @@ runs/zc_top_place.png: $(TOP_BUILD)/place.odb flow/lib/picture.tcl
 
 # Constraints before routing
 early-top: $(TOP_BUILD)/place.odb
-	signoff run signoff/zc_top.toml --early $(TOP_BUILD)/place.def
+	signoff run signoff/zc_top.toml -j 8 --out build/signoff-early/zc_top --early $(TOP_BUILD)/place.def
+
+# Placement timing, constraints, legality and supplies
+timing-top: $(TOP_BUILD)/place.odb
+	FLOW_LEVEL=zc_top FLOW_BUILD=$(TOP_BUILD) CHECK_DEF=$(TOP_BUILD)/place.def \
+		openroad -no_init -threads 8 -exit scripts/check_flow_timing.tcl
+
+# Top checks for CI, after the slice's views
+TOP_CI := views-slice synth-top place-top timing-top early-top
+ci-top:
+	@start=$$(date +%s); \
+	for target in $(TOP_CI); do \
+		echo "ci: $$target"; \
+		$(MAKE) --no-print-directory $$target || exit 1; \
+	done; \
+	echo "ci: top checks passed in $$(( $$(date +%s) - start )) s"

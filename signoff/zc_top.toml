@@ -3,7 +3,7 @@ include = "signoff/zc_top.limits.toml"
 design = "designs/zc_top.json"
 
 [vars]
-slice_views = "build/zc_slice/abstract"
+slice_views = "build/zc_slice/views"
 
 [files]
 synth = "build/zc_top/synth/zc_top.v"

@@ -8,7 +8,7 @@ set design(macros) {zc_slice zc_pll}
 if {[info exists ::env(SLICE_VIEWS)]} {
     set slice_views $::env(SLICE_VIEWS)
 } else {
-    set slice_views build/zc_slice/abstract
+    set slice_views build/zc_slice/views
 }
 set views(lef,zc_slice) $slice_views/zc_slice.lef
 set views(lef,zc_pll)   views/zc_pll.lef
@@ -100,4 +100,4 @@ set scan(sync_second) {.q\1}
 # The slices fill two thirds of the core, so the cap on utilization stands well above the cells' share.
 set repair(setup_margin)    0
 set repair(max_utilization) 90
-set repair(port_buffer)     BUFx2_ASAP7_75t_L
+set repair(port_buffer)     BUFx4_ASAP7_75t_L

@@ -1,0 +1,63 @@
+# Tekapo-ZC
+
+Tekapo-ZC is the depth-tile compression subsystem of a GPU memory path. It
+fits up to four planes to each 8x8 tile of 24-bit depth evicted from a ROP
+depth cache, writes the tile to L2 as one to three 32-byte sectors (or raw as
+six), and rebuilds tiles for fills and depth-texture reads. It is built in
+ASAP7 at 1.41 GHz (709 ps) as one hardened slice, `zc_slice`, placed eight
+times, and a top, `zc_top`, with the sector switch, the configuration
+registers, PLL control and the clocking team's PLL.
+
+![Placed slice](runs/zc_slice_place.png)
+
+The design is **not signed off**. Both levels are synthesized at full size
+and placed; the clock tree, routing, GDS and the full sign-off run have not
+been run yet. Open items stand in `signoff/pending` with their figures.
+
+## Targets and results
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| core clock, slice setup at placement (SS, 5% OCV, 25 ps) | 709 ps, WNS >= 0 | WNS +25.6 ps | p05, 6b9f1e1 |
+| core clock, top setup at placement | 709 ps, WNS >= 0 | see `runs/runs.csv` (top rows) | t-rows |
+| slice cells at first synthesis (LANES = 32) | 35,000 planned, 70,000 limit | 85,419 | s04, 6b9f1e1 |
+| top cells of its own | 38,000 planned, 76,000 limit | 48,339 | t01 |
+| encode, two-plane tiles (slice, top) | <= 6.0 cycles a tile | 6.0 (672 / 112), 6.0 | bench `test=workload` |
+| decode (slice, top) | <= 6.0 cycles a tile | 6.0 (672 / 112), 6.0 (192 / 32) | bench `test=workload` |
+| fill latency, last sector in to first beat out | <= 8 cycles | 7 | slice bench `test=workload` |
+| sector latency, slice pin to L2 port | <= 5 cycles | 4 | top bench `test=workload` |
+| slice utilization | 66% | 66.08% planned, 65.05% placed | p05 |
+| slice outline | near-square | 188.7 x 188.5 um | p05 |
+| SLVT share | <= 28% | see `runs/runs.csv` | p05 |
+| insertion delay, skew, IR drop, DRC, LVS | requirements item 3 | not run yet | |
+
+Figures name the run in `runs/runs.csv` that made them. Bench figures come
+from `tb/run_bench.sh` at the commit that added this table.
+
+## Using the repository
+
+You need these installed tools: `signoff` (the sign-off command, which
+judges every level), OpenROAD, Verilator, Python 3 and the synthesis,
+place-and-route, simulation and equivalence tools named in
+[tools/README.rst](tools/README.rst), which also gives their versions and
+the step that each runs. Make `build/` a link to a folder outside the
+checkout if you like; every result is rebuilt from committed files.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: lock, design and bench checks at both levels, the slice and top flows through placement with their checks, early sign-off, equivalence |
+| `make bench` | both testbenches (`tb/README.rst`) |
+| `make model` | the two Murphi models of the slice's ordering (outside CI) |
+| `make ci-slice`, `make ci-top` | one level's flow and checks |
+| `make views-slice` | the placed slice's LEF and its SS, TT and FF timing models |
+
+CI runs `.ci/run`, which installs what it needs and calls `make ci`.
+
+## Documents
+
+- `doc/plan.rst`: the plan, with the units, floorplan, clock and power plans
+  and budgets; `doc/parts/` holds the unit and flow sections.
+- `doc/interface.rst`: ports, registers, formats and the outcome of every
+  case where requests meet.
+- `doc/design_review.rst`: the review findings and the test or run for each.
+- `runs/`: the runs table and a record of each run that decided something.
