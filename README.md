@@ -18,9 +18,9 @@ been run yet. Open items stand in `signoff/pending` with their figures.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, slice setup at placement (SS, 5% OCV, 25 ps) | 709 ps, WNS >= 0 | WNS +25.6 ps | p05, 6b9f1e1 |
+| core clock, slice setup at placement (SS, 5% OCV, 25 ps) | 709 ps, WNS >= 0 | WNS +25.6 ps | p05, 8db8b3a |
 | core clock, top setup at placement | 709 ps, WNS >= 0 | see `runs/runs.csv` (top rows) | t-rows |
-| slice cells at first synthesis (LANES = 32) | 35,000 planned, 70,000 limit | 85,419 | s04, 6b9f1e1 |
+| slice cells at first synthesis (LANES = 32) | 35,000 planned, 70,000 limit | 85,419 | s04, 8db8b3a |
 | top cells of its own | 38,000 planned, 76,000 limit | 48,339 | t01 |
 | encode, two-plane tiles (slice, top) | <= 6.0 cycles a tile | 6.0 (672 / 112), 6.0 | bench `test=workload` |
 | decode (slice, top) | <= 6.0 cycles a tile | 6.0 (672 / 112), 6.0 (192 / 32) | bench `test=workload` |
@@ -28,7 +28,7 @@ been run yet. Open items stand in `signoff/pending` with their figures.
 | sector latency, slice pin to L2 port | <= 5 cycles | 4 | top bench `test=workload` |
 | slice utilization | 66% | 66.08% planned, 65.05% placed | p05 |
 | slice outline | near-square | 188.7 x 188.5 um | p05 |
-| SLVT share | <= 28% | see `runs/runs.csv` | p05 |
+| SLVT share (slice) | <= 28% | 0.3% | p05 |
 | insertion delay, skew, IR drop, DRC, LVS | requirements item 3 | not run yet | |
 
 Figures name the run in `runs/runs.csv` that made them. Bench figures come
