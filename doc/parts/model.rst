@@ -227,8 +227,8 @@ Testbench cases
 ~~~~~~~~~~~~~~~
 
 Each counterexample gives a directed case for the slice testbench. The
-names are those of the mutants. Cycle 0 is the cycle of the first accepted
-request.
+names are those of the mutants without the ``pipeline_`` prefix. Cycle 0 is
+the cycle of the first accepted request.
 
 =========================================== ======================================================== ==========================================
 case                                        stimulus                                                 expected
@@ -236,10 +236,11 @@ case                                        stimulus                            
 ``model_strict_fill_data``                  fill of tile A in cycle 0, eviction of A in cycle 1      the eviction's data, whole
 ``model_popcount_write_done``               eviction of A then B on different ports, A's write held  fill of A waits for A's write, new data
                                             at its L2 port while B's completes, fill of A after it
-``model_update_before_write_done``          eviction of A, fill of A, write done delayed 20 cycles   fill waits for the done, new data
+``model_update_before_write_done``          eviction of A, its write done held until cycle 30, fill  fill waits for the done, new data
+                                            of A in cycle 8
 ``model_fill_skips_queue_check``            eviction and fill of A in the same cycle                 new data
-``model_write_skips_read_check``            fill of A, eviction of A one cycle later, the fill's     old data, whole, eviction written after
-                                            second read held at L2 until the eviction has written    the fill's last response
+``model_write_skips_read_check``            fill of A, eviction of A three cycles later, the fill's  old data, whole, eviction written after
+                                            reads held at L2 until the eviction could have written   the fill's last response
 ``model_queue_released_at_request``         eviction of A, fills of A in every cycle from its last   every fill returns the new data
                                             write done to the size-code write plus 2
 ``model_second_update_no_wait``             evictions of A and B in one size-table word (tiles 0     both codes read back, both fills correct
@@ -262,7 +263,39 @@ only those. With more than one thread the checker can report a different
 counterexample, so the traces below come from ``MODEL_THREADS=1``, which
 gives the shortest one.
 
-MUTANT_TABLE
+A trace step is one message in the message model and one cycle in the
+pipeline model. The whole list takes about 5 minutes on four threads and
+about 45 minutes on one.
+
+============================================ ==================================================== =============================================
+mutant                                       change                                               error, trace steps
+============================================ ==================================================== =============================================
+``popcount_write_done``                      one completion count for all ports                   size code of another eviction, 20
+``update_before_write_done``                 update issued without waiting for completions        size code of another eviction, 14
+``fill_skips_queue_check``                   fill passes its check with its tile queued           data older than an eviction before it, 14
+``write_skips_read_check``                   first write ignores the read probe                   size code of another eviction, 18
+``packet_skips_queue``                       packet applies with tiles queued                     sector written under a later configuration, 4
+``packet_skips_lookups``                     packet applies with lookups pending                  size code of another eviction, 19
+``buffer_overbooked``                        reservation ignores the free entries                 entry reserved twice, 8
+``fill_out_of_order``                        any complete fill may return                         fill returned out of order, 25
+``responses_interleaved``                    another response may come between two beats          response beat inside another response, 10
+``reads_counted_from_acceptance``            read probe counts a fill from acceptance             deadlock, 3
+``strict_fill_data``                         ``STRICT`` true                                      not the newest eviction before it, 17
+``age_compare``                              ``STRICT`` and ``AGE_COMPARE`` true                  not the newest eviction before it, 17
+``pipeline_update_before_write_done``        update requested without waiting for completions     size code of another eviction, 21
+``pipeline_fill_skips_queue_check``          fill passes its check with its tile queued           data older than an eviction before it, 15
+``pipeline_write_skips_read_check``          first write ignores the read probe                   size code of another eviction, 15
+``pipeline_second_update_no_wait``           ``ONE_UPDATE`` false                                 table invariant, 13
+``pipeline_queue_released_at_request``       probe misses a tile from its update request on       size code of another eviction, 21
+``pipeline_queue_released_at_read``          probe misses a tile from its update's read on        passes
+``pipeline_released_at_read_lookup_no_wait`` as above, and a lookup ignores an update of its word size code of another eviction, 23
+``pipeline_lookup_no_wait``                  a lookup ignores an update of its word               passes
+``pipeline_update_first``                    ``LOOKUP_FIRST`` false                               passes
+``pipeline_packet_skips_queue``              packet applies with tiles queued                     sector written under a later configuration, 4
+``pipeline_packet_skips_lookups``            packet applies with lookups pending                  sweep with a table access in flight, 2
+``pipeline_buffer_overbooked``               reservation ignores the free entries                 entry reserved twice, 9
+``pipeline_reads_counted_from_acceptance``   read probe counts a fill from acceptance             deadlock, 2
+============================================ ==================================================== =============================================
 
 Results
 ~~~~~~~

@@ -168,7 +168,7 @@ begin
   return code;
 end;
 
--- Tiles start on alternate ports, as consecutive tiles do at interleave 0.
+-- The two tiles' first sectors go to different L2 ports.
 function port_of(base: base_t; tile: tile_t; sector: sector_t): port_t;
 begin
   return (base + tile + sector) % PORTS;
