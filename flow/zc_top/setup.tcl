@@ -58,6 +58,7 @@ set floorplan(pll_halo)     5.0
 set floorplan(slice_halo)   1.0
 set floorplan(slice_band)   25.0
 set floorplan(port_band)    60.0
+set floorplan(branch_box)   10.0
 set floorplan(tap_distance) 25
 set floorplan(layers)       M2-M7
 set floorplan(pin_layer_h)  M4
@@ -86,9 +87,10 @@ set grid(bump_pad)      16.0
 
 # Global placement
 # Regions can hold the switch's port-side FIFOs (port_outputs, port_inputs), port arbiters and spine-end
-# merges (port_arbiters) and slice-side FIFOs (slice_fifos) next to their pins.
+# merges (port_arbiters), slice-side FIFOs (slice_fifos) and the slices' reset branches (reset_branches)
+# next to their pins.
 set place(density) 0.60
-set place(regions) {port_outputs}
+set place(regions) {port_outputs reset_branches}
 
 # Scan
 set scan(chains)      8
