@@ -8,3 +8,11 @@ s03,zc_slice,synthesis LANES=32,-491,,,,,90760,12700,,64aa6c9
 p04,zc_slice,detailed placement,6.4,0,17.9,,,107280,15987,65.85,ea489c7
 s04,zc_slice,synthesis LANES=32 with inferred clock gates,,,,,,85419,12538,,8db8b3a
 p05,zc_slice,detailed placement,25.6,0,,,,100228,15408,65.05,8db8b3a
+ts01,zc_top,synthesis with provisional slice views,-239,,,,,48339,8167,,226793d
+tp01,zc_top,detailed placement on provisional slice views,-104.5,-38504,-10.0,,,,11958,71.3,2faa2f3
+tp02,zc_top,detailed placement on provisional slice views with multicycles,-85.5,-63344,-7.1,,,,11841,71.3,2faa2f3
+tp03,zc_top,detailed placement on provisional slice views with L2 output regions,-146.5,-17134,-7.1,,,,11990,71.3,2faa2f3
+tp04,zc_top,detailed placement on provisional slice views after early sign-off fixes,-213.7,-13889,-7.1,,,,12014,71.3,e22cba0
+tp05,zc_top,detailed placement on the placed slice's views,-326.8,-449838,2.0,,,,,76,8db8b3a
+tp06,zc_top,detailed placement with reset-branch registers at the slice pins,-326.0,-411324,-26.9,,,,,76,8db8b3a
+tp07,zc_top,detailed placement with reset-branch registers and gates at the slice pins,-379.9,-500277,-27.4,,,,11871,75.6,78d69a5
