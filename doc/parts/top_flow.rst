@@ -38,7 +38,7 @@ target             does
 
 A stage reruns only when the content of one of its inputs changes, as for the
 slice. The slice's abstract is one of those inputs. It is read from
-``build/zc_slice/abstract/`` (``zc_slice.lef`` and ``zc_slice_SS.lib``,
+``build/zc_slice/views/`` (``zc_slice.lef`` and ``zc_slice_SS.lib``,
 ``_TT`` and ``_FF``). ``SLICE_VIEWS=DIR`` on the make command line points the
 flow at another copy, such as a provisional abstract made from the slice's
 ports before the placed slice exists.
@@ -54,15 +54,16 @@ top's own RTL. The slices and the PLL stay instances of their Liberty cells.
 =================================== ==========
 figure (run ts01)                   value
 =================================== ==========
-cells, macros aside                 49,148
+cells, macros aside                 48,330
 registers                           19,437
 clock gates                         168
-standard-cell area                  8,254 um2
+standard-cell area                  8,167 um2
 =================================== ==========
 
 The switch holds all but about a hundred of the registers. The count is
 above the plan's 38,000 for the top, as the switch's own estimate had
-foreseen.
+foreseen. With the placed slice's views the same RTL gives 48,556 cells
+and 8,174 um2.
 
 Floorplan
 ---------
@@ -74,21 +75,22 @@ The die is sized from the slice's abstract. The floorplan script reads the
 slice's width W and height H from its LEF and places every macro origin on a
 0.192 um grid, the common multiple of the M5 and M7 track pitches.
 
-=============================== =================================== ============================
-item                            rule                                with the 150 um abstract
-=============================== =================================== ============================
-west column                     PLL 30 um, 5 um keep-out each side,  45.12 um
+=============================== =================================== ============ =============
+item                            rule                                150 um block placed slice
+=============================== =================================== ============ =============
+slice                           W x H from the LEF                  150 x 150    193.0 x 192.8
+west column                     PLL 30 um, 5 um keep-out each side, 45.12 um     45.12 um
                                 PLL control and west pins
-slices                          4 W                                 600.00 um
-channels                        3 x 10 um (9.984 on the grid)       29.95 um
-east margin                     rows beside the east pins           10.00 um
-width                                                               685.63 um
-spine                           crossing wires over usable tracks   95.18 um
-height                          2 H + spine                         395.18 um
-=============================== =================================== ============================
+slices                          4 W, each on the grid               600.00 um    772.03 um
+channels                        3 x 10 um (9.984 on the grid)       29.95 um     29.95 um
+east margin                     rows beside the east pins           10.00 um     10.00 um
+width                                                               685.63 um    857.66 um
+spine                           crossing wires over usable tracks   95.18 um     95.03 um
+height                          2 H + spine                         395.18 um    480.59 um
+=============================== =================================== ============ =============
 
-With the slice at its first placed size (190.08 um square) the same rules give
-845.57 x 475.20 um.
+The first column is the provisional block the flow was developed on, the
+second the slice's own abstract, which the flow reads now.
 
 The spine is sized by the wires that cross its middle. Each direction carries
 the traffic of four slices: writes (about 160 bits each), read requests
@@ -115,21 +117,26 @@ their rows.
 Regions
 ~~~~~~~
 
-Each network of the switch has a register stage next to every source and
-every destination. Inclusive regions hold those registers there:
+Inclusive regions, made at global placement, can hold chosen registers next
+to the pins they serve. Only the flops carry module names after synthesis,
+so a region holds them and the gates between follow by wire length. Two kinds
+are in use (``place(regions)``):
 
-============= ============================================================ ==========================
-region        registers                                                    area
-============= ============================================================ ==========================
-``slice_N``   write and read ingress FIFOs, response egress FIFO and       25 um of the spine along
-              merge of slice N, reset branch N                             slice N
-``west_ports`` port FIFOs and arbiters of ports 0 to 3, their completion   west 80 um of the spine's
-              launch, the west spine-end response merges                   middle 45 um
-``east_ports`` the same for ports 4 to 7 and the east spine end            east 80 um of the same band
-============= ============================================================ ==========================
+=================== ============================================== =================================
+kind                cells                                          region
+=================== ============================================== =================================
+``port_outputs``    write and read port FIFOs of ports 0 to 3,     the spine's west 60 um, and its
+                    and of ports 4 to 7                            east 60 um
+``reset_branches``  slice c's two branch registers and the gates   10 x 10 um at slice c's ``rst_n``
+                    that drive its ``rst_n`` and nothing else      pin
+=================== ============================================== =================================
 
-Logic between the stages follows by wire length. The links stay free and
-spread along the middle of the spine.
+The port FIFOs drive the L2 pins through one select level and a port
+buffer, which the placer otherwise pulls toward the eight links that feed
+the FIFO. Holding the input FIFOs, the port arbiters, the spine-end merges or
+the slice-side FIFOs as well (kinds ``port_inputs``, ``port_arbiters`` and
+``slice_fifos``) fixes both ends of links that must be crossed within a
+cycle, and made timing worse in every combination tried (run tp01).
 
 Pins
 ~~~~
@@ -187,20 +194,18 @@ no two bumps are closer than 28 um. A bump's pad is 16 um wide, which covers
 one or two M9 straps of its net at a 10 um pitch. Sign-off takes a feed point
 on each M9 strap of the net under each pad, at the pad's centre. The
 floorplan writes the points into ``build/zc_top/reports/power_sources.toml``,
-and ``signoff/zc_top.toml`` lists them (336 for VDD and 296 for VSS on the
-provisional die).
+and ``signoff/zc_top.toml`` lists them (502 for VDD and 461 for VSS).
 
 The pitch follows from the drop that is left to the top. Of the 2% limit,
 1.4% (9.8 mV at 0.7 V) is the top's, from the feed points to the slices' M6
-pins. At about 0.9 A over 0.27 mm2, each VDD bump carries about 5 mA over
-1,600 um2. The M8 and M9 mesh (1.6 um of each net every 10 um, 0.4 ohm a
+pins. If the die draws about 0.6 W (0.9 A at 0.7 V) over its 0.41 mm2, each
+VDD bump carries about 3.5 mA over 1,600 um2. The M8 and M9 mesh (1.6 um of each net every 10 um, 0.4 ohm a
 square on M9) spreads like a sheet of about 2.5 ohm a square in each
 direction, and the drop from a pad of 16 um to the middle between four bumps
-is about I x Rs / (2 pi) x ln(pitch / pad) = 5 mA x 2.5 / 6.3 x 0.9, or
-2 mV. The M7 straps and the vias down to the slices add about as much again,
-which leaves half the budget for what this estimate leaves out. A 50 um pitch
-with one point a bump, which the kit's notes put at 2.7% for a whole grid,
-would not do.
+is about I x Rs / (2 pi) x ln(pitch / pad) = 3.5 mA x 2.5 / 6.3 x 0.9, or
+1.3 mV. The M7 straps and the vias down to the slices add about as much again,
+which leaves more than half the budget for what this estimate leaves out. The
+drop has not been analysed yet, since it needs the workload's power.
 
 Clock trunk
 -----------
@@ -256,7 +261,7 @@ ports               clock       input (ps)   output     note
 ``rop*``            core_clk    285          285        the limits
 ``l2p*``            core_clk    355          355        the limits
 ``rst_out_n``       core_clk                 355        as the L2 ports
-``scan_in``,        core_clk    355          355        setup paths false in this mode
+``scan_in``,        core_clk    355          355        bounded to 2 ns in this mode
 ``scan_out``
 ``pll_ctrl_*``      ref_clk     4,500        4,500      the limits
 every port (shift)  scan_clk    2,000        2,000      20% of 10 ns
@@ -275,8 +280,10 @@ These exceptions stand in the functional mode:
   ``u_pll_ctrl.u_core_reset_sync``, the interleave setting into
   ``u_pll_ctrl.u_interleave_sync``, and the one scan connection in chain 0
   where the reference-domain flops meet the core flops.
-- The scan ports' setup paths are false, because with ``scan_en`` at 0 the
-  inputs reach only unselected scan pins and no partner reads the outputs.
+- The scan ports' paths are only bounded, to 2 ns, because with ``scan_en`` at
+  0 the inputs reach only unselected scan pins and no partner reads the
+  outputs. Chain 0 starts in the reference domain, so ``scan_in[0]`` crosses
+  into it like the other crossings.
 - The core copy of the interleave setting (``u_pll_ctrl.interleave``) has four
   cycles for setup, because it loads only while the core is held in reset and
   no slice sends before its 256-cycle sweep ends.
@@ -308,11 +315,39 @@ The 68 reference-domain flops (``u_cfg``, the reference half of
 so that a chain changes clock domain at most once. In shift mode they run on
 ``scan_clk`` through ``u_ref_clock_mux``. A synchronizer's first stage
 (``meta``) is kept right ahead of its own second stage (``q``), so it feeds
-nothing else and never ends a chain. The stitch removes any buffer that
-placement had put between ``scan_in[c]`` and the slice's pin, and writes the
+nothing else and never ends a chain. The stitch removes any buffers and
+inverters that placement had put between ``scan_in[c]`` and the slice's pin,
+and writes the
 chains into ``build/zc_top/reports/scan_chains.txt``.
 
 Placement results
 -----------------
 
-See the run records ``runs/tp01.rst`` and later for the placed timing.
+The placed top is timed at SS with ideal clocks, 5% OCV and 25 ps of setup
+uncertainty. The run records give the details (tp01 to tp04 on the
+provisional block, tp05 to tp07 on the placed slice's views).
+
+=============================== ================= =================
+figure                          tp04              tp07
+=============================== ================= =================
+die                             685.6 x 395.2 um  857.7 x 480.6 um
+standard-cell area, placed      12,014 um2        11,871 um2
+utilization, slices included    71.3%             75.6%
+WNS                             -213.7 ps         -379.9 ps
+TNS                             -13.9 ns          -500.3 ns
+failing endpoints               926               3,764
+=============================== ================= =================
+
+On the placed slice's views three groups of paths fail:
+
+- The write and read port FIFOs (3,114 endpoints, up to -255 ps). On the
+  larger die two links are longer than the 800 um that the switch's longest
+  class covers (requests from column 0 to the east ports, responses from the
+  west ports to column 3), and most others moved up a class. The switch's
+  link classes must be set again for a column pitch of 203 um.
+- The asynchronous resets and lock (up to -413 ps). The 1 ns bound includes
+  the slice's 475 ps of ``rst_n`` setup, which leaves about 525 ps for up to
+  850 um from the west column.
+- The registered reset release into the slices (-218 ps at ``u_slice_3/rst_n``)
+  against the slice's 150 ps budget for ``rst_n``, and the L2 response
+  readies (-380 ps).
