@@ -1,0 +1,232 @@
+Tekapo-ZC plan
+==============
+
+Tekapo-ZC is the depth-tile compression subsystem of a GPU memory path. It
+takes 8x8 tiles of 24-bit unorm depth evicted from the ROP depth caches,
+fits up to four planes to each tile and writes it to L2 as one to three
+32-byte sectors, or raw as six. It rebuilds tiles from L2 for fills and
+depth-texture reads. The design is built in ASAP7 at 1.41 GHz (709 ps) as one
+hardened slice, ``zc_slice``, placed eight times, and a top, ``zc_top``, that
+holds the sector switch, the configuration registers, PLL control and the
+clocking team's PLL. The Tekapo-ZC interface gives the ports, registers and
+formats. This page gives the structure, the cycle tables, the budgets, the
+floorplan and the clock and power plans.
+
+Levels
+------
+
+========== ================ ================================ ===================
+level      module           instances                        cell estimate
+========== ================ ================================ ===================
+slice      ``zc_slice``     ``u_slice_0`` to ``u_slice_7``   35,000 at 32 lanes
+top        ``zc_top``       one                              38,000 of its own
+========== ================ ================================ ===================
+
+The sizing parameter is ``LANES``, the number of evaluation lanes in each
+slice (accepted 8 to 64). Each plane tried takes 64/``LANES`` issue cycles.
+
+``LANES`` is 32. The first synthesis of the slice gave 84,764 cells at 32
+lanes and 81,580 at 16 (runs s01 and s02), and 85,419 at 32 once clock gates
+were inferred (run s04). The lanes are about 600 cells each, so no value in
+the accepted range comes within 40,000 cells of the 35,000 estimate. The
+cells are in storage that the function needs: the four tile registers (6,144
+flops), the sector buffer (4,096), the packer's stream buffer and the
+fitter's per-sample state, which give about 24,700 flops against the 9,400
+that the estimate assumed. Going to 16 lanes would save about 4% of the cells
+and make a two-plane tile take 8 cycles instead of 6, which misses the
+encode goal, so the parameter stays at 32. The fitter's cycle table at every
+``LANES`` value is given in Plane fitter below.
+
+The top has 48,339 cells of its own (run of the top flow on 8db8b3a) against
+38,000 estimated. Most of them are the switch's registers: 2-entry FIFOs
+with registered readies next to each slice and each L2 port in all three
+networks, and the transport stages along the spine.
+
+Clocks and modes
+----------------
+
+============= ============================================== ======== ======================
+clock         source                                         period   modes
+============= ============================================== ======== ======================
+``core_clk``  top pin ``u_pll/clk_out``, slice port ``clk``  709 ps   ``func``
+``ref_clk``   top port ``pll_ref_clk``                       10 ns    ``func``, ``shift``
+``scan_clk``  top port ``scan_clk``, slice port ``clk``      10 ns    ``shift``
+============= ============================================== ======== ======================
+
+The reference and scan clocks are asynchronous to the core clock. Setup
+uncertainty is 25 ps, which includes the PLL's 15 ps of period jitter, and
+hold uncertainty is 8 ps on every clock. Timing is signed off at SS, 0.63 V,
+100 C with 5% OCV on cells and nets and 10% on the SRAMs, whose Liberty is
+typical only, and hold also at FF.
+
+In functional mode (``func``) ``scan_mode`` and ``scan_en`` are 0. In shift mode
+(``shift``) both are 1, the scan muxes give every register ``scan_clk``, and the
+resets come straight from their pins.
+
+Slice
+-----
+
+Data flow
+~~~~~~~~~
+
+An evicted tile passes these stages in order:
+
+1. Eviction input. Beats are registered at the pin and framed into tiles
+   and configuration packets. Tile beats are written into the two eviction
+   staging SRAMs, alternating by beat, so that the writer and the loader can
+   both run in every cycle.
+2. Tile load. The loader reads a tile's six words into a free tile register.
+   The fitter has four tile registers in flops: two evaluation slots, each
+   with a shadow that loads while its slot works.
+3. Plane fit. The anchor step finds the first uncovered sample and selects it
+   and its two neighbours in one cycle. The coefficient step derives z0, dzdx
+   and dzdy in the next.
+4. Evaluation. The lanes evaluate the plane at every sample, 64/``LANES``
+   samples a lane, and each sample keeps its best plane and residual.
+5. Packing. The packer forms the compressed stream or the raw tile, writes
+   its sectors to the switch, and writes the size code once L2 has accepted
+   every sector.
+
+A fill passes the fill request queue, waits while its tile is in the
+eviction queue, reads its size code, reserves sector-buffer entries, issues
+one read per sector, collects the responses by tag, and is decoded or passed
+raw into the fill staging SRAMs or straight to the output register.
+
+Memories
+~~~~~~~~
+
+================= ======================= ========= ====================================
+memory            macro                   per slice use
+================= ======================= ========= ====================================
+eviction staging  ``fakeram7_64x256``     2         tiles waiting for the fitter
+fill staging      ``fakeram7_64x256``     2         rebuilt tiles waiting for the ROP
+size table        ``fakeram_256x64``      2         4-bit size code a tile, banked by tile bit 0
+================= ======================= ========= ====================================
+
+The macros' Liberty is typical only (218 ps clock to output), so every SRAM
+output is registered before any logic. Each macro sits behind a wrapper
+(``zc_sram_64x256``, ``zc_sram_256x64``), and the project's own simulation
+models stand for them in every simulation.
+
+Top
+---
+
+The top holds the eight slices, the switch (``zc_switch``), the configuration
+registers (``zc_cfg``), PLL control (``zc_pll_ctrl``), the PLL (``zc_pll``), the
+two scan clock muxes (``zc_clock_mux``) and the reset synchronizers and
+distribution.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice core is sized from its synthesized cell area, grown by 24% for
+scan, the clock tree and repair until a routed figure exists, at 66%
+utilization of cells, taps and macros over the core, and made near-square.
+With 12,538 um2 of cells (run s04) the core is 188.7 x 188.5 um, against the
+150 x 150 um first estimate.
+The six macros cover 4 x 33.25 x 46.8 + 2 x 16.72 x 42.0 = 7,629 um2. The
+eviction-staging SRAMs and one size-table bank are stacked on the west edge,
+the fill-staging SRAMs and the other bank on the east edge, with their pins
+facing the centre (the west column is mirrored). The centre holds the tile
+registers, the lanes, the packer and the decoder. The ROP pins are on the
+north edge (eviction in the west half, fill request and fill data in the
+east half) and the switch pins on the south edge (writes and reads west,
+responses and completions east), with the clock pin at the middle of the
+south edge. The slice routes on M1 to M6, and its M6 straps are its power
+pins.
+
+Top
+~~~
+
+The north row holds slices 0 to 3 (R0) from west to east against the north
+edge. The south row holds slices 4 to 7, mirrored about the x axis (MX), so
+that their switch pins face the spine and their ROP pins face the south
+edge. Channels between slices are at most 10 um wide. A west column about
+45 um wide holds the PLL in the northwest corner, with a 5 um placement halo
+and a routing blockage on M1 to M6, the PLL control and configuration logic,
+the west L2 ports 0 to 3, and the reference, PLL control and scan pins. The
+spine runs east and west between the rows and holds the switch. The east L2
+ports 4 to 7 have their pins on the east edge at the spine's end.
+
+The spine's height is set by the wires that cross its middle. Four slices'
+writes (about 160 bits each), read requests (about 40) and responses (about
+140), each way, give about 2,700 wires. At about 29 usable tracks per um over
+M2, M4 and M6 that needs about 95 um. With 150 um slices, the die is then
+about 45 + 4 x 150 + 3 x 10 = 675 um wide and 2 x 150 + 95 = 395 um high
+for 150 um slices. With the slice as placed (193.0 x 192.8 um including its
+pin margin) the floorplan script makes the die 857.7 x 480.6 um.
+
+Clock
+-----
+
+The core clock leaves the PLL in the northwest corner, passes the scan mux
+next to it and runs in a balanced trunk down the west column and along the
+spine's centre line to the eight slice clock pins and the spine's register
+groups. The budget from the PLL output to any register is 650 ps, with at
+most 120 ps of skew across both levels:
+
+=================================== ========
+segment                             budget
+=================================== ========
+scan clock mux                      30 ps
+trunk to the farthest slice pin     420 ps
+slice clock pin to its registers    200 ps
+=================================== ========
+
+The farthest slice pin is about 800 um of trunk from the PLL. The trunk uses
+large buffers on M6 and M7 with a double-width rule. The trunk to each slice
+pin is matched to the slice's own insertion delay, and the partner clock
+outputs (``clk_out_*``) are tapped from the trunk at the point whose delay
+matches the insertion delay of the port registers.
+
+Power
+-----
+
+The slice has M1 and M2 rails, M5 straps (also over the SRAMs' M4 pins) and
+M6 straps, which are its block pins. The top has M7 straps over the slices,
+an M8 and M9 mesh, and feed points on M9 at the bump pitch, which sign-off
+takes as sources. The static IR-drop limit of 2% is shared out as 0.6%
+within the slice and 1.4% from the feed points to the slice pins, with 4 mW
+for each SRAM. The PLL has its own 0.7 V pair, ``VDDPLL`` and ``VSSPLL``
+(3 mW), fed from M9 points above it by straps that do not touch the core
+grid, which has a cut-out over the PLL.
+
+Budgets
+-------
+
+=================================== ====================================
+item                                figure
+=================================== ====================================
+ROP ports (top)                     285 ps input and output delay
+L2 ports (top)                      355 ps input and output delay
+PLL control ports                   4.5 ns on ``ref_clk``
+slice ports                         per port group, in the slice's sign-off configuration
+Vt                                  SLVT at most 28% of cells
+layers                              slice M1 to M6, top M1 to M7, M8 and M9 for power
+=================================== ====================================
+
+Port delays count from the mean clock arrival at the port registers,
+because the ROP and L2 partners are clocked from the same tree at the
+insertion delay of those registers.
+
+Units and flow
+--------------
+
+.. include:: parts/fitter.rst
+
+.. include:: parts/eviction.rst
+
+.. include:: parts/fill.rst
+
+.. include:: parts/switch.rst
+
+.. include:: parts/top.rst
+
+.. include:: parts/model.rst
+
+.. include:: parts/flow.rst
+
+.. include:: parts/top_flow.rst
