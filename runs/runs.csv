@@ -16,4 +16,3 @@ tp04,zc_top,detailed placement on provisional slice views after early sign-off f
 tp05,zc_top,detailed placement on the placed slice's views,-326.8,-449838,2.0,,,,,76,8db8b3a
 tp06,zc_top,detailed placement with reset-branch registers at the slice pins,-326.0,-411324,-26.9,,,,,76,8db8b3a
 tp07,zc_top,detailed placement with reset-branch registers and gates at the slice pins,-379.9,-500277,-27.4,,,,11871,75.6,78d69a5
-t01,zc_top,detailed placement with the placed slice's views,-336.0,-449594,,,,95073,,,8db8b3a

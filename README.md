@@ -19,9 +19,9 @@ been run yet. Open items stand in `signoff/pending` with their figures.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | core clock, slice setup at placement (SS, 5% OCV, 25 ps) | 709 ps, WNS >= 0 | WNS +25.6 ps | p05, 8db8b3a |
-| core clock, top setup at placement | 709 ps, WNS >= 0 | WNS -336 ps, TNS -450 ns (open, in `signoff/pending`) | ci-top on 8db8b3a |
+| core clock, top setup at placement | 709 ps, WNS >= 0 | WNS -380 ps, TNS -500 ns (open, in `signoff/pending`) | tp07, 78d69a5 |
 | slice cells at first synthesis (LANES = 32) | 35,000 planned, 70,000 limit | 85,419 | s04, 8db8b3a |
-| top cells of its own | 38,000 planned, 76,000 limit | 48,339 | ci-top on 8db8b3a |
+| top cells of its own | 38,000 planned, 76,000 limit | 48,339 | tp07, 78d69a5 |
 | encode, two-plane tiles (slice, top) | <= 6.0 cycles a tile | 6.0 (672 / 112), 6.0 | bench `test=workload` |
 | decode (slice, top) | <= 6.0 cycles a tile | 6.0 (672 / 112), 6.0 (192 / 32) | bench `test=workload` |
 | fill latency, last sector in to first beat out | <= 8 cycles | 7 | slice bench `test=workload` |
