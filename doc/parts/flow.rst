@@ -77,8 +77,9 @@ Synthesis puts an ICGx1_ASAP7_75t_R in front of every group of eight or more
 registers that share an enable (``synth(clock_gate)``,
 ``synth(clock_gate_bits)``), in place of the hold multiplexer of each bit.
 The gates that the RTL instantiates are kept as they are. At ``LANES=32``
-this gives 1,178 inferred gates over 9,134 bits beside the RTL's 62, and the
-slice shrinks from 90,760 to 82,152 cells (run s04).
+this gives 982 inferred gates over 7,624 bits beside the RTL's 72, and the
+slice shrinks from 90,917 to 85,419 cells (run s04, which the record of run
+s05 compares with the same RTL synthesized without gates).
 
 Constraints
 -----------
@@ -108,11 +109,11 @@ committed RTL with clock gating (run s04) gave these figures:
 ============================== ================
 figure                         value
 ============================== ================
-standard-cell area (LEF)       12,374 um2
-grown by 24%                   15,344 um2
-taps                           90 um2
+standard-cell area (LEF)       12,722 um2
+grown by 24%                   15,775 um2
+taps                           94 um2
 SRAMs (4 x 1,556 + 2 x 702)    7,629 um2
-core at 66%                    186.9 x 186.8 um
+core at 66%                    188.7 x 188.5 um
 ============================== ================
 
 The eviction staging SRAMs and size-table bank 0 stand in a column on the
@@ -246,10 +247,10 @@ It then reports ``check: macro u_ev_staging.u_stage_0.u_ram FAILED
 ``check: 1 FAILED``, and ends with exit code 1. This was run on the placed slice of run p03, whose
 own DEF passes every check.
 
-The growth of 24% stands until a routed figure exists. On runs p03 and p05
-it was already used up at placement (66.05% and 66.07%), before the clock tree
-and hold repair, so the routed slice will come out above 66% unless the next
-floorplan grows the area further.
+The growth of 24% stands until a routed figure exists. On run p03 it was
+already used up at placement (66.05%), and run p05 placed at 65.05%, both
+before the clock tree and hold repair. The routed slice is therefore likely
+to come out above 66% unless the next floorplan grows the area further.
 
 Placement timing check
 ----------------------
@@ -286,7 +287,7 @@ size-table bank 0 is moved onto the second eviction SRAM:
    FLOW_LEVEL=zc_slice FLOW_BUILD=build/zc_slice CHECK_DEF=bad.def CHECK_SDC=bad.sdc \
        openroad -no_init -threads 8 -exit scripts/check_flow_timing.tcl
 
-On the placed slice of run p05 it then reports these lines and ends with exit
+On the placed slice of run p06 it then reports these lines and ends with exit
 code 1, while the slice's own DEF and constraints pass every check:
 
 .. code-block:: text
@@ -313,7 +314,7 @@ writes the reference of the RTL without ``scan_out`` and
 that the chains are not compared. The proof holds ``scan_en`` at 0, lists
 every clock of ``designs/zc_slice.json`` (only ``clk``) and takes clock gates
 as enables. Each proof has a budget of 600 s, and only a proven equivalence
-passes. On run p05 both proofs passed in about 21 s each:
+passes. On runs p05 and p06 both proofs passed in about 21 s each:
 
 .. code-block:: text
 
@@ -333,9 +334,9 @@ file                  contains
 ===================== =============================================================
 ``zc_slice.lef``      the outline, the signal pins on M5, the M6 straps of VDD and
                       VSS as supply pins and an obstruction over M1 to M6
-``zc_slice_ss.lib``   library ``zc_slice_ss``, cell ``zc_slice``, at SS
-``zc_slice_tt.lib``   library ``zc_slice_tt`` at TT
-``zc_slice_ff.lib``   library ``zc_slice_ff`` at FF
+``zc_slice_SS.lib``   library ``zc_slice_SS``, cell ``zc_slice``, at SS
+``zc_slice_TT.lib``   library ``zc_slice_TT`` at TT
+``zc_slice_FF.lib``   library ``zc_slice_FF`` at FF
 ===================== =============================================================
 
 Each Liberty model is written in a session of its own with that corner's
@@ -346,9 +347,9 @@ because the driving cell of the clock port would otherwise be counted into
 every arc. ``scan_en`` is held at 0, so the models have no scan arcs.
 
 The placed slice has no clock tree yet. Its models therefore give the clock
-pin the load of every register clock pin (4.2 pF) and no insertion delay,
-and their internal minimum period (702 ps at SS) holds with ideal clocks
-only. They serve for the top's floorplan and placement, and must be written
+pin the load of every register clock pin (3.9 pF on run p05) and no
+insertion delay, and their internal minimum period (683 ps at SS) holds with
+ideal clocks only. They serve for the top's floorplan and placement, and must be written
 again once the slice has its tree.
 
 Continuous integration
@@ -358,4 +359,4 @@ Continuous integration
 ``timing-slice``, ``early-slice`` and ``eq-slice`` in turn, with 8 threads
 each, and stops at the first failure. The early sign-off writes to
 ``build/signoff-early/zc_slice``. From an empty build folder the whole run
-took 315 s.
+took 315 s on the RTL of run p06.
