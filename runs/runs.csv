@@ -16,3 +16,7 @@ tp04,zc_top,detailed placement on provisional slice views after early sign-off f
 tp05,zc_top,detailed placement on the placed slice's views,-326.8,-449838,2.0,,,,,76,8db8b3a
 tp06,zc_top,detailed placement with reset-branch registers at the slice pins,-326.0,-411324,-26.9,,,,,76,8db8b3a
 tp07,zc_top,detailed placement with reset-branch registers and gates at the slice pins,-379.9,-500277,-27.4,,,,11871,75.6,78d69a5
+s05,zc_slice,synthesis LANES=32 with clock gates on the earlier fitter,-398,,,,,82152,12191,,478205b
+p06,zc_slice,detailed placement with clock gates on the earlier fitter,6.9,0,17.7,,,97676,15440,66.07,478205b
+s06,zc_slice,synthesis LANES=8 with clock gates,-68,,,,,77464,11635,,1036374
+s07,zc_slice,synthesis LANES=64 with clock gates,-181,,,,,92311,13311,,1036374

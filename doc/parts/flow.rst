@@ -266,12 +266,15 @@ placement. It fails if any of these does not hold:
   sign-off leaves alone because it has no colon);
 - ``check_setup -unconstrained_endpoints`` finds no untimed output or data
   pin;
-- ``check_placement`` passes, and every macro is placed inside the core
+- ``check_placement`` passes, and every macro is placed inside the die
   without overlapping another;
 - every supply pin of every instance is on a net, and ``check_power_grid``
   finds every shape of VDD and VSS joined.
 
-You can point it at other inputs with ``CHECK_DEF``, ``CHECK_SDC`` and
+Any other check that fails is printed as listed, and does not fail the run,
+if the pending list has a row under ``zc_slice_place_`` and the check's name
+with underscores (``zc_slice_place_constrained_endpoints``). You can point
+the script at other inputs with ``CHECK_DEF``, ``CHECK_SDC`` and
 ``CHECK_PENDING``. To see it fail, give it a copy of the functional
 constraints with the clock at 600 ps, the output delays of ``scan_out``
 left out and a misspelled port, and a copy of the DEF in which
