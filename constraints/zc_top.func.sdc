@@ -17,12 +17,16 @@ set_clock_uncertainty -hold 8 [get_clocks ref_clk]
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# Partner clocks
-foreach side {north south west east} {
-    create_generated_clock -name clk_out_$side -source [get_pins u_pll/clk_out] -divide_by 1 \
-        [get_ports clk_out_$side]
-    set_clock_uncertainty -setup 25 [get_clocks clk_out_$side]
-    set_clock_uncertainty -hold 8 [get_clocks clk_out_$side]
+# Partner clocks before the tree
+# Until the tree is built the core clock is one unbuffered net, whose delay at the outputs means nothing.
+# The outputs stay generated clocks until then, and so clock sources without a check.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    foreach side {north south west east} {
+        create_generated_clock -name clk_out_$side -source [get_pins u_pll/clk_out] -divide_by 1 \
+            [get_ports clk_out_$side]
+        set_clock_uncertainty -setup 25 [get_clocks clk_out_$side]
+        set_clock_uncertainty -hold 8 [get_clocks clk_out_$side]
+    }
 }
 
 # On-chip variation
@@ -60,6 +64,28 @@ set_output_delay {*}$core_outside -min 0 $l2_outputs
 set_output_delay {*}$core_outside -max 355 [get_ports rst_out_n]
 set_output_delay {*}$core_outside -min 0 [get_ports rst_out_n]
 
+# Partner clocks after the tree
+# Each output carries the core clock as data and must leave within 50 ps of the clock at the slice clock
+# pin beside it, so that a partner with a slice's insertion clocks its registers with the port registers.
+# Setup is taken on the next edge and hold on the same one, and each output edge is compared with the
+# same edge at the slice pin.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    # Drop generated clocks left by a read before the tree in the same session, because on the ports
+    # they would keep the outputs from being timed
+    foreach clock [all_clocks] {
+        if {[string match clk_out_* [get_name $clock]]} {
+            delete_generated_clock $clock
+        }
+    }
+    foreach {side slice} {north 1 south 5 west 0 east 3} {
+        set beside [list -clock core_clk -reference_pin [get_pins u_slice_$slice/clk]]
+        set_output_delay {*}$beside -rise -max 659 [get_ports clk_out_$side]
+        set_output_delay {*}$beside -rise -min 50 [get_ports clk_out_$side]
+        set_output_delay {*}$beside -fall -clock_fall -max 659 -add_delay [get_ports clk_out_$side]
+        set_output_delay {*}$beside -fall -clock_fall -min 50 -add_delay [get_ports clk_out_$side]
+    }
+}
+
 # Scan ports
 set_input_delay {*}$core_outside -max 355 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
@@ -82,18 +108,13 @@ set_output_delay {*}$ref_outside -max 4500 $ctrl_outputs
 set_output_delay {*}$ref_outside -min 0 $ctrl_outputs
 
 # Asynchronous resets and lock
-# rst_n and the PLL's lock assert the core resets through the branch gates at any time, and ref_rst_n the
-# reference-domain reset. Their paths are bounded to 1 ns, so that every port's ready and valid fall
-# within three core cycles, and have no hold check.
+# rst_n and the PLL's lock reach only the first stage of u_core_reset_sync, ref_rst_n only that of
+# u_ref_reset_sync, and the lock also u_pll_ctrl/u_lock_sync. A late arrival there costs one edge of
+# latency and nothing else, so these paths have no timing requirement. They keep a bound of one core
+# period, so that no asynchronous input is left unconstrained, and have no hold check.
 set async_starts [list [get_ports rst_n] [get_ports ref_rst_n] [get_pins u_pll/lock]]
-set_max_delay 1000 -ignore_clock_latency -from $async_starts
+set_max_delay 709 -ignore_clock_latency -from $async_starts
 set_false_path -hold -from $async_starts
-
-# Asynchronous resets at the outputs
-# The gated readies and rst_out_n carry the partner's share on top of the 1 ns inside the top.
-set_max_delay 1355 -ignore_clock_latency -from [list [get_ports rst_n] [get_pins u_pll/lock]] \
-    -to [get_ports {rst_out_n l2p*_rsp_ready}]
-set_max_delay 5500 -ignore_clock_latency -from [get_ports ref_rst_n] -to [get_ports pll_ctrl_ready]
 
 # Core reset into the reference domain
 # The flag is a single bit that u_pll_ctrl/u_core_reset_sync catches, so one core period bounds it.
@@ -112,9 +133,11 @@ set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks core_clk]
 set_multicycle_path -setup 4 -from [get_cells {u_pll_ctrl.interleave[*}]
 set_multicycle_path -hold 3 -from [get_cells {u_pll_ctrl.interleave[*}]
 
-# Switch reset release at the readies
-# After a core reset no read is outstanding at an L2 port and no slice sends before its size-table sweep
-# ends, so the release of the switch's readies has two cycles to reach both ends of the spine.
-set switch_readies [list [get_ports l2p*_rsp_ready] [get_pins {u_slice_*/sw_wr_ready u_slice_*/sw_rd_ready}]]
-set_multicycle_path -setup 2 -from [get_cells {g_reset_branch[8].stage_2*}] -to $switch_readies
-set_multicycle_path -hold 1 -from [get_cells {g_reset_branch[8].stage_2*}] -to $switch_readies
+# Switch reset
+# One register resets every switch register and gates its readies along the whole spine, which it cannot
+# cross in one cycle. Each load may therefore take a change of the reset on either of two edges. That is
+# safe because the reset stays low for far more than two cycles, and because no slice request and no L2
+# response reach the switch in the two cycles after it rises, which the top bench asserts. Hold stays on
+# the launching edge.
+set_multicycle_path -setup 2 -from [get_cells {g_reset_branch[8].stage_2*}]
+set_multicycle_path -hold 1 -from [get_cells {g_reset_branch[8].stage_2*}]

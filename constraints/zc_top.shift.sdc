@@ -10,12 +10,15 @@ create_clock -name ref_clk -period 10000 [get_ports pll_ref_clk]
 set_clock_uncertainty -setup 25 [get_clocks ref_clk]
 set_clock_uncertainty -hold 8 [get_clocks ref_clk]
 
-# Partner clocks, which carry the scan clock in this mode
-foreach side {north south west east} {
-    create_generated_clock -name clk_out_$side -source [get_ports scan_clk] -divide_by 1 \
-        [get_ports clk_out_$side]
-    set_clock_uncertainty -setup 25 [get_clocks clk_out_$side]
-    set_clock_uncertainty -hold 8 [get_clocks clk_out_$side]
+# Partner clocks before the tree, which carry the scan clock in this mode
+# They stay clock sources without a check until the tree gives the outputs a meaningful delay.
+if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    foreach side {north south west east} {
+        create_generated_clock -name clk_out_$side -source [get_ports scan_clk] -divide_by 1 \
+            [get_ports clk_out_$side]
+        set_clock_uncertainty -setup 25 [get_clocks clk_out_$side]
+        set_clock_uncertainty -hold 8 [get_clocks clk_out_$side]
+    }
 }
 
 # Scan mode and shift enable held high
@@ -37,6 +40,26 @@ set_load 5 [all_outputs]
 # Budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
+
+# Partner clocks after the tree
+# As in the functional mode, each output must leave within 50 ps of the clock at the slice clock pin
+# beside it, with setup on the next edge and hold on the same one.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    # Drop generated clocks left by a read before the tree in the same session, because on the ports
+    # they would keep the outputs from being timed
+    foreach clock [all_clocks] {
+        if {[string match clk_out_* [get_name $clock]]} {
+            delete_generated_clock $clock
+        }
+    }
+    foreach {side slice} {north 1 south 5 west 0 east 3} {
+        set beside [list -clock scan_clk -reference_pin [get_pins u_slice_$slice/clk]]
+        set_output_delay {*}$beside -rise -max 9950 [get_ports clk_out_$side]
+        set_output_delay {*}$beside -rise -min 50 [get_ports clk_out_$side]
+        set_output_delay {*}$beside -fall -clock_fall -max 9950 -add_delay [get_ports clk_out_$side]
+        set_output_delay {*}$beside -fall -clock_fall -min 50 -add_delay [get_ports clk_out_$side]
+    }
+}
 
 # Scan ports
 set_input_delay {*}$outside -max 2000 [get_ports scan_in*]

@@ -122,9 +122,10 @@ n sectors and leaves the rest untouched.
 Slice ports
 -----------
 
-The slice has a single clock ``clk``. Every input is sampled into a register
-at the pin and every output is driven by a register, but ready outputs, which
-are also forced low while ``rst_n`` is low.
+The slice has a single clock ``clk``. Every input, ``rst_n`` included, is
+sampled into a register at the pin and every output is driven by a register,
+but ready outputs, which are also forced low from the first cycle after
+``rst_n`` is sampled low until the first cycle after it is sampled high.
 
 =================== ===== ====== =================================================
 port                dir   width  meaning
@@ -307,6 +308,29 @@ l2p<M>_rsp_last     in    1
 The ``pll_ctrl_*`` ports are timed on ``pll_ref_clk``. Every other data port is
 timed on the core clock. The partners are clocked from ``clk_out_*``.
 
+Clock outputs
+~~~~~~~~~~~~~
+
+Each ``clk_out_*`` output carries the core clock (``scan_clk`` while
+``scan_mode`` is 1) from its own tap of the clock trunk, at the depth of the
+slice clock pins. The core-clock port delays count from the mean clock
+arrival at the top's registers, which is one slice insertion (from the slice's
+clock pin to its registers) after the slice pins.
+
+=========================================== ============================================
+item                                        value
+=========================================== ============================================
+edge at ``clk_out_*``, rising and falling   within 50 ps of the same edge at the slice
+                                            clock pins, at every corner
+lead of the slice pins over the mean        the slice's own insertion, 200 ps in the
+arrival at the registers                    budget at the slow corner
+=========================================== ============================================
+
+A partner must insert as much delay as a slice between its clock pin and its
+port registers, so that it clocks them at the mean arrival that the port
+delays count from. Its share of each port delay must cover the 50 ps window
+and the skew of its own tree.
+
 Switch
 ~~~~~~
 
@@ -375,16 +399,31 @@ PLL lock loss           \-              as ``rst_n``, and sets lock_lost
 ``rst_n`` (slice)       8 cycles        the slice
 ======================= =============== ==============================================
 
-A core reset (``rst_n``, or the PLL out of lock) drops every ROP and L2 ready
-and valid within three core cycles and holds ``rst_out_n`` low. After it, each
-slice sweeps its size table to raw, which takes 256 cycles, with its ports not
-ready. Every compressed surface is lost. The 40-cycle minimum lets the
-reference domain see the core in reset (two reference cycles through its
-synchronizer, 28 core cycles) with margin, and covers the reset pipeline.
+A core reset (``rst_n``, or the PLL out of lock) is synchronized and then
+pipelined to its loads, so both its edges take effect a fixed number of core
+cycles after the pin. The synchronizer takes 2 core edges (3 when its first
+stage is metastable) and each branch 2 more, so ``rst_out_n`` falls within 5
+core cycles. Each slice registers its reset at the pin, one more edge, and the
+switch's reset has 2 cycles to reach every switch register. Every ROP and L2
+ready and valid is therefore low within 7 core cycles of the reset falling,
+and from the third cycle in which ``rst_out_n`` is low. ``rst_out_n`` rises 4
+or 5 core cycles after the reset rises. After it, each slice sweeps its size
+table to raw, which takes 256 cycles, with its ports not ready. Every
+compressed surface is lost. The 40-cycle minimum lets the reference domain
+see the core in reset (two reference cycles through its synchronizer, 28 core
+cycles, after a synchronizer that can shorten the reset by one cycle) with
+margin. A slice, which needs 8 cycles, and the switch, which needs 2, are
+covered with it.
 
-A reference-domain reset alone leaves the core running. It clears the status
-flags, returns ``interleave`` to 0 in the register only, and holds the PLL's
-inputs stable. It returns ``ctrl_word`` to 0x248D only when the core is also
+An ``interleave`` write made while the core is held in reset takes effect
+when the core leaves reset, provided that you release ``rst_n`` after the
+write's response.
+
+``ref_rst_n`` is synchronized in the same way, so ``pll_ctrl_ready`` falls
+within 3 reference cycles of the pin, and the reference-domain reset ends 2
+or 3 reference cycles after the pin rises. A reference-domain reset alone
+leaves the core running. It clears the status flags, returns ``interleave``
+to 0 in the register only, and holds the PLL's inputs stable. It returns ``ctrl_word`` to 0x248D only when the core is also
 held in reset.
 
 Scan

@@ -7,20 +7,24 @@ module zc_reset_sync (
     output wire reset_n
 );
 
-    wire released;
+    wire synced;
 
-    // Synchronize the release
+    // Synchronize both edges
     zc_sync u_sync (
         .clk   (clk),
         .rst_n (1'b1),
         .d     (reset_in_n),
-        .q     (released)
+        .q     (synced)
     );
 
-    // Assert without a clock edge
-    // ASAP7 scan flops have no asynchronous clear, so this gate asserts the
-    // reset and every flop stays on a scan chain. Release waits for two edges
-    // of clk. In scan mode the pin drives the reset directly.
-    assign reset_n = scan_mode ? reset_in_n : released & reset_in_n;
+    // Take the pin in scan mode
+    // The raw reset reaches only the first stage, so assertion and release
+    // both wait for two edges of clk and every load sees a clocked reset.
+    zc_scan_mux u_bypass (
+        .func      (synced),
+        .scan      (reset_in_n),
+        .scan_mode (scan_mode),
+        .out       (reset_n)
+    );
 
 endmodule

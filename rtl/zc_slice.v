@@ -62,6 +62,15 @@ module zc_slice #(
         interleave_q <= interleave;
     end
 
+    // Register the reset at the pin
+    // Every unit and every ready gate takes this copy, so rst_n ends at one
+    // register and reaches no output in the cycle it changes.
+    reg reset_pin_n;
+
+    always @(posedge clk) begin
+        reset_pin_n <= rst_n;
+    end
+
     // Eviction input and configuration
     wire         beat_valid;
     wire         beat_ready;
@@ -83,7 +92,7 @@ module zc_slice #(
 
     zc_ev_input u_ev_input (
         .clk                  (clk),
-        .rst_n                (rst_n),
+        .rst_n                (reset_pin_n),
         .sweep_busy           (sweep_busy),
         .rop_ev_valid         (rop_ev_valid),
         .rop_ev_ready         (rop_ev_ready),
@@ -118,7 +127,7 @@ module zc_slice #(
 
     zc_ev_staging u_ev_staging (
         .clk           (clk),
-        .rst_n         (rst_n),
+        .rst_n         (reset_pin_n),
         .scan_en       (scan_en),
         .beat_valid    (beat_valid),
         .beat_ready    (beat_ready),
@@ -153,7 +162,7 @@ module zc_slice #(
         .LANES (LANES)
     ) u_fitter (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (reset_pin_n),
         .scan_en      (scan_en),
         .load_valid   (load_valid),
         .load_ready   (load_ready),
@@ -182,7 +191,7 @@ module zc_slice #(
 
     zc_packer u_packer (
         .clk             (clk),
-        .rst_n           (rst_n),
+        .rst_n           (reset_pin_n),
         .out_valid       (fit_valid),
         .out_ready       (fit_ready),
         .out_tile        (fit_tile),
@@ -216,7 +225,7 @@ module zc_slice #(
 
     zc_wr_tracker u_wr_tracker (
         .clk             (clk),
-        .rst_n           (rst_n),
+        .rst_n           (reset_pin_n),
         .interleave      (interleave_q),
         .sw_wr_done      (sw_wr_done),
         .write_valid     (sw_wr_valid & sw_wr_ready & sw_wr_last),
@@ -237,7 +246,7 @@ module zc_slice #(
 
     zc_ev_queue u_ev_queue (
         .clk            (clk),
-        .rst_n          (rst_n),
+        .rst_n          (reset_pin_n),
         .push           (evq_push),
         .push_tile      (evq_push_tile),
         .full           (evq_full),
@@ -265,7 +274,7 @@ module zc_slice #(
 
     zc_size_table u_size_table (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (reset_pin_n),
         .sweep_start  (sweep_start),
         .sweep_busy   (sweep_busy),
         .upd_valid    (upd_valid),
@@ -286,7 +295,7 @@ module zc_slice #(
 
     zc_fill_path u_fill (
         .clk                  (clk),
-        .rst_n                (rst_n),
+        .rst_n                (reset_pin_n),
         .scan_en              (scan_en),
         .slice_id             (slice_id),
         .cfg_base             (cfg_base),
@@ -325,7 +334,7 @@ module zc_slice #(
     );
 
     // Fill ready outputs, closed in reset, during a sweep and while a packet waits
-    assign rop_fill_req_ready = fill_request_ready & rst_n & ~sweep_busy & ~fill_hold;
-    assign sw_rsp_ready = fill_response_ready & rst_n & ~sweep_busy;
+    assign rop_fill_req_ready = fill_request_ready & reset_pin_n & ~sweep_busy & ~fill_hold;
+    assign sw_rsp_ready = fill_response_ready & reset_pin_n & ~sweep_busy;
 
 endmodule

@@ -379,9 +379,8 @@ module zc_top (
 
     // Distribute the core reset
     // Each branch has its own two registers, placed along the trunk toward
-    // its load, so that the release meets the core clock. The request gate
-    // at the end of a branch asserts it at once, without waiting for the
-    // registers, which only delay the release.
+    // its load, so that both edges of the reset meet the core clock. Only
+    // the scan mux follows them.
     genvar branch;
     generate
         for (branch = 0; branch < RESET_BRANCHES; branch = branch + 1) begin : g_reset_branch
@@ -393,7 +392,12 @@ module zc_top (
                 stage_2 <= stage_1;
             end
 
-            assign branch_reset_n[branch] = scan_mode ? rst_n : stage_2 & core_reset_request_n;
+            zc_scan_mux u_bypass (
+                .func      (stage_2),
+                .scan      (rst_n),
+                .scan_mode (scan_mode),
+                .out       (branch_reset_n[branch])
+            );
         end
     endgenerate
 

@@ -40,8 +40,20 @@ set block [ord::get_db_block]
 puts "timing check: [llength [$block getInsts]] instances in $::env(CHECK_DEF)"
 
 # Read the constraints as the flow does, keeping what they print
+# read_constraints lifts the shift enable's case analysis for hold repair. Each value that it lifts is
+# kept, so that the endpoint check below can put it back.
 set layout(sdc) $sdc_file
+set lifted {}
+rename unset_case_analysis flow_unset_case_analysis
+proc unset_case_analysis {ports} {
+    foreach port $ports {
+        lappend ::lifted [list [sta::pin_case_logic_value [sta::get_port_pin $port]] $port]
+    }
+    flow_unset_case_analysis $ports
+}
 tee -quiet -variable sdc_log { read_constraints }
+rename unset_case_analysis {}
+rename flow_unset_case_analysis unset_case_analysis
 set unmatched {}
 foreach line [split $sdc_log \n] {
     if {[regexp {STA-[0-9]+} $line] && [string match "*not found*" $line]} {
@@ -69,17 +81,48 @@ set tns [sta::total_negative_slack -max]
 check "setup slack" [expr {$wns >= 0 || $waived}] [format "WNS %.2f ps, TNS %.2f ps%s" $wns $tns \
     [expr {$waived ? ", $key in $pending_file" : ""}]]
 
-# Endpoints without a timing check
-tee -quiet -variable setup_log { check_setup -verbose -unconstrained_endpoints }
-set untimed {}
-foreach line [split $setup_log \n] {
-    set line [string trim $line]
-    if {$line ne "" && ![string match "Warning*" $line] && ![regexp {^\[[A-Z]+ } $line]} {
-        lappend untimed $line
+# Endpoints without a timing check, on the constraints as sign-off reads them
+# With the shift enable free but given no input delay, every scan enable pin would be listed, so the
+# lifted case analysis goes back first.
+foreach entry $lifted {
+    lassign $entry value port
+    if {$value in {0 1}} {
+        set_case_analysis $value $port
     }
 }
+set clock_sources {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_sources [get_full_name $source]
+    }
+}
+tee -quiet -variable setup_log { check_setup -verbose -unconstrained_endpoints }
+set untimed {}
+set bounded {}
+set sources {}
+foreach line [split $setup_log \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning*" $name] || [regexp {^\[[A-Z]+ } $name]} {
+        continue
+    }
+    # A clock output is a clock source before the tree, as sign-off treats it
+    if {$name in $clock_sources} {
+        lappend sources $name
+        continue
+    }
+    # The timer lists endpoints that only a set_max_delay bounds, which sign-off counts as timed
+    set object [get_pins -quiet $name]
+    if {![llength $object]} {
+        set object [get_ports -quiet $name]
+    }
+    if {[llength $object] && abs([get_property $object slack_max]) < 1e6} {
+        lappend bounded $name
+        continue
+    }
+    lappend untimed $name
+}
 check "constrained endpoints" [expr {![llength $untimed]}] \
-    "unconstrained: [llength $untimed] [lrange $untimed 0 2]"
+    "unconstrained: [llength $untimed] [lrange $untimed 0 2]; bounded by set_max_delay alone: [llength $bounded]; clock sources: [llength $sources]"
 
 # Legal cells, and macros placed inside the core without overlap
 set placement_error [catch { check_placement -verbose } placement_result]

@@ -60,6 +60,18 @@ modes = ["func"]
 input_ns = [0.0, 0.355]
 output_ns = [0.0, 0.355]
 
+# Clock outputs, timed against the slice clock pin beside each (50 ps window). Restated against the mean
+# arrival, their delays grow by the slice's insertion, which may reach 300 ps at any corner.
+[[timing.port]]
+name = "clk_out_*"
+modes = ["func"]
+output_ns = [0.35, 0.659]
+
+[[timing.port]]
+name = "clk_out_*"
+modes = ["shift"]
+output_ns = [0.35, 9.95]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
@@ -68,10 +80,11 @@ output_ns = [0.0, 2.0]
 
 # Resets and lock
 [[crossing]]
-scheme = "other"
+scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "asserts every core reset branch through its gate at once, and its release passes u_core_reset_sync and two registers in each branch"
+to = ["u_core_reset_sync.u_sync.meta*"]
+reason = "the core reset request reaches only the first stage of u_core_reset_sync on core_clk, and both its edges pass the synchronizer and two registers in each branch"
 
 [[crossing]]
 scheme = "other"
@@ -80,10 +93,11 @@ modes = ["shift"]
 reason = "drives every core reset branch straight from the pin, which the tester holds while it shifts"
 
 [[crossing]]
-scheme = "other"
+scheme = "reset"
 from = ["ref_rst_n"]
 modes = ["func"]
-reason = "asserts the reference-domain reset through its gate at once, and its release passes u_ref_reset_sync"
+to = ["u_ref_reset_sync.u_sync.meta*"]
+reason = "reaches only the first stage of u_ref_reset_sync on ref_clk, and both its edges pass the synchronizer"
 
 [[crossing]]
 scheme = "other"
@@ -94,13 +108,15 @@ reason = "drives the reference-domain reset straight from the pin, which the tes
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_pll/lock"]
-to = ["u_pll_ctrl.u_lock_sync.meta*"]
-reason = "the PLL's lock, synchronized for status bit 0"
+modes = ["func"]
+to = ["u_pll_ctrl.u_lock_sync.meta*", "u_core_reset_sync.u_sync.meta*"]
+reason = "the PLL's lock, synchronized on ref_clk for status bit 0, and joined with rst_n in the core reset request that u_core_reset_sync synchronizes on core_clk"
 
 [[crossing]]
 scheme = "other"
 from = ["u_pll/lock"]
-reason = "joins rst_n in the core reset request, with the same gates and synchronizer"
+modes = ["shift"]
+reason = "reaches the lock synchronizer and, through the synchronizer's scan bypass, the first register of each core reset branch, all of which shift on scan_clk in this mode"
 
 # Clock domain crossings
 [[crossing]]

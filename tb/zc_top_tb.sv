@@ -45,6 +45,12 @@ module zc_top_tb;
     localparam int SWEEP_SLACK = 96;
     localparam int CORE_RESET_CYCLES = 40;
     localparam int REF_RESET_CYCLES = 4;
+    localparam int RESET_OUT_CYCLES = 5;
+    localparam int RESET_PORT_CYCLES = 7;
+    localparam int REF_READY_CYCLES = 3;
+    localparam int SWITCH_RESET_CYCLES = 2;
+    localparam int SWITCH_QUIET_CYCLES = 2;
+    localparam int INTERLEAVE_HOLD_CYCLES = 8;
     localparam logic [15:0] CTRL_DEFAULT = 16'h248D;
     localparam logic [15:0] CTRL_OTHER = 16'h248C;
     localparam real PERIOD_DEFAULT_NS = 100.0 / 141.0;
@@ -268,6 +274,16 @@ module zc_top_tb;
     int     sweeps_checked;
     int     shortest_sweep;
     int     core_edges_low;
+    int     ref_edges_low;
+    int     out_low_cycles;
+
+    // Switch reset and interleave copy assertions
+    int     switch_low_cycles;
+    int     switch_high_cycles;
+    bit     switch_low_seen;
+    bit     interleave_executing;
+    longint interleave_change_cycle;
+    int     releases_checked;
 
     task automatic initialize();
         clear_bench();
@@ -310,6 +326,14 @@ module zc_top_tb;
         sweeps_checked = 0;
         shortest_sweep = 1 << 30;
         core_edges_low = 0;
+        ref_edges_low = 0;
+        out_low_cycles = 0;
+        switch_low_cycles = 0;
+        switch_high_cycles = 0;
+        switch_low_seen = 1'b0;
+        interleave_executing = 1'b0;
+        interleave_change_cycle = 0;
+        releases_checked = 0;
         /* verilator unroll_disable */
         for (int s = 0; s < 8; s++) begin
             fill_ready_percent[s] = 100;
@@ -343,15 +367,22 @@ module zc_top_tb;
     // Drive register requests and check each response two cycles after its request
     always @(posedge pll_ref_clk) begin
         ref_cycle++;
+        ref_edges_low = ref_rst_n ? 0 : ref_edges_low + 1;
         if (!ref_rst_n) begin
             register_reset_seen |= register_waiting;
-            if (pll_ctrl_ready) begin
-                fail("pll_ctrl_ready is high while ref_rst_n is low");
+            if (ref_edges_low > REF_READY_CYCLES && pll_ctrl_ready) begin
+                fail($sformatf("pll_ctrl_ready is high %0d cycles into a reference reset", ref_edges_low));
             end
         end
         if (!ref_rst_n) begin
             ref_reset_applied = 1'b1;
         end
+
+        // Note when the interleave register can change, in core cycles
+        if (interleave_executing || ref_edges_low > 0 && ref_edges_low <= REF_READY_CYCLES + 1) begin
+            interleave_change_cycle = cycle;
+        end
+        interleave_executing = pll_ctrl_valid && pll_ctrl_ready && pll_ctrl_write && pll_ctrl_addr == 2'd3;
         if (pll_ctrl_rsp_valid && ref_reset_applied) begin
             if (!register_waiting || ref_cycle != register_accepted + 2) begin
                 fail("pll_ctrl response without a request two cycles before it");
@@ -397,16 +428,17 @@ module zc_top_tb;
         cause_cycles = cause ? cause_cycles + 1 : 0;
         core_edges_low = rst_n ? 0 : core_edges_low + 1;
         since_pin = rst_n ? since_pin + 1 : 0;
+        out_low_cycles = rst_out_n ? 0 : out_low_cycles + 1;
         if (models_on) begin
-            if (cause_cycles > 3 && rst_out_n) begin
-                fail("rst_out_n still high three cycles into a core reset");
+            if (cause_cycles > RESET_OUT_CYCLES && rst_out_n) begin
+                fail($sformatf("rst_out_n still high %0d cycles into a core reset", cause_cycles));
             end
-            if (!rst_out_n || cause_cycles > 3) begin
+            if (out_low_cycles > 2 || cause_cycles > RESET_PORT_CYCLES) begin
                 if (rop_ev_ready != 0 || rop_fill_req_ready != 0 || l2_rsp_ready != 0) begin
                     fail($sformatf("ready high in a core reset (rop_ev_ready %02h, rop_fill_req_ready %02h, l2p rsp_ready %02h)",
                                    rop_ev_ready, rop_fill_req_ready, l2_rsp_ready));
                 end
-                if ((cause_cycles > 3 || !cause) && (rop_fill_valid != 0 || l2_wr_valid != 0 || l2_rd_valid != 0)) begin
+                if (rop_fill_valid != 0 || l2_wr_valid != 0 || l2_rd_valid != 0) begin
                     fail($sformatf("valid high in a core reset (rop_fill_valid %02h, l2p wr_valid %02h, rd_valid %02h)",
                                    rop_fill_valid, l2_wr_valid, l2_rd_valid));
                 end
@@ -447,6 +479,45 @@ module zc_top_tb;
                     fail($sformatf("ROP ports still not ready %0d cycles after rst_out_n rose", since_out));
                 end
             end
+        end
+    end
+
+    // Assert what the switch-reset and interleave multicycle paths rely on
+    // The same bench runs on the netlists, so it watches the pins only.
+    // rst_out_n comes from the twin of the switch's branch register and
+    // rises on the same edge, and a slice can send to the switch only what
+    // it accepted at its ROP ports. The copy of the interleave loads at most
+    // 5 core edges after the register changes, and the slices leave reset
+    // one edge after rst_out_n rises.
+    always @(posedge clk_out_west) begin
+        bit rop_accepted;
+        bit quiet;
+        rop_accepted = (rop_ev_valid & rop_ev_ready) != 0 || (rop_fill_req_valid & rop_fill_req_ready) != 0;
+        if (!rst_out_n) begin
+            switch_low_cycles++;
+            switch_high_cycles = 0;
+            switch_low_seen = 1'b1;
+        end else begin
+            if (switch_low_cycles > 0 && models_on) begin
+                releases_checked++;
+                assert (switch_low_cycles >= SWITCH_RESET_CYCLES)
+                else fail($sformatf("switch reset low for %0d cycles, under %0d", switch_low_cycles, SWITCH_RESET_CYCLES));
+                assert (cycle - interleave_change_cycle >= INTERLEAVE_HOLD_CYCLES)
+                else fail($sformatf("interleave register changed %0d core cycles before the release, under %0d",
+                                    cycle - interleave_change_cycle, INTERLEAVE_HOLD_CYCLES));
+            end
+            switch_low_cycles = 0;
+            if (switch_high_cycles <= SWITCH_QUIET_CYCLES) begin
+                switch_high_cycles++;
+            end
+        end
+        quiet = switch_low_cycles > 1 || rst_out_n && switch_high_cycles <= SWITCH_QUIET_CYCLES;
+        if (models_on && switch_low_seen && quiet) begin
+            assert (!rop_accepted)
+            else fail($sformatf("ROP transfer accepted while the switch leaves reset (rst_out_n %0d)", rst_out_n));
+            assert (!rst_out_n || l2_rsp_valid == 0)
+            else fail($sformatf("L2 response valid %02h in cycle %0d after the switch's reset rose", l2_rsp_valid,
+                                switch_high_cycles));
         end
     end
 
@@ -1287,6 +1358,7 @@ module zc_top_tb;
             note($sformatf("%0d core resets with the sweep checked, ports ready %0d cycles after rst_out_n rose at the earliest",
                            sweeps_checked, shortest_sweep));
         end
+        note($sformatf("%0d switch releases checked", releases_checked));
         finish_run();
     end
 

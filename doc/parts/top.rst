@@ -15,7 +15,7 @@ instance               module                contents
 ``u_ref_clock_mux``    ``zc_clock_mux``      reference-domain clock, ``pll_ref_clk`` or ``scan_clk``
 ``u_core_reset_sync``  ``zc_reset_sync``     core reset synchronizer
 ``u_ref_reset_sync``   ``zc_reset_sync``     reference-domain reset synchronizer
-``g_reset_branch[b]``  (in ``zc_top``)       two release registers and a gate for each core reset branch
+``g_reset_branch[b]``  (in ``zc_top``)       two registers for each core reset branch
 ``u_cfg``              ``zc_cfg``            register bank on ``pll_ctrl_*``
 ``u_pll_ctrl``         ``zc_pll_ctrl``       control word, lock and core-state synchronizers, core copy of the interleave
 ====================== ===================== ==============================================
@@ -27,11 +27,9 @@ The PLL takes ``pll_ref_clk`` straight from its pin. Its output passes
 ``u_core_clock_mux`` and becomes ``core_clk``, which clocks the slices, the
 switch, the core half of the PLL control and the reset branches, and leaves
 the top on ``clk_out_north``, ``clk_out_south``, ``clk_out_west`` and
-``clk_out_east``. These four outputs are the core clock net itself. The
-clock tree buffers them so that the partners see the clock at the insertion
-of the port registers. The reference-domain registers (``u_cfg``, the
-reference half of ``u_pll_ctrl`` and the reference reset synchronizer) are
-clocked through ``u_ref_clock_mux``.
+``clk_out_east``. The reference-domain registers (``u_cfg``, the reference
+half of ``u_pll_ctrl`` and the reference reset synchronizer) are clocked
+through ``u_ref_clock_mux``.
 
 Both muxes select ``scan_clk`` while ``scan_mode`` is 1. The kit has no mux
 cell, so each ``zc_clock_mux`` holds an inverter for the select and one
@@ -39,6 +37,61 @@ AND-OR cell (``AO22x2_ASAP7_75t_R``, instance ``u_mux``). Each clock passes
 exactly that one cell, and you can name its pins in the constraints.
 ``scan_mode`` is static in both modes, so the mux never switches while a
 clock runs.
+
+Partner clocks
+~~~~~~~~~~~~~~
+
+In the RTL the four ``clk_out_*`` ports are the core clock net itself. The
+clock tree gives each of them a tap of its own on the trunk, at the depth of
+the slice clock pins, so that the partners receive the clock that the slices
+receive at their pins. The output's own buffer counts, so each tap sits about
+one buffer delay ahead of the slice pins.
+
+================= ================================ ======================
+output            tap on the trunk                 reference pin
+================= ================================ ======================
+``clk_out_west``  west end of the spine            ``u_slice_0/clk``
+``clk_out_east``  east end of the spine            ``u_slice_3/clk``
+``clk_out_north`` middle channel, north edge       ``u_slice_1/clk``
+``clk_out_south`` middle channel, south edge       ``u_slice_5/clk``
+================= ================================ ======================
+
+The trunk brings the clock to every slice pin one slice insertion ahead of
+the mean arrival at the registers, which all port delays count from (200 ps
+in the insertion budget, at the slow corner). A partner that inserts as much
+as a slice between its clock pin and its port registers therefore clocks them
+at that mean arrival. The outputs are specified against the slice pins, not
+as a fixed lead over the registers, because that lead shrinks by about half
+from the slow to the fast corner, and the partners' own trees shrink with it.
+
+Each edge at an output must leave within 50 ps of the same edge at its
+reference pin, at every corner and for both edges. The constraints time each
+output as data against its reference pin, with setup on the next edge (an
+output delay of 659 ps, the period less 50 ps) and hold on the same edge
+(50 ps). The clock uncertainty comes on top, so the check holds an output
+between about 42 ps ahead of its pin and 25 ps behind it. The shift mode
+applies the same window with ``scan_clk`` (9,950 ps and 50 ps).
+
+Before the tree is built, the core clock is one unbuffered net whose delay
+at the outputs means nothing. Until then the outputs carry generated clocks,
+which makes them clock sources without a check. The constraints take the
+timed form once ``clock_tree_built`` is set, as sign-off sets it. A flow that
+reads them again after the tree, in the same session, gets the generated
+clocks deleted first, because on the ports they would keep the outputs from
+being timed.
+
+``scripts/measure_clock_outputs.tcl`` measures the outputs on a layout with
+its tree, one corner a run, with parasitics from ``MEASURE_SPEF`` or else
+estimated from the placement::
+
+    FLOW_LEVEL=zc_top FLOW_BUILD=build/zc_top MEASURE_DEF=build/zc_top/cts.def \
+        MEASURE_CORNER=SS openroad -no_init -exit scripts/measure_clock_outputs.tcl
+
+It prints each output's arrival, its offset from the mean arrival at the
+slice clock pins, its lead over the mean arrival at the registers and the
+slack of its window. It fails when an output is more than 50 ps from the
+slice pins or outside its window. The top has no clock tree yet, so the
+script has not run on the top.
 
 Resets
 ------
@@ -50,88 +103,125 @@ The core reset request is ``rst_n`` and the PLL's lock, both asynchronous:
 
     request = rst_n AND lock
 
-The request feeds ``u_core_reset_sync`` and, through one gate each, every
-reset branch. A branch is low as soon as the request is low, with no clock
-edge. When the request rises, the two-flop synchronizer releases after two
-core edges, and the branch's two registers after two more, so every branch
-rises on the same edge, 4 core cycles after the request (5 when the first
-synchronizer stage is metastable). The registers of a branch can be placed
-along the trunk toward its load, so that the release meets the core clock
-across the die.
+The request reaches only the first stage of ``u_core_reset_sync``, a plain
+two-flop synchronizer. Its output feeds every reset branch, and each branch
+has two registers of its own, placed along the trunk toward its load. Both
+edges of the request pass the same pipeline, so every branch falls and rises
+on the same core edge, 4 core cycles after the request changes (5 when the
+first synchronizer stage is metastable). Nothing in the core sees the raw
+request, and every path of the reset meets the core clock like any other.
 
-====== ================================= =========================
-branch load                              released with
-====== ================================= =========================
-0 to 7 ``u_slice_0`` to ``u_slice_7``    the other branches
-8      ``u_switch``                      the other branches
-9      ``rst_out_n``                     the other branches
-10     ``u_pll_ctrl`` core half          the other branches
-====== ================================= =========================
+====== ================================= ================================================
+branch load                              after the branch register
+====== ================================= ================================================
+0 to 7 ``u_slice_0`` to ``u_slice_7``    the slice's pin register, one more edge
+8      ``u_switch``                      two cycles to every switch register and ready
+9      ``rst_out_n``                     the port
+10     ``u_pll_ctrl`` core half          the core-reset flag and the interleave copy
+====== ================================= ================================================
 
-ASAP7 scan flops have no asynchronous clear. The gates do the asynchronous
-part, so every register of both domains stays on a scan chain and the
-synchronizers are plain two-flop chains (``zc_sync``). Because the gate
-output asserts at any time, a slice or switch register can miss the first
-core edge of a reset, never the second. The slices' and the switch's readies
-are gated with their ``rst_n`` and fall as the branch falls, and their valid
-registers clear at the first or second core edge after it. Every ROP and L2
-ready and valid is therefore low within three core cycles of ``rst_n`` or
-lock falling, provided the gate outputs reach their loads within 1 ns.
+Each slice registers its ``rst_n`` at the pin and drives its units and its
+ready gates from that copy, so the slice's reset pin has the setup of one
+register and no path to an output.
 
-The paths from ``rst_n`` and from ``u_pll/lock`` through the gates are
-asynchronous. The constraints must bound them with a maximum delay (1 ns
-keeps the three-cycle figure) rather than leave them unconstrained. The
-crossing check must list them under a scheme of their own, because the raw
-reset reaches more than the synchronizer.
+Branch 8 is a single register that resets every switch register and gates
+the switch's readies along the whole spine. The spine is too long for one
+core cycle, so these paths have two (a multicycle path in the constraints).
+Each switch register may therefore take a change of the reset one edge late.
+That is safe for two reasons. The reset is low far longer than two cycles,
+and in the two cycles after it rises nothing enters the switch. No L2 port
+has a read outstanding, so none sends a response, and the slices leave reset
+one edge after the switch and then sweep their size tables for 256 cycles
+with their ROP ports not ready, so no slice sends a request. The top bench
+asserts both conditions at the pins in every run.
+
+The ROP and L2 ports therefore follow a fall of ``rst_n`` or lock as below,
+in core edges after the request falls. The figures in brackets hold when
+the first synchronizer stage is metastable.
+
+=============================== ================= ==============================================
+port                            low after         path
+=============================== ================= ==============================================
+``rst_out_n``                   4 (5)             synchronizer 2 (3), branch registers 2
+ROP readies                     5 (6)             as ``rst_out_n``, slice pin register 1
+L2 response readies             4 to 6 (5 to 7)   as ``rst_out_n``, switch reset up to 2
+ROP fill valid                  6 (7)             slice pin register 1, output register 1
+L2 write and read valids        5 or 6 (6 or 7)   switch reset up to 2, output register
+=============================== ================= ==============================================
+
+Every ROP and L2 ready and valid is therefore low within seven core cycles,
+and from the third cycle in which ``rst_out_n`` is low. When the request
+rises, ``rst_out_n`` and the switch's readies rise 4 (5) core edges later,
+and the slices' readies stay low for the 256-cycle sweep after their own
+release.
 
 Reference-domain reset
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``ref_rst_n`` feeds ``u_ref_reset_sync`` in the same way, without branches.
-The reference-domain reset is low as soon as the pin is low, and rises two
-reference edges after the pin. ``pll_ctrl_ready`` is gated with it and
-falls at once.
+``ref_rst_n`` reaches only the first stage of ``u_ref_reset_sync``, without
+branches. The reference-domain reset falls and rises two reference edges
+after the pin (three with a metastable first stage). ``pll_ctrl_ready`` is
+gated with it, so it is low within three reference cycles of the pin falling.
+A request accepted in those cycles can lose its response.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-A reset low for L cycles of its own clock must meet these conditions:
+A synchronizer stretches or shortens a low of L cycles of its own clock by
+at most one edge at each end, and every register after it copies the length
+it passes on. A reset that is low for L cycles of its own clock therefore
+reaches every load as a low of at least L - 1 cycles, and must meet these
+conditions:
 
 ============= ============================================================ =======
 reset         condition                                                    least L
 ============= ============================================================ =======
-``rst_n``     its synchronizer sees the low on two edges                   2
-``rst_n``     each slice sees 8 cycles (branch low for L + 4)              4
-``rst_n``     the reference domain sees the core in reset                  24
-``ref_rst_n`` its synchronizer sees the low on two edges                   2
+``rst_n``     the switch sees the reset on two edges (its multicycle)      3
+``rst_n``     each slice sees 8 cycles                                     9
+``rst_n``     the reference domain sees the core in reset                  30
+``ref_rst_n`` its synchronizer passes a low of at least one cycle          2
 ``ref_rst_n`` starting with ``rst_n``, the word sees the core in reset     4
 ============= ============================================================ =======
 
-For the third row, the core-reset flag in ``u_pll_ctrl`` is high for about
-L + 5 core cycles (the flag register and the release). A two-flop
-synchronizer on the 10 ns reference clock catches it safely when it covers
-two reference edges, 20 ns or 28.2 core cycles, so L must be at least 24.
-At 40 cycles the flag lasts 45 cycles (31.9 ns), which covers three
-reference edges. For the last row, the reference domain sees a new core
-reset within one core cycle and three reference edges (about 31 ns), while
-a 4-cycle ``ref_rst_n`` holds the reference domain in reset for 6 edges
-(60 ns). The interface's minima of 40 core cycles and 4 reference cycles
-are therefore confirmed, with margin.
+For the third row, the core-reset flag in ``u_pll_ctrl`` is high for at
+least L - 1 core cycles. A two-flop synchronizer on the 10 ns reference clock
+catches it safely when it covers two reference edges, 20 ns or 28.2 core
+cycles, so L must be at least 30. At 40 cycles the flag lasts at least 39
+cycles (27.7 ns).
+
+For the last row, both resets fall together. The core-reset flag rises at
+most 6 core edges (about 5 ns) after the pins. The next reference edge can
+miss it, and the synchronizer and the control-word register take up to
+three more, so status bit 3 reaches the word by the fifth reference edge
+after the pins. A 4-cycle ``ref_rst_n`` holds the reference-domain reset
+from the fourth to the sixth edge at least, so the word sees both on the
+fifth or sixth edge. The interface's minima of 40 core
+cycles and 4 reference cycles are therefore confirmed, the first with
+margin and the second with one reference edge to spare.
 
 PLL lock loss
 ~~~~~~~~~~~~~
 
-Lock falling asserts the core reset through the same gates. The core stays
-in reset while lock is low, and leaves it 4 core cycles after lock rises
-again. The PLL raises lock 64 reference cycles after the control word last
-changed.
+Lock falling is a core reset request like ``rst_n`` and passes the same
+synchronizer and branches, so the ports follow it as in the table above.
+The core stays in reset while lock is low, and leaves it 4 (5) core cycles
+after lock rises again. The PLL raises lock 64 reference cycles after the
+control word last changed.
+
+Because the reset pipeline is clocked, a lock loss takes effect only on core
+clock edges. The PLL's model keeps its output running while it relocks, for
+64 reference cycles (more than 900 core cycles). A PLL that stopped its
+output while unlocked would have to hold lock low for at least 40 core
+cycles after its output returns.
 
 Scan
 ~~~~
 
 With ``scan_mode`` at 1, every core branch is driven from ``rst_n`` and the
 reference-domain reset from ``ref_rst_n``, so the tester controls both
-resets directly. The lock has no effect in scan mode.
+resets directly. The lock has no effect in scan mode. The slices' pin
+registers are scan registers like any other, so in the capture cycle a
+slice's reset is the value shifted into that register.
 
 Configuration registers
 -----------------------

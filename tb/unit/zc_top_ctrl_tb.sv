@@ -335,9 +335,9 @@ module zc_top_ctrl_tb;
 
         $display("reference reset alone while the core runs");
         ref_rst_n = 1'b0;
-        #1;
-        check(!pll_ctrl_ready, "ready drops at once in reference reset");
-        ref_cycles(4);
+        ref_cycles(3);
+        check(!pll_ctrl_ready, "ready drops within three cycles of a reference reset");
+        ref_cycles(1);
         ref_rst_n = 1'b1;
         @(negedge ref_clk);
         while (!pll_ctrl_ready) begin
@@ -380,8 +380,9 @@ module zc_top_ctrl_tb;
         $display("lock loss while the core runs");
         zc_pll_env::force_unlock = 1'b1;
         @(negedge pll_lock);
+        core_cycles(3);
         #0.1;
-        check(!core_reset_n, "core reset asserted on lock loss");
+        check(!core_reset_n, "core reset asserted within three core cycles of lock loss");
         ref_cycles(4);
         check(!core_reset_n, "core held in reset while unlocked");
         expect_register(ADDR_STATUS, {12'h000, STATUS_CORE_RESET | STATUS_LOCK_LOST}, "lock_lost set, core in reset");
