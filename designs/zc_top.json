@@ -5,6 +5,7 @@
     "rtl/zc_cfg.v",
     "rtl/zc_clock_gate.v",
     "rtl/zc_clock_mux.v",
+    "rtl/zc_scan_mux.v",
     "rtl/zc_decoder.v",
     "rtl/zc_decoder_csa.v",
     "rtl/zc_decoder_sample.v",
@@ -33,7 +34,7 @@
     "rtl/zc_sw_fifo.v",
     "rtl/zc_sw_link.v",
     "rtl/zc_sw_merge.v",
-    "rtl/zc_sw_pipe.v",
+    "rtl/zc_sw_output.v",
     "rtl/zc_sw_requests.v",
     "rtl/zc_sw_responses.v",
     "rtl/zc_sw_route.v",

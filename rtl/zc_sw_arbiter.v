@@ -11,30 +11,58 @@ module zc_sw_arbiter #(
     output wire [COUNT-1:0] grant
 );
 
-    reg [COUNT-1:0] pointer;
-    reg [COUNT-1:0] owner;
-    reg             locked;
+    // Requests at or after the last winner's successor have priority. The
+    // mask is kept as a thermometer, so the choice is two find-first trees
+    // and a select, with no carry chain.
+    reg  [COUNT-1:0] priority_mask;
+    reg  [COUNT-1:0] owner;
+    reg              locked;
 
-    // pick the first request at or after the pointer
-    wire [2*COUNT-1:0] double_request = {request, request};
-    wire [2*COUNT-1:0] double_grant   = double_request & ~(double_request - {{COUNT{1'b0}}, pointer});
-    wire [COUNT-1:0]   free_grant     = double_grant[COUNT-1:0] | double_grant[2*COUNT-1:COUNT];
+    wire [COUNT-1:0] masked = request & priority_mask;
+    wire [COUNT-1:0] masked_first;
+    wire [COUNT-1:0] request_first;
+    wire [COUNT-1:0] winner_below;
 
-    // hold the owner between the two beats
+    genvar index;
+    generate
+        for (index = 0; index < COUNT; index = index + 1) begin : first
+            if (index == 0) begin : lowest
+                assign masked_first[index]  = masked[index];
+                assign request_first[index] = request[index];
+                assign winner_below[index]  = 1'b0;
+            end else begin : upper
+                assign masked_first[index]  = masked[index] & ~(|masked[index-1:0]);
+                assign request_first[index] = request[index] & ~(|request[index-1:0]);
+                assign winner_below[index]  = |grant[index-1:0];
+            end
+        end
+    endgenerate
+
+    wire [COUNT-1:0] free_grant = (|masked) ? masked_first : request_first;
+
+    // Hold the owner between the two beats, and while its beat waits, so that
+    // an output without a register keeps its data until taken.
     assign grant = locked ? (owner & request) : free_grant;
+
+    // Take the reset through a register of its own, placed with this stage,
+    // so that the switch's one reset net never joins the stage's logic.
+    reg local_reset_n;
+
+    always @(posedge clk)
+        local_reset_n <= rst_n;
 
     wire fire       = ready && (|grant);
     wire grant_last = |(grant & last);
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            pointer <= {{(COUNT-1){1'b0}}, 1'b1};
-            owner  <= {COUNT{1'b0}};
-            locked <= 1'b0;
+        if (!local_reset_n) begin
+            priority_mask <= {COUNT{1'b1}};
+            owner         <= {COUNT{1'b0}};
+            locked        <= 1'b0;
         end else if (fire && grant_last) begin
-            pointer <= {grant[COUNT-2:0], grant[COUNT-1]};
-            locked <= 1'b0;
-        end else if (fire) begin
+            priority_mask <= winner_below;
+            locked        <= 1'b0;
+        end else if (|grant) begin
             owner  <= grant;
             locked <= 1'b1;
         end

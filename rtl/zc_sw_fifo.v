@@ -20,16 +20,23 @@ module zc_sw_fifo #(
     reg [WIDTH-1:0] slot_zero;
     reg [WIDTH-1:0] slot_one;
 
+    // Take the reset through a register of its own, placed with this stage,
+    // so that the switch's one reset net never joins the stage's logic.
+    reg local_reset_n;
+
+    always @(posedge clk)
+        local_reset_n <= rst_n;
+
     wire push = in_valid && in_ready;
     wire pop  = out_valid && out_ready;
 
-    assign in_ready  = !occupied[write_slot];
+    assign in_ready  = !occupied[write_slot] && local_reset_n;
     assign out_valid = occupied[read_slot];
     assign out_data  = read_slot ? slot_one : slot_zero;
 
     // advance the slot pointers
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!local_reset_n) begin
             occupied   <= 2'b00;
             write_slot <= 1'b0;
             read_slot  <= 1'b0;

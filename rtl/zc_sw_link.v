@@ -15,48 +15,35 @@ module zc_sw_link #(
     output wire [WIDTH-1:0] out_data
 );
 
-    wire             middle_valid;
-    wire             middle_ready;
-    wire [WIDTH-1:0] middle_data;
+    wire [STAGES:0]         valid;
+    wire [STAGES:0]         ready;
+    wire [(STAGES+1)*WIDTH-1:0] data;
 
+    assign valid[0]          = in_valid;
+    assign in_ready          = ready[0];
+    assign data[0 +: WIDTH]  = in_data;
+
+    // Chain of 2-entry FIFOs, each placed one stretch of spine further. Every
+    // ready and valid between stages comes from a register.
+    genvar index;
     generate
-        // transport FIFO, registered ready toward the source
-        if (STAGES >= 2) begin : transport
-            zc_sw_fifo #(.WIDTH(WIDTH)) u_transport (
+        for (index = 0; index < STAGES; index = index + 1) begin : stage
+            zc_sw_fifo #(.WIDTH(WIDTH)) u_fifo (
                 .clk         (clk),
                 .rst_n       (rst_n),
                 .test_enable (test_enable),
-                .in_valid    (in_valid),
-                .in_ready    (in_ready),
-                .in_data     (in_data),
-                .out_valid   (middle_valid),
-                .out_ready   (middle_ready),
-                .out_data    (middle_data)
+                .in_valid    (valid[index]),
+                .in_ready    (ready[index]),
+                .in_data     (data[index*WIDTH +: WIDTH]),
+                .out_valid   (valid[index+1]),
+                .out_ready   (ready[index+1]),
+                .out_data    (data[(index+1)*WIDTH +: WIDTH])
             );
-        end else begin : no_transport
-            assign middle_valid = in_valid;
-            assign middle_data  = in_data;
-            assign in_ready     = middle_ready;
-        end
-
-        // landing register next to the far arbiter
-        if (STAGES == 1 || STAGES == 3) begin : landing
-            zc_sw_pipe #(.WIDTH(WIDTH)) u_landing (
-                .clk         (clk),
-                .rst_n       (rst_n),
-                .test_enable (test_enable),
-                .in_valid    (middle_valid),
-                .in_ready    (middle_ready),
-                .in_data     (middle_data),
-                .out_valid   (out_valid),
-                .out_ready   (out_ready),
-                .out_data    (out_data)
-            );
-        end else begin : no_landing
-            assign out_valid    = middle_valid;
-            assign out_data     = middle_data;
-            assign middle_ready = out_ready;
         end
     endgenerate
+
+    assign out_valid        = valid[STAGES];
+    assign ready[STAGES]    = out_ready;
+    assign out_data         = data[STAGES*WIDTH +: WIDTH];
 
 endmodule

@@ -2,8 +2,8 @@
 
 module zc_sw_requests #(
     parameter       WIDTH       = 156,
-    parameter [7:0] WEST_STAGES = 8'b11_10_01_00,
-    parameter [7:0] EAST_STAGES = 8'b00_01_10_11
+    parameter [7:0] WEST_STAGES = 8'b11_10_10_01,
+    parameter [7:0] EAST_STAGES = 8'b01_10_11_11
 ) (
     input  wire               clk,
     input  wire               rst_n,
@@ -23,7 +23,7 @@ module zc_sw_requests #(
 );
 
     localparam HEAD_WIDTH  = WIDTH + 4;
-    localparam LINK_WIDTH  = WIDTH + 3;
+    localparam LINK_WIDTH  = WIDTH + 5;
     localparam MERGE_WIDTH = WIDTH + 4;
 
     wire [7:0]                head_valid;
@@ -75,13 +75,17 @@ module zc_sw_requests #(
 
             wire [HEAD_WIDTH-1:0] head = head_data[slice*HEAD_WIDTH +: HEAD_WIDTH];
 
+            // Decode the port within the side ahead of the link, so that the
+            // far arbiter's requests come straight from the link's register.
+            wire [3:0] port_select = 4'd1 << head[WIDTH+2:WIDTH+1];
+
             zc_sw_link #(.WIDTH(LINK_WIDTH), .STAGES(STAGES)) u_link (
                 .clk         (clk),
                 .rst_n       (rst_n),
                 .test_enable (test_enable),
                 .in_valid    (link_in_valid[LINK]),
                 .in_ready    (link_in_ready[LINK]),
-                .in_data     (head[LINK_WIDTH-1:0]),
+                .in_data     ({port_select, head[WIDTH:0]}),
                 .out_valid   (link_valid[LINK]),
                 .out_ready   (link_ready[LINK]),
                 .out_data    (link_data[LINK*LINK_WIDTH +: LINK_WIDTH])
@@ -112,7 +116,7 @@ module zc_sw_requests #(
 
             wire [LINK_WIDTH-1:0] entry = link_data[(SIDE*8 + source)*LINK_WIDTH +: LINK_WIDTH];
 
-            assign request[source]      = link_valid[SIDE*8 + source] && (entry[WIDTH+2:WIDTH+1] == LOCAL);
+            assign request[source]      = link_valid[SIDE*8 + source] && entry[WIDTH + 1 + LOCAL];
             assign request_last[source] = entry[WIDTH];
             assign request_data[source*MERGE_WIDTH +: MERGE_WIDTH] = {SOURCE, entry[WIDTH:0]};
         end
@@ -129,7 +133,8 @@ module zc_sw_requests #(
             .out_data    (merge_data)
         );
 
-        zc_sw_fifo #(.WIDTH(MERGE_WIDTH)) u_egress (
+        // The port's outputs come straight from a register.
+        zc_sw_output #(.WIDTH(MERGE_WIDTH)) u_egress (
             .clk         (clk),
             .rst_n       (rst_n),
             .test_enable (test_enable),

@@ -2,8 +2,8 @@
 
 module zc_sw_responses #(
     parameter       WIDTH       = 132,
-    parameter [7:0] WEST_STAGES = 8'b11_10_01_01,
-    parameter [7:0] EAST_STAGES = 8'b00_01_10_10
+    parameter [7:0] WEST_STAGES = 8'b11_11_10_01,
+    parameter [7:0] EAST_STAGES = 8'b01_10_10_11
 ) (
     input  wire               clk,
     input  wire               rst_n,
@@ -21,7 +21,7 @@ module zc_sw_responses #(
     output wire [8*WIDTH-1:0] slice_data
 );
 
-    localparam HEAD_WIDTH = WIDTH + 4;
+    localparam HEAD_WIDTH = WIDTH + 9;
     localparam LINK_WIDTH = WIDTH + 1;
 
     wire [7:0]               head_valid;
@@ -44,13 +44,17 @@ module zc_sw_responses #(
         localparam SIDE  = port / 4;
         localparam LOCAL = port % 4;
 
+        // Decode the slice on entry, so that the merges' requests come
+        // straight from the FIFO's register.
+        wire [7:0] slice_select = 8'd1 << port_slice[port*3 +: 3];
+
         zc_sw_fifo #(.WIDTH(HEAD_WIDTH)) u_ingress (
             .clk         (clk),
             .rst_n       (rst_n),
             .test_enable (test_enable),
             .in_valid    (port_valid[port]),
             .in_ready    (port_ready[port]),
-            .in_data     ({port_slice[port*3 +: 3], port_last[port], port_data[port*WIDTH +: WIDTH]}),
+            .in_data     ({slice_select, port_last[port], port_data[port*WIDTH +: WIDTH]}),
             .out_valid   (head_valid[port]),
             .out_ready   (head_ready[port]),
             .out_data    (head_data[port*HEAD_WIDTH +: HEAD_WIDTH])
@@ -83,7 +87,7 @@ module zc_sw_responses #(
             for (source = 0; source < 4; source = source + 1) begin : input_select
                 wire [HEAD_WIDTH-1:0] entry = head_data[(side*4 + source)*HEAD_WIDTH +: HEAD_WIDTH];
 
-                assign request[source]      = head_valid[side*4 + source] && (entry[WIDTH+3:WIDTH+1] == slice);
+                assign request[source]      = head_valid[side*4 + source] && entry[WIDTH + 1 + slice];
                 assign request_last[source] = entry[WIDTH];
                 assign request_data[source*LINK_WIDTH +: LINK_WIDTH] = entry[WIDTH:0];
             end
@@ -114,17 +118,16 @@ module zc_sw_responses #(
         end
     end
 
-    // slice-side merge and registers
+    // slice-side merge
+    // The last stage of each link stands next to the slice's pins, so the merge
+    // drives them directly and slice_rsp_ready stops at the two link heads.
     for (slice = 0; slice < 8; slice = slice + 1) begin : egress
-        wire [1:0]              request      = {link_valid[8 + slice], link_valid[slice]};
-        wire [LINK_WIDTH-1:0]   west         = link_data[slice*LINK_WIDTH +: LINK_WIDTH];
-        wire [LINK_WIDTH-1:0]   east         = link_data[(8 + slice)*LINK_WIDTH +: LINK_WIDTH];
-        wire [1:0]              request_last = {east[WIDTH], west[WIDTH]};
-        wire [1:0]              grant_ready;
-        wire                    merge_valid;
-        wire                    merge_ready;
-        wire [LINK_WIDTH-1:0]   merge_data;
-        wire [LINK_WIDTH-1:0]   output_data;
+        wire [1:0]            request      = {link_valid[8 + slice], link_valid[slice]};
+        wire [LINK_WIDTH-1:0] west         = link_data[slice*LINK_WIDTH +: LINK_WIDTH];
+        wire [LINK_WIDTH-1:0] east         = link_data[(8 + slice)*LINK_WIDTH +: LINK_WIDTH];
+        wire [1:0]            request_last = {east[WIDTH], west[WIDTH]};
+        wire [1:0]            grant_ready;
+        wire [LINK_WIDTH-1:0] output_data;
 
         zc_sw_merge #(.COUNT(2), .WIDTH(LINK_WIDTH)) u_merge (
             .clk         (clk),
@@ -133,26 +136,13 @@ module zc_sw_responses #(
             .in_ready    (grant_ready),
             .in_last     (request_last),
             .in_data     ({east, west}),
-            .out_valid   (merge_valid),
-            .out_ready   (merge_ready),
-            .out_data    (merge_data)
-        );
-
-        assign link_ready[slice]     = grant_ready[0];
-        assign link_ready[8 + slice] = grant_ready[1];
-
-        zc_sw_fifo #(.WIDTH(LINK_WIDTH)) u_egress (
-            .clk         (clk),
-            .rst_n       (rst_n),
-            .test_enable (test_enable),
-            .in_valid    (merge_valid),
-            .in_ready    (merge_ready),
-            .in_data     (merge_data),
             .out_valid   (slice_valid[slice]),
             .out_ready   (slice_ready[slice]),
             .out_data    (output_data)
         );
 
+        assign link_ready[slice]                = grant_ready[0];
+        assign link_ready[8 + slice]            = grant_ready[1];
         assign slice_last[slice]                = output_data[WIDTH];
         assign slice_data[slice*WIDTH +: WIDTH] = output_data[WIDTH-1:0];
     end

@@ -38,13 +38,14 @@ module zc_switch (
     input  wire [7:0]         l2_rsp_last
 );
 
-    // Link stages per slice column, two bits each, column 3 first: 0 direct,
-    // 1 landing register, 2 transport FIFO, 3 transport FIFO and landing
-    // register. The classes follow the floorplan distances.
-    localparam [7:0] REQUEST_WEST  = 8'b11_10_01_00;
-    localparam [7:0] REQUEST_EAST  = 8'b00_01_10_11;
-    localparam [7:0] RESPONSE_WEST = 8'b11_10_01_01;
-    localparam [7:0] RESPONSE_EAST = 8'b00_01_10_10;
+    // Link stages per slice column, two bits each, column 3 first. Each stage
+    // is a 2-entry FIFO, and the last one stands next to the far arbiter or,
+    // for responses, next to the slice. The counts follow the floorplan, at
+    // most about 300 um of spine between two stages.
+    localparam [7:0] REQUEST_WEST  = 8'b11_10_10_01;
+    localparam [7:0] REQUEST_EAST  = 8'b01_10_11_11;
+    localparam [7:0] RESPONSE_WEST = 8'b11_11_10_01;
+    localparam [7:0] RESPONSE_EAST = 8'b01_10_10_11;
 
     wire [8*3-1:0]   write_port;
     wire [8*3-1:0]   read_port;
@@ -96,10 +97,10 @@ module zc_switch (
         assign response_in[index*132 +: 132] = {l2_rsp_tag[index*7 +: 4], l2_rsp_data[index*128 +: 128]};
     end
 
-    // hold readies low in reset
-    assign slice_wr_ready = write_ready & {8{rst_n}};
-    assign slice_rd_ready = read_ready & {8{rst_n}};
-    assign l2_rsp_ready   = response_ready & {8{rst_n}};
+    // Each FIFO keeps its ready low while its own copy of the reset is low.
+    assign slice_wr_ready = write_ready;
+    assign slice_rd_ready = read_ready;
+    assign l2_rsp_ready   = response_ready;
 
     zc_sw_requests #(
         .WIDTH       (156),

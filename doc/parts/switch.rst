@@ -12,8 +12,8 @@ eight L2 ports. It contains three networks and a completion path:
 - the completion path, one pulse per accepted write back to its slice.
 
 Every network is built the same way. A register stage sits next to each
-source's pins, a link runs along the spine to the far end, and the far end
-arbitrates and loads a register stage next to the destination's pins.
+source's pins, a link of 2-entry FIFOs runs along the spine to the far end,
+and the far end arbitrates next to the destination's pins.
 
 ======================= ===============================================================
 module                  contents
@@ -22,11 +22,11 @@ module                  contents
 ``zc_sw_requests``      slice-side FIFOs, spine links, port merges and port FIFOs (write and read)
 ``zc_sw_responses``     port-side FIFOs, per-slice merges at each spine end, links, slice merges
 ``zc_sw_done``          completion pulses from the ports to the slices
-``zc_sw_link``          transport FIFO, landing register, both or neither
+``zc_sw_link``          a chain of one to three 2-entry FIFOs
 ``zc_sw_merge``         round-robin arbiter and one-hot select
 ``zc_sw_arbiter``       round-robin arbiter that holds its owner between two beats
 ``zc_sw_fifo``          2-entry FIFO with a registered ready
-``zc_sw_pipe``          1-entry register whose ready passes through
+``zc_sw_output``        2-entry buffer whose outputs come from a register
 ``zc_sw_route``         interleave decode
 ======================= ===============================================================
 
@@ -40,90 +40,101 @@ is steered to one of two links by bit 2 of the port number, so that ports 0
 to 3 are reached through the west link and ports 4 to 7 through the east
 link. Each link ends next to its port group, where one arbiter per port
 chooses among the eight links of that side whose head is addressed to it.
-The winner is loaded into a FIFO that drives the L2 pins, so the late
-``l2_wr_ready`` and ``l2_rd_ready`` only reach logic next to the port. The
+The winner is loaded into a 2-entry output buffer whose head register
+drives the L2 pins directly, so the late ``l2_wr_ready`` and
+``l2_rd_ready`` only reach logic next to the port. The port number within
+the side is decoded to one hot before the link, and the slice number of a
+response on entry, so every arbiter's requests come straight from a
+register. The
 port register also keeps the number of the slice that sent the beat, which
 becomes ``l2_rd_tag[6:4]`` for reads and selects the completion for writes.
 
 Responses enter a FIFO next to each port, which gives ``l2_rsp_ready`` from
 a register. At each spine end a 4-input merge per slice chooses among the
-four ports of that side and feeds that slice's link. Next to the slice a
-2-input merge chooses between the west and east links and loads a FIFO that
-drives the ``slice_rsp_*`` pins.
+four ports of that side and feeds that slice's link. The last stage of each
+response link stands next to the slice, where a 2-input merge chooses
+between the west and east links and drives the ``slice_rsp_*`` pins
+directly. A merge without an output register holds its grant while its
+output waits, so the slice sees valid data held until it takes it.
 
 When a port accepts a write's second beat, a pulse is registered next to the
 port and carried to the slice through as many registers as that slice's
 response link has, so ``slice_wr_done`` is driven from a register next to
 the slice.
 
-Every ready between stages comes either from a register or through one
-1-entry stage from the next arbiter. No cycle holds more than one stretch of
-spine wire and one arbitration.
+Every ready and valid between stages comes from a register. No cycle holds
+more than one stretch of spine wire, and at most one arbitration.
 
-Each FIFO slot and each landing register is clock-gated through
-``zc_clock_gate``, with ``scan_en`` as the gates' test enable. A slot's gate
-opens on a push into that slot, so its enable depends on the input side
-only and never on a late ready such as ``l2_wr_ready``. The FIFO's output is
-a 2:1 select of its two slots by the read pointer, which is the one gate
-level between a port FIFO's slots and the L2 pins.
+Each FIFO slot is clock-gated through ``zc_clock_gate``, with ``scan_en``
+as the gates' test enable. A slot's gate opens on a push into that slot, so
+its enable depends on the input side only. The FIFO's output is a 2:1
+select of its two slots by the read pointer. At the L2 ports that select
+and its 160-way pointer fan-out took about 200 ps of the 329 ps that the
+output budget leaves, so the port buffer (``zc_sw_output``) keeps a head
+register on the pins and a spare register behind it. Its gates do see
+``l2_wr_ready``, which arrives 355 ps into the cycle and still meets the
+gate's setup next to the port.
 
 Stages by distance
 ------------------
 
-You can derive the link stages from the top floorplan. Slice column *c*
-(slices *c* and *c* + 4) spans x = 45 + 160c to 195 + 160c um. The request
-pins are about 40 um into the slice's west half, the response pins about
-110 um into it, and about 60 um is added for the run to the spine centre and
-along the edge to the port. With about 400 um of buffered wire per cycle, a
-link uses:
-
-- no register (class 0) when the far arbiter's grant can return to the
-  source in the same cycle, which holds up to about 200 um;
-- a 1-entry landing register next to the arbiter (class 1) up to 400 um;
-- a transport FIFO at most 400 um from the source and within about 200 um
-  of the arbiter, which pops it directly (class 2), up to about 600 um;
-- a transport FIFO at most 400 um from the source and a landing register
-  next to the arbiter (class 3), up to 800 um.
+You can derive the link stages from the top floorplan (Top flow, Die size).
+Slice column *c* (slices *c* and *c* + 4) starts at x = 45.1 + 203.1c um.
+The request pins are about 52 um into the slice and the response pins
+about 142 um, and about 60 um is added for the run to the spine and along
+it to the port. Placed paths across the spine showed about 1.3 ps of delay
+per um of buffered wire at the slow corner, so a stretch of about 300 um
+between two registers leaves room in the 709 ps cycle for the registers,
+the FIFO's output select and, on the first stretch of a response link, the
+4-input merge. A link of *L* um therefore has ceil(*L* / 300) stages. Each
+stage is a 2-entry FIFO, so a link passes one transfer a cycle whatever its
+length.
 
 ========================== ========== ========== ========== ==========
 link                       column 0   column 1   column 2   column 3
 ========================== ========== ========== ========== ==========
-requests, to west ports    145 um, 0  305 um, 1  465 um, 2  625 um, 3
-requests, to east ports    650 um, 3  490 um, 2  330 um, 1  170 um, 0
-responses, from west ports 215 um, 1  375 um, 1  535 um, 2  695 um, 3
-responses, from east ports 580 um, 2  420 um, 2  260 um, 1  100 um, 0
+requests, to west ports    157 um, 1  360 um, 2  563 um, 2  767 um, 3
+requests, to east ports    821 um, 3  617 um, 3  414 um, 2  211 um, 1
+responses, from west ports 247 um, 1  450 um, 2  653 um, 3  857 um, 3
+responses, from east ports 731 um, 3  527 um, 2  324 um, 2  121 um, 1
 ========================== ========== ========== ========== ==========
 
-The classes are set in ``zc_switch`` (``REQUEST_WEST``, ``REQUEST_EAST``,
-``RESPONSE_WEST``, ``RESPONSE_EAST``, two bits per column) and can be
-changed there if the floorplan moves. The tightest cycle is a class 1
-response link, in which the slice merge's grant passes the landing register,
-crosses up to 375 um and reaches the port-end merge.
+The counts are set in ``zc_switch`` (``REQUEST_WEST``, ``REQUEST_EAST``,
+``RESPONSE_WEST``, ``RESPONSE_EAST``, two bits per column) and must follow
+the floorplan if it moves. The placement script holds the stages in place:
+the last stage of a request link at its spine end, the last stage of a
+response link next to the slice, and stage *k* of *n* at (*k* + 1) / *n* of
+the way between.
 
 Latency
 -------
 
 Cycle 0 is the cycle in which a transfer takes place at the source pin. The
 latency is the first cycle in which the transfer is valid at the destination
-pin, without contention and with every ready high.
+pin, without contention and with every ready high. For a link of *n*
+stages:
 
-============================================ ======= ======= ======= =======
-path                                         class 0 class 1 class 2 class 3
-============================================ ======= ======= ======= =======
-write first beat, slice pin to L2 pin        2       3       3       4
-read, slice pin to L2 pin                    2       3       3       4
-response first beat, L2 pin to slice pin     2       3       3       4
-completion, L2 accept to ``slice_wr_done``   2       2       3       3
-============================================ ======= ======= ======= =======
+============================================ ============
+path                                         cycles
+============================================ ============
+write first beat, slice pin to L2 pin        *n* + 2
+read, slice pin to L2 pin                    *n* + 2
+response first beat, L2 pin to slice pin     *n* + 1
+completion, L2 accept to ``slice_wr_done``   *n* + 1
+============================================ ============
 
-A write therefore reaches its port in at most 4 cycles, within the 5 that
-the interface allows. The second beat follows one cycle behind the first.
+A write therefore reaches its port in at most 5 cycles, which the interface
+allows. The second beat follows one cycle behind the first.
 
 Arbitration
 -----------
 
-Each port arbiter is round-robin over the eight slices, and the pointer
-moves past the winner when the winner's last beat is taken. After a write's
+Each port arbiter is round-robin over the eight slices, and priority
+moves past the winner when the winner's last beat is taken. The priority is
+kept as a thermometer mask, so a choice is two find-first trees and a
+select, without a carry chain. An arbiter also holds its choice while the
+winner's beat waits, so an output without a register never changes while
+valid. After a write's
 first beat the arbiter holds that slice until its second beat has passed, so
 a write's beats reach the L2 pins back to back, with a bubble only where the
 slice left one. Reads are single transfers and never hold the arbiter.
@@ -151,11 +162,16 @@ no other response between them. Bubbles between the beats are allowed.
 Reset
 -----
 
-``rst_n`` is synchronous. Every valid register and FIFO pointer is cleared,
-so ``l2_*_valid``, ``slice_rsp_valid`` and ``slice_wr_done`` are low from
-the first clock edge in reset. ``slice_wr_ready``, ``slice_rd_ready`` and
-``l2_rsp_ready`` are gated with ``rst_n`` and are low for as long as it is.
-Payload registers have no reset. Transfers in flight are dropped.
+``rst_n`` is synchronous and comes from one register of the top's reset
+distribution, whose net spans the whole spine. Every FIFO, output buffer,
+arbiter and completion group therefore takes it through a register of its
+own, placed with it, and that register alone is timed against the long net
+(a two-cycle path in the top's constraints). One edge into a reset every
+ready is low, because each FIFO's ready is gated with its own copy, and
+from the second edge every valid register and pointer is clear, so
+``l2_*_valid``, ``slice_rsp_valid`` and ``slice_wr_done`` are low. A
+transfer taken on the first edge is dropped with the rest. After ``rst_n``
+rises the readies follow one edge later. Payload registers have no reset.
 ``interleave`` must be stable while ``rst_n`` is high.
 
 Verification
@@ -171,7 +187,8 @@ seed. The testbench models the slices and the L2 ports and checks:
 - that the two beats of a write and of a response arrive together;
 - one completion per accepted write, on the right bit, never before the
   accept;
-- that held outputs do not change, and the valid and ready levels in reset.
+- that held outputs do not change, and the valid and ready levels in reset
+  (readies low from one edge into reset, valids from two).
 
 It runs these phases:
 

@@ -117,26 +117,35 @@ their rows.
 Regions
 ~~~~~~~
 
-Inclusive regions, made at global placement, can hold chosen registers next
-to the pins they serve. Only the flops carry module names after synthesis,
-so a region holds them and the gates between follow by wire length. Two kinds
-are in use (``place(regions)``):
+Inclusive regions, made at global placement, hold the switch's registers
+where its stage tables expect them. Only the flops carry module names after
+synthesis, so a region holds them and the gates between follow by wire
+length. Every kind is in use (``place(regions)``):
 
 =================== ============================================== =================================
 kind                cells                                          region
 =================== ============================================== =================================
-``port_outputs``    write and read port FIFOs of ports 0 to 3,     the spine's west 60 um, and its
-                    and of ports 4 to 7                            east 60 um
+``port_outputs``    the last stage of each request link, the port  the spine's west 60 um for ports
+                    arbiters and the port output buffers           0 to 3, its east 60 um for 4 to 7
+``port_inputs``     the response FIFOs at the ports and the        as ``port_outputs``
+                    completion launch registers
+``port_arbiters``   the per-slice response merges at each end      as ``port_outputs``
+``slice_fifos``     each slice's request FIFOs; its response       36 um wide and 25 um deep at the
+                    merge, last response stages and last           slice's request data pins, and
+                    completion registers                           at its response data pins
+``link_stages``     the link stages between                        a box for each stage, see below
 ``reset_branches``  slice c's two branch registers and the gates   10 x 10 um at slice c's ``rst_n``
                     that drive its ``rst_n`` and nothing else      pin
 =================== ============================================== =================================
 
-The port FIFOs drive the L2 pins through one select level and a port
-buffer, which the placer otherwise pulls toward the eight links that feed
-the FIFO. Holding the input FIFOs, the port arbiters, the spine-end merges or
-the slice-side FIFOs as well (kinds ``port_inputs``, ``port_arbiters`` and
-``slice_fifos``) fixes both ends of links that must be crossed within a
-cycle, and made timing worse in every combination tried (run tp01).
+Stage *k* of a link of *n* stages is held at (*k* + 1) / *n* of the way from
+the source's data pins to the far end, in the half of the spine that faces
+its slice and between the slice-side boxes. Each box is 12 um wide or wider
+where its registers need more room at a density of 0.5, and boxes that
+would overlap are joined. The regions are removed again right after global
+placement: the legalizer keeps every cell outside a group out of the group's
+region, so kept regions pushed the select gates and repair buffers between
+the switch's registers out of the spine's ends, by up to 265 um (run tp08).
 
 Pins
 ~~~~
@@ -269,12 +278,15 @@ every port (shift)  scan_clk    2,000        2,000      20% of 10 ns
 
 These exceptions stand in the functional mode:
 
-- ``rst_n``, ``ref_rst_n`` and ``u_pll/lock`` are asynchronous. Their paths
-  are bounded to 1 ns (``set_max_delay -ignore_clock_latency``), so that every
-  ready and valid falls within three core cycles, and have no hold check.
-  Paths that end at ``rst_out_n`` and the L2 response readies get 1,355 ps,
-  and ``ref_rst_n`` to ``pll_ctrl_ready`` 5,500 ps, which is the same 1 ns
-  inside the top plus the port's budget.
+- ``rst_n``, ``ref_rst_n`` and ``u_pll/lock`` are asynchronous and reach
+  only the first stages of their synchronizers, through which they pass with
+  a latency of one edge more or less. Their paths are bounded to one core
+  period (``set_max_delay -ignore_clock_latency``), so that no asynchronous
+  input stays unconstrained, and have no hold check. The scan bypass after
+  each synchronizer and each reset branch is a mux of kit cells
+  (``zc_scan_mux``), because synthesis otherwise adds a consensus term
+  through which ``rst_n`` still reached the outputs with ``scan_mode`` at 0
+  (run tp10).
 - Between ``core_clk`` and ``ref_clk`` every path is bounded to one core
   period with no hold check. These are the core-reset flag into
   ``u_pll_ctrl.u_core_reset_sync``, the interleave setting into
@@ -287,11 +299,12 @@ These exceptions stand in the functional mode:
 - The core copy of the interleave setting (``u_pll_ctrl.interleave``) has four
   cycles for setup, because it loads only while the core is held in reset and
   no slice sends before its 256-cycle sweep ends.
-- The release of the switch's reset (``g_reset_branch[8].stage_2``) has two
-  cycles to the L2 response readies and the slices' write and read readies,
-  because after a core reset no read is outstanding at an L2 port and no
-  slice sends before its sweep ends. A copy of that branch register at each
-  spine end would make this exception unnecessary.
+- The switch's reset (``g_reset_branch[8].stage_2``) has two cycles to the
+  registers through which every switch stage takes it, because it cannot
+  cross the spine in one. Each copy may take a change on either of two
+  edges, which is safe because the reset is held far longer than two cycles
+  and nothing enters the switch in the two cycles after it rises. The top
+  testbench asserts both.
 
 In the shift mode the resets and the lock are bounded to 2 ns with no hold
 check, and the control word into the PLL (``scan_clk`` to ``ref_clk``) to

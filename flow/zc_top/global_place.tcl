@@ -15,17 +15,18 @@ set spine_low [um [[[$block findInst u_slice_4] getBBox] yMax]]
 set spine_high [um [[[$block findInst u_slice_0] getBBox] yMin]]
 
 # Region of a switch register or reset branch, by name, for the kinds that the settings hold in place
-# The FIFOs that drive the L2 pins (port_outputs), those that take them with the completion launch
-# (port_inputs), and the port arbiters and spine-end response merges (port_arbiters) belong at the
-# spine's west end for ports 0 to 3 and at its east end for ports 4 to 7. The release registers of
-# slice c's reset branch (reset_branches) belong right at its rst_n pin, because the slice's own ready
-# outputs follow that pin within the cycle. Each slice's request FIFOs,
-# response FIFO and merge, and its reset branch, belong next to its switch pins.
+# Everything that a port's arbiter reaches within the cycle belongs at its spine end: the last stage of
+# each request link, the port merges and FIFOs (port_outputs), the response FIFOs at the ports with the
+# completion launch (port_inputs) and the per-slice response merges (port_arbiters). The release
+# registers of slice c's reset branch (reset_branches) belong right at its rst_n pin. Each slice's
+# request FIFOs, its response merge and the last stage of its response links and completions belong
+# next to its switch pins (slice_fifos). The link stages between (link_stages) are spread evenly along
+# the spine, so that no stretch between two registers is longer than the switch's tables allow.
 proc region_of {name} {
     set index {\\?\[([0-9]+)\\?\]}
     set kinds $::place(regions)
     if {"port_outputs" in $kinds} {
-        if {[regexp "^u_switch\\.u_(write|read)\\.egress$index\\.u_egress\\." $name -> network port]} {
+        if {[regexp "^u_switch\\.u_(write|read)\\.egress$index\\." $name -> network port]} {
             return [expr {$port < 4 ? "west_ports" : "east_ports"}]
         }
     }
@@ -38,9 +39,6 @@ proc region_of {name} {
         }
     }
     if {"port_arbiters" in $kinds} {
-        if {[regexp "^u_switch\\.u_(write|read)\\.egress$index\\.u_merge\\." $name -> network port]} {
-            return [expr {$port < 4 ? "west_ports" : "east_ports"}]
-        }
         if {[regexp "^u_switch\\.u_response\\.spine$index\\.lane$index\\.u_merge\\." $name -> side slice]} {
             return [expr {$side == 0 ? "west_ports" : "east_ports"}]
         }
@@ -51,13 +49,37 @@ proc region_of {name} {
         }
     }
     if {"slice_fifos" in $kinds} {
-        if {[regexp "^u_switch\\.u_(write|read)\\.ingress$index\\." $name -> network slice]
-            || [regexp "^u_switch\\.u_response\\.egress$index\\." $name -> slice]
-            || ([regexp "^g_reset_branch$index\\." $name -> slice] && $slice < 8)} {
-            return slice_$slice
+        if {[regexp "^u_switch\\.u_(write|read)\\.ingress$index\\." $name -> network slice]} {
+            return request_$slice
+        }
+        if {[regexp "^u_switch\\.u_response\\.egress$index\\." $name -> slice]} {
+            return response_$slice
         }
     }
+    if {[regexp "^u_switch\\.u_(write|read|response)\\.spine$index\\.lane$index\\.u_link\\.stage$index\\." \
+            $name -> network side slice stage]} {
+        return [stage_region $network $side $slice $stage]
+    }
+    if {[regexp "^u_switch\\.u_done\\.spine$index\\.lane$index\\.stage$index\\." $name -> side slice stage]} {
+        return [stage_region done $side $slice $stage]
+    }
     return ""
+}
+
+# Region of a link stage: the far end's region for the last stage, else the stretch's own box
+proc stage_region {network side slice stage} {
+    set table [expr {$network in {write read} ? "request" : "response"}]
+    set count [lindex $::switch_stages($table,$side) [expr {$slice % 4}]]
+    if {$stage == $count - 1} {
+        if {$table eq "request"} {
+            return [expr {"port_outputs" in $::place(regions) ? ($side == 0 ? "west_ports" : "east_ports") : ""}]
+        }
+        return [expr {"slice_fifos" in $::place(regions) ? "response_$slice" : ""}]
+    }
+    if {"link_stages" ni $::place(regions)} {
+        return ""
+    }
+    return [list stage $table $side $slice $stage $count]
 }
 
 # Make an inclusive region with its group
@@ -69,25 +91,45 @@ proc make_region {name x0 y0 x1 y1} {
     return [odb::dbGroup_create $region $name]
 }
 
+# Link stages per slice column, as in the switch's tables
+set switch_stages(request,0)  {1 2 2 3}
+set switch_stages(request,1)  {3 3 2 1}
+set switch_stages(response,0) {1 2 3 3}
+set switch_stages(response,1) {3 2 2 1}
+
+# Middle of a slice's request or response data pins
+proc pin_x {slice table} {
+    set bus [expr {$table eq "request" ? "sw_wr_data" : "sw_rsp_data"}]
+    set sum 0.0
+    foreach bit {0 127} {
+        set box [[[$::block findInst u_slice_$slice] findITerm "$bus\[$bit\]"] getBBox]
+        set sum [expr {$sum + [um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+    }
+    expr {$sum / 2}
+}
+
 # Hold the switch's register stages next to the pins they serve
 # The regions are made here rather than in the floorplan, because the scan swap rebuilds every flop and
 # would drop it from its group.
 set band $floorplan(slice_band)
 set low [expr {$spine_low + $floorplan(slice_halo)}]
 set high [expr {$spine_high - $floorplan(slice_halo)}]
+set middle [expr {($spine_low + $spine_high) / 2}]
 if {"slice_fifos" in $place(regions)} {
+    set half [expr {$place(slice_box) / 2}]
     for {set slice 0} {$slice < 8} {incr slice} {
-        set box [[$block findInst u_slice_$slice] getBBox]
         if {$slice < 4} {
-            set groups(slice_$slice) [make_region slice_$slice [um [$box xMin]] [expr {$high - $band}] \
-                [um [$box xMax]] $high]
+            set y0 [expr {$high - $band}]
+            set y1 $high
         } else {
-            set groups(slice_$slice) [make_region slice_$slice [um [$box xMin]] $low \
-                [um [$box xMax]] [expr {$low + $band}]]
+            set y0 $low
+            set y1 [expr {$low + $band}]
         }
+        set x [pin_x $slice request]
+        set groups(request_$slice) [make_region request_$slice [expr {$x - $half}] $y0 [expr {$x + $half}] $y1]
+        set x [pin_x $slice response]
+        set groups(response_$slice) [make_region response_$slice [expr {$x - $half}] $y0 [expr {$x + $half}] $y1]
     }
-    set low [expr {$low + $band}]
-    set high [expr {$high - $band}]
 }
 if {"reset_branches" in $place(regions)} {
     set half [expr {$floorplan(branch_box) / 2}]
@@ -109,12 +151,94 @@ if {[llength $place(regions)]} {
     set groups(east_ports) [make_region east_ports [expr {$die_width - $floorplan(port_band)}] $low \
         $die_width $high]
 }
+
+# Sort every switch register into its region
 set members {}
+set stage_cells {}
 foreach inst [$block getInsts] {
     set region [region_of [$inst getName]]
-    if {$region ne ""} {
+    if {[lindex $region 0] eq "stage"} {
+        dict lappend stage_cells [lrange $region 1 end] $inst
+    } elseif {$region ne ""} {
         $groups($region) addInst $inst
         dict incr members $region
+    }
+}
+
+# Spread the link stages along the spine
+# Stage k of n sits at (k + 1) / n of the way from the source's pins to the far end, in the half of
+# the spine that faces the slice, between the slice-side boxes. Boxes that would overlap are joined,
+# each sized for its registers at the stage density.
+set west_end [expr {$floorplan(port_band) / 2}]
+set east_end [expr {$die_width - $floorplan(port_band) / 2}]
+set boxes {}
+dict for {key cells} $stage_cells {
+    lassign $key table side slice stage count
+    set far [expr {$side == 0 ? $west_end : $east_end}]
+    set pin [pin_x $slice $table]
+    if {$table eq "request"} {
+        set x [expr {$pin + ($stage + 1.0) / $count * ($far - $pin)}]
+    } else {
+        set x [expr {$far + ($stage + 1.0) / $count * ($pin - $far)}]
+    }
+    set area 0.0
+    foreach inst $cells {
+        set area [expr {$area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+    }
+    lappend boxes [list [expr {$slice < 4 ? "north" : "south"}] $x $area $cells]
+}
+set stage_height [expr {($high - $low) / 2 - $band}]
+foreach half {north south} {
+    set row {}
+    foreach box $boxes {
+        if {[lindex $box 0] eq $half} {
+            lassign $box - x area cells
+            lappend row [list $x $area $cells]
+        }
+    }
+    set row [lsort -real -index 0 $row]
+    set joined 1
+    while {$joined} {
+        set joined 0
+        set next {}
+        foreach item $row {
+            if {[llength $next]} {
+                lassign [lindex $next end] x0 area0 cells0
+                lassign $item x1 area1 cells1
+                set width0 [expr {max($place(stage_width), $area0 / $place(stage_density) / $stage_height)}]
+                set width1 [expr {max($place(stage_width), $area1 / $place(stage_density) / $stage_height)}]
+                if {$x1 - $x0 < ($width0 + $width1) / 2} {
+                    set area [expr {$area0 + $area1}]
+                    set x [expr {($x0 * $area0 + $x1 * $area1) / $area}]
+                    lset next end [list $x $area [concat $cells0 $cells1]]
+                    set joined 1
+                    continue
+                }
+            }
+            lappend next $item
+        }
+        set row $next
+    }
+    set count 0
+    foreach item $row {
+        lassign $item x area cells
+        set width [expr {max($place(stage_width), $area / $place(stage_density) / $stage_height)}]
+        set x0 [expr {max($floorplan(port_band), $x - $width / 2)}]
+        set x1 [expr {min($die_width - $floorplan(port_band), $x0 + $width)}]
+        if {$half eq "north"} {
+            set y0 $middle
+            set y1 [expr {$high - $band}]
+        } else {
+            set y0 [expr {$low + $band}]
+            set y1 $middle
+        }
+        set name stages_${half}_$count
+        set group [make_region $name $x0 $y0 $x1 $y1]
+        foreach inst $cells {
+            $group addInst $inst
+        }
+        puts [format "place: region %s at x %.1f to %.1f um holds %d cells" $name $x0 $x1 [llength $cells]]
+        incr count
     }
 }
 
@@ -162,6 +286,20 @@ dict for {region count} $members {
 }
 
 global_placement -timing_driven -density $place(density)
+
+# Release the regions once the cells stand where they steer them
+# The legalizer keeps every cell outside a group out of its region, so kept regions would push the
+# select gates and repair buffers between the switch's registers out of the spine's ends.
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} {
+        odb::dbRegion_destroy $region
+    }
+}
 
 save_stage global_place
 report_stage global_place

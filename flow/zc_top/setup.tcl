@@ -86,11 +86,15 @@ set grid(bump_pitch)    40.0
 set grid(bump_pad)      16.0
 
 # Global placement
-# Regions can hold the switch's port-side FIFOs (port_outputs, port_inputs), port arbiters and spine-end
-# merges (port_arbiters), slice-side FIFOs (slice_fifos) and the slices' reset branches (reset_branches)
-# next to their pins.
-set place(density) 0.60
-set place(regions) {port_outputs reset_branches}
+# Regions hold the switch's registers where its tables expect them: port-side FIFOs, arbiters and the
+# last request stages at the spine's ends (port_outputs, port_inputs, port_arbiters), slice-side FIFOs,
+# response merges and last response stages at the slices' pins (slice_fifos), the stages between spread
+# along the spine (link_stages), and the slices' reset branches at their rst_n pins (reset_branches).
+set place(density)       0.60
+set place(regions)       {port_outputs port_inputs port_arbiters slice_fifos link_stages reset_branches}
+set place(stage_width)   12.0
+set place(stage_density) 0.5
+set place(slice_box)     36.0
 
 # Scan
 set scan(chains)      8

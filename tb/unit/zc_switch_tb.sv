@@ -159,6 +159,7 @@ module zc_switch_tb;
 
     // port state
     bit           reset_seen;
+    bit           reset_seen_twice;
     bit           port_second[8];
     int           port_source[8];
     bit           port_seen[8];
@@ -251,11 +252,13 @@ module zc_switch_tb;
             hold_response_payload[slice] = {slice_rsp_last[slice], slice_rsp_tag[slice*4 +: 4], slice_rsp_data[slice*128 +: 128]};
         end
 
-        // valids clear one edge into reset, readies at once
-        if (!rst_n && reset_seen && (l2_wr_valid != 0 || l2_rd_valid != 0 || slice_rsp_valid != 0 || slice_wr_done != 0))
+        // Each stage registers the reset, so readies are low from one edge
+        // into reset and valids from two.
+        if (!rst_n && reset_seen_twice && (l2_wr_valid != 0 || l2_rd_valid != 0 || slice_rsp_valid != 0 || slice_wr_done != 0))
             fail("valid output high in reset");
-        if (!rst_n && (slice_wr_ready != 0 || slice_rd_ready != 0 || l2_rsp_ready != 0))
+        if (!rst_n && reset_seen && (slice_wr_ready != 0 || slice_rd_ready != 0 || l2_rsp_ready != 0))
             fail("ready output high in reset");
+        reset_seen_twice = reset_seen && !rst_n;
         reset_seen = !rst_n;
     endtask
 
