@@ -511,10 +511,18 @@ module zc_fitter #(
         end
     end
 
-    always @(posedge clk) begin
-        if (load_take && (load_beat == 3'd0)) begin
-            tile_id[13*load_target+:13] <= load_tile;
-            tile_raw[load_target]       <= load_raw;
+    // Write each tile number through a constant select. Synthesis reads a
+    // variable part-select write as a shift by a negative offset, and the
+    // simulator takes such a shift as unknown bits, so the mutant run of that
+    // reading would load junk numbers.
+    always @(posedge clk) begin : capture_numbers
+        integer q;
+
+        for (q = 0; q < 4; q = q + 1) begin
+            if (load_take && (load_beat == 3'd0) && (load_target == q[1:0])) begin
+                tile_id[13*q+:13] <= load_tile;
+                tile_raw[q]       <= load_raw;
+            end
         end
     end
 

@@ -239,6 +239,9 @@ module zc_l2_model
                 if (response_beat == 0) begin
                     response_beat = 1;
                     response_wait = ($urandom_range(1, 100) <= l2_gap_percent) ? $urandom_range(1, 3) : 0;
+                    if (l2_second_beat_wait > 0) begin
+                        response_wait = l2_second_beat_wait;
+                    end
                 end else begin
                     trace_line($sformatf("response tag %0d done", response.tag));
                     tag_outstanding[response.tag] = 1'b0;

@@ -268,25 +268,37 @@ module zc_slice_tb;
         scan_in <= 4'($urandom);
     end
 
+    function automatic void check_readies_low();
+        if (rop_ev_ready || rop_fill_req_ready || sw_rsp_ready) begin
+            fail($sformatf("ready high in a cycle after rst_n was sampled low (rop_ev_ready %0d, rop_fill_req_ready %0d, sw_rsp_ready %0d)",
+                           rop_ev_ready, rop_fill_req_ready, sw_rsp_ready));
+        end
+    endfunction
+
     // Check the ports around a reset and the sweep after it
+    // The slice registers rst_n at the pin, so the readies are held low in
+    // every cycle that follows an edge with rst_n sampled low, and a transfer
+    // on the first such edge is still taken and then dropped by the reset.
     always @(posedge clk) begin
         if (!rst_n) begin
             reset_cycles++;
             since_reset = 0;
             if (checking) begin
                 sweep_open = 1'b1;
-                if (rop_ev_ready || rop_fill_req_ready || sw_rsp_ready) begin
-                    fail($sformatf("ready high while rst_n is low (rop_ev_ready %0d, rop_fill_req_ready %0d, sw_rsp_ready %0d)",
-                                   rop_ev_ready, rop_fill_req_ready, sw_rsp_ready));
+                if (reset_cycles > 1) begin
+                    check_readies_low();
                 end
                 if (reset_cycles > 3 && (rop_fill_valid || sw_wr_valid || sw_rd_valid)) begin
                     fail("a valid output is still high three cycles into reset");
                 end
-                if (rop_ev_valid && rop_ev_ready || rop_fill_req_valid && rop_fill_req_ready) begin
+                if (reset_cycles > 1 && (rop_ev_valid && rop_ev_ready || rop_fill_req_valid && rop_fill_req_ready)) begin
                     fail("a transfer was accepted in reset");
                 end
             end
         end else begin
+            if (checking && reset_cycles > 0) begin
+                check_readies_low();
+            end
             if (reset_cycles > 0) begin
                 reset_length = reset_cycles;
             end
@@ -352,6 +364,7 @@ module zc_slice_tb;
         l2_hold_port = -1;
         l2_hold_until = 0;
         l2_write_stall_until = 0;
+        l2_second_beat_wait = 0;
     endfunction
 
     function automatic void l2_random();
@@ -370,6 +383,7 @@ module zc_slice_tb;
         l2_hold_port = -1;
         l2_hold_until = 0;
         l2_write_stall_until = 0;
+        l2_second_beat_wait = 0;
         eviction_gap_max[slice] = $urandom_range(0, 2);
         fill_ready_percent[slice] = $urandom_range(30, 100);
     endfunction
@@ -888,6 +902,26 @@ module zc_slice_tb;
             end
         end
         wait_idle();
+        held_responses_in_sweep();
+    endtask
+
+    // A new base, so a sweep, between the two beats of a fill's response
+    task automatic held_responses_in_sweep();
+        tile_t data;
+        expect_t code;
+        l2_fast();
+        rop_fast();
+        pick_tile(data, code);
+        evict(40, data, code);
+        wait_idle();
+        note("new base between the beats of a fill's response");
+        l2_second_beat_wait = 20;
+        fill(40, 1'b0);
+        while (!(sw_rsp_valid && sw_rsp_ready && !sw_rsp_last)) begin
+            @(posedge clk);
+        end
+        packet(surface_base[slice] ^ 28'h0100000, 1'b1);
+        wait_idle();
     endtask
 
     // R3: fill latency with the ROP ready and with it stalled
@@ -943,6 +977,49 @@ module zc_slice_tb;
             fill(tile, 1'b1, 30);
             evict(tile + 200, data, code);
             fill(tile + 200, 1'b0, 2);
+            wait_idle();
+        end
+        late_writes_by_port();
+    endtask
+
+    // Surface base that puts a tile's first sector on an L2 port
+    function automatic address_t base_for_port(int tile, int port);
+        /* verilator unroll_disable */
+        for (int offset = 0; offset < 4096; offset++) begin
+            if (interleave_port(sector_address(28'(offset), slice, tile, 0), interleave_setting) == port) begin
+                return 28'(offset);
+            end
+        end
+        return '0;
+    endfunction
+
+    // One-sector tiles whose write reaches each L2 port late in turn. No other
+    // port has a write of the tile, so only that port's count can hold back the
+    // size code while the L2 still has the old sector.
+    task automatic late_writes_by_port();
+        /* verilator unroll_disable */
+        for (int port = 0; port < 8; port++) begin
+            int tile;
+            tile_t first;
+            tile_t second;
+            expect_t code;
+            l2_fast();
+            rop_fast();
+            tile = 520 + port;
+            packet(base_for_port(tile, port), 1'b1);
+            first = pick_code(1, code);
+            evict(tile, first, code);
+            wait_idle();
+
+            note($sformatf("one-sector eviction with its write reaching port %0d late", port));
+            second = pick_code(1, code);
+            while (second === first) begin
+                second = pick_code(1, code);
+            end
+            l2_write_min = 250;
+            l2_write_max = 300;
+            evict(tile, second, code);
+            fill(tile, 1'b0, 8);
             wait_idle();
         end
     endtask
