@@ -2,7 +2,8 @@
 
 include tools/tools.mk
 
-.PHONY: synth-slice floor-slice place-slice picture-slice check-slice timing-slice early-slice eq-slice views-slice ci-slice \
+.PHONY: synth-slice floor-slice place-slice cts-slice route-slice final-slice picture-slice check-slice timing-slice \
+	clock-slice early-slice eq-slice views-slice ci-slice \
 	bench model cases ci clean FORCE
 
 # Slice
@@ -15,6 +16,9 @@ SLICE_NETLIST  := $(SLICE_BUILD)/synth/zc_slice.v
 synth-slice: $(SLICE_NETLIST)
 floor-slice: $(SLICE_BUILD)/floorplan.odb
 place-slice: $(SLICE_BUILD)/place.odb
+cts-slice: $(SLICE_BUILD)/cts.odb
+route-slice: $(SLICE_BUILD)/route.odb
+final-slice: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.gds
 
 # Refresh a checksum file only when the content of its inputs changes, so that stages rerun on content, not dates
 define checksum
@@ -52,12 +56,24 @@ $(eval $(call slice_stage,global_place,scan_swap.odb))
 $(eval $(call slice_stage,scan_stitch,global_place.odb))
 $(eval $(call slice_stage,repair,scan_stitch.odb))
 $(eval $(call slice_stage,place,repair.odb))
+$(eval $(call slice_stage,cts,place.odb,flow/zc_slice/clock.tcl))
+$(eval $(call slice_stage,global_route,cts.odb,flow/zc_slice/clock.tcl))
+$(eval $(call slice_stage,route,global_route.odb,flow/zc_slice/clock.tcl))
+$(eval $(call slice_stage,final,route.odb,flow/zc_slice/clock.tcl))
 
-# Picture of the placed slice
-picture-slice: runs/zc_slice_place.png
+# GDS of the routed slice, with the cells' layouts merged in
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb flow/lib/gds.py flow/lib/stream.tcl
+	$(call logged,tclsh flow/lib/stream.tcl zc_slice $(SLICE_BUILD),$(SLICE_BUILD)/gds.log)
+
+# Pictures of the placed and the routed slice
+picture-slice: runs/zc_slice_place.png runs/zc_slice_route.png
 
 runs/zc_slice_place.png: $(SLICE_BUILD)/place.odb flow/lib/picture.tcl
 	FLOW_LEVEL=zc_slice PICTURE_DEF=$(SLICE_BUILD)/place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.2 \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/picture.tcl
+
+runs/zc_slice_route.png: $(SLICE_BUILD)/final.odb flow/lib/picture.tcl
+	FLOW_LEVEL=zc_slice PICTURE_DEF=$(SLICE_BUILD)/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.2 \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/picture.tcl
 
 # Floorplan and scan targets
@@ -70,19 +86,24 @@ timing-slice: $(SLICE_BUILD)/place.odb
 	FLOW_LEVEL=zc_slice FLOW_BUILD=$(SLICE_BUILD) CHECK_DEF=$(SLICE_BUILD)/place.def \
 		openroad -no_init -threads 8 -exit scripts/check_flow_timing.tcl
 
+# Clock insertion and skew of the routed slice, on its extracted wires
+clock-slice: $(SLICE_BUILD)/final.odb
+	FLOW_LEVEL=zc_slice FLOW_BUILD=$(SLICE_BUILD) CHECK_DEF=$(SLICE_BUILD)/final.def CHECK_SPEF=$(SLICE_BUILD)/final.spef \
+		openroad -no_init -threads 8 -exit scripts/check_clock.tcl
+
 # Constraints and taps before routing
 early-slice: $(SLICE_BUILD)/place.odb
 	signoff run signoff/zc_slice.toml -j 8 --out build/signoff-early/zc_slice --early $(SLICE_BUILD)/place.def
 
-# Abstract and timing views of the placed slice for the top, each in a session of its own
+# Abstract and timing views of the routed slice for the top, each in a session of its own
 SLICE_VIEWS := $(SLICE_BUILD)/views
 views-slice: $(SLICE_VIEWS)/zc_slice.lef $(foreach corner,SS TT FF,$(SLICE_VIEWS)/zc_slice_$(corner).lib)
 
-$(SLICE_VIEWS)/zc_slice.lef: $(SLICE_BUILD)/place.odb flow/lib/views.tcl
+$(SLICE_VIEWS)/zc_slice.lef: $(SLICE_BUILD)/final.odb flow/lib/views.tcl
 	@mkdir -p $(@D)
 	$(call logged,FLOW_VIEW=lef $(call place_route,zc_slice,$(SLICE_BUILD),flow/lib/views.tcl),$(SLICE_VIEWS)/lef.log)
 
-$(SLICE_VIEWS)/zc_slice_%.lib: $(SLICE_BUILD)/place.odb flow/lib/views.tcl $(SLICE_SETTINGS)
+$(SLICE_VIEWS)/zc_slice_%.lib: $(SLICE_BUILD)/final.odb flow/lib/views.tcl $(SLICE_SETTINGS)
 	@mkdir -p $(@D)
 	$(call logged,FLOW_VIEW=$* $(call place_route,zc_slice,$(SLICE_BUILD),flow/lib/views.tcl),$(SLICE_VIEWS)/$*.log)
 
@@ -110,7 +131,7 @@ eq-slice: $(SLICE_NETLIST) $(SLICE_BUILD)/place.odb
 	$(call slice_proof,place)
 
 # Slice checks for CI, one after another
-SLICE_CI := synth-slice place-slice check-slice timing-slice early-slice eq-slice
+SLICE_CI := synth-slice place-slice check-slice timing-slice early-slice eq-slice final-slice clock-slice
 ci-slice:
 	@start=$$(date +%s); \
 	for target in $(SLICE_CI); do \

@@ -20,3 +20,10 @@ s05,zc_slice,synthesis LANES=32 with clock gates on the earlier fitter,-398,,,,,
 p06,zc_slice,detailed placement with clock gates on the earlier fitter,6.9,0,17.7,,,97676,15440,66.07,478205b
 s06,zc_slice,synthesis LANES=8 with clock gates,-68,,,,,77464,11635,,1036374
 s07,zc_slice,synthesis LANES=64 with clock gates,-181,,,,,92311,13311,,1036374
+c01,zc_slice,clock tree with LVT buffers and repair,-4.1,-5.0,9.9,,,122761,17491,71.0,5274cc6
+c02,zc_slice,clock tree with SLVT buffers and repair,1.1,0,9.6,,,118902,16862,69.2,5274cc6
+r01,zc_slice,global route with repair,5.3,0,10.0,0,,123378,17182,70.1,5274cc6
+r02,zc_slice,detailed route and extraction,7.2,0,2.6,,0,123378,17182,70.1,5274cc6
+c03,zc_slice,clock tree with chains stitched again by leaf,0.8,0,9.95,,,105641,16032,66.9,5274cc6
+r03,zc_slice,detailed route and extraction with chains stitched by leaf,0.8,0,3.0,0,0,107685,16235,67.5,5274cc6
+r04,zc_slice,detailed route and extraction with a 15 ps setup margin at global route,-9.0,-29.8,1.3,0,0,107607,16190,67.3,5274cc6

@@ -1,7 +1,7 @@
 Implementation flow
 ===================
 
-The slice is built from RTL to a placed layout by make, one stage at a time.
+The slice is built from RTL to a routed layout and its GDS by make, one stage at a time.
 Each stage is a short Tcl script of OpenROAD commands under ``flow/lib/``,
 which reads the level's settings from ``flow/<level>/setup.tcl`` and saves a
 database (``.odb``) for the next stage and a DEF for every other tool. The
@@ -23,6 +23,14 @@ global place    ``flow/lib/global_place.tcl``    ``global_place.odb``
 scan stitch     ``flow/lib/scan_stitch.tcl``     ``scan_stitch.odb``: four chains
 repair          ``flow/lib/repair.tcl``          ``repair.odb``: port buffers, slew, setup
 detailed place  ``flow/lib/place.tcl``           ``place.odb``, ``place.def``, ``place.v``
+clock tree      ``flow/lib/cts.tcl`` with        ``cts.odb``: tree, SRAM clocks, setup and
+                ``flow/zc_slice/clock.tcl``      hold repair at SS and FF
+global route    ``flow/lib/global_route.tcl``    ``global_route.odb``: routes, repair on them
+detailed route  ``flow/lib/route.tcl``           ``route.odb``: fillers, decaps, wires
+final           ``flow/lib/final.tcl``           ``final.odb``, ``final.def``, ``final.v``,
+                                                 ``final.spef``
+GDS             ``flow/lib/stream.tcl``,         ``final.gds``
+                ``flow/lib/gds.py``
 views           ``flow/lib/views.tcl``           ``views/``: LEF and Liberty for the top
 =============== ================================ ============================================
 
@@ -34,9 +42,13 @@ target             does
 ``synth-slice``    synthesizes the slice (``LANES=16`` sets the sizing parameter)
 ``floor-slice``    runs up to the floorplan
 ``place-slice``    runs up to detailed placement
-``picture-slice``  draws the placed slice into ``runs/zc_slice_place.png``
+``cts-slice``      runs up to the clock tree
+``route-slice``    runs up to detailed routing
+``final-slice``    writes the final database, netlist, parasitics and GDS
+``picture-slice``  draws the placed and the routed slice into ``runs/``
 ``check-slice``    holds the placed slice to the floorplan and scan targets
 ``timing-slice``   checks timing, constraints, legality and supplies at placement
+``clock-slice``    holds the routed slice's clock insertion to its budget
 ``early-slice``    runs sign-off's early checks on the placed DEF
 ``eq-slice``       proves the synthesized and placed netlists equal to the RTL
 ``views-slice``    writes the slice's LEF and its SS, TT and FF Liberty models
@@ -160,7 +172,9 @@ the south edge. The chains differ by one flop at most. A synchronizer's first
 stage (register ``meta`` of a ``zc_sync`` instance, whose names end in
 ``sync``) is kept right ahead of its second stage (``q``), so it feeds nothing
 else and never ends a chain. The slice has no synchronizer
-today, but the top's flow uses the same script.
+today, but the top's flow uses the same script. The clock tree stage later stitches
+each chain again with the same flops, grouped by clock leaf (see Clock tree
+and routing), so ``check-slice`` holds the placed order only.
 
 Each chain shifts through QN, so a bit is inverted at every flop. A shift
 test must expect ``scan_out[n]`` to carry the value shifted in, inverted once
@@ -323,14 +337,85 @@ passes. On runs p05 and p06 both proofs passed in about 21 s each:
 
    Verdict: EQUIVALENT (exit 0)
 
-The shift mode is not proved. The chains are held to their order by
-``check-slice`` alone.
+The shift mode is not proved. The chains are held to their placed order by
+``check-slice`` alone. The order that the clock tree stage gives them was
+traced once with the same rules on the final DEF of run r03.
+
+Clock tree and routing
+----------------------
+
+The clock tree is built from the ``clk`` pin at the middle of the south edge
+with the settings of ``flow/zc_slice/clock.tcl``. The tree uses SLVT buffers
+from BUFx4 to BUFx24, with leaves of up to 24 registers within 50 um, a slew
+aim of 60 ps and a skew limit of 30 ps. Clock wires are estimated as M5
+(``set_wire_rc -clock -layer M5``), and the upper levels get double width and
+spacing. The tree builder would put the six SRAM clock pins on a branch of
+their own, ahead of the registers, so the stage takes them off the clock
+first. It then joins each to the nearest leaf of the ungated register tree
+and gives that leaf a BUFx12f, because the SRAM's pin and wire would
+otherwise slow the clock edge of the leaf's registers beyond 60 ps.
+
+The scan chains are stitched by place before the tree, and neighbours in a
+chain often sit on different leaves, where their SI path sees the skew
+between the two. The clock tree stage therefore stitches each chain again
+with the same flops, keeping the first and the last in place. It visits the
+leaves up the west half of the chain's strip and down the east half in
+12 um bands (``clock(restitch_band)``), and within a leaf goes to the
+nearest flop each time. A synchronizer's two stages stay together. On the
+slice this cut the changes of leaf along the chains from 20,223 to 2,960 and
+the delay cells of hold repair from 20,566 to 5,403, for 4% more wire.
+
+After the tree the constraints are read again with ``::clock_tree_built``
+set, so that the port budgets count from the tree's mean arrival. Setup is
+then repaired at SS to 10 ps of slack, first in LVT and RVT and then with
+SLVT under its cap, and hold at SS and FF to 10 ps, with the HB delay cells
+freed. Global routing runs on M2 to M6 with a quarter of each layer held back
+(``route(adjustment)``), and setup and hold are repaired once more on the
+routed wires. The rows are then filled with decaps and fillers of each
+threshold flavour, and the detailed router routes the slice to no
+violation. The kit has no antenna rules and no diode cell, so only the
+router's own antenna cure runs. The final stage writes the database and the
+DEF before extraction, because extraction drops the router's patches.
+
+The GDS is merged from ``final.def`` and the cells' GDS by KLayout
+(``flow/lib/stream.tcl``). The kit ships the SRAMs' LEF and Liberty only,
+so their cells stay empty in the GDS and sign-off takes them as black boxes.
+
+``make clock-slice`` times the routed slice at SS on its extracted wires and
+writes ``reports/clock_insertion.rpt``. The insertion of a register is its
+clock latency midway between early and late, as sign-off takes it, counted
+from the input of the tree's root. The check fails if the latest register
+is over ``clock(max_latency)`` (200 ps) or the spread from earliest to
+latest is over twice ``clock(max_skew)``, unless the pending list has
+``zc_slice_clock_latency`` or ``zc_slice_clock_spread``.
+
+These figures were reached on the placement of run p05 (runs c03 and r03):
+
+=================================== ==================================
+figure                              value
+=================================== ==================================
+clock insertion at SS, extracted    183.5 to 231.9 ps, mean 204.3 ps
+tree buffers                        1,703 (depth 5 to 7)
+setup WNS at SS, extracted          +0.8 ps
+hold WNS at FF, extracted           +3.0 ps
+global route overflow               none
+router violations                   0
+cells (fillers and decaps aside)    107,685
+utilization                         67.5%
+=================================== ==================================
+
+The insertion misses the 200 ps budget by up to 32 ps. With LVT buffers the
+tree took 293 to 311 ps by the tree builder's own estimate, which includes
+the driving cell on the clock port (run c01). With SLVT buffers no cluster
+size, slew aim or set of buffer sizes that was tried brought its latest
+register under 245 ps in that estimate, because 24,731 registers need five
+to seven levels at about 35 ps a level at SS.
 
 Views for the top
 -----------------
 
 ``make views-slice`` writes the slice's views into ``build/zc_slice/views/``
-from the placed database:
+from the routed database, timed on its extracted wires:
 
 ===================== =============================================================
 file                  contains
@@ -349,11 +434,10 @@ constraints without ``set_driving_cell`` (``views/zc_slice.views.sdc``),
 because the driving cell of the clock port would otherwise be counted into
 every arc. ``scan_en`` is held at 0, so the models have no scan arcs.
 
-The placed slice has no clock tree yet. Its models therefore give the clock
-pin the load of every register clock pin (3.9 pF on run p05) and no
-insertion delay, and their internal minimum period (683 ps at SS) holds with
-ideal clocks only. They serve for the top's floorplan and placement, and must be written
-again once the slice has its tree.
+The models carry the tree's insertion as the clock pin's
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (173 and 245 ps at
+SS, 118 and 164 ps at FF for a sharp rising edge on run r03), so the top
+must balance its trunk to them.
 
 Continuous integration
 ----------------------

@@ -8,7 +8,7 @@ file mkdir $build/reports
 
 # Read technology, cells and macros, at the slow corner unless another is named
 proc read_libraries {{corner SS}} {
-    global platform design layout
+    global design layout
     foreach vt $layout(vts) {
         foreach lib [platform_libs $corner $vt] {
             read_liberty $lib
@@ -17,6 +17,29 @@ proc read_libraries {{corner SS}} {
     foreach macro $design(macros) {
         read_liberty [platform_macro_lib $macro]
     }
+    read_views
+}
+
+# Read cells and macros at several corners, the slow one first, for setup and hold in one session
+proc read_corners {corners} {
+    global design layout
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach vt $layout(vts) {
+            foreach lib [platform_libs $corner $vt] {
+                read_liberty -corner $corner $lib
+            }
+        }
+        foreach macro $design(macros) {
+            read_liberty -corner $corner [platform_macro_lib $macro]
+        }
+    }
+    read_views
+}
+
+# Read the technology and the abstracts of cells and macros
+proc read_views {} {
+    global platform design layout
     read_lef $platform(tech_lef)
     foreach vt $layout(vts) {
         read_lef $platform(lef,$vt)

@@ -13,7 +13,9 @@ set platform(tie_high) {TIEHIx1_ASAP7_75t_L H}
 set platform(inverter) INVx1_ASAP7_75t_L
 set platform(tracks)   $platform(dir)/openRoad/make_tracks.tcl
 set platform(rc)       $platform(dir)/setRC.tcl
+set platform(rcx)      $platform(dir)/rcx_patterns.rules
 set platform(tech_lef) $platform(lef_dir)/asap7_tech_1x_201209.lef
+set platform(layers)   $platform(dir)/KLayout/asap7.lyt
 
 # Macro origins on this grid put the SRAMs' M4 pins on M4 tracks and their edges in step with the rows.
 set platform(macro_grid_x) 0.432
@@ -26,6 +28,9 @@ set platform(suffix,SLVT) SL
 set platform(lef,LVT)     $platform(lef_dir)/asap7sc7p5t_28_L_1x_220121a.lef
 set platform(lef,RVT)     $platform(lef_dir)/asap7sc7p5t_28_R_1x_220121a.lef
 set platform(lef,SLVT)    $platform(lef_dir)/asap7sc7p5t_28_SL_1x_220121a.lef
+set platform(gds,LVT)     $platform(dir)/gds/asap7sc7p5t_28_L_220121a.gds
+set platform(gds,RVT)     $platform(dir)/gds/asap7sc7p5t_28_R_220121a.gds
+set platform(gds,SLVT)    $platform(dir)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 # Liberty files of one flavour at one corner (SS, TT or FF)
 proc platform_libs {corner vt} {

@@ -1,4 +1,4 @@
-# Abstract views of a placed block
+# Abstract views of a routed block
 
 source flow/lib/common.tcl
 set view $::env(FLOW_VIEW)
@@ -8,7 +8,7 @@ file mkdir $views
 # Write the LEF with the supply straps as pins and every layer in use blocked
 if {$view eq "lef"} {
     read_libraries
-    read_db $build/place.odb
+    read_db $build/final.odb
     write_abstract_lef -bloat_occupied_layers $views/$design(top).lef
     puts "views: $views/$design(top).lef"
     exit
@@ -17,7 +17,7 @@ if {$view eq "lef"} {
 # Read one corner alone, since with several loaded every model gets the slow corner's clock to output
 set corner [string toupper $view]
 read_libraries $corner
-read_db $build/place.odb
+read_db $build/final.odb
 
 # Time from the functional constraints without their port drivers. A driving cell on the clock port
 # would be counted into every arc of the model.
@@ -31,10 +31,10 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $target
+set ::clock_tree_built 1
 read_sdc $sdc
-source $platform(rc)
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build/final.spef
 
 # Write the Liberty model
 set name $design(top)_$view

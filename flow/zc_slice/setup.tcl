@@ -63,3 +63,19 @@ set scan(sync_second) {\1.q}
 set repair(setup_margin)    20
 set repair(max_utilization) 80
 set repair(port_buffer)     BUFx2_ASAP7_75t_L
+
+# Routing
+# M1 is left to pin access. The adjustment keeps a quarter of each layer free for detailed routing.
+set route(layers)      M2-M6
+set route(top_layer)   M6
+set route(adjustment)  0.25
+set route(setup_margin) 5
+# Rows next to cells of each flavour need fillers of that flavour.
+set route(fill_cells)  {DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_SL
+    FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_SL}
+# The kit has no antenna rules and no diode cell, so only the router's own cure runs.
+set route(diode)       {}
+# The kit ships the SRAMs' LEF only, so their cells stay empty in the GDS.
+set route(black_boxes) {fakeram.*}
+# Detailed routing stops after this many seconds with whatever violations are left.
+set route(time_limit)  5400

@@ -49,7 +49,9 @@ checkout if you like; every result is rebuilt from committed files.
 | `make bench` | both testbenches (`tb/README.rst`) |
 | `make model` | the two Murphi models of the slice's ordering (outside CI) |
 | `make ci-slice`, `make ci-top` | one level's flow and checks |
-| `make views-slice` | the placed slice's LEF and its SS, TT and FF timing models |
+| `make cts-slice`, `make route-slice`, `make final-slice` | the slice's clock tree, its global and detailed routing, and its final database, netlist, parasitics and GDS |
+| `make clock-slice` | the routed slice's clock insertion and spread against the 200 ps budget |
+| `make views-slice` | the routed slice's LEF and its SS, TT and FF timing models |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`.
 
