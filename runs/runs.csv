@@ -27,3 +27,7 @@ r02,zc_slice,detailed route and extraction,7.2,0,2.6,,0,123378,17182,70.1,5274cc
 c03,zc_slice,clock tree with chains stitched again by leaf,0.8,0,9.95,,,105641,16032,66.9,5274cc6
 r03,zc_slice,detailed route and extraction with chains stitched by leaf,0.8,0,3.0,0,0,107685,16235,67.5,5274cc6
 r04,zc_slice,detailed route and extraction with a 15 ps setup margin at global route,-9.0,-29.8,1.3,0,0,107607,16190,67.3,5274cc6
+tp08,zc_top,detailed placement with the link stages spread along the spine and the regions kept,-582.0,-122901,11.7,,,69985,,77.1,5274cc6+
+tp09,zc_top,detailed placement with the regions released after global placement,-180.4,-15211,11.4,,,69985,,77.1,5274cc6+
+tp10,zc_top,detailed placement with predecoded requests and mask arbiters on the pipelined reset,-330.2,-24952,-7.5,,,71097,,77.0,5274cc6+
+tp11,zc_top,detailed placement with kit-cell scan bypasses and a reset register in every switch stage,9.8,0,-13.4,,,71591,18311,77.1,5099251
