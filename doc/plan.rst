@@ -37,10 +37,13 @@ and make a two-plane tile take 8 cycles instead of 6, which misses the
 encode goal, so the parameter stays at 32. The fitter's cycle table at every
 ``LANES`` value is given in Plane fitter below.
 
-The top has 48,339 cells of its own (run of the top flow on 8db8b3a) against
-38,000 estimated. Most of them are the switch's registers: 2-entry FIFOs
-with registered readies next to each slice and each L2 port in all three
-networks, and the transport stages along the spine.
+The top has 71,591 cells of its own (run tp11) against 38,000 estimated,
+32,537 of them registers. Nearly all are the switch's. Its three networks
+carry 128-bit beats through 2-entry FIFOs next to each slice and each L2
+port and through one to three more on every link along the spine, which the
+857.7 um die needs to keep each stretch of wire to one cycle. The estimate
+assumed 150 um slices and fewer stages, and the count stays under the
+76,000 limit without padding or cuts.
 
 Clocks and modes
 ----------------

@@ -210,17 +210,8 @@ The testbench passes (``switch: 12 passed, 0 failed``) for seeds 1 to 6.
 The longest waits in random traffic are about 50 cycles for writes, 20 for
 reads and 30 for responses.
 
-=================================================== ========
-item                                                count
-=================================================== ========
-cells, quick generic synthesis                      74,808
-cells, quick mapping onto the ASAP7 RVT cells       61,845
-flops                                               19,352
-clock gates                                         168
-=================================================== ========
-
-About 8,900 of the flops are in the write network, 2,000 in the read
-network and 7,500 in the response network. Each network has two beats of
-buffering next to every slice and every port, 16 transport FIFO entries
-and 8 landing registers. The count is above the switch's share of the top's
-38,000 cells, so its size is still open.
+The top's synthesis in run tp11 gives 71,591 cells and 32,537 registers,
+nearly all of them the switch's. Each request network has 34 link FIFOs
+and each response network 34, on top of the FIFOs and buffers next to the
+slices and the ports. The count is above the plan's 38,000 for the top, and
+the plan gives the reasons.

@@ -51,19 +51,17 @@ twin of the same output), keeps every register and every instantiated clock
 gate, and treats ``rst_n`` and ``ref_rst_n`` as resets. It reads only the
 top's own RTL. The slices and the PLL stay instances of their Liberty cells.
 
-=================================== ==========
-figure (run ts01)                   value
-=================================== ==========
-cells, macros aside                 48,330
-registers                           19,437
-clock gates                         168
-standard-cell area                  8,167 um2
-=================================== ==========
+=================================== ========== ==========
+figure                              ts01       tp11
+=================================== ========== ==========
+cells, macros aside                 48,330     71,591
+registers                           19,437     32,537
+=================================== ========== ==========
 
-The switch holds all but about a hundred of the registers. The count is
-above the plan's 38,000 for the top, as the switch's own estimate had
-foreseen. With the placed slice's views the same RTL gives 48,556 cells
-and 8,174 um2.
+The switch holds all but about a hundred of the registers. ts01 is the
+switch with its first link classes, tp11 the switch staged for the real die
+(Sector switch, Stages by distance). The count is above the plan's 38,000
+for the top, for the reasons that the plan gives.
 
 Floorplan
 ---------
