@@ -42,11 +42,14 @@ S1    fill reads L2 before the eviction it waited    high     completions (``sw_
       for has reached it (write held in the switch)           size code written only after the tile's        eviction unit bench per-port mode,
                                                               writes are done; L2 orders reads after         messages model
                                                               accepted writes
-S2    base change erases the only size codes, and    high     packet also waits until every earlier fill     slice ``test=r2``; a return to a
-      a waiting fill reads the table after the sweep          has read its size code, new fills held; a      retired surface stays open
-                                                              base change retires the old surface
+S2    base change erases the only size codes, and    high     packet also waits until every earlier fill     slice ``test=r2``; saving and
+      a waiting fill reads the table after the sweep          has read its size code, new fills held; a      loading a surface's size codes
+                                                              base change retires the old surface, whose     is not built (open)
+                                                              tiles must be written again before use
 S3    partners have no core clock                    high     clock outputs ``clk_out_*`` on the partner     top bench clocks its partners from
-                                                              edges, tapped from the trunk                   them; timing of the taps open
+                                                              edges, tapped from the trunk and timed         them; constraints in place, not yet
+                                                              within 50 ps of the slice clock pin beside     measured on a top clock tree (open)
+                                                              each
 S4    stale L2 response after a core reset taken as  high     ``rst_out_n`` exported; partners drop every    top ``test=core_reset``,
       the answer to a new read                                outstanding read while it is low               ``test=lock_loss``
 S5    eviction overwrites a tile while an earlier    high     first sector write of an eviction waits for    slice ``test=held_read``
