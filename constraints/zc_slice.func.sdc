@@ -48,9 +48,10 @@ set_output_delay {*}$outside -max 340 $switch_outputs
 set_output_delay {*}$outside -min 0 $switch_outputs
 
 # Reset and slice number
-set control_inputs [get_ports {rst_n slice_id}]
-set_input_delay {*}$outside -max 150 $control_inputs
-set_input_delay {*}$outside -min 0 $control_inputs
+set_input_delay {*}$outside -max 200 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -max 150 [get_ports slice_id*]
+set_input_delay {*}$outside -min 0 [get_ports slice_id*]
 
 # Interleave setting, static out of reset
 set static_inputs [get_ports interleave]

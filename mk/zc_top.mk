@@ -1,6 +1,6 @@
 # Top stages
 
-.PHONY: synth-top floor-top place-top picture-top early-top timing-top ci-top
+.PHONY: synth-top floor-top place-top picture-top early-top timing-top budgets-top ci-top
 
 TOP_BUILD    ?= build/zc_top
 SLICE_VIEWS  ?= build/zc_slice/views
@@ -64,3 +64,7 @@ ci-top:
 		$(MAKE) --no-print-directory $$target || exit 1; \
 	done; \
 	echo "ci: top checks passed in $$(( $$(date +%s) - start )) s"
+
+# Latest input arrivals at the slices' pins in the placed top, for the slice's port budgets
+budgets-top: $(TOP_BUILD)/place.odb
+	$(call place_route,zc_top,$(TOP_BUILD),scripts/derive_slice_budgets.tcl)

@@ -118,15 +118,19 @@ module zc_sw_responses #(
         end
     end
 
-    // slice-side merge
-    // The last stage of each link stands next to the slice's pins, so the merge
-    // drives them directly and slice_rsp_ready stops at the two link heads.
+    // slice-side merge and output buffer
+    // The last stage of each link stands next to the slice's pins, and the
+    // merge loads a buffer whose head register drives them, so the slice sees
+    // its response inputs early in the cycle.
     for (slice = 0; slice < 8; slice = slice + 1) begin : egress
         wire [1:0]            request      = {link_valid[8 + slice], link_valid[slice]};
         wire [LINK_WIDTH-1:0] west         = link_data[slice*LINK_WIDTH +: LINK_WIDTH];
         wire [LINK_WIDTH-1:0] east         = link_data[(8 + slice)*LINK_WIDTH +: LINK_WIDTH];
         wire [1:0]            request_last = {east[WIDTH], west[WIDTH]};
         wire [1:0]            grant_ready;
+        wire                  merge_valid;
+        wire                  merge_ready;
+        wire [LINK_WIDTH-1:0] merge_data;
         wire [LINK_WIDTH-1:0] output_data;
 
         zc_sw_merge #(.COUNT(2), .WIDTH(LINK_WIDTH)) u_merge (
@@ -136,13 +140,26 @@ module zc_sw_responses #(
             .in_ready    (grant_ready),
             .in_last     (request_last),
             .in_data     ({east, west}),
+            .out_valid   (merge_valid),
+            .out_ready   (merge_ready),
+            .out_data    (merge_data)
+        );
+
+        assign link_ready[slice]     = grant_ready[0];
+        assign link_ready[8 + slice] = grant_ready[1];
+
+        zc_sw_output #(.WIDTH(LINK_WIDTH)) u_egress (
+            .clk         (clk),
+            .rst_n       (rst_n),
+            .test_enable (test_enable),
+            .in_valid    (merge_valid),
+            .in_ready    (merge_ready),
+            .in_data     (merge_data),
             .out_valid   (slice_valid[slice]),
             .out_ready   (slice_ready[slice]),
             .out_data    (output_data)
         );
 
-        assign link_ready[slice]                = grant_ready[0];
-        assign link_ready[8 + slice]            = grant_ready[1];
         assign slice_last[slice]                = output_data[WIDTH];
         assign slice_data[slice*WIDTH +: WIDTH] = output_data[WIDTH-1:0];
     end

@@ -1,4 +1,4 @@
-tp08 to tp11: the switch staged for the real die
+tp08 to tp12: the switch staged for the real die
 ================================================
 
 Runs tp08 to tp11 place the top on the placed slice's views (192.996 x
@@ -77,3 +77,27 @@ the merge loads through the spare register's select. The standard cells
 take 18,311 um2, and the die is 77.1% used with the slices. Hold is not
 repaired before the clock tree. None of these runs had a clock tree or
 routing, and tp11 used the placed slice's views, not the routed ones.
+
+Slice budgets
+-------------
+
+``make budgets-top`` reads the latest arrival at every slice pin of the
+placed top. On tp11 the responses reached ``sw_rsp_data`` at 554.6 ps,
+because the 2-input merge next to each slice drove the pins through its
+select, against the 370 ps that the slice's budget allows. tp12 loads an
+output buffer after that merge, whose head register drives the pins
+(one cycle more of response latency).
+
+================== ========== ========== ===========================
+pins               tp11       tp12       slice budget (with driver)
+================== ========== ========== ===========================
+``rop_*``          317.9 ps   317.9 ps   310 ps
+``sw_*``           554.6 ps   293.9 ps   370 ps
+``scan_in``        270.8 ps   263.4 ps   370 ps
+``rst_n``          198.5 ps   193.1 ps   150 ps, now 200 ps
+================== ========== ========== ===========================
+
+The ROP figure contains the top's own input driver on top of its 285 ps,
+and the slice's budget adds the same driver to its 310 ps, so it covers
+it. The slice's ``rst_n`` budget goes to 200 ps. tp12 places at +6.9 ps
+(WNS), TNS 0, with 20.8 ps of ideal hold.

@@ -31,7 +31,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after global placement"
 
-# Port budgets, derived in the flow guide until the top is placed
+# Port budgets
+# Checked against the placed top (run tp12, make budgets-top), whose latest arrivals at any copy's pins
+# are: rop 317.9 ps (the top's own 285 ps and the same port driver), sw 293.9 ps, scan 263.4 ps and rst_n
+# 193.1 ps. Each budget below, with the driver that the slice's constraints put on it, covers them, and
+# rst_n moves from 150 to 200 ps for that. interleave is a four-cycle path at the top. The outputs keep
+# the budgets derived in the flow guide, and the top meets timing on the slice's own timing view.
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
@@ -64,7 +69,7 @@ output_ns = [0.0, 0.340]
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.150]
+input_ns = [0.0, 0.200]
 
 [[timing.port]]
 name = "slice_id"

@@ -53,9 +53,9 @@ Responses enter a FIFO next to each port, which gives ``l2_rsp_ready`` from
 a register. At each spine end a 4-input merge per slice chooses among the
 four ports of that side and feeds that slice's link. The last stage of each
 response link stands next to the slice, where a 2-input merge chooses
-between the west and east links and drives the ``slice_rsp_*`` pins
-directly. A merge without an output register holds its grant while its
-output waits, so the slice sees valid data held until it takes it.
+between the west and east links and loads an output buffer whose head
+register drives the ``slice_rsp_*`` pins, so the slice sees its response
+inputs early in the cycle.
 
 When a port accepts a write's second beat, a pulse is registered next to the
 port and carried to the slice through as many registers as that slice's
@@ -119,7 +119,7 @@ path                                         cycles
 ============================================ ============
 write first beat, slice pin to L2 pin        *n* + 2
 read, slice pin to L2 pin                    *n* + 2
-response first beat, L2 pin to slice pin     *n* + 1
+response first beat, L2 pin to slice pin     *n* + 2
 completion, L2 accept to ``slice_wr_done``   *n* + 1
 ============================================ ============
 
