@@ -89,6 +89,7 @@ package zc_bench_pkg;
     int  port_response_min;
     int  port_response_max;
     int  port_gap_percent;
+    int  port_write_hold;
 
     // Configuration in force, as the bench sees it
     address_t surface_base [8];
@@ -167,6 +168,7 @@ package zc_bench_pkg;
         port_response_min = 0;
         port_response_max = 0;
         port_gap_percent = 0;
+        port_write_hold = 0;
         foreach (top_tag_outstanding[i]) begin
             top_tag_outstanding[i] = 1'b0;
         end
@@ -398,6 +400,35 @@ package zc_bench_pkg;
             endcase
             if ($urandom_range(0, 3) != 0) begin
                 residual = 0;
+            end
+            tile[24*i +: 24] = 24'(z0[k] + dzdx[k] * x + dzdy[k] * y + residual);
+        end
+        return tile;
+    endfunction
+
+    // Tile of four planes, one in each quadrant around a split point
+    function automatic tile_t quadrant_tile(int split_x, int split_y, int width_code);
+        /* verilator no_inline_task */
+        tile_t tile;
+        int z0 [4];
+        int dzdx [4];
+        int dzdy [4];
+        for (int k = 0; k < 4; k++) begin
+            z0[k] = int'($urandom) & 32'h00FF_FFFF;
+            dzdx[k] = int'($urandom_range(0, 2047)) - 1024;
+            dzdy[k] = int'($urandom_range(0, 2047)) - 1024;
+        end
+        for (int i = 0; i < 64; i++) begin
+            int x;
+            int y;
+            int k;
+            int residual;
+            x = i % 8;
+            y = i / 8;
+            k = ((x >= split_x) ? 1 : 0) + ((y >= split_y) ? 2 : 0);
+            residual = 0;
+            if (width_code > 0 && $urandom_range(0, 3) == 0) begin
+                residual = int'($urandom_range(0, 3)) - 2;
             end
             tile[24*i +: 24] = 24'(z0[k] + dzdx[k] * x + dzdy[k] * y + residual);
         end

@@ -37,6 +37,7 @@ module zc_l2_port
     bit           write_half;
     logic [127:0] write_low;
     address_t     write_address;
+    longint       write_held_until;
 
     logic      response_valid;
     bit        response_busy;
@@ -63,6 +64,7 @@ module zc_l2_port
         write_half = 1'b0;
         write_low = '0;
         write_address = '0;
+        write_held_until = 0;
         response_busy = 1'b0;
         response_shown = 1'b0;
         response_beat = 0;
@@ -133,6 +135,7 @@ module zc_l2_port
                     write_half = 1'b1;
                     write_low = wr_data;
                     write_address = wr_addr;
+                    write_held_until = cycle + longint'(port_write_hold);
                 end else begin
                     if (!wr_last) begin
                         fail($sformatf("L2 port %0d write beats of two writes interleaved (%07h then %07h)", p, write_address, wr_addr));
@@ -221,8 +224,8 @@ module zc_l2_port
                 rsp_last <= 1'($urandom);
             end
 
-            // Drive the readies
-            if (cycle + 1 < port_write_stall_until[p]) begin
+            // Drive the readies, holding a write's second beat back when asked
+            if (cycle + 1 < port_write_stall_until[p] || write_half && cycle + 1 < write_held_until) begin
                 wr_ready <= 1'b0;
             end else begin
                 wr_ready <= ($urandom_range(1, 100) <= port_write_ready_percent[p]);

@@ -277,6 +277,9 @@ module zc_top_tb;
     int     ref_edges_low;
     int     out_low_cycles;
 
+    // L2 ports that each slice met with a late write
+    logic [7:0] late_ports [8];
+
     // Switch reset and interleave copy assertions
     int     switch_low_cycles;
     int     switch_high_cycles;
@@ -374,7 +377,9 @@ module zc_top_tb;
                 fail($sformatf("pll_ctrl_ready is high %0d cycles into a reference reset", ref_edges_low));
             end
         end
-        if (!ref_rst_n) begin
+        // Judge responses only once the reset has reached the port, since the
+        // registers start from any value
+        if (ref_edges_low > REF_READY_CYCLES) begin
             ref_reset_applied = 1'b1;
         end
 
@@ -909,6 +914,139 @@ module zc_top_tb;
         end
     endfunction
 
+    // Wait until every slice has accepted its queued packets
+    task automatic wait_packets();
+        int waited;
+        bit queued;
+        waited = 0;
+        do begin
+            queued = agent_busy != 0;
+            /* verilator unroll_disable */
+            for (int s = 0; s < 8; s++) begin
+                queued |= eviction_queue[s].size() != 0;
+            end
+            if (queued) begin
+                @(posedge clk_out_west);
+                waited++;
+            end
+        end while (queued && waited < 20000);
+        if (queued) begin
+            fail("packets never accepted");
+        end
+    endtask
+
+    // Evict four-plane tiles back to back on every slice, with fills of them
+    // The quadrant splits put the later anchors in row 1 and around sample 52,
+    // and the burst keeps all four tile registers of the fitter loaded.
+    task automatic plane_burst(int first, int count);
+        int split_x [8] = '{3, 4, 5, 6, 4, 3, 4, 5};
+        int split_y [8] = '{1, 1, 1, 1, 6, 6, 5, 1};
+        /* verilator unroll_disable */
+        for (int s = 0; s < 8; s++) begin
+            /* verilator unroll_disable */
+            for (int i = 0; i < count; i++) begin
+                tile_t data;
+                if (i % 4 == 3) begin
+                    data = random_tile($urandom_range(3, 4), $urandom_range(0, 2));
+                end else begin
+                    data = quadrant_tile(split_x[(i + s) % 8], split_y[(i + s) % 8], $urandom_range(0, 1));
+                end
+                evict(s, (first + i) % 8192, data, encode(data));
+            end
+            // Start the fills 40 cycles behind the evictions, so most meet the queue
+            /* verilator unroll_disable */
+            for (int i = 0; i < count; i++) begin
+                fill(s, (first + i) % 8192, 1'($urandom), (i == 0) ? 40 : 0);
+            end
+        end
+        wait_idle();
+    endtask
+
+    // Change the base on every slice, then fill tiles stored under the old one
+    // The fills are offered once the packets are accepted, so they are the
+    // first requests behind the change.
+    task automatic change_base(address_t base, int first, int count);
+        packets_all(base, 1'b1);
+        wait_packets();
+        /* verilator unroll_disable */
+        for (int s = 0; s < 8; s++) begin
+            /* verilator unroll_disable */
+            for (int i = 0; i < count; i++) begin
+                fill(s, (first + (7 * i) % count) % 8192, 1'($urandom));
+            end
+        end
+        wait_idle();
+    endtask
+
+    // One-sector tiles whose writes reach the L2 late, each with a fill right behind it
+    // Each slice aims at a different port in every round, so that over the
+    // rounds and two bases its single sector meets every port.
+    task automatic late_writes(int rounds, int first);
+        /* verilator unroll_disable */
+        for (int round = 0; round < rounds; round++) begin
+            if (round % 2 == 0) begin
+                /* verilator unroll_disable */
+                for (int p = 0; p < 8; p++) begin
+                    port_write_stall_until[p] = cycle + 150;
+                end
+            end else begin
+                port_write_hold = 120;
+            end
+            /* verilator unroll_disable */
+            for (int s = 0; s < 8; s++) begin
+                tile_t data;
+                expect_t code;
+                int tile;
+                tile = -1;
+                /* verilator unroll_disable */
+                for (int t = first + 64 * round; t < first + 64 * round + 64 && tile < 0; t++) begin
+                    if (interleave_port(sector_address(surface_base[s], s, t, 0), interleave_core) == (s + round) % 8) begin
+                        tile = t;
+                    end
+                end
+                if (tile >= 0) begin
+                    do begin
+                        data = random_tile(1, $urandom_range(0, 1));
+                        code = encode(data);
+                    end while (code[775:772] != 4'd1);
+                    evict(s, tile, data, code);
+                    fill(s, tile, 1'($urandom), 4);
+                    late_ports[s][(s + round) % 8] = 1'b1;
+                end
+            end
+            wait_idle();
+            port_write_hold = 0;
+        end
+    endtask
+
+    // High bases, wrapping addresses, base changes before fills and late writes on every slice
+    task automatic surfaces();
+        ports_fast();
+        note("four-plane tiles under base 0800000");
+        packets_all(28'h0800000, 1'b1);
+        plane_burst(8184, 16);
+
+        note("base FFFFFA5, filling the tiles stored under 0800000");
+        change_base(28'hFFFFFA5, 8184, 16);
+        plane_burst(8184, 16);
+
+        note("base back to 0800000, filling the tiles stored under FFFFFA5");
+        change_base(28'h0800000, 8184, 16);
+
+        note("one-sector tiles with their writes held at the L2 ports, each filled right behind");
+        late_ports = '{default: '0};
+        late_writes(8, 1024);
+        packets_all(28'h0800008, 1'b1);
+        wait_packets();
+        late_writes(8, 2048);
+        /* verilator unroll_disable */
+        for (int s = 0; s < 8; s++) begin
+            if (late_ports[s] != 8'hFF) begin
+                fail($sformatf("slice %0d met only L2 ports %08b with a late write", s, late_ports[s]));
+            end
+        end
+    endtask
+
     // Sustained two-plane tiles on every slice, then evictions and fills together
     task automatic test_workload();
         longint worst_encode_cycles;
@@ -1012,6 +1150,7 @@ module zc_top_tb;
         packets_all(28'h0400000, 1'b1);
         traffic(700, 1'b1);
         wait_idle();
+        surfaces();
     endtask
 
     // R7: a refused control-word write in traffic, then one accepted in reset
