@@ -30,7 +30,7 @@ tree, routing, GDS and full sign-off have not run yet. Open items stand in
 | decode (slice, top) | <= 6.0 cycles a tile | 6.0 (672 / 112), 6.0 (192 / 32) | bench `test=workload` |
 | fill latency, last sector in to first beat out | <= 8 cycles | 7 | slice bench `test=workload` |
 | sector latency, slice pin to L2 port | <= 5 cycles | 5 | top bench `test=workload` |
-| mutants caught (slice, top) | sign-off's bars | slice 27 of 30 (pass), top 23 of 30 (open) | CI steps `slice-mutants`, `top-mutants` |
+| mutants caught (slice, top) | sign-off's bars | slice 27 of 30 (pass), top 27 of 30 (pass) | CI steps `slice-mutants`, `top-mutants` |
 | slice utilization | 66% | 65.05% placed, 67.4% routed | p05, r03 |
 | slice outline | near-square | 188.7 x 188.5 um | p05 |
 | SLVT share (slice) | <= 28% | 0.3% at placement | p05 |
