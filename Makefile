@@ -2,7 +2,7 @@
 
 include tools/tools.mk
 
-.PHONY: synth-slice floor-slice place-slice cts-slice route-slice final-slice picture-slice check-slice timing-slice \
+.PHONY: synth-slice floor-slice place-slice cts-slice route-slice eco-slice final-slice picture-slice check-slice timing-slice \
 	clock-slice early-slice eq-slice views-slice ci-slice \
 	bench model cases ci clean FORCE
 
@@ -18,6 +18,7 @@ floor-slice: $(SLICE_BUILD)/floorplan.odb
 place-slice: $(SLICE_BUILD)/place.odb
 cts-slice: $(SLICE_BUILD)/cts.odb
 route-slice: $(SLICE_BUILD)/route.odb
+eco-slice: $(SLICE_BUILD)/eco.odb
 final-slice: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.gds
 
 # Refresh a checksum file only when the content of its inputs changes, so that stages rerun on content, not dates
@@ -59,7 +60,8 @@ $(eval $(call slice_stage,place,repair.odb))
 $(eval $(call slice_stage,cts,place.odb,flow/zc_slice/clock.tcl))
 $(eval $(call slice_stage,global_route,cts.odb,flow/zc_slice/clock.tcl))
 $(eval $(call slice_stage,route,global_route.odb,flow/zc_slice/clock.tcl))
-$(eval $(call slice_stage,final,route.odb,flow/zc_slice/clock.tcl))
+$(eval $(call slice_stage,eco,route.odb,flow/zc_slice/clock.tcl))
+$(eval $(call slice_stage,final,eco.odb,flow/zc_slice/clock.tcl))
 
 # GDS of the routed slice, with the cells' layouts merged in
 $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.odb flow/lib/gds.py flow/lib/stream.tcl

@@ -32,3 +32,4 @@ tp09,zc_top,detailed placement with the regions released after global placement,
 tp10,zc_top,detailed placement with predecoded requests and mask arbiters on the pipelined reset,-330.2,-24952,-7.5,,,71097,,77.0,5274cc6+
 tp11,zc_top,detailed placement with kit-cell scan bypasses and a reset register in every switch stage,9.8,0,-13.4,,,71591,18311,77.1,5099251
 tp12,zc_top,detailed placement with output buffers on the slices' response pins,6.9,0,20.8,,,,,77.1,3c3245f
+e01,zc_slice,timing ECO on the routed slice,8.3,0,9.1,,0,104806,16308,67.8,1249a52+

@@ -27,6 +27,7 @@ clock tree      ``flow/lib/cts.tcl`` with        ``cts.odb``: tree, SRAM clocks,
                 ``flow/zc_slice/clock.tcl``      hold repair at SS and FF
 global route    ``flow/lib/global_route.tcl``    ``global_route.odb``: routes, repair on them
 detailed route  ``flow/lib/route.tcl``           ``route.odb``: fillers, decaps, wires
+ECO             ``flow/lib/eco.tcl``             ``eco.odb``: setup repair on extracted wires
 final           ``flow/lib/final.tcl``           ``final.odb``, ``final.def``, ``final.v``,
                                                  ``final.spef``
 GDS             ``flow/lib/stream.tcl``,         ``final.gds``
@@ -44,6 +45,7 @@ target             does
 ``place-slice``    runs up to detailed placement
 ``cts-slice``      runs up to the clock tree
 ``route-slice``    runs up to detailed routing
+``eco-slice``      runs up to the timing ECO on the routed slice
 ``final-slice``    writes the final database, netlist, parasitics and GDS
 ``picture-slice``  draws the placed and the routed slice into ``runs/``
 ``check-slice``    holds the placed slice to the floorplan and scan targets
@@ -369,13 +371,26 @@ After the tree the constraints are read again with ``::clock_tree_built``
 set, so that the port budgets count from the tree's mean arrival. Setup is
 then repaired at SS to 10 ps of slack, first in LVT and RVT and then with
 SLVT under its cap, and hold at SS and FF to 10 ps, with the HB delay cells
-freed. Global routing runs on M2 to M6 with a quarter of each layer held back
-(``route(adjustment)``), and setup and hold are repaired once more on the
-routed wires. The rows are then filled with decaps and fillers of each
-threshold flavour, and the detailed router routes the slice to no
-violation. The kit has no antenna rules and no diode cell, so only the
-router's own antenna cure runs. The final stage writes the database and the
-DEF before extraction, because extraction drops the router's patches.
+freed. Global routing runs on M2 to M6 with a quarter of each layer held
+back (``route(adjustment)``), and setup and hold are repaired once more on
+the routed wires. The rows are then filled with decaps and fillers of each
+threshold flavour, and the detailed router routes the slice. The kit has no
+antenna rules and no diode cell, so only the router's own antenna cure runs.
+
+The ECO stage then mends the setup misses that are left on the routed slice.
+It extracts the wires, reads the parasitics at SS and FF, and repairs setup
+at SS to ``clock(setup_margin)`` by sizing and threshold swaps. The repaired
+nets are timed without wires until they are routed again, which the margin
+covers. Hold is repaired only if it falls below the lower of its level
+before the stage and ``clock(hold_margin)``, because a hold repair that runs
+at all also pads a few hundred ends that meet hold narrowly. Every cell that
+kept its master is locked while the legalizer runs, so only resized and new
+cells move. A cell that the router left a marker at is padded by a site on
+each side, so that it is moved off its neighbours, and the router's last
+markers are cleared that way. Only the nets whose pins changed or moved lose
+their wires, and the router routes them again from an incremental global
+route. The final stage reads ``eco.odb`` and writes the database and the DEF
+before extraction, because extraction drops the router's patches.
 
 The GDS is merged from ``final.def`` and the cells' GDS by KLayout
 (``flow/lib/stream.tcl``). The kit ships the SRAMs' LEF and Liberty only,

@@ -3,7 +3,7 @@
 source flow/lib/common.tcl
 source flow/$level/clock.tcl
 read_corners $clock(corners)
-read_db $build/route.odb
+read_db $build/eco.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -1,0 +1,159 @@
+# Timing ECO stage
+
+source flow/lib/common.tcl
+source flow/$level/clock.tcl
+read_corners $clock(corners)
+read_db $build/route.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $route(layers) -clock $clock(layers)
+set block [ord::get_db_block]
+
+# Time the routed wires at each corner
+proc time_routed_wires {file} {
+    global platform clock
+    extract_parasitics -ext_model_file $platform(rcx)
+    write_spef $file
+    foreach corner $clock(corners) {
+        read_spef -corner $corner $file
+    }
+}
+
+# Print the slack that the stage is judged by
+proc report_slack {label} {
+    puts "eco: slack $label"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+}
+
+time_routed_wires $build/eco.spef
+report_slack before
+set hold_before [worst_slack -min]
+
+# Take the cells and nets at the router's leftover markers, to move and route them again
+set marked_cells {}
+set marked_nets {}
+set markers [$block findMarkerCategory DRC]
+if {$markers ne "NULL"} {
+    foreach marker [$markers getAllMarkers] {
+        foreach source [$marker getSources] {
+            switch [$source getTypeName] {
+                dbInst {lappend marked_cells [$source getName]}
+                dbNet {lappend marked_nets [$source getName]}
+            }
+        }
+    }
+}
+set marked_cells [lsort -unique $marked_cells]
+set marked_nets [lsort -unique $marked_nets]
+puts "eco: [llength $marked_cells] cells and [llength $marked_nets] nets at router markers"
+
+# Note every cell, its master and place, and the pins on every net
+array set masters {}
+array set places {}
+foreach inst [$block getInsts] {
+    set masters([$inst getName]) [[$inst getMaster] getName]
+    set places([$inst getName]) [$inst getLocation]
+}
+array set pins {}
+foreach net [$block getNets] {
+    set pins([$net getName]) [lsort [$net getITerms]]
+}
+
+# Repair setup on the extracted wires, then any hold that it broke
+remove_fillers
+global_route -start_incremental
+allow_slvt
+unset_dont_use [get_lib_cells $clock(hold_cells)]
+repair_timing -setup -setup_margin $clock(setup_margin) -max_utilization $repair(max_utilization)
+
+# Repair hold only if it fell below the lower of its own level before the stage and the tree's margin.
+# A hold repair that runs at all also pads a few hundred ends that meet hold narrowly, which the ECO
+# must not touch.
+set hold_floor [expr {min($hold_before, $clock(hold_margin))}]
+if {[worst_slack -min] < $hold_floor} {
+    repair_timing -hold -hold_margin $hold_floor -max_utilization $repair(max_utilization)
+}
+
+# Lock the cells that kept their master, so that only new, resized and marked cells are legalized
+set locked {}
+array set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[lsearch -exact $marked_cells $name] < 0 && [info exists masters($name)] && $masters($name) eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        set touched($name) $inst
+    }
+}
+puts "eco: [array size touched] new, resized or marked cells, [llength $locked] locked"
+
+# Pad the marked cells by a site on each side, so that the legalizer moves them off their neighbours
+foreach name $marked_cells {
+    set_placement_padding -instances [get_cells $name] -left 1 -right 1
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Collect the nets whose pins changed or moved, and those at the markers
+array set dirty {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![info exists pins($name)] || $pins($name) ne [lsort [$net getITerms]]} {
+        set dirty($name) $net
+    }
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists touched($name)] && $places($name) eq [$inst getLocation]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            set dirty([$net getName]) $net
+        }
+    }
+}
+foreach name $marked_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        set dirty($name) $net
+    }
+}
+
+# Drop their wires and route them again
+set count 0
+foreach {name net} [array get dirty] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr count
+}
+puts "eco: $count nets to route again"
+global_route -end_incremental
+filler_placement $route(fill_cells)
+global_connect
+check_placement -verbose
+detailed_route \
+    -output_drc $build/reports/eco_drc.rpt \
+    -top_routing_layer $route(top_layer) \
+    -droute_time_limit $route(time_limit) \
+    -verbose 1
+check_antennas -report_file $build/reports/eco_antennas.rpt
+
+time_routed_wires $build/eco.spef
+report_slack after
+save_stage eco
+report_stage eco
