@@ -15,7 +15,7 @@ proc read_libraries {{corner SS}} {
         }
     }
     foreach macro $design(macros) {
-        read_liberty [platform_macro_lib $macro]
+        read_liberty [platform_macro_lib $macro $corner]
     }
     read_views
 }
@@ -31,7 +31,7 @@ proc read_corners {corners} {
             }
         }
         foreach macro $design(macros) {
-            read_liberty -corner $corner [platform_macro_lib $macro]
+            read_liberty -corner $corner [platform_macro_lib $macro $corner]
         }
     }
     read_views
@@ -52,7 +52,18 @@ proc read_views {} {
 # Read the constraints and wire values
 proc read_constraints {} {
     global platform layout
-    read_sdc $layout(sdc)
+
+    # Keep the clock settings aside while the constraints are read, because the top's loop over its
+    # clocks uses the same name and fails on an array
+    if {[array exists ::clock]} {
+        set settings [array get ::clock]
+        unset ::clock
+        read_sdc $layout(sdc)
+        unset -nocomplain ::clock
+        array set ::clock $settings
+    } else {
+        read_sdc $layout(sdc)
+    }
 
     # Free the shift enable so that the scan paths get hold repair in the same run. It is static in the
     # functional mode and slow in shift, so its own setup paths are left out.

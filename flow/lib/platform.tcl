@@ -43,6 +43,6 @@ proc platform_libs {corner vt} {
         $dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
 }
 
-# Kit SRAMs, typical view only
-proc platform_macro_lib {name} { return $::platform(lib_dir)/$name.lib }
+# Kit SRAMs, typical view only, whatever the corner
+proc platform_macro_lib {name {corner SS}} { return $::platform(lib_dir)/$name.lib }
 proc platform_macro_lef {name} { return $::platform(lef_dir)/$name.lef }

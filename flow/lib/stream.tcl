@@ -14,6 +14,13 @@ foreach vt $layout(vts) {
 foreach macro $design(macros) {
     lappend lefs [platform_macro_lef $macro]
 }
+if {[info exists design(layouts)]} {
+    lappend layouts {*}$design(layouts)
+}
+
+# Give the merge whole paths, because it looks for LEF files from the DEF's folder
+set lefs [lmap path $lefs {file normalize $path}]
+set layouts [lmap path $layouts {file normalize $path}]
 
 # Merge them into the routed DEF
 exec klayout -zz -r flow/lib/gds.py \
