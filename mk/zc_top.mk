@@ -1,6 +1,6 @@
 # Top stages
 
-.PHONY: synth-top floor-top place-top picture-top early-top timing-top budgets-top ci-top
+.PHONY: synth-top floor-top place-top cts-top route-top eco-top final-top picture-top picture-route-top early-top timing-top budgets-top ci-top
 
 TOP_BUILD    ?= build/zc_top
 SLICE_VIEWS  ?= build/zc_slice/views
@@ -14,6 +14,10 @@ TOP_NETLIST  := $(TOP_BUILD)/synth/zc_top.v
 synth-top: $(TOP_NETLIST)
 floor-top: $(TOP_BUILD)/floorplan.odb
 place-top: $(TOP_BUILD)/place.odb
+cts-top: $(TOP_BUILD)/cts.odb
+route-top: $(TOP_BUILD)/route.odb
+eco-top: $(TOP_BUILD)/eco.odb
+final-top: $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
 
 # Synthesis, with the slices and the PLL as macros
 $(TOP_BUILD)/synth.sum: FORCE
@@ -38,12 +42,26 @@ $(eval $(call top_stage,global_place,scan_swap.odb,flow/zc_top/global_place.tcl)
 $(eval $(call top_stage,scan_stitch,global_place.odb,flow/zc_top/scan_stitch.tcl))
 $(eval $(call top_stage,repair,scan_stitch.odb,flow/lib/repair.tcl))
 $(eval $(call top_stage,place,repair.odb,flow/lib/place.tcl))
+$(eval $(call top_stage,cts,place.odb,flow/zc_top/cts.tcl,flow/zc_top/clock.tcl))
+$(eval $(call top_stage,global_route,cts.odb,flow/lib/global_route.tcl,flow/zc_top/clock.tcl))
+$(eval $(call top_stage,route,global_route.odb,flow/lib/route.tcl,flow/zc_top/clock.tcl))
+$(eval $(call top_stage,eco,route.odb,flow/lib/eco.tcl,flow/zc_top/clock.tcl))
+$(eval $(call top_stage,final,eco.odb,flow/lib/final.tcl,flow/zc_top/clock.tcl))
 
-# Picture of the placed top
+# GDS of the routed top, with the cells' layouts and the slice's own GDS merged in
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(SLICE_VIEWS)/../final.gds flow/lib/gds.py flow/lib/stream.tcl
+	$(call logged,tclsh flow/lib/stream.tcl zc_top $(TOP_BUILD),$(TOP_BUILD)/gds.log)
+
+# Pictures of the placed and the routed top
 picture-top: runs/zc_top_place.png
+picture-route-top: runs/zc_top_route.png
 
 runs/zc_top_place.png: $(TOP_BUILD)/place.odb flow/lib/picture.tcl
 	FLOW_LEVEL=zc_top PICTURE_DEF=$(TOP_BUILD)/place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.4 \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/picture.tcl
+
+runs/zc_top_route.png: $(TOP_BUILD)/final.odb flow/lib/picture.tcl
+	FLOW_LEVEL=zc_top PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.4 \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/picture.tcl
 
 # Constraints before routing

@@ -107,3 +107,21 @@ set scan(sync_second) {.q\1}
 set repair(setup_margin)    0
 set repair(max_utilization) 90
 set repair(port_buffer)     BUFx4_ASAP7_75t_L
+
+# Routing
+# Signals route on M2 to M7 as at the floorplan, M1 left to pin access, and a quarter of each layer
+# kept free for detailed routing.
+set route(layers)       M2-M7
+set route(top_layer)    M7
+set route(adjustment)   0.25
+set route(setup_margin) 5
+set route(fill_cells)   {DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_SL
+    FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_SL}
+set route(diode)        {}
+set route(time_limit)   5400
+
+# GDS
+# The slice's GDS is merged from its build, beside its views. The PLL comes as an abstract alone, so
+# its cell stays empty, as do the SRAMs inside the slices.
+set design(layouts)    [list [file join [file dirname $slice_views] final.gds]]
+set route(black_boxes) {zc_pll fakeram.*}

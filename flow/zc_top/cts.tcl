@@ -1,0 +1,345 @@
+# Top clock tree stage
+
+source flow/lib/common.tcl
+source flow/$level/clock.tcl
+read_corners $clock(corners)
+read_db $build/place.odb
+read_constraints
+set_wire_rc -clock -layer $clock(wire_layer)
+set_routing_layers -signal $route(layers) -clock $clock(layers)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set placed_buffers {}
+
+# Microns from database units
+proc um {value} {
+    expr {$value / double($::dbu)}
+}
+
+# Centre of a box in microns
+proc centre {box} {
+    list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Pin that drives a net
+proc driver_of {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            return $pin
+        }
+    }
+    return ""
+}
+
+# Place a buffer in front of some load pins, and keep it for the rule and the lock
+proc buffer_loads {loads cell point name} {
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $loads] -location $point \
+        -buffer_name $name -net_name $name]
+    set inst [$::block findInst [get_full_name $buffer]]
+    lappend ::placed_buffers $inst
+    return $inst
+}
+
+# Points evenly spaced along a path of corners, at most a step apart, the last corner included
+proc points_along {corners step} {
+    if {[llength $corners] == 1} {
+        return $corners
+    }
+    set lengths {}
+    set total 0.0
+    foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+        set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+        lappend lengths $length
+        set total [expr {$total + $length}]
+    }
+    set count [expr {max(1, int(ceil($total / $step - 1e-6)))}]
+    set points {}
+    for {set index 1} {$index <= $count} {incr index} {
+        set left [expr {$total * $index / $count}]
+        foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] length $lengths {
+            if {$left <= $length + 1e-6 || $to eq [lindex $corners end]} {
+                set share [expr {$length > 0 ? min(1.0, $left / $length) : 1.0}]
+                lappend points [list [expr {[lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])}] \
+                    [expr {[lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])}]]
+                break
+            }
+            set left [expr {$left - $length}]
+        }
+    }
+    return $points
+}
+
+# Floorplan marks: slice clock pins, spine centre line, west column and middle channel
+set pins {}
+foreach slice {0 1 2 3 4 5 6 7} {
+    set inst [$block findInst u_slice_$slice]
+    dict set pins $slice [centre [[$inst findITerm clk] getBBox]]
+}
+set north_bottom [um [[[$block findInst u_slice_0] getBBox] yMin]]
+set south_top [um [[[$block findInst u_slice_4] getBBox] yMax]]
+set spine_y [expr {($north_bottom + $south_top) / 2}]
+set west_x [expr {[um [[[$block findInst u_slice_0] getBBox] xMin]] - $clock(west_offset)}]
+set middle_x [expr {([um [[[$block findInst u_slice_1] getBBox] xMax]] + [um [[[$block findInst u_slice_2] getBBox] xMin]]) / 2}]
+puts [format "cts: spine centre line at y %.1f, west column at x %.1f, middle channel at x %.1f" $spine_y $west_x $middle_x]
+
+# Put the mux beside the PLL's clock pin
+set mux [$block findInst u_core_clock_mux.u_mux]
+lassign [centre [[[$block findInst u_pll] findITerm clk_out] getBBox]] pll_x pll_y
+set mux_point [list [expr {$pll_x + $clock(mux_offset)}] $pll_y]
+place_inst -name u_core_clock_mux.u_mux -location $mux_point
+place_inst -name u_core_clock_mux.u_select_inv -location [list [lindex $mux_point 0] [expr {$pll_y - 2.7}]]
+set core_net [[$mux findITerm Y] getNet]
+
+# Take the slice clock pins and the partner outputs off the core clock
+set slice_loads {}
+foreach slice [dict keys $pins] {
+    set pin [[$block findInst u_slice_$slice] findITerm clk]
+    $pin disconnect
+    dict set slice_loads $slice u_slice_$slice/clk
+}
+set partner_loads {}
+set partner_points {}
+set removed 0
+foreach side {north south west east} {
+    set bterm [$block findBTerm clk_out_$side]
+    set output [[driver_of [$bterm getNet]] getInst]
+    set net [[$output findITerm A] getNet]
+    while {[$net getName] ne [$core_net getName]} {
+        set inst [[driver_of $net] getInst]
+        set next [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set net $next
+    }
+    [$output findITerm A] disconnect
+    dict set partner_loads $side [$output getName]/A
+    dict set partner_points $side [centre [$output getBBox]]
+}
+puts "cts: 8 slice clock pins and 4 partner outputs taken off the core clock, $removed buffers before the outputs removed"
+
+# Trunk from the mux down the west column and along the spine to the middle channel
+create_ndr -name $clock(trunk_ndr) -width *2 -spacing *2
+set trunk_corners [list $mux_point [list $west_x $pll_y] [list $west_x $spine_y] [list $middle_x $spine_y]]
+set trunk_points [points_along $trunk_corners $clock(trunk_step)]
+
+# Drive the mux's short output wire with the trunk's first buffer right beside it
+set trunk_points [linsert $trunk_points 0 [list [expr {[lindex $mux_point 0] + 2.0}] $pll_y]]
+set net $core_net
+set trunk {}
+set index 0
+foreach point $trunk_points {
+    set buffer [insert_buffer -buffer_cell $clock(trunk_buffer) -net [$net getName] -location $point \
+        -buffer_name clock_trunk_$index -net_name clock_trunk_$index]
+    set inst [$block findInst [get_full_name $buffer]]
+    lappend trunk $inst
+    set net [[$inst findITerm Y] getNet]
+    incr index
+}
+
+# Register root at the trunk's end, below which the tree builder works
+set buffer [insert_buffer -buffer_cell $clock(root_buffer) -net [$net getName] -location [lindex $trunk_points end] \
+    -buffer_name clock_root -net_name clock_root]
+set root [$block findInst [get_full_name $buffer]]
+set placed_buffers [concat $trunk [list $root]]
+
+# Trunk's end, read once every buffer stands, since an inserted buffer takes over the loads' net
+set centre_net [[[lindex $trunk end] findITerm Y] getNet]
+puts "cts: trunk of [llength $trunk] buffers, register root [$root getName] at [lindex $trunk_points end]"
+
+# Legalize, then hold the trunk where it is for the tree builder
+detailed_placement
+foreach inst [concat [list $mux] $placed_buffers] {
+    $inst setPlacementStatus LOCKED
+    set_dont_touch [get_cells [$inst getName]]
+}
+
+# Build the register tree below the root
+unset_dont_use [get_lib_cells $clock(buffers)]
+clock_tree_synthesis \
+    -buf_list $clock(buffers) \
+    -root_buf $clock(root_buffer) \
+    -sink_clustering_size $clock(sink_cluster_size) \
+    -sink_clustering_max_diameter $clock(sink_cluster_diameter) \
+    -max_slew $clock(max_slew) \
+    -max_skew $clock(max_skew) \
+    -apply_ndr $clock(ndr) \
+    -no_gate_clones
+
+# Run a branch from a net along a path of corners to its loads; return its last buffer
+proc branch {loads source corners name} {
+    if {$source ne ""} {
+        foreach load $loads {
+            lassign [split $load /] inst_name pin_name
+            [[$::block findInst $inst_name] findITerm $pin_name] connect $source
+        }
+    }
+    set index 0
+    set last ""
+    foreach point [points_along $corners $::clock(trunk_step)] {
+        set last [buffer_loads $loads $::clock(branch_buffer) $point ${name}_$index]
+        incr index
+    }
+    return $last
+}
+
+# Slice branches from a root of their own at the trunk's end, one for each column of two slices
+set centre_point [list $middle_x $spine_y]
+branch [dict values $slice_loads] $centre_net [list $centre_point] clock_slices
+set last_buffers {}
+foreach column {0 1 2 3} {
+    lassign [dict get $pins $column] pin_x
+    set loads [list [dict get $slice_loads $column] [dict get $slice_loads [expr {$column + 4}]]]
+    set corners [list $centre_point [list $pin_x $spine_y]]
+    dict set last_buffers slice_$column [branch $loads "" $corners clock_slice_$column]
+}
+
+# Partner branches from the trunk's end, west and east along the spine, north and south up the middle
+# channel. A branch built like its slice branch keeps to the slice pin at both corners, where one from
+# the trunk's west column, padded with small buffers, came 39 ps early at FF.
+foreach side {west east north south} {
+    lassign [dict get $partner_points $side] port_x port_y
+    if {$side in {west east}} {
+        set corners [list $centre_point [list $port_x $spine_y] [list $port_x $port_y]]
+    } else {
+        set corners [list $centre_point [list $middle_x $port_y] [list $port_x $port_y]]
+    }
+    dict set last_buffers partner_$side [branch [list [dict get $partner_loads $side]] $centre_net $corners clock_partner_$side]
+}
+detailed_placement
+
+# Give the nets of the trunk, the branches and the pads double width and spacing, the register root's
+# aside, which the tree builder rules itself
+proc rule_nets {} {
+    foreach inst $::placed_buffers {
+        if {$inst ne $::root} {
+            assign_ndr -ndr $::clock(trunk_ndr) -net [[[$inst findITerm Y] getNet] getName]
+        }
+    }
+}
+rule_nets
+
+# Time with the tree, so that the partner outputs are checked against their slice pins
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer $clock(wire_layer)
+set_propagated_clock [all_clocks]
+
+# Rising edge at a pin or port at SS, midway between early and late
+proc rise_arrival {object} {
+    with_output_to_variable text [list report_arrival -scene SS -digits 2 $object]
+    if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    error "cts: no rising edge of core_clk at [get_full_name $object]"
+}
+
+# Arrivals of the branches: slice pins by column, partner outputs by port
+proc branch_arrivals {} {
+    set arrivals {}
+    foreach column {0 1 2 3} {
+        set north [rise_arrival [get_pins u_slice_$column/clk]]
+        set south [rise_arrival [get_pins u_slice_[expr {$column + 4}]/clk]]
+        dict set arrivals slice_$column [expr {($north + $south) / 2}]
+    }
+    foreach side {north south west east} {
+        dict set arrivals partner_$side [rise_arrival [get_ports clk_out_$side]]
+    }
+    return $arrivals
+}
+
+# Reference slice pin of each partner output
+set references {north 1 south 5 west 0 east 3}
+
+# Pad the branches with buffers ahead of their last buffer until each meets its aim. The slice pins
+# aim one slice insertion ahead of the registers' mean, or later where a slice column or a partner
+# output cannot come earlier, and each partner output a little ahead of its slice pin. A BUFx4 pad
+# adds about 18 ps at SS.
+set step 18.0
+for {set round 0} {$round < $clock(pad_rounds)} {incr round} {
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival core_clk SS]
+    set arrivals [branch_arrivals]
+    if {$round == 0} {
+        set slice_aim [expr {$mean - $clock(slice_insertion)}]
+        foreach column {0 1 2 3} {
+            set slice_aim [expr {max($slice_aim, [dict get $arrivals slice_$column])}]
+        }
+        foreach {side slice} $references {
+            set slice_aim [expr {max($slice_aim, [dict get $arrivals partner_$side] + $clock(partner_lead))}]
+        }
+    }
+    set aims {}
+    foreach column {0 1 2 3} {
+        dict set aims slice_$column $slice_aim
+    }
+    foreach {side slice} $references {
+        dict set aims partner_$side [expr {[rise_arrival [get_pins u_slice_$slice/clk]] - $clock(partner_lead)}]
+    }
+    puts [format "cts: round %d, registers at %.1f ps on average, slice pins aimed at %.1f ps" $round $mean $slice_aim]
+    set added 0
+    dict for {name aim} $aims {
+        set short [expr {$aim - [dict get $arrivals $name]}]
+        set count [expr {$short > $clock(pad_tolerance) ? max(1, int($short / $step)) : 0}]
+        puts [format "cts:   %-15s at %6.1f ps, aim %6.1f ps, %d pads" $name [dict get $arrivals $name] $aim $count]
+        set last [dict get $last_buffers $name]
+        set point [centre [$last getBBox]]
+        for {set pad 0} {$pad < $count} {incr pad} {
+            buffer_loads [list [$last getName]/A] $clock(pad_buffer) $point [$last getName]_pad
+        }
+        incr added $count
+    }
+    if {$added == 0} {
+        break
+    }
+    rule_nets
+    detailed_placement
+}
+
+# Hold the branches and give the trunk and branch nets their rule
+foreach inst $placed_buffers {
+    $inst setPlacementStatus LOCKED
+    set_dont_touch [get_cells [$inst getName]]
+}
+rule_nets
+puts "cts: [llength $placed_buffers] trunk, branch and pad buffers placed, their nets on $clock(trunk_ndr)"
+
+# Tree figures before repair
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_skew -digits 1 -include_internal_latency
+report_clock_latency -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair setup, then hold at both corners with the delay cells freed
+repair_timing -setup -setup_margin $clock(setup_margin) -max_utilization $repair(max_utilization)
+allow_slvt
+repair_timing -setup -setup_margin $clock(setup_margin) -max_utilization $repair(max_utilization)
+unset_dont_use [get_lib_cells $clock(hold_cells)]
+repair_timing -hold -hold_margin $clock(hold_margin) -max_utilization $repair(max_utilization)
+limit_slvt $layout(slvt_cap)
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+save_stage cts
+report_stage cts
+
+# Tree, skew and branch arrivals
+set file $build/reports/cts_clock.rpt
+report_cts -out_file $file
+report_clock_skew -digits 1 >> $file
+report_clock_skew -hold -digits 1 >> $file
+report_clock_skew -digits 1 -include_internal_latency >> $file
+report_clock_latency -digits 1 >> $file
+set report [open $file a]
+puts $report [format "registers at SS, mean %.1f ps" [mean_clock_arrival core_clk SS]]
+puts $report [format "registers at FF, mean %.1f ps" [mean_clock_arrival core_clk FF]]
+dict for {name arrival} [branch_arrivals] {
+    puts $report [format "%-15s %.1f ps at SS" $name $arrival]
+}
+close $report
+puts "flow: clock tree in $file"
