@@ -33,3 +33,7 @@ tp10,zc_top,detailed placement with predecoded requests and mask arbiters on the
 tp11,zc_top,detailed placement with kit-cell scan bypasses and a reset register in every switch stage,9.8,0,-13.4,,,71591,18311,77.1,5099251
 tp12,zc_top,detailed placement with output buffers on the slices' response pins,6.9,0,20.8,,,,,77.1,3c3245f
 e01,zc_slice,timing ECO on the routed slice,8.3,0,9.1,,0,104806,16308,67.8,1249a52+
+ct01,zc_top,clock tree with its own trunk and the west partner branch from the west column,-73.0,-4638,-34.9,,,133699,20893,78,3c3245f+
+ct02,zc_top,clock tree with every branch from the trunk's end and 5 ps of hold margin,-66.4,-4843,-34.8,,,129048,20650,78,3c3245f+
+ct03,zc_top,clock tree as ct02 with leaf clusters of 32 pins and 60 um,-77.6,-6455,-45.0,,,,,78,3c3245f+
+rt01,zc_top,global route of ct02,-515.8,-550525,-52.4,334340,,,,78,3c3245f+

@@ -217,26 +217,86 @@ drop has not been analysed yet, since it needs the workload's power.
 Clock trunk
 -----------
 
-The clock tree is not built yet. The plan for it follows the budget of the
-Tekapo-ZC plan (650 ps from the PLL output to any register, 120 ps of skew
-across both levels).
+The clock tree stage (``flow/zc_top/cts.tcl``, with its settings in
+``flow/zc_top/clock.tcl``) builds the trunk and the branches to the slices
+and the partner outputs itself, and leaves only the register tree to the
+tree builder. Run it with ``make cts-top``. The budget of the Tekapo-ZC plan
+is 650 ps from the PLL output to any register in either level and 120 ps of
+skew across both levels. Left to itself, the tree builder moved
+``u_core_clock_mux`` to the middle of the die, put 240 to 360 ps of buffers
+between the PLL and the mux, and reached the registers after 760 to 860 ps.
 
-The PLL's ``clk_out`` pin is on its east edge (M4, about 20 um below its top).
-``u_core_clock_mux`` is placed beside it in the west column, so that the mux
-and its wire take about 30 ps. The trunk runs from there south down the west
-column to the spine's centre line (about 170 um), then east along the centre
-line to the last slice column (about 560 um), in large buffers on M6 and M7
-with a double-width rule. The farthest slice pin is about 800 um of trunk
-from the PLL. Each slice's clock pin sits at the middle of its spine-side
-edge, about 47 um off the centre line, and its branch is matched to the
-slice's own insertion delay. The partner clocks ``clk_out_west`` and
-``clk_out_east`` are tapped at the spine's ends, and ``clk_out_north`` and
-``clk_out_south`` from the middle channel, each at the point whose delay
-matches the insertion of the port registers.
+The stage first places ``u_core_clock_mux`` 5.5 um east of the PLL's
+``clk_out`` pin and locks it. The trunk is six BUFx24 (SLVT), the first right
+beside the mux and the others about 124 um apart, down the west column and
+along the spine's centre line to the middle channel. Three buffers stand at
+the trunk's end:
 
-Two generated clocks on the mux output stop the tree builder, so the tree is
-built for ``core_clk`` alone (with ``scan_mode`` held at 0), and the scan
-clock's generated clock is added only after the tree.
+================== =============================================================
+buffer             drives
+================== =============================================================
+register root      the register tree, which the tree builder makes below it
+slice root         four column branches along the centre line, one BUFx16f about
+                   every 140 um, the last at the column's clock pin x, driving
+                   both slices of the column (47 um each way)
+partner branches   ``clk_out_west`` and ``clk_out_east`` along the spine,
+                   ``clk_out_north`` and ``clk_out_south`` up the middle channel
+================== =============================================================
+
+Each partner branch ends on the output buffer at its port. The buffers that
+placement had put between the core clock and the output buffers are removed.
+The trunk, the branches and the mux are locked and don't-touch before the
+tree builder runs, so that it builds below the register root alone. Every
+net of the trunk and the branches gets a rule of double width and spacing
+(``clock_double``), and clock nets above the leaves route on M6 and M7. The
+stage reads the functional constraints only, in which ``core_clk`` is the
+one clock through the mux, so the tree builder never sees two generated
+clocks on the mux output.
+
+After the register tree, the stage sets ``clock_tree_built`` and reads the
+constraints again, so that the port budgets count from the tree and the
+partner outputs are timed against their slice pins. It then pads each branch
+with BUFx4 cells ahead of its last buffer, timed at SS on the placement's
+wires. The slice pins aim at the registers' mean arrival less the slice's own
+mean insertion (205 ps, run r03), or later where a column or a partner
+output cannot come earlier. Each partner output aims 8 ps ahead of its slice
+pin, the middle of its window. The partner branches start at the trunk's
+end like the slice branches, because a west branch from the west column,
+padded with eleven small buffers, was 39 ps early at FF while it met the
+window at SS. Setup and hold repair follow at SS and FF, with 5 ps of hold
+margin.
+
+These figures are for run ct02, at placement with the tree propagated:
+
+=========================================== ================ ================
+figure                                      SS               FF
+=========================================== ================ ================
+registers, mean arrival from the PLL pin    648 ps           452 ps
+slice clock pins (8)                        454 to 458 ps
+lead of the slice pins over the registers   190 ps
+register skew (tree builder)                25.5 ps
+partner outputs from their slice pin        -8.2 to +9.4 ps  -7.6 to +13.5 ps
+setup WNS, TNS                              -66.4 ps, -4.8 ns
+hold WNS                                    -34.8 ps         -25.0 ps
+=========================================== ================ ================
+
+The partner figures come from ``scripts/measure_clock_outputs.tcl`` on
+``cts.def``, whose placement estimate reads the clock about 95 ps later than
+the stage's own. Three things remain open:
+
+- The registers are clocked about 650 ps after the PLL pin at SS, and the
+  slice registers up to about 690 ps, over the 650 ps budget. Half of that is
+  the trunk from the northwest corner to the middle of the die (six stages
+  of about 50 ps at SS), and the register tree takes 16 to 18 levels below
+  its root. Larger leaf clusters (32 pins, 60 um) gained 3 ps and lost 11 ps
+  of setup (run ct03).
+- The ROP inputs miss hold by up to 35 ps at ``u_slice_*/rop_ev_data[49]``.
+  These nets are don't-touch and have no buffer, so only an earlier slice
+  pin can mend them. The slice pins lead by 190 ps rather than 205, because
+  the east partner branch cannot arrive earlier.
+- Setup misses at the enables of the switch's clock gates, whose clocks
+  arrive up to 130 ps ahead of the registers, and at the response ingress
+  FIFOs beside the slices.
 
 Constraints
 -----------
@@ -362,3 +422,40 @@ On the placed slice's views three groups of paths fail:
 - The registered reset release into the slices (-218 ps at ``u_slice_3/rst_n``)
   against the slice's 150 ps budget for ``rst_n``, and the L2 response
   readies (-380 ps).
+
+Routing
+-------
+
+Global routing, detailed routing, the timing ECO, the final stage and the
+GDS use the slice's scripts (``flow/lib/global_route.tcl``, ``route.tcl``,
+``eco.tcl``, ``final.tcl`` and ``stream.tcl``) with the top's settings, in
+the sections Routing and GDS of ``flow/zc_top/setup.tcl``:
+
+===================== ==========================================================
+target                does
+===================== ==========================================================
+``cts-top``           runs up to the clock tree, ``cts.odb``
+``route-top``         runs global and detailed routing, ``route.odb``
+``eco-top``           repairs timing on the routed wires, ``eco.odb``
+``final-top``         writes ``final.odb``, ``final.def``, ``final.v``,
+                      ``final.spef`` and ``final.gds``
+``picture-route-top`` draws the routed top into ``runs/zc_top_route.png``
+===================== ==========================================================
+
+Signals route on M2 to M7, with a quarter of each layer kept free for
+detailed routing. The GDS merges the cells' layouts and the slice's own GDS,
+``final.gds`` in the folder above the slice's views (``SLICE_VIEWS``). The
+PLL has only an abstract, so its cell stays empty, as do the SRAMs inside
+the slices.
+
+The top does not route yet. Global routing of run rt01 ended with 334,340
+tracks of overflow on the gcell edges, and it ends with 382,832 on the
+placed database before the tree, so the cause lies in the placement. The
+tightest places lie at the spine's east end, along the spine-side edges of
+slices 3 and 7, at up to five to eight times what detailed routing can fill,
+and 5% of the die is over its capacity. The horizontal layers carry the load
+(M2 55%, M4 62%, M6 65% of their tracks), the vertical ones little. The
+global routing stage stops there, so detailed routing, the ECO, the final
+stage and the GDS have not run on the top. The GDS merge was tried on the clock tree's
+DEF and wrote the slice and cell layouts with ``zc_pll`` and the SRAMs as
+the only empty cells.
