@@ -82,6 +82,52 @@ foreach row $halves {
 proc base_name {inst} {
     regsub {\$.*$} [$inst getName] {}
 }
+
+# Bring each second stage into its first stage's chain
+# Placement can put the two stages into different strips. The second stage then trades places with a
+# plain flop near the end of the first stage's chain, so every chain keeps its length.
+proc gather_synchronizers {chains} {
+    set count [llength $chains]
+    for {set a 0} {$a < $count} {incr a} {
+        foreach inst [lindex $chains $a] {
+            set name [base_name $inst]
+            if {![regexp $::scan(sync_first) $name]} {
+                continue
+            }
+            set partner [regsub $::scan(sync_first) $name $::scan(sync_second)]
+            set names [lmap flop [lindex $chains $a] { base_name $flop }]
+            if {[lsearch -exact $names $partner] >= 0} {
+                continue
+            }
+            for {set b 0} {$b < $count} {incr b} {
+                set from [lsearch -exact [lmap flop [lindex $chains $b] { base_name $flop }] $partner]
+                if {$from >= 0} {
+                    break
+                }
+            }
+            if {$from < 0} {
+                error "scan: no second stage $partner for $name"
+            }
+            for {set k [expr {[llength $names] - 1}]} {$k >= 0} {incr k -1} {
+                set plain [lindex $names $k]
+                if {![regexp $::scan(sync_first) $plain] && ![regexp {\.q(\\?\[[0-9]+\\?\])?$} $plain]} {
+                    break
+                }
+            }
+            set chain_a [lindex $chains $a]
+            set chain_b [lindex $chains $b]
+            set swapped [lindex $chain_a $k]
+            lset chain_a $k [lindex $chain_b $from]
+            lset chain_b $from $swapped
+            lset chains $a $chain_a
+            lset chains $b $chain_b
+            puts "scan: $partner moved into chain $a to follow $name"
+        }
+    }
+    return $chains
+}
+
+# Move each second stage right behind its first stage
 proc keep_synchronizers {chain} {
     set names [lmap inst $chain { base_name $inst }]
     foreach inst $chain {
@@ -103,6 +149,7 @@ proc keep_synchronizers {chain} {
     }
     return $chain
 }
+set chains [gather_synchronizers $chains]
 set chains [lmap chain $chains { keep_synchronizers $chain }]
 
 # Net on a flop's QN, made if it has none
