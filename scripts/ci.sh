@@ -37,9 +37,9 @@ step() {
     fi
 }
 
-# Lock, design and benches at both levels
-step slice-function signoff run signoff/zc_slice.toml --only lock,design,bench --out build/ci/signoff-slice-function
-step top-function signoff run signoff/zc_top.toml --only lock,design,bench --out build/ci/signoff-top-function
+# Lock, design, benches and coverage at both levels
+step slice-function signoff run signoff/zc_slice.toml --only lock,design,bench,coverage --out build/ci/signoff-slice-function
+step top-function signoff run signoff/zc_top.toml --only lock,design,bench,coverage --out build/ci/signoff-top-function
 
 # Mutants of the RTL at both levels, under the same benches
 step slice-mutants signoff run signoff/zc_slice.toml --only mutants -j 3 --out build/ci/signoff-slice-mutants
