@@ -37,3 +37,4 @@ ct01,zc_top,clock tree with its own trunk and the west partner branch from the w
 ct02,zc_top,clock tree with every branch from the trunk's end and 5 ps of hold margin,-66.4,-4843,-34.8,,,129048,20650,78,3c3245f+
 ct03,zc_top,clock tree as ct02 with leaf clusters of 32 pins and 60 um,-77.6,-6455,-45.0,,,,,78,3c3245f+
 rt01,zc_top,global route of ct02,-515.8,-550525,-52.4,334340,,,,78,3c3245f+
+r04,zc_slice,routed slice with M5 pairs every 3.6 um; ir 0.409% VDD 0.327% VSS,9.9,0,7.8,,,,,,5e8e072+

@@ -148,8 +148,10 @@ ports are on the south edge: ``sw_wr_*`` and ``sw_rd_*`` in the west half,
 M5, and signals route on M2 to M6.
 
 The power grid has M1 and M2 rails on the rows, M5 straps (0.12 um, in pairs
-every 5.4 um) and M6 straps (0.288 um, every 5.4 um), which are the block's
-supply pins. Over each SRAM a macro grid adds M5 straps of its own and vias
+every 3.6 um) and M6 straps (0.288 um, every 5.4 um), which are the block's
+supply pins. With M5 pairs every 5.4 um the slice dropped 0.633% on VDD,
+over its 0.6% share of the 2% budget, at the rails between straps (run
+r03); every 3.6 um it drops 0.409% on VDD and 0.327% on VSS (run r04). Over each SRAM a macro grid adds M5 straps of its own and vias
 down to the SRAM's M4 supply pins. That grid has no halo, so that the core
 straps still reach the rails beside the macro.
 

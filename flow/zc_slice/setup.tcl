@@ -36,10 +36,11 @@ set floorplan(fill)         *fill*
 set floorplan(size)         *
 
 # Power grid
+set grid(top_layer)   M6
 set grid(rail_width)  0.018
 set grid(m5_width)    0.12
 set grid(m5_spacing)  0.072
-set grid(m5_pitch)    5.4
+set grid(m5_pitch)    3.6
 set grid(m5_offset)   0.3
 set grid(sram_offset) 1.0
 set grid(m6_width)    0.288
@@ -79,3 +80,7 @@ set route(diode)       {}
 set route(black_boxes) {fakeram.*}
 # Detailed routing stops after this many seconds with whatever violations are left.
 set route(time_limit)  5400
+
+# Picture
+# The picture shows cells, macros and pins over the M5 and M6 straps.
+set picture(hidden) {M1 M2 M3 M4 V1 V2 V3 V4 V5}
