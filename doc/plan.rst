@@ -151,16 +151,16 @@ edge. Channels between slices are at most 10 um wide. A west column about
 45 um wide holds the PLL in the northwest corner, with a 5 um placement halo
 and a routing blockage on M1 to M6, the PLL control and configuration logic,
 the west L2 ports 0 to 3, and the reference, PLL control and scan pins. The
-spine runs east and west between the rows and holds the switch. The east L2
-ports 4 to 7 have their pins on the east edge at the spine's end.
+spine runs east and west between the rows and holds the switch. An east
+column as wide as the west one holds the pins of the east L2 ports 4 to 7.
 
-The spine's height is set by the wires that cross its middle. Four slices'
-writes (about 160 bits each), read requests (about 40) and responses (about
-140), each way, give about 2,700 wires. At about 29 usable tracks per um over
-M2, M4 and M6 that needs about 95 um. With 150 um slices, the die is then
-about 45 + 4 x 150 + 3 x 10 = 675 um wide and 2 x 150 + 95 = 395 um high
-for 150 um slices. With the slice as placed (193.0 x 192.8 um including its
-pin margin) the floorplan script makes the die 857.7 x 480.6 um.
+The spine's height is set by the wires that cross it. Four slices' writes
+(about 160 bits each), read requests (about 40) and responses (about 140),
+each way, give about 2,700 wires across its middle. At about 29 usable
+tracks per um over M2, M4 and M6 that needs about 95 um, but at that height
+the cuts beside the slices' switch pins and at the port logic overflowed, so
+the spine is 150 um high (Top flow, Die size). With the routed slice
+(192.6 x 192.5 um) the floorplan script makes the die 891.3 x 535.0 um.
 
 Clock
 -----

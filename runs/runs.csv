@@ -38,3 +38,8 @@ ct02,zc_top,clock tree with every branch from the trunk's end and 5 ps of hold m
 ct03,zc_top,clock tree as ct02 with leaf clusters of 32 pins and 60 um,-77.6,-6455,-45.0,,,,,78,3c3245f+
 rt01,zc_top,global route of ct02,-515.8,-550525,-52.4,334340,,,,78,3c3245f+
 r04,zc_slice,routed slice with M5 pairs every 3.6 um; ir 0.409% VDD 0.327% VSS,9.9,0,7.8,,,,,,5e8e072+
+rt02,zc_top,global route probe: 45 um east column and port regions in the columns (spine 95 um),-8.0,-11.9,,145984,,,,,a0062cf+
+rt03,zc_top,global route probe: spine 130 um and port regions 90 um into the spine,-7.7,-7.7,,37642,,,,,a0062cf+
+rt04,zc_top,global route probe: spine 150 um and port regions 120 um into the spine at density 0.4,-4.6,-23.8,,69158,,,,,a0062cf+
+rt05a,zc_top,global route probe: port regions in the columns alone,6.8,0,,43057,,,,,a0062cf+
+rt05b,zc_top,global route probe: no port regions,17.5,0,0.4,0,,,,,a0062cf+

@@ -74,28 +74,40 @@ slice's width W and height H from its LEF and places every macro origin on a
 0.192 um grid, the common multiple of the M5 and M7 track pitches.
 
 =============================== =================================== ============ =============
-item                            rule                                150 um block placed slice
+item                            rule                                150 um block routed slice
 =============================== =================================== ============ =============
-slice                           W x H from the LEF                  150 x 150    193.0 x 192.8
+slice                           W x H from the LEF                  150 x 150    192.6 x 192.5
 west column                     PLL 30 um, 5 um keep-out each side, 45.12 um     45.12 um
-                                PLL control and west pins
-slices                          4 W, each on the grid               600.00 um    772.03 um
+                                PLL control and west L2 pins
+slices                          4 W, each on the grid               600.00 um    771.26 um
 channels                        3 x 10 um (9.984 on the grid)       29.95 um     29.95 um
-east margin                     rows beside the east pins           10.00 um     10.00 um
-width                                                               685.63 um    857.66 um
-spine                           crossing wires over usable tracks   95.18 um     95.03 um
-height                          2 H + spine                         395.18 um    480.59 um
+east column                     east L2 pins, as wide as the west   10.00 um     45.12 um
+width                                                               685.63 um    891.26 um
+spine                           crossing wires, ends and slice      95.18 um     150.02 um
+                                pins, see below
+height                          2 H + spine                         395.18 um    535.04 um
 =============================== =================================== ============ =============
 
 The first column is the provisional block the flow was developed on, the
-second the slice's own abstract, which the flow reads now.
+second the routed slice's own abstract, which the flow reads now.
 
-The spine is sized by the wires that cross its middle. Each direction carries
-the traffic of four slices: writes (about 160 bits each), read requests
-(about 40) and responses (about 140), 2,720 wires in all. M2, M4 and M6 run
-east and west with 27.8, 20.8 and 15.6 tracks per um. Taking about 45% of
-them as usable beside the cells' pins, the rails and the vias down to the
-cells gives 29 tracks per um, so the spine needs 94 um, rounded to 95.
+The spine was first sized by the wires that cross its middle. Each direction
+carries the traffic of four slices: writes (about 160 bits each), read
+requests (about 40) and responses (about 140), 2,720 wires in all. M2, M4
+and M6 run east and west with 27.8, 20.8 and 15.6 tracks per um. Taking
+about 45% of them as usable beside the cells' pins, the rails and the vias
+down to the cells gives 29 tracks per um, so the spine needed 94 um, rounded
+to 95.
+
+That height did not route (run rt01). Every vertical cut through the spine
+carries about 2,800 nets, as planned, but the cut next to each group of
+slice pins carries 500 to 700 more, and the switch's ends carry the links of
+all eight slices into the port logic. The slices cover M1 to M6 above and
+below the spine, so none of this can leave the spine's height before the
+columns. The spine is now 150 um high, which leaves about 2,800 of some
+5,400 usable horizontal tracks to the links, and the east column is as wide
+as the west one, so that the L2 pins at both ends spread over 320 um and
+their wires turn into the spine in the columns.
 
 Macros
 ~~~~~~
@@ -118,32 +130,37 @@ Regions
 Inclusive regions, made at global placement, hold the switch's registers
 where its stage tables expect them. Only the flops carry module names after
 synthesis, so a region holds them and the gates between follow by wire
-length. Every kind is in use (``place(regions)``):
+length. The kinds in use are listed in ``place(regions)``:
 
 =================== ============================================== =================================
 kind                cells                                          region
 =================== ============================================== =================================
-``port_outputs``    the last stage of each request link, the port  the spine's west 60 um for ports
-                    arbiters and the port output buffers           0 to 3, its east 60 um for 4 to 7
-``port_inputs``     the response FIFOs at the ports and the        as ``port_outputs``
-                    completion launch registers
-``port_arbiters``   the per-slice response merges at each end      as ``port_outputs``
-``slice_fifos``     each slice's request FIFOs; its response       36 um wide and 25 um deep at the
-                    merge, last response stages and last           slice's request data pins, and
-                    completion registers                           at its response data pins
+``slice_fifos``     each slice's request FIFOs; its response       as wide as the slice's request
+                    merge, last response stages and last           or response data pins (at least
+                    completion registers                           36 um) and 35 um deep, at those
+                                                                   pins
 ``link_stages``     the link stages between                        a box for each stage, see below
 ``reset_branches``  slice c's two branch registers and the gates   10 x 10 um at slice c's ``rst_n``
                     that drive its ``rst_n`` and nothing else      pin
 =================== ============================================== =================================
 
 Stage *k* of a link of *n* stages is held at (*k* + 1) / *n* of the way from
-the source's data pins to the far end, in the half of the spine that faces
-its slice and between the slice-side boxes. Each box is 12 um wide or wider
-where its registers need more room at a density of 0.5, and boxes that
-would overlap are joined. The regions are removed again right after global
-placement: the legalizer keeps every cell outside a group out of the group's
-region, so kept regions pushed the select gates and repair buffers between
-the switch's registers out of the spine's ends, by up to 265 um (run tp08).
+the source's data pins to the spine's end, in the half of the spine that
+faces its slice and between the slice-side boxes. Each box is 12 um wide or
+wider where its registers need more room at a density of 0.35, and boxes
+that would overlap are joined. The regions are removed again right after
+global placement: the legalizer keeps every cell outside a group out of the
+group's region, so kept regions pushed the select gates and repair buffers
+between the switch's registers out of the spine's ends, by up to 265 um (run
+tp08).
+
+The port logic (the last request stages, port arbiters and output buffers,
+the response FIFOs at the ports and the per-slice response merges) has no
+region. Held at the spine's ends, first in 60 um and then in 90 and 120 um,
+or in the columns beside them, its cells piled up against the region's edge
+next to the links and overflowed the horizontal tracks there (runs rt02 to
+rt05a). Left to the placer at a density of 0.4, it spreads over the spine's
+last 200 um at each end and meets timing (run rt05b).
 
 Pins
 ~~~~
@@ -157,16 +174,16 @@ buffer (they are marked don't-touch, so that repair leaves them alone).
 pins                                        edge                                    layers
 =========================================== ======================================= ================
 ``rop<N>_*``                                on slice N's pins, north or south       M5
-``l2p0_*`` to ``l2p3_*``, ``clk_out_west``  west, across the spine                  M4, M6
-``l2p4_*`` to ``l2p7_*``, ``clk_out_east``  east, across the spine                  M4, M6
+``l2p0_*`` to ``l2p3_*``, ``clk_out_west``  west, 320 um about the spine's middle   M4, M6
+``l2p4_*`` to ``l2p7_*``, ``clk_out_east``  east, 320 um about the spine's middle   M4, M6
 ``pll_ref_clk``, ``pll_ctrl_*``,            west, between the spine and the PLL     M4, M6
 ``rst_n``, ``ref_rst_n``, ``rst_out_n``,
 ``scan_*``
 ``clk_out_north``, ``clk_out_south``        middle channel, north and south          M5
 =========================================== ======================================= ================
 
-Each group of four L2 ports has 1,337 pins for 91 um of edge, which M4 and M6
-at one track apart hold with about 3,300 places. Signals route on M2 to M7,
+Each group of four L2 ports has 1,337 pins for 316 um of edge, which M4 and M6
+at one track apart hold with about 11,500 places. Signals route on M2 to M7,
 and cross the slices only on M7.
 
 Power grid

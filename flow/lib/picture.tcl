@@ -13,9 +13,9 @@ foreach macro $design(macros) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Draw cells, macros and pins over the M5 and M6 straps, without the rails and lower layers
+# Draw cells, macros and pins without the layers that the level hides
 set hidden {}
-foreach layer {M1 M2 M3 M4 V1 V2 V3 V4 V5} {
+foreach layer $picture(hidden) {
     lappend hidden -display_option [list Layers/$layer false]
 }
 save_image -resolution $::env(PICTURE_RESOLUTION) {*}$hidden $::env(PICTURE_PNG)

@@ -27,7 +27,8 @@ set macro_grid 0.192
 set column  [expr {ceil($floorplan(west_column) / $macro_grid) * $macro_grid}]
 set channel [snap [expr {$floorplan(channel) + 1e-6}] $macro_grid]
 set pitch   [expr {ceil($slice_width / $macro_grid - 1e-6) * $macro_grid + $channel}]
-set die_width  [expr {$column + 3 * $pitch + $slice_width + $floorplan(east_margin)}]
+set east_column [expr {ceil($floorplan(east_column) / $macro_grid) * $macro_grid}]
+set die_width  [expr {$column + 3 * $pitch + $slice_width + $east_column}]
 set die_width  [expr {ceil($die_width / $macro_grid) * $macro_grid}]
 set north_row  [expr {ceil(($slice_height + $floorplan(spine)) / $macro_grid) * $macro_grid}]
 set die_height [expr {$north_row + $slice_height}]
@@ -155,15 +156,16 @@ proc ports_of {patterns} {
     return $names
 }
 
-# L2 ports at the spine's ends, control and scan pins below the PLL, partner clocks on their edges
-set band_low  [expr {$spine_low + 2}]
-set band_high [expr {$spine_high - 2}]
+# L2 ports at the spine's ends, over the pin height in the columns, control and scan pins below the
+# PLL, partner clocks on their edges
+set band_low  [expr {($spine_low + $spine_high - $floorplan(pin_height)) / 2 + 2}]
+set band_high [expr {($spine_low + $spine_high + $floorplan(pin_height)) / 2 - 2}]
 set_io_pin_constraint -region [format "left:%.2f-%.2f" $band_low $band_high] \
     -pin_names [ports_of {l2p0_* l2p1_* l2p2_* l2p3_* clk_out_west}]
 set_io_pin_constraint -region [format "right:%.2f-%.2f" $band_low $band_high] \
     -pin_names [ports_of {l2p4_* l2p5_* l2p6_* l2p7_* clk_out_east}]
 set control_high [expr {$pll_y - $floorplan(pll_halo)}]
-set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$spine_high + 2}] $control_high] \
+set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$band_high + 4}] $control_high] \
     -pin_names [ports_of {pll_ref_clk pll_ctrl_* ref_rst_n rst_n rst_out_n scan_*}]
 set middle [expr {$column + 2 * $pitch - $channel / 2}]
 set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$middle - 2}] [expr {$middle + 2}]] \

@@ -15,34 +15,15 @@ set spine_low [um [[[$block findInst u_slice_4] getBBox] yMax]]
 set spine_high [um [[[$block findInst u_slice_0] getBBox] yMin]]
 
 # Region of a switch register or reset branch, by name, for the kinds that the settings hold in place
-# Everything that a port's arbiter reaches within the cycle belongs at its spine end: the last stage of
-# each request link, the port merges and FIFOs (port_outputs), the response FIFOs at the ports with the
-# completion launch (port_inputs) and the per-slice response merges (port_arbiters). The release
-# registers of slice c's reset branch (reset_branches) belong right at its rst_n pin. Each slice's
-# request FIFOs, its response merge and the last stage of its response links and completions belong
-# next to its switch pins (slice_fifos). The link stages between (link_stages) are spread evenly along
-# the spine, so that no stretch between two registers is longer than the switch's tables allow.
+# The release registers of slice c's reset branch (reset_branches) belong right at its rst_n pin. Each
+# slice's request FIFOs, its response merge and the last stage of its response links and completions
+# belong next to its switch pins (slice_fifos). The link stages between (link_stages) are spread evenly
+# along the spine, so that no stretch between two registers is longer than the switch's tables allow.
+# The port logic at the spine's ends is left to the placer: held in regions there, or in the columns,
+# it piled up against the regions' edges and overflowed the horizontal tracks (runs rt02 to rt05).
 proc region_of {name} {
     set index {\\?\[([0-9]+)\\?\]}
     set kinds $::place(regions)
-    if {"port_outputs" in $kinds} {
-        if {[regexp "^u_switch\\.u_(write|read)\\.egress$index\\." $name -> network port]} {
-            return [expr {$port < 4 ? "west_ports" : "east_ports"}]
-        }
-    }
-    if {"port_inputs" in $kinds} {
-        if {[regexp "^u_switch\\.u_response\\.ingress$index\\." $name -> port]} {
-            return [expr {$port < 4 ? "west_ports" : "east_ports"}]
-        }
-        if {[regexp "^u_switch\\.u_done\\.launch$index" $name -> bit]} {
-            return [expr {$bit < 32 ? "west_ports" : "east_ports"}]
-        }
-    }
-    if {"port_arbiters" in $kinds} {
-        if {[regexp "^u_switch\\.u_response\\.spine$index\\.lane$index\\.u_merge\\." $name -> side slice]} {
-            return [expr {$side == 0 ? "west_ports" : "east_ports"}]
-        }
-    }
     if {"reset_branches" in $kinds} {
         if {[regexp "^g_reset_branch$index\\." $name -> slice] && $slice < 8} {
             return branch_$slice
@@ -66,13 +47,14 @@ proc region_of {name} {
     return ""
 }
 
-# Region of a link stage: the far end's region for the last stage, else the stretch's own box
+# Region of a link stage: the slice's own region for the last response stage, none for the last
+# request stage, else the stretch's own box
 proc stage_region {network side slice stage} {
     set table [expr {$network in {write read} ? "request" : "response"}]
     set count [lindex $::switch_stages($table,$side) [expr {$slice % 4}]]
     if {$stage == $count - 1} {
         if {$table eq "request"} {
-            return [expr {"port_outputs" in $::place(regions) ? ($side == 0 ? "west_ports" : "east_ports") : ""}]
+            return ""
         }
         return [expr {"slice_fifos" in $::place(regions) ? "response_$slice" : ""}]
     }
@@ -82,12 +64,14 @@ proc stage_region {network side slice stage} {
     return [list stage $table $side $slice $stage $count]
 }
 
-# Make an inclusive region with its group
-proc make_region {name x0 y0 x1 y1} {
+# Make an inclusive region of one or more boxes with its group
+proc make_region {name args} {
     set region [odb::dbRegion_create $::block $name]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
-        [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]
+    foreach {x0 y0 x1 y1} $args {
+        odb::dbBox_create $region [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
+            [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]
+    }
     return [odb::dbGroup_create $region $name]
 }
 
@@ -97,15 +81,18 @@ set switch_stages(request,1)  {3 3 2 1}
 set switch_stages(response,0) {1 2 3 3}
 set switch_stages(response,1) {3 2 2 1}
 
-# Middle of a slice's request or response data pins
-proc pin_x {slice table} {
+# Middle and span of a slice's request or response data pins
+proc pin_span {slice table} {
     set bus [expr {$table eq "request" ? "sw_wr_data" : "sw_rsp_data"}]
-    set sum 0.0
+    set xs {}
     foreach bit {0 127} {
         set box [[[$::block findInst u_slice_$slice] findITerm "$bus\[$bit\]"] getBBox]
-        set sum [expr {$sum + [um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+        lappend xs [um [expr {([$box xMin] + [$box xMax]) / 2}]]
     }
-    expr {$sum / 2}
+    list [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}] [expr {abs([lindex $xs 0] - [lindex $xs 1])}]
+}
+proc pin_x {slice table} {
+    lindex [pin_span $slice $table] 0
 }
 
 # Hold the switch's register stages next to the pins they serve
@@ -115,8 +102,8 @@ set band $floorplan(slice_band)
 set low [expr {$spine_low + $floorplan(slice_halo)}]
 set high [expr {$spine_high - $floorplan(slice_halo)}]
 set middle [expr {($spine_low + $spine_high) / 2}]
+# Each slice-side box is as wide as the data pins it serves, and at least place(slice_box).
 if {"slice_fifos" in $place(regions)} {
-    set half [expr {$place(slice_box) / 2}]
     for {set slice 0} {$slice < 8} {incr slice} {
         if {$slice < 4} {
             set y0 [expr {$high - $band}]
@@ -125,10 +112,11 @@ if {"slice_fifos" in $place(regions)} {
             set y0 $low
             set y1 [expr {$low + $band}]
         }
-        set x [pin_x $slice request]
-        set groups(request_$slice) [make_region request_$slice [expr {$x - $half}] $y0 [expr {$x + $half}] $y1]
-        set x [pin_x $slice response]
-        set groups(response_$slice) [make_region response_$slice [expr {$x - $half}] $y0 [expr {$x + $half}] $y1]
+        foreach table {request response} {
+            lassign [pin_span $slice $table] x span
+            set half [expr {max($place(slice_box), $span) / 2}]
+            set groups(${table}_$slice) [make_region ${table}_$slice [expr {$x - $half}] $y0 [expr {$x + $half}] $y1]
+        }
     }
 }
 if {"reset_branches" in $place(regions)} {
@@ -146,12 +134,6 @@ if {"reset_branches" in $place(regions)} {
         }
     }
 }
-if {[llength $place(regions)]} {
-    set groups(west_ports) [make_region west_ports 0 $low $floorplan(port_band) $high]
-    set groups(east_ports) [make_region east_ports [expr {$die_width - $floorplan(port_band)}] $low \
-        $die_width $high]
-}
-
 # Sort every switch register into its region
 set members {}
 set stage_cells {}
@@ -169,8 +151,8 @@ foreach inst [$block getInsts] {
 # Stage k of n sits at (k + 1) / n of the way from the source's pins to the far end, in the half of
 # the spine that faces the slice, between the slice-side boxes. Boxes that would overlap are joined,
 # each sized for its registers at the stage density.
-set west_end [expr {$floorplan(port_band) / 2}]
-set east_end [expr {$die_width - $floorplan(port_band) / 2}]
+set west_end [um [[[$block findInst u_slice_0] getBBox] xMin]]
+set east_end [um [[[$block findInst u_slice_3] getBBox] xMax]]
 set boxes {}
 dict for {key cells} $stage_cells {
     lassign $key table side slice stage count
@@ -223,8 +205,8 @@ foreach half {north south} {
     foreach item $row {
         lassign $item x area cells
         set width [expr {max($place(stage_width), $area / $place(stage_density) / $stage_height)}]
-        set x0 [expr {max($floorplan(port_band), $x - $width / 2)}]
-        set x1 [expr {min($die_width - $floorplan(port_band), $x0 + $width)}]
+        set x0 [expr {max($west_end, $x - $width / 2)}]
+        set x1 [expr {min($east_end, $x0 + $width)}]
         if {$half eq "north"} {
             set y0 $middle
             set y1 [expr {$high - $band}]

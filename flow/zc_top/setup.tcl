@@ -51,13 +51,14 @@ set layout(slvt_cap)    0.28
 # Floorplan
 set floorplan(west_column)  45.0
 set floorplan(channel)      10.0
-set floorplan(east_margin)  10.0
-set floorplan(spine)        95.0
+set floorplan(east_column)  45.0
+set floorplan(spine)        150.0
 set floorplan(pll_offset)   5.0
 set floorplan(pll_halo)     5.0
 set floorplan(slice_halo)   1.0
-set floorplan(slice_band)   25.0
-set floorplan(port_band)    60.0
+set floorplan(slice_band)   35.0
+# The L2 pins spread over this height at each end, and their wires turn into the spine in the columns.
+set floorplan(pin_height)   320.0
 set floorplan(branch_box)   10.0
 set floorplan(tap_distance) 25
 set floorplan(layers)       M2-M7
@@ -65,6 +66,7 @@ set floorplan(pin_layer_h)  M4
 set floorplan(pin_layer_v)  M5
 
 # Power grid
+set grid(top_layer)   M9
 set grid(rail_width)  0.018
 set grid(m7_width)    0.544
 set grid(m7_spacing)  0.192
@@ -86,14 +88,14 @@ set grid(bump_pitch)    40.0
 set grid(bump_pad)      16.0
 
 # Global placement
-# Regions hold the switch's registers where its tables expect them: port-side FIFOs, arbiters and the
-# last request stages at the spine's ends (port_outputs, port_inputs, port_arbiters), slice-side FIFOs,
-# response merges and last response stages at the slices' pins (slice_fifos), the stages between spread
-# along the spine (link_stages), and the slices' reset branches at their rst_n pins (reset_branches).
-set place(density)       0.60
-set place(regions)       {port_outputs port_inputs port_arbiters slice_fifos link_stages reset_branches}
+# Regions hold the switch's registers where its tables expect them: slice-side FIFOs, response merges
+# and last response stages at the slices' pins (slice_fifos), the stages between spread along the spine
+# (link_stages), and the slices' reset branches at their rst_n pins (reset_branches). The spine is 15%
+# full, so a low density spreads the switch over it.
+set place(density)       0.40
+set place(regions)       {slice_fifos link_stages reset_branches}
 set place(stage_width)   12.0
-set place(stage_density) 0.5
+set place(stage_density) 0.35
 set place(slice_box)     36.0
 
 # Scan
@@ -125,3 +127,7 @@ set route(time_limit)   5400
 # its cell stays empty, as do the SRAMs inside the slices.
 set design(layouts)    [list [file join [file dirname $slice_views] final.gds]]
 set route(black_boxes) {zc_pll fakeram.*}
+
+# Picture
+# The picture shows cells, macros and pins, without wires or straps.
+set picture(hidden) {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8}
