@@ -17,6 +17,12 @@ place_route = FLOW_LEVEL=$(1) FLOW_BUILD=$(2) $(PNR) -no_init -threads $(PNR_THR
 SIM := poppy
 simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3)
 
+# Netlist simulation, four-state from X with the cells' specify blocks off:
+# $(call simulate_netlist,FILE_LIST,TOP,SEED,INCLUDE_DIRS,DEFINES)
+SIM_THREADS := 4
+simulate_netlist = $(SIM) sim -f $(1) --top $(2) --seed $(3) -nospecify --threads $(SIM_THREADS) \
+	--build-threads $(SIM_THREADS) $(addprefix +incdir+,$(4)) $(addprefix +define+,$(5))
+
 # Equivalence checker
 EQUIV         := eqcheck
 EQUIV_THREADS := 8
