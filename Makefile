@@ -4,7 +4,7 @@ include tools/tools.mk
 
 .PHONY: synth-slice floor-slice place-slice cts-slice route-slice eco-slice final-slice picture-slice check-slice timing-slice \
 	clock-slice early-slice eq-slice views-slice ci-slice \
-	bench model cases ci clean FORCE
+	bench model cases ci signoff ir-sum targets-slice clean FORCE
 
 # Slice
 SLICE_BUILD    ?= build/zc_slice
@@ -93,6 +93,10 @@ clock-slice: $(SLICE_BUILD)/final.odb
 	FLOW_LEVEL=zc_slice FLOW_BUILD=$(SLICE_BUILD) CHECK_DEF=$(SLICE_BUILD)/final.def CHECK_SPEF=$(SLICE_BUILD)/final.spef \
 		openroad -no_init -threads 8 -exit scripts/check_clock.tcl
 
+# Layout targets that sign-off does not measure, on the routed slice
+targets-slice: $(SLICE_BUILD)/final.odb
+	FLOW_LEVEL=zc_slice CHECK_DEF=$(SLICE_BUILD)/final.def openroad -no_init -exit scripts/check_targets.tcl
+
 # Constraints and taps before routing
 early-slice: $(SLICE_BUILD)/place.odb
 	signoff run signoff/zc_slice.toml -j 8 --out build/signoff-early/zc_slice --early $(SLICE_BUILD)/place.def
@@ -160,7 +164,16 @@ cases:
 ci:
 	scripts/ci.sh
 
+# Sign-off of both levels from their layouts, with the project's own checks
+signoff:
+	scripts/signoff.sh
+
+# IR drop of the two levels together, from their sign-off reports
+ir-sum:
+	python3 scripts/ir_sum.py build/signoff/zc_slice/report.json build/signoff/zc_top/report.json
+
 clean:
 	rm -rf $(SLICE_BUILD)
 
 include mk/zc_top.mk
+include mk/netlist.mk

@@ -53,7 +53,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         }
     }
     foreach {side slice} {north 1 south 5 west 0 east 3} {
-        set beside [list -clock scan_clk -reference_pin [get_pins u_slice_$slice/clk]]
+        # As in the functional mode, flat timing takes the slice's first clock buffer for its clock pin.
+        set slice_clock [get_pins u_slice_$slice/clk]
+        if {[get_property $slice_clock is_hierarchical]} {
+            set slice_clock [get_pins -of_objects [get_nets u_slice_$slice/clk] -filter "direction == input"]
+        }
+        set beside [list -clock scan_clk -reference_pin $slice_clock]
         set_output_delay {*}$beside -rise -max 9950 [get_ports clk_out_$side]
         set_output_delay {*}$beside -rise -min 50 [get_ports clk_out_$side]
         set_output_delay {*}$beside -fall -clock_fall -max 9950 -add_delay [get_ports clk_out_$side]

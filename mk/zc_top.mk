@@ -1,6 +1,6 @@
 # Top stages
 
-.PHONY: synth-top floor-top place-top cts-top route-top eco-top final-top picture-top picture-route-top early-top timing-top budgets-top ci-top
+.PHONY: synth-top floor-top place-top cts-top route-top eco-top final-top picture-top picture-route-top early-top timing-top budgets-top ci-top flat-top targets-top clock-outputs-top
 
 TOP_BUILD    ?= build/zc_top
 SLICE_VIEWS  ?= build/zc_slice/views
@@ -64,6 +64,20 @@ runs/zc_top_route.png: $(TOP_BUILD)/final.odb flow/lib/picture.tcl
 	FLOW_LEVEL=zc_top PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.4 \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/picture.tcl
 
+# Partner clock outputs of the routed top against the slice clock pins, one corner a session
+clock-outputs-top: $(TOP_BUILD)/final.odb
+	@failed=0; \
+	for corner in SS FF; do \
+		FLOW_LEVEL=zc_top FLOW_BUILD=$(TOP_BUILD) MEASURE_DEF=$(TOP_BUILD)/final.def \
+		MEASURE_SPEF=$(TOP_BUILD)/final.spef MEASURE_CORNER=$$corner \
+			openroad -no_init -exit scripts/measure_clock_outputs.tcl || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ]
+
+# Layout targets that sign-off does not measure, on the routed top
+targets-top: $(TOP_BUILD)/final.odb
+	FLOW_LEVEL=zc_top CHECK_DEF=$(TOP_BUILD)/final.def openroad -no_init -exit scripts/check_targets.tcl
+
 # Constraints before routing
 early-top: $(TOP_BUILD)/place.odb
 	signoff run signoff/zc_top.toml -j 8 --out build/signoff-early/zc_top --early $(TOP_BUILD)/place.def
@@ -82,6 +96,23 @@ ci-top:
 		$(MAKE) --no-print-directory $$target || exit 1; \
 	done; \
 	echo "ci: top checks passed in $$(( $$(date +%s) - start )) s"
+
+# Flat timing of the routed top over eight copies of the routed slice, each mode and corner in a
+# session of its own
+FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+flat-top: $(TOP_BUILD)/final.odb $(SLICE_BUILD)/final.odb
+	@mkdir -p $(TOP_BUILD)/flat
+	@failed=0; \
+	for run in $(FLAT_RUNS); do \
+		mode=$${run%_*}; corner=$${run#*_}; \
+		FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(TOP_BUILD)/flat/$$run.rpt \
+		FLAT_TOP_NETLIST=$(TOP_BUILD)/final.v FLAT_TOP_SPEF=$(TOP_BUILD)/final.spef \
+		FLAT_SLICE_NETLIST=$(SLICE_BUILD)/final.v FLAT_SLICE_SPEF=$(SLICE_BUILD)/final.spef \
+			$(call place_route,zc_top,$(TOP_BUILD),scripts/flat_timing.tcl) > $(TOP_BUILD)/flat/$$run.log 2>&1 \
+			|| failed=$$((failed + 1)); \
+		grep '^flat timing:' $(TOP_BUILD)/flat/$$run.log || { echo "flat timing: $$run left no result"; failed=$$((failed + 1)); }; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "flat timing: $$failed runs FAILED"; exit 1; }
 
 # Latest input arrivals at the slices' pins in the placed top, for the slice's port budgets
 budgets-top: $(TOP_BUILD)/place.odb
