@@ -137,7 +137,7 @@ eq-slice: $(SLICE_NETLIST) $(SLICE_BUILD)/place.odb
 	$(call slice_proof,place)
 
 # Slice checks for CI, one after another
-SLICE_CI := synth-slice place-slice check-slice timing-slice early-slice eq-slice final-slice clock-slice
+SLICE_CI := synth-slice place-slice check-slice timing-slice early-slice eq-slice final-slice clock-slice targets-slice
 ci-slice:
 	@start=$$(date +%s); \
 	for target in $(SLICE_CI); do \

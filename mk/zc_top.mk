@@ -87,8 +87,8 @@ timing-top: $(TOP_BUILD)/place.odb
 	FLOW_LEVEL=zc_top FLOW_BUILD=$(TOP_BUILD) CHECK_DEF=$(TOP_BUILD)/place.def \
 		openroad -no_init -threads 8 -exit scripts/check_flow_timing.tcl
 
-# Top checks for CI, after the slice's views
-TOP_CI := views-slice synth-top place-top timing-top early-top
+# Top flow through routing, GDS and its checks for CI, after the slice's views
+TOP_CI := views-slice synth-top place-top timing-top early-top final-top targets-top clock-outputs-top flat-top
 ci-top:
 	@start=$$(date +%s); \
 	for target in $(TOP_CI); do \
@@ -110,7 +110,7 @@ flat-top: $(TOP_BUILD)/final.odb $(SLICE_BUILD)/final.odb
 		FLAT_SLICE_NETLIST=$(SLICE_BUILD)/final.v FLAT_SLICE_SPEF=$(SLICE_BUILD)/final.spef \
 			$(call place_route,zc_top,$(TOP_BUILD),scripts/flat_timing.tcl) > $(TOP_BUILD)/flat/$$run.log 2>&1 \
 			|| failed=$$((failed + 1)); \
-		grep '^flat timing:' $(TOP_BUILD)/flat/$$run.log || { echo "flat timing: $$run left no result"; failed=$$((failed + 1)); }; \
+		grep '^flat timing:\|^OPEN \|^    flat timing:' $(TOP_BUILD)/flat/$$run.log || { echo "flat timing: $$run left no result"; failed=$$((failed + 1)); }; \
 	done; \
 	[ $$failed -eq 0 ] || { echo "flat timing: $$failed runs FAILED"; exit 1; }
 

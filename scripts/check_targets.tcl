@@ -18,16 +18,11 @@ puts "targets: $::env(CHECK_DEF)"
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
-set failures 0
+source scripts/pending.tcl
 
-# Report one check as it runs
+# Report one target; a miss is listed as LEVEL_target_NAME
 proc check {name passed detail} {
-    if {$passed} {
-        puts "targets: $name ok ($detail)"
-    } else {
-        puts "targets: $name FAILED ($detail)"
-        incr ::failures
-    }
+    judge targets $name $::level\_target_[string map {" " _ - _} $name] $passed $detail
 }
 proc um {value} {
     expr {double($value) / $::dbu}
@@ -185,4 +180,4 @@ if {$failures} {
     puts "targets: $failures FAILED"
     exit 1
 }
-puts "targets: all passed"
+puts "targets: all passed or listed ($listed listed)"

@@ -21,4 +21,7 @@ step slice-flow make ci-slice
 # Top flow at full size and its checks
 step top-flow make ci-top
 
+# Scan flush and four-state reset of both levels' routed netlists, and the flush of damaged slices
+step netlist make scan-slice scan-bad xreset-slice scan-top xreset-top
+
 summary

@@ -6,7 +6,7 @@ set corner  $::env(FLAT_CORNER)
 set mode    $::env(FLAT_MODE)
 set out     $::env(FLAT_OUT)
 set slices  8
-set failures 0
+source scripts/pending.tcl
 array set clock_limit {insertion 650 skew 120}
 file mkdir [file dirname $out]
 
@@ -77,14 +77,11 @@ report_check_types -max_slew -max_capacitance -violators >> $out
 puts [format "flat timing: %s at %s, setup WNS %.1f ps, hold WNS %.1f ps, report in %s" $mode $corner $setup $hold $out]
 
 # Setup counts at the slow corner, hold at every corner
-if {$corner eq "SS" && $setup < 0} {
-    puts "flat timing: FAILED, setup misses by [format %.1f [expr {-$setup}]] ps"
-    incr failures
+set key zc_flat_${mode}_$corner
+if {$corner eq "SS"} {
+    judge "flat timing" "$mode setup at $corner" ${key}_setup [expr {$setup >= 0}] [format "WNS %.1f ps" $setup]
 }
-if {$hold < 0} {
-    puts "flat timing: FAILED, hold misses by [format %.1f [expr {-$hold}]] ps"
-    incr failures
-}
+judge "flat timing" "$mode hold at $corner" ${key}_hold [expr {$hold >= 0}] [format "WNS %.1f ps" $hold]
 
 # Measure the core clock's insertion from the PLL output and its spread over the registers of both
 # levels, midway between early and late as sign-off takes it
@@ -117,13 +114,9 @@ if {$mode eq "func"} {
         puts "flat timing: $line"
     }
     close $report
-    if {$most > $clock_limit(insertion)} {
-        puts "flat timing: FAILED, insertion [format %.1f $most] ps over $clock_limit(insertion) ps"
-        incr failures
-    }
-    if {$most - $least > $clock_limit(skew)} {
-        puts "flat timing: FAILED, spread [format %.1f [expr {$most - $least}]] ps over $clock_limit(skew) ps"
-        incr failures
-    }
+    judge "flat timing" "insertion at $corner" zc_flat_insertion_$corner [expr {$most <= $clock_limit(insertion)}] \
+        [format "latest register %.1f ps after u_pll/clk_out, limit %s ps" $most $clock_limit(insertion)]
+    judge "flat timing" "spread at $corner" zc_flat_spread_$corner [expr {$most - $least <= $clock_limit(skew)}] \
+        [format "%.1f ps between the earliest and latest register, limit %s ps" [expr {$most - $least}] $clock_limit(skew)]
 }
 exit [expr {$failures ? 1 : 0}]

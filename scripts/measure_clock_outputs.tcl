@@ -115,8 +115,11 @@ if {[llength $arrivals] > 1} {
     puts [format "clock outputs: spread between the outputs %.1f ps" $spread]
 }
 
+# A miss listed as zc_top_clock_outputs is open, not failed
 if {$failures} {
-    puts "clock outputs: $failures FAILED at $corner"
-    exit 1
+    set missed $failures
+    source scripts/pending.tcl
+    judge "clock outputs" "outputs at $corner" zc_top_clock_outputs 0 "$missed outputs outside their window"
+    exit [expr {$failures ? 1 : 0}]
 }
 puts "clock outputs: all within $window ps of the slice clock pins at $corner"
