@@ -43,3 +43,5 @@ rt03,zc_top,global route probe: spine 130 um and port regions 90 um into the spi
 rt04,zc_top,global route probe: spine 150 um and port regions 120 um into the spine at density 0.4,-4.6,-23.8,,69158,,,,,a0062cf+
 rt05a,zc_top,global route probe: port regions in the columns alone,6.8,0,,43057,,,,,a0062cf+
 rt05b,zc_top,global route probe: no port regions,17.5,0,0.4,0,,,,,a0062cf+
+rt06,zc_top,routed and extracted top with the ct02 tree,-70.2,-4517,-87.9,0,0,,,67,060dfa0
+rt07,zc_top,routed top with plain clock gates and the register root padded to the slices,-97.4,-18773,-45.3,0,0,158073,,67,060dfa0+

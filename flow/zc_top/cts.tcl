@@ -254,8 +254,10 @@ set references {north 1 south 5 west 0 east 3}
 
 # Pad the branches with buffers ahead of their last buffer until each meets its aim. The slice pins
 # aim one slice insertion ahead of the registers' mean, or later where a slice column or a partner
-# output cannot come earlier, and each partner output a little ahead of its slice pin. A BUFx4 pad
-# adds about 18 ps at SS.
+# output cannot come earlier, and each partner output a little ahead of its slice pin. Where the slice
+# pins come later than that, the register root is padded too, so that the top's registers meet the
+# slices' own and the ports' hold and the skew across both levels hold. A BUFx4 pad adds about 18 ps
+# at SS.
 set step 18.0
 for {set round 0} {$round < $clock(pad_rounds)} {incr round} {
     estimate_parasitics -placement
@@ -274,6 +276,8 @@ for {set round 0} {$round < $clock(pad_rounds)} {incr round} {
     foreach column {0 1 2 3} {
         dict set aims slice_$column $slice_aim
     }
+    dict set aims registers [expr {$slice_aim + $clock(slice_insertion)}]
+    dict set arrivals registers $mean
     foreach {side slice} $references {
         dict set aims partner_$side [expr {[rise_arrival [get_pins u_slice_$slice/clk]] - $clock(partner_lead)}]
     }
@@ -283,10 +287,17 @@ for {set round 0} {$round < $clock(pad_rounds)} {incr round} {
         set short [expr {$aim - [dict get $arrivals $name]}]
         set count [expr {$short > $clock(pad_tolerance) ? max(1, int($short / $step)) : 0}]
         puts [format "cts:   %-15s at %6.1f ps, aim %6.1f ps, %d pads" $name [dict get $arrivals $name] $aim $count]
-        set last [dict get $last_buffers $name]
+        set last [expr {$name eq "registers" ? $root : [dict get $last_buffers $name]}]
         set point [centre [$last getBBox]]
+        # The register root stays don't-touch for the tree builder, except while its pads go in
+        if {$name eq "registers" && $count} {
+            unset_dont_touch [get_cells [$root getName]]
+        }
         for {set pad 0} {$pad < $count} {incr pad} {
             buffer_loads [list [$last getName]/A] $clock(pad_buffer) $point [$last getName]_pad
+        }
+        if {$name eq "registers" && $count} {
+            set_dont_touch [get_cells [$root getName]]
         }
         incr added $count
     }

@@ -44,7 +44,9 @@ set synth(dont_use) {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DFF*_R DFF*_SL DHL* DLL* 
 # RVT, and stays under its cap.
 set layout(vts)         {LVT RVT SLVT}
 set layout(sdc)         constraints/zc_top.func.sdc
-set layout(dont_use)    {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DFF*_R DFF*_SL SDF*_R SDF*_SL DHL* DLL* HB*}
+# The DC clock gates ask about 107 ps of enable setup at SS against 58 ps for the plain ones, and the
+# L2 inputs reach the port FIFOs' gates late in the cycle.
+set layout(dont_use)    {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DFF*_R DFF*_SL SDF*_R SDF*_SL DHL* DLL* HB* ICGx*DC_*}
 set layout(slvt_barred) {*_SL}
 set layout(slvt_cap)    0.28
 
@@ -129,5 +131,5 @@ set design(layouts)    [list [file join [file dirname $slice_views] final.gds]]
 set route(black_boxes) {zc_pll fakeram.*}
 
 # Picture
-# The picture shows cells, macros and pins, without wires or straps.
-set picture(hidden) {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8}
+# The picture shows cells, pins and wires on M1 to M6, without the M7 to M9 straps that cover the die.
+set picture(hidden) {M7 M8 M9 V6 V7 V8}
