@@ -86,7 +86,16 @@ proc def_segments {file} {
         }
         if {[regexp {(?:ROUTED|NEW)\s+(\S+)(.*)$} $line -> layer rest]} {
             set previous {}
-            foreach {- x y} [regexp -all -inline {\(\s*(\S+)\s+(\S+)[^)]*\)} $rest] {
+            foreach {- rect values} [regexp -all -inline {(RECT\s*)?\(([^)]*)\)} $rest] {
+                lassign $values x y
+                if {$rect ne ""} {
+                    # A patch is given as a box relative to the last point
+                    lassign $previous px py
+                    lassign $values dx0 dy0 dx1 dy1
+                    lappend segments [list $layer [expr {$px + $dx0}] [expr {$py + $dy0}] \
+                        [expr {$px + $dx1}] [expr {$py + $dy1}]]
+                    continue
+                }
                 if {[llength $previous]} {
                     lassign $previous px py
                     if {$x eq "*"} { set x $px }
@@ -161,7 +170,18 @@ if {$level eq "zc_top"} {
     check "PLL keep-out" [expr {![llength $near]}] \
         "[llength $near] cells within $floorplan(pll_halo) um of u_pll: [lrange $near 0 4]"
 
+    # Wires that only reach into the PLL's own pins are its pin access, not routing over it
+    set margin [expr {round(0.1 * $dbu)}]
+    set pin_boxes {}
+    foreach iterm [[$block findInst u_pll] getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            set box [$iterm getBBox]
+            lappend pin_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        }
+    }
     set low_wires 0
+    set pin_access 0
     set limit [level_of M7]
     foreach segment $segments {
         lassign $segment name x0 y0 x1 y1
@@ -169,11 +189,28 @@ if {$level eq "zc_top"} {
         if {$layer eq "NULL" || [$layer getType] ne "ROUTING" || [$layer getRoutingLevel] >= $limit} {
             continue
         }
-        if {$x1 > [$pll xMin] && $x0 < [$pll xMax] && $y1 > [$pll yMin] && $y0 < [$pll yMax]} {
+        if {$x1 < [$pll xMin] || $x0 > [$pll xMax] || $y1 < [$pll yMin] || $y0 > [$pll yMax]} {
+            continue
+        }
+        set over [list [expr {max($x0, [$pll xMin])}] [expr {max($y0, [$pll yMin])}] \
+            [expr {min($x1, [$pll xMax])}] [expr {min($y1, [$pll yMax])}]]
+        set inside_pin 0
+        foreach pin $pin_boxes {
+            lassign $pin px0 py0 px1 py1
+            lassign $over ox0 oy0 ox1 oy1
+            if {$ox0 >= $px0 && $oy0 >= $py0 && $ox1 <= $px1 && $oy1 <= $py1} {
+                set inside_pin 1
+                break
+            }
+        }
+        if {$inside_pin} {
+            incr pin_access
+        } else {
             incr low_wires
         }
     }
-    check "routing over the PLL" [expr {!$low_wires}] "$low_wires wire segments below M7 over u_pll"
+    check "routing over the PLL" [expr {!$low_wires}] \
+        "$low_wires wire segments below M7 over u_pll, $pin_access more within its own pins"
 }
 
 if {$failures} {

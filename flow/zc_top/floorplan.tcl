@@ -25,8 +25,8 @@ set pll_height   [um [$pll_master getHeight]]
 # Macro origins stay on 0.192 um, the common grid of the M5 and M7 tracks.
 set macro_grid 0.192
 set column  [expr {ceil($floorplan(west_column) / $macro_grid) * $macro_grid}]
-set channel [snap [expr {$floorplan(channel) + 1e-6}] $macro_grid]
-set pitch   [expr {ceil($slice_width / $macro_grid - 1e-6) * $macro_grid + $channel}]
+# The slice pitch is the widest on the grid that keeps each channel within floorplan(channel).
+set pitch   [snap [expr {$slice_width + $floorplan(channel) + 1e-6}] $macro_grid]
 set east_column [expr {ceil($floorplan(east_column) / $macro_grid) * $macro_grid}]
 set die_width  [expr {$column + 3 * $pitch + $slice_width + $east_column}]
 set die_width  [expr {ceil($die_width / $macro_grid) * $macro_grid}]
@@ -167,7 +167,7 @@ set_io_pin_constraint -region [format "right:%.2f-%.2f" $band_low $band_high] \
 set control_high [expr {$pll_y - $floorplan(pll_halo)}]
 set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$band_high + 4}] $control_high] \
     -pin_names [ports_of {pll_ref_clk pll_ctrl_* ref_rst_n rst_n rst_out_n scan_*}]
-set middle [expr {$column + 2 * $pitch - $channel / 2}]
+set middle [expr {$column + 2 * $pitch - ($pitch - $slice_width) / 2}]
 set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$middle - 2}] [expr {$middle + 2}]] \
     -pin_names clk_out_north
 set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$middle - 2}] [expr {$middle + 2}]] \
