@@ -83,40 +83,21 @@ if {$corner eq "SS"} {
 }
 judge "flat timing" "$mode hold at $corner" ${key}_hold [expr {$hold >= 0}] [format "WNS %.1f ps" $hold]
 
-# Measure the core clock's insertion from the PLL output and its spread over the registers of both
-# levels, midway between early and late as sign-off takes it
+# Measure the core clock's insertion from the PLL output over the registers and memories of both
+# levels, the earliest early arrival against the latest late one, as the timer reports it
 if {$mode eq "func"} {
-    lassign [::clock_arrival::measure core_clk] name pins means
-    if {![dict size $pins]} {
-        puts "flat timing: FAILED, core_clk reaches no register"
+    with_output_to_variable text {report_clock_latency -clock core_clk -digits 1}
+    if {![regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency\n} $text -> least most]} {
+        puts "flat timing: FAILED, no latency of core_clk in the report"
         exit 1
     }
-    set groups {top {} slice {}}
-    dict for {pin corners} $pins {
-        set latency [expr {1e12 * [lindex [dict values $corners] 0]}]
-        dict lappend groups [expr {[string match u_slice_* $pin] ? "slice" : "top"}] $latency
-        dict lappend groups all $latency
-    }
     set report [open $out a]
-    foreach group {top slice all} {
-        set values [dict get $groups $group]
-        if {![llength $values]} {
-            puts "flat timing: FAILED, no $group registers on core_clk"
-            incr failures
-            continue
-        }
-        set least [tcl::mathfunc::min {*}$values]
-        set most [tcl::mathfunc::max {*}$values]
-        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-        set line [format "core_clk insertion from u_pll/clk_out, %s registers (%d): min %.1f, max %.1f, mean %.1f, spread %.1f ps" \
-            $group [llength $values] $least $most $mean [expr {$most - $least}]]
-        puts $report $line
-        puts "flat timing: $line"
-    }
+    puts $report $text
     close $report
+    puts [format "flat timing: core_clk insertion from u_pll/clk_out at %s, %.1f to %.1f ps" $corner $least $most]
     judge "flat timing" "insertion at $corner" zc_flat_insertion_$corner [expr {$most <= $clock_limit(insertion)}] \
-        [format "latest register %.1f ps after u_pll/clk_out, limit %s ps" $most $clock_limit(insertion)]
+        [format "latest sink %.1f ps after u_pll/clk_out, limit %s ps" $most $clock_limit(insertion)]
     judge "flat timing" "spread at $corner" zc_flat_spread_$corner [expr {$most - $least <= $clock_limit(skew)}] \
-        [format "%.1f ps between the earliest and latest register, limit %s ps" [expr {$most - $least}] $clock_limit(skew)]
+        [format "%.1f ps between the earliest and latest sink, limit %s ps" [expr {$most - $least}] $clock_limit(skew)]
 }
 exit [expr {$failures ? 1 : 0}]
