@@ -44,9 +44,9 @@ sdc = ["constraints/zc_top.shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_slice_*/scan_in[0]"]
 stage = "layout"
-reason = "the top's flops become scan flops after the floorplan and are stitched ahead of the slices' chains after global placement"
+reason = "the top's flops become scan flops after the floorplan and are stitched ahead of the slices' chains after global placement, so each slice's first scan input is rewired from its port to the last top flop of its chain"
 
 # Port budgets beside the specification's
 [[timing.port]]
@@ -100,23 +100,11 @@ to = ["u_ref_reset_sync.u_sync.meta*"]
 reason = "reaches only the first stage of u_ref_reset_sync on ref_clk, and both its edges pass the synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["ref_rst_n"]
-modes = ["shift"]
-reason = "drives the reference-domain reset straight from the pin, which the tester holds while it shifts"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_pll/lock"]
 modes = ["func"]
 to = ["u_pll_ctrl.u_lock_sync.meta*", "u_core_reset_sync.u_sync.meta*"]
 reason = "the PLL's lock, synchronized on ref_clk for status bit 0, and joined with rst_n in the core reset request that u_core_reset_sync synchronizes on core_clk"
-
-[[crossing]]
-scheme = "other"
-from = ["u_pll/lock"]
-modes = ["shift"]
-reason = "reaches the lock synchronizer and, through the synchronizer's scan bypass, the first register of each core reset branch, all of which shift on scan_clk in this mode"
 
 # Clock domain crossings
 [[crossing]]
