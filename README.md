@@ -8,41 +8,56 @@ ASAP7 at 1.41 GHz (709 ps) as one hardened slice, `zc_slice`, placed eight
 times, and a top, `zc_top`, with the sector switch, the configuration
 registers, PLL control and the clocking team's PLL.
 
-![Routed slice](runs/zc_slice_route.png)
+![Routed top: eight slices, the spine with the switch, the PLL in the northwest corner](runs/zc_top_route.png)
 
-The design is **not signed off**. The slice is routed to GDS and passes
-every sign-off check that has run on it but the IR drop; the top is
-synthesized and placed at full size and meets setup there. The top's clock
-tree, routing, GDS and full sign-off have not run yet. Open items stand in
-`signoff/pending` with their figures.
+The design is **not signed off**. Both levels are routed to GDS with no
+router violations. The slice's sign-off run passed every check but
+`record`, which wants a row in `runs/signoff.csv` that only a recording run
+writes. The top's sign-off run fails, at least in setup timing at the L2
+ports' clock gates and in the checks listed below, and flat timing across
+both levels misses setup by 23.9 ps and the clock insertion and spread
+targets. Open items stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, slice setup, routed and extracted (SS, 5% OCV, 25 ps) | 709 ps, WNS >= 0 | WNS +0.8 ps in the flow, +5.6 ps in sign-off; hold +3.0 ps | r03, 5274cc6 |
-| core clock, top setup at placement (ideal clocks) | 709 ps, WNS >= 0 | WNS +6.9 ps, TNS 0 | tp12, 3c3245f |
-| slice sign-off, routed | SIGNOFF PASS | every check run passed but `ir` (0.633% against 0.6%); function checks not run on that layout | r03 |
-| slice clock insertion, pin to register | <= 200 ps | 184 to 232 ps, mean 204 ps (open) | r03 |
-| slice cells at first synthesis (LANES = 32) | 35,000 planned, 70,000 limit | 85,419 | s04, 8db8b3a |
-| top cells of its own | 38,000 planned, 76,000 limit | 71,591 | tp11, 5099251 |
+| slice setup and hold, routed, sign-off (SS, 5% OCV, 25 ps) | WNS >= 0 | setup +19.6 ps, hold +7.9 ps (FF) | r04 sign-off, a0062cf |
+| slice sign-off, routed | SIGNOFF PASS | 28 checks passed, `record` failed (no recorded row yet) | r04 sign-off, a0062cf |
+| slice IR drop | 0.6% of the 2% | 0.409% VDD, 0.327% VSS | r04 |
+| slice clock insertion, pin to register | <= 200 ps | 228 ps mean arrival in sign-off (open) | r04 |
+| slice utilization, outline | 66%, near-square | 67.8% routed, 192.6 x 192.5 um die | r04 |
+| top routing | no overflow, no violations | 0 router violations, no gcell edge without free tracks | rt07, 060dfa0+ |
+| top setup after routing (SS) | WNS >= 0 | -97.4 ps, TNS -18.8 ns, at the L2 ports' clock gate enables (open) | rt07 |
+| flat timing, functional, between registers | WNS >= 0 | setup -23.9 ps at SS; hold +7.5 ps at SS, +3.7 ps at FF | rt07 |
+| flat timing, shift, between registers | WNS >= 0 | hold -606.7 ps at SS, -456.6 ps at FF, reference-domain data into switch flops (open) | rt07 |
+| core clock insertion and spread over both levels | <= 650 ps, <= 120 ps | 618.6 to 797.8 ps at SS, early to late (open) | rt07 |
+| top channels, PLL keep-out, routing over the PLL, layers, SLVT | plan | channels 9.942 um, no cell within 5 um, no wire below M7 over the PLL but its own pins, M7 and M9 tops, SLVT 19.7% | `make targets-top` on 8a00bf0 |
+| IR drop of both levels together | <= 2% | slice 0.409%; the top's figure comes from its sign-off run | r04 |
+| scan flush and four-state reset, routed netlists | pass | slice and top pass; damaged slices fail as required | rt07, `make scan-* xreset-*` |
+| top cells of its own (synthesis) | 38,000 planned, 76,000 limit | 71,591 | tp11, 5099251 |
+| slice cells at first synthesis (LANES = 32) | 35,000 planned, 70,000 limit | 84,771 | r04 sign-off |
 | encode, two-plane tiles (slice, top) | <= 6.0 cycles a tile | 6.0 (672 / 112), 6.0 (192 / 32) | bench `test=workload` |
 | decode (slice, top) | <= 6.0 cycles a tile | 6.0 (672 / 112), 6.0 (192 / 32) | bench `test=workload` |
 | fill latency, last sector in to first beat out | <= 8 cycles | 7 | slice bench `test=workload` |
 | sector latency, slice pin to L2 port | <= 5 cycles | 5 | top bench `test=workload` |
-| mutants caught (slice, top) | sign-off's bars | slice 27 of 30 (pass), top 27 of 30 (pass) | CI steps `slice-mutants`, `top-mutants` |
-| slice utilization | 66% | 65.05% placed, 67.4% routed | p05, r03 |
-| slice outline | near-square | 188.7 x 188.5 um | p05 |
-| SLVT share (slice) | <= 28% | 0.3% at placement | p05 |
-| top insertion and skew across levels, IR drop of both levels, top DRC and LVS | plan budgets | not run yet | |
+| coverage (slice, top) | 90% lines and branches | 100% and 100%; 99.9% and 99.8% | CI steps `*-function` |
+| mutants caught (slice, top) | sign-off's bars | slice 27 of 30 and 20 of 20, top 27 of 30 and 17 of 20 | CI steps `*-mutants` |
 
 Figures name the run in `runs/runs.csv` that made them. Bench figures come
 from sign-off's bench check at the commit that last changed this table.
 
+## RTL freeze
+
+The RTL is frozen at commit 3c3245f, the last that changed `rtl/`. A later
+change to the RTL needs a reason from a sign-off report, a review finding or
+a failing test, named in its commit message.
+
 ## Using the repository
 
 You need these installed tools: `signoff` (the sign-off command, which
-judges every level), OpenROAD, Verilator, Python 3 and the synthesis,
+judges every level; only its verdict SIGNOFF PASS counts as signed off),
+KLayout, OpenROAD, Verilator, Python 3 and the synthesis,
 place-and-route, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), which also gives their versions and
 the step that each runs. Make `build/` a link to a folder outside the
@@ -50,14 +65,23 @@ checkout if you like; every result is rebuilt from committed files.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutant checks at both levels, the slice flow through detailed routing and GDS, the top flow through placement, their checks, early sign-off, equivalence |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks at both levels, the slice flow through routing and GDS and the top flow through routing, ECO and GDS with their checks, early sign-off, equivalence, flat timing and the netlist simulations |
+| `make signoff` | both levels rebuilt, `signoff run` on the slice and then the top, and the project's own checks: flat timing, scan flush, four-state reset, layout targets, clock checks and the IR sum |
 | `make bench` | both testbenches (`tb/README.rst`) |
 | `make model` | the two Murphi models of the slice's ordering (outside CI) |
 | `make ci-slice`, `make ci-top` | one level's flow and checks |
-| `make cts-slice`, `make route-slice`, `make final-slice` | the slice's clock tree, its global and detailed routing, and its final database, netlist, parasitics and GDS |
-| `make clock-slice` | the routed slice's clock insertion and spread against the 200 ps budget |
-| `make views-slice` | the routed slice's LEF and its SS, TT and FF timing models |
+| `make final-slice`, `make final-top` | a level's routed database, netlist, parasitics and GDS |
+| `make views-slice` | the routed slice's LEF and its SS, TT and FF timing models, one corner a session |
+| `make flat-top` | flat timing of the routed top over eight routed slices at SS and FF in both modes, with the clock's insertion and spread |
+| `make scan-slice`, `make scan-top`, `make scan-bad` | scan shift flush of the routed netlists, and of two damaged slices that must fail |
+| `make xreset-slice`, `make xreset-top` | four-state reset of the routed netlists |
+| `make targets-slice`, `make targets-top` | layout targets that sign-off does not measure |
+| `make clock-slice`, `make clock-outputs-top` | the slice's clock insertion, and the partner clock outputs against the slice clock pins |
+| `make ir-sum` | the IR drop of both levels together, from their sign-off reports |
 | `make budgets-top` | the latest arrival at every slice input pin in the placed top, against which the slice's port budgets are set |
+
+A check of the project's own that misses prints `OPEN KEY` and passes when
+KEY stands in `signoff/pending`, and fails otherwise.
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`.
 
