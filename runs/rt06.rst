@@ -53,3 +53,13 @@ In rt07 the scan flush of the top's eight chains (29,068 flops each, through
 the slices' chains) and the four-state reset of all 55 control outputs
 passed on the routed netlists (``make scan-top``, 680 s, and ``make
 xreset-top``, 27 s).
+
+rt08 (commit 8a00bf0) is rt07 with the slice pitch narrowed so that every
+channel is 9.942 um. Its placement came out differently: the flow's own
+timer reads -118.8 ps of setup and -55.3 ps of hold after the final stage,
+again at the L2 ports' clock gates, while flat timing between registers
+meets setup (+9.9 ps at SS) and hold (+15.7 ps at SS, +3.6 ps at FF) in the
+functional mode. The shift-mode hold misses (-587.6 ps at SS, -444.2 ps at
+FF) and the clock's spread (170.1 ps at SS, 122.1 ps at FF, earliest early
+to latest late sink) remain. ``make targets-top`` passed every layout target
+on it.

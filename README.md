@@ -15,8 +15,8 @@ router violations. The slice's sign-off run passed every check but
 `record`, which wants a row in `runs/signoff.csv` that only a recording run
 writes. The top's sign-off run fails, at least in setup timing at the L2
 ports' clock gates and in the checks listed below, and flat timing across
-both levels misses setup by 23.9 ps and the clock insertion and spread
-targets. Open items stand in `signoff/pending` with their figures.
+both levels meets setup and hold in the functional mode but misses hold in
+the shift mode and the clock insertion and spread targets. Open items stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
@@ -28,10 +28,10 @@ targets. Open items stand in `signoff/pending` with their figures.
 | slice clock insertion, pin to register | <= 200 ps | 228 ps mean arrival in sign-off (open) | r04 |
 | slice utilization, outline | 66%, near-square | 67.8% routed, 192.6 x 192.5 um die | r04 |
 | top routing | no overflow, no violations | 0 router violations, no gcell edge without free tracks | rt07, 060dfa0+ |
-| top setup after routing (SS) | WNS >= 0 | -97.4 ps, TNS -18.8 ns, at the L2 ports' clock gate enables (open) | rt07 |
-| flat timing, functional, between registers | WNS >= 0 | setup -23.9 ps at SS; hold +7.5 ps at SS, +3.7 ps at FF | rt07 |
-| flat timing, shift, between registers | WNS >= 0 | hold -606.7 ps at SS, -456.6 ps at FF, reference-domain data into switch flops (open) | rt07 |
-| core clock insertion and spread over both levels | <= 650 ps, <= 120 ps | 618.6 to 797.8 ps at SS, early to late (open) | rt07 |
+| top setup after routing (SS), the flow's own timer | WNS >= 0 | -118.8 ps, TNS -35.5 ns, at the L2 ports' clock gate enables (-97.4 ps in rt07) | `make final-top` on 8a00bf0 |
+| flat timing, functional, between registers | WNS >= 0 | setup +9.9 ps at SS; hold +15.7 ps at SS, +3.6 ps at FF | `make flat-top` on 8a00bf0 |
+| flat timing, shift, between registers | WNS >= 0 | hold -587.6 ps at SS, -444.2 ps at FF, reference-domain data into switch flops (open) | `make flat-top` on 8a00bf0 |
+| core clock insertion and spread over both levels | <= 650 ps, <= 120 ps | 635.0 to 805.1 ps at SS, 442.8 to 564.9 ps at FF, early to late (open) | `make flat-top` on 8a00bf0 |
 | top channels, PLL keep-out, routing over the PLL, layers, SLVT | plan | channels 9.942 um, no cell within 5 um, no wire below M7 over the PLL but its own pins, M7 and M9 tops, SLVT 19.7% | `make targets-top` on 8a00bf0 |
 | IR drop of both levels together | <= 2% | slice 0.409%; the top's figure comes from its sign-off run | r04 |
 | scan flush and four-state reset, routed netlists | pass | slice and top pass; damaged slices fail as required | rt07, `make scan-* xreset-*` |
