@@ -90,8 +90,8 @@ estimated from the placement::
 It prints each output's arrival, its offset from the mean arrival at the
 slice clock pins, its lead over the mean arrival at the registers and the
 slack of its window. It fails when an output is more than 50 ps from the
-slice pins or outside its window. The top has no clock tree yet, so the
-script has not run on the top.
+slice pins or outside its window. ``make clock-outputs-top`` runs it on the
+routed top at SS and FF (runs rt07 and rt08).
 
 Resets
 ------

@@ -465,14 +465,10 @@ detailed routing. The GDS merges the cells' layouts and the slice's own GDS,
 PLL has only an abstract, so its cell stays empty, as do the SRAMs inside
 the slices.
 
-The top does not route yet. Global routing of run rt01 ended with 334,340
-tracks of overflow on the gcell edges, and it ends with 382,832 on the
-placed database before the tree, so the cause lies in the placement. The
-tightest places lie at the spine's east end, along the spine-side edges of
-slices 3 and 7, at up to five to eight times what detailed routing can fill,
-and 5% of the die is over its capacity. The horizontal layers carry the load
-(M2 55%, M4 62%, M6 65% of their tracks), the vertical ones little. The
-global routing stage stops there, so detailed routing, the ECO, the final
-stage and the GDS have not run on the top. The GDS merge was tried on the clock tree's
-DEF and wrote the slice and cell layouts with ``zc_pll`` and the SRAMs as
-the only empty cells.
+With the spine of runs rt05b to rt08 the top routes. Global routing leaves
+some 11,000 tracks over the adjusted capacity, all on gcell edges that
+still have free tracks, and detailed routing ends with no violations in
+about 100 s on 8 threads. The ECO stage, extraction and the GDS merge
+follow; the GDS has ``zc_pll`` and the SRAMs as its only empty cells. The
+setup misses that remain after routing lie at the L2 ports' clock gates
+(runs rt06 to rt08).
