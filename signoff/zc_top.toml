@@ -44,9 +44,9 @@ sdc = ["constraints/zc_top.shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice_*/scan_in[0]"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's flops become scan flops after the floorplan and are stitched ahead of the slices' chains after global placement, so each slice's first scan input is rewired from its port to the last top flop of its chain"
+reason = "the top's flops become scan flops after the floorplan and are stitched ahead of the slices' chains after global placement"
 
 # Port budgets beside the specification's
 [[timing.port]]
