@@ -12,28 +12,32 @@ registers, PLL control and the clocking team's PLL.
 
 The design is **not signed off**. Both levels are routed to GDS with no
 router violations. The slice's sign-off run passed every check but
-`record`, which wants a row in `runs/signoff.csv` that only a recording run
-writes. The top's sign-off run fails, at least in setup timing at the L2
-ports' clock gates and in the checks listed below, and flat timing across
-both levels meets setup and hold in the functional mode but misses hold in
-the shift mode and the clock insertion and spread targets. Open items stand in `signoff/pending` with their figures.
+`record`, which wanted a row in `runs/signoff.csv`; that row has since been
+recorded (run so01). The top's sign-off run was killed for memory before its
+timing, power and layout checks ended, and had failed `equiv`, `rtl` and
+`crossings` by then (run so02). The flow's own timer still reads setup
+misses at the L2 ports' clock gates. Flat timing across both levels meets
+setup and hold in the functional mode but misses hold in the shift mode and
+the clock insertion and spread targets. Open items stand in
+`signoff/pending` with their figures.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| slice setup and hold, routed, sign-off (SS, 5% OCV, 25 ps) | WNS >= 0 | setup +19.6 ps, hold +7.9 ps (FF) | r04 sign-off, a0062cf |
-| slice sign-off, routed | SIGNOFF PASS | 28 checks passed, `record` failed (no recorded row yet) | r04 sign-off, a0062cf |
+| slice setup and hold, routed, sign-off (SS, 5% OCV, 25 ps) | WNS >= 0 | setup +19.6 ps, hold +7.9 ps (FF) | so01, a0062cf |
+| slice sign-off, routed | SIGNOFF PASS | 28 checks passed, `record` failed (no recorded row yet, recorded since) | so01, a0062cf |
 | slice IR drop | 0.6% of the 2% | 0.409% VDD, 0.327% VSS | r04 |
 | slice clock insertion, pin to register | <= 200 ps | 228 ps mean arrival in sign-off (open) | r04 |
 | slice utilization, outline | 66%, near-square | 67.8% routed, 192.6 x 192.5 um die | r04 |
+| top sign-off, routed | SIGNOFF PASS | run killed for memory; `equiv`, `rtl`, `crossings` failed, 8 checks passed | so02 |
 | top routing | no overflow, no violations | 0 router violations, no gcell edge without free tracks | rt07, 060dfa0+ |
 | top setup after routing (SS), the flow's own timer | WNS >= 0 | -118.8 ps, TNS -35.5 ns, at the L2 ports' clock gate enables (-97.4 ps in rt07) | `make final-top` on 8a00bf0 |
 | flat timing, functional, between registers | WNS >= 0 | setup +9.9 ps at SS; hold +15.7 ps at SS, +3.6 ps at FF | `make flat-top` on 8a00bf0 |
 | flat timing, shift, between registers | WNS >= 0 | hold -587.6 ps at SS, -444.2 ps at FF, reference-domain data into switch flops (open) | `make flat-top` on 8a00bf0 |
 | core clock insertion and spread over both levels | <= 650 ps, <= 120 ps | 635.0 to 805.1 ps at SS, 442.8 to 564.9 ps at FF, early to late (open) | `make flat-top` on 8a00bf0 |
 | top channels, PLL keep-out, routing over the PLL, layers, SLVT | plan | channels 9.942 um, no cell within 5 um, no wire below M7 over the PLL but its own pins, M7 and M9 tops, SLVT 19.7% | `make targets-top` on 8a00bf0 |
-| IR drop of both levels together | <= 2% | slice 0.409%; the top's figure comes from its sign-off run | r04 |
+| IR drop of both levels together | <= 2% | slice 0.409%; the top's ir check did not finish, so the sum has no figure | r04, so02 |
 | scan flush and four-state reset, routed netlists | pass | slice and top pass; damaged slices fail as required | rt07, `make scan-* xreset-*` |
 | top cells of its own (synthesis) | 38,000 planned, 76,000 limit | 71,591 | tp11, 5099251 |
 | slice cells at first synthesis (LANES = 32) | 35,000 planned, 70,000 limit | 84,771 | r04 sign-off |
