@@ -46,3 +46,5 @@ rt05b,zc_top,global route probe: no port regions,17.5,0,0.4,0,,,,,a0062cf+
 rt06,zc_top,routed and extracted top with the ct02 tree,-70.2,-4517,-87.9,0,0,,,67,060dfa0
 rt07,zc_top,routed top with plain clock gates and the register root padded to the slices,-97.4,-18773,-45.3,0,0,158073,,67,060dfa0+
 rt08,zc_top,routed top with channels of 9.942 um; flat functional setup +9.9 hold +3.6 (FF),-118.8,-35532,-55.3,0,0,147602,,,8a00bf0
+so01,zc_slice,sign-off of r04: 28 checks passed and record failed,19.6,0,7.9,,0,105741,16296,67.8,a0062cf
+so02,zc_top,sign-off of rt07: killed for memory after 97 min; equiv rtl crossings failed,,,,,,,,,03d8451
