@@ -50,6 +50,9 @@ crossings  fail     the shift-mode entries for ``ref_rst_n`` and
                     ``u_pll/lock`` matched nothing (removed in 971010b)
 ========== ======== =========================================================
 
+A rerun of ``crossings`` alone on the same layout after 971010b passed
+(11 crossings, ``SIGNOFF PARTIAL``).
+
 Power, IR drop, DRC, LVS, slack, clocks, gate-level simulation, mutants and
 the remaining checks of the top did not run to an end, so the top's IR drop,
 its sign-off slack and the IR sum of both levels have no figure. The flow's
