@@ -30,7 +30,7 @@ the clock insertion and spread targets. Open items stand in
 | slice IR drop | 0.6% of the 2% | 0.409% VDD, 0.327% VSS | r04 |
 | slice clock insertion, pin to register | <= 200 ps | 228 ps mean arrival in sign-off (open) | r04 |
 | slice utilization, outline | 66%, near-square | 67.8% routed, 192.6 x 192.5 um die | r04 |
-| top sign-off, routed | SIGNOFF PASS | run killed for memory; `equiv`, `rtl`, `crossings` failed, 8 checks passed | so02 |
+| top sign-off, routed | SIGNOFF PASS | run killed for memory; `equiv` and `rtl` failed, `crossings` failed and passes alone since 971010b, 8 checks passed | so02 |
 | top routing | no overflow, no violations | 0 router violations, no gcell edge without free tracks | rt07, 060dfa0+ |
 | top setup after routing (SS), the flow's own timer | WNS >= 0 | -118.8 ps, TNS -35.5 ns, at the L2 ports' clock gate enables (-97.4 ps in rt07) | `make final-top` on 8a00bf0 |
 | flat timing, functional, between registers | WNS >= 0 | setup +9.9 ps at SS; hold +15.7 ps at SS, +3.6 ps at FF | `make flat-top` on 8a00bf0 |
