@@ -1,5 +1,9 @@
 #!/usr/bin/env bash
 # Sign-off of both levels
+#
+# Order: the slice's layout and views, the slice's sign-off (the top's 'levels' check reads its
+# verdict), then the top's layout, then the top's sign-off beside the project's own checks, which
+# need only the two layouts. The IR sum comes last, since it reads both sign-off reports.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -7,12 +11,21 @@ step_label=signoff
 step_dir=build/signoff-steps
 source scripts/steps.sh
 
-# Rebuild both levels, stopping here if a layout cannot be built
-make final-slice views-slice final-top || { echo "signoff: layouts did not build"; exit 1; }
+# Cores for each sign-off run; the top's run shares the machine with the project checks
+SLICE_CORES="${SIGNOFF_SLICE_CORES:-6}"
+TOP_CORES="${SIGNOFF_TOP_CORES:-6}"
 
-# Sign-off of the slice, then of the top, which reads the slice's verdict
-step slice signoff run signoff/zc_slice.toml -j 4 --out build/signoff/zc_slice
-step top signoff run signoff/zc_top.toml -j 4 --out build/signoff/zc_top
+# The slice's layout and views, stopping here if they cannot be built
+make final-slice views-slice || { echo "signoff: the slice's layout did not build"; exit 1; }
+
+# Sign-off of the slice
+step slice signoff run signoff/zc_slice.toml -j "$SLICE_CORES" --out build/signoff/zc_slice
+
+# The top's layout, stopping here if it cannot be built
+make final-top || { echo "signoff: the top's layout did not build"; exit 1; }
+
+# Sign-off of the top, in the background
+step_start top signoff run signoff/zc_top.toml -j "$TOP_CORES" --out build/signoff/zc_top
 
 # Flat timing of both levels at SS and FF in both modes, with the core clock's insertion and spread
 step flat-timing make flat-top
@@ -20,6 +33,7 @@ step flat-timing make flat-top
 # Scan shift through every chain, and control outputs after reset from an unknown state
 step scan-slice make scan-slice
 step scan-top make scan-top
+step scan-bad make scan-bad
 step reset-slice make xreset-slice
 step reset-top make xreset-top
 
@@ -29,6 +43,9 @@ step targets-slice make targets-slice
 step targets-top make targets-top
 step clock-slice make clock-slice
 step clock-outputs make clock-outputs-top
+
+# The top's sign-off, then the IR sum of both levels
+step_wait top
 step ir-sum make ir-sum
 
 summary

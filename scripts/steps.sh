@@ -8,16 +8,13 @@ failures=""
 step_dir="${step_dir:-build/ci}"
 mkdir -p "$step_dir"
 
-# Run one step into its log, and count it
+# Judge a finished step from its exit code and its log
 # Sign-off exits 0 when every failed check is on the pending list, so a step
 # whose log shows an OPEN check counts as open, never as passed.
-step() {
-    local name="$1"
-    shift
+judge() {
+    local name="$1" code="$2" start="$3"
     local log="$step_dir/$name.log"
-    local start=$SECONDS
-    echo "$step_label: $name ..."
-    if "$@" > "$log" 2>&1; then
+    if [ "$code" -eq 0 ]; then
         if grep -q '^OPEN ' "$log"; then
             open=$((open + 1))
             opened="$opened $name"
@@ -33,6 +30,41 @@ step() {
         echo "$step_label: $name FAILED in $((SECONDS - start)) s, last lines of $log:"
         tail -25 "$log" | sed 's/^/    /'
     fi
+}
+
+# Run one step into its log, and count it
+step() {
+    local name="$1"
+    shift
+    local start=$SECONDS
+    echo "$step_label: $name ..."
+    "$@" > "$step_dir/$name.log" 2>&1
+    judge "$name" $? "$start"
+}
+
+# Start one step in the background; step_wait counts it
+declare -A step_pids step_starts
+step_start() {
+    local name="$1"
+    shift
+    echo "$step_label: $name started in the background ..."
+    "$@" > "$step_dir/$name.log" 2>&1 &
+    step_pids[$name]=$!
+    step_starts[$name]=$SECONDS
+}
+
+step_wait() {
+    local name="$1"
+    local code
+    if [ -z "${step_pids[$name]:-}" ]; then
+        echo "$step_label: $name was never started"
+        failed=$((failed + 1))
+        failures="$failures $name"
+        return
+    fi
+    wait "${step_pids[$name]}"
+    code=$?
+    judge "$name" "$code" "${step_starts[$name]}"
 }
 
 # Print the counts, and fail if any step failed
