@@ -49,7 +49,7 @@ scan-top: $(NETLIST_CELLS)
 
 # Scan flush of damaged copies of the slice, which must fail
 # Each copy is simulated with the chains of the intact netlist, and its own trace must fail against the record.
-SCAN_DAMAGE := swap cut
+SCAN_DAMAGE := swap cut enable
 scan-bad: $(NETLIST_CELLS)
 	python3 scripts/scan_chains.py --netlist $(SLICE_GATES) --top zc_slice --record $(SLICE_CHAINS) \
 		--header $(NETLIST_BUILD)/scan-bad/chains.svh

@@ -132,6 +132,73 @@ class Level:
             net = connection[position]
 
 
+def check_scan_enable(module, enable="scan_en"):
+    """Problems with the scan enables of a module: every scan flop's SE must come from the enable port
+    through buffers, inverters and assigns alone, with an even number of inversions, so that the flop
+    loads SI and reads no D pin whenever the port is 1."""
+    port = module.ports.get(enable)
+    if port is None or port.direction != "input" or len(port.bits) != 1:
+        return [f"{module.name}: no one-bit input {enable}"], 0
+    drivers = {}
+    for instance in module.instances.values():
+        if BUFFER.match(instance.cell) or INVERTER.match(instance.cell):
+            for net in instance.pins.get("Y", []):
+                drivers[net] = instance
+    for target, source in module.assigns:
+        drivers[target] = source
+    origin = {port.bits[0]: 0}
+
+    def inversions_from_enable(net):
+        path = []
+        while net not in origin:
+            if net in path:
+                raise ChainError(f"a loop through {net}")
+            path.append(net)
+            driver = drivers.get(net)
+            if driver is None:
+                origin.update({step: None for step in path})
+                return None
+            if isinstance(driver, str):
+                net = driver
+                continue
+            inputs = driver.pins.get("A", [])
+            if len(inputs) != 1:
+                raise ChainError(f"{plain(driver.name)} has no A connection")
+            net = inputs[0]
+        found = origin[net]
+        # Number each net on the way with its inversions from the enable
+        for step in reversed(path):
+            if found is not None:
+                driver = drivers[step]
+                if not isinstance(driver, str) and INVERTER.match(driver.cell):
+                    found += 1
+            origin[step] = found
+        return found
+
+    problems = []
+    flops = 0
+    for instance in module.instances.values():
+        if not SCAN_FLOP.match(instance.cell):
+            continue
+        flops += 1
+        nets = instance.pins.get("SE", [])
+        if len(nets) != 1:
+            problems.append(f"{module.name}: scan flop {plain(instance.name)} has no SE connection")
+            continue
+        try:
+            inversions = inversions_from_enable(nets[0])
+        except ChainError as error:
+            problems.append(f"{module.name}: SE of {plain(instance.name)}: {error}")
+            continue
+        if inversions is None:
+            problems.append(f"{module.name}: SE of {plain(instance.name)} does not come from {enable}")
+        elif inversions % 2:
+            problems.append(f"{module.name}: SE of {plain(instance.name)} is {enable} inverted")
+    if not flops:
+        problems.append(f"{module.name}: no scan flops")
+    return problems, flops
+
+
 def describe(stop):
     if stop[0] == "output":
         return f"port {stop[1]}"
@@ -145,11 +212,15 @@ def read_record(path):
             words = line.split()
             if not words:
                 continue
-            if words[0] != "chain" or len(words) not in (5, 6) or not words[1].isdigit() or not words[2].isdigit():
+            # chain N LENGTH FIRST LAST [BLOCK | from BLOCK]: the level's own flops, then the block's
+            # chains, or with 'from' the block's chains first
+            if (words[0] != "chain" or len(words) not in (5, 6, 7) or not words[1].isdigit()
+                    or not words[2].isdigit() or (len(words) == 7 and words[5] != "from")):
                 raise ChainError(f"{path}:{number}: cannot read '{line.strip()}'")
             names = [re.sub(r"\\([\[\]])", r"\1", word) for word in words[3:]]
             chains[int(words[1])] = {"length": int(words[2]), "first": names[0], "last": names[1],
-                                     "into": names[2] if len(names) > 2 else None}
+                                     "block": names[-1] if len(names) > 2 else None,
+                                     "block_first": len(names) == 4}
     if not chains:
         raise ChainError(f"{path}: no chains")
     return chains
@@ -171,15 +242,21 @@ def check_record(name, chains, record, child_records):
             problems.append(f"{name}: chain {number} runs {own[0]} to {own[-1]}, "
                             f"record {entry['first']} to {entry['last']}")
         children = [step for step in chain["steps"] if step[0] == "child"]
-        if chain["steps"][:len(own)] != [("flop", flop) for flop in own]:
-            problems.append(f"{name}: chain {number} mixes its own flops with those of a block")
+        own_steps = [("flop", flop) for flop in own]
+        if entry["block_first"]:
+            if own and chain["steps"][-len(own):] != own_steps:
+                problems.append(f"{name}: chain {number} mixes its own flops with those of a block, "
+                                f"or does not end on its own flops")
+        elif chain["steps"][:len(own)] != own_steps:
+            problems.append(f"{name}: chain {number} mixes its own flops with those of a block, "
+                            f"or does not start with its own flops")
 
-        # A chain that continues into a block must run through each of its chains in turn
-        if entry["into"]:
+        # A chain that runs through a block must pass each of its chains in turn
+        if entry["block"]:
             passes = [(step[1], step[2]) for step in children]
-            wanted = [(entry["into"], f"scan_in[{inner}]") for inner in range(len(child_records))]
+            wanted = [(entry["block"], f"scan_in[{inner}]") for inner in range(len(child_records))]
             if passes != wanted:
-                problems.append(f"{name}: chain {number} passes {passes[:5]}, expected {entry['into']} "
+                problems.append(f"{name}: chain {number} passes {passes[:5]}, expected {entry['block']} "
                                 f"scan_in[0] to scan_in[{len(child_records) - 1}] in turn")
         elif children:
             problems.append(f"{name}: chain {number} enters {children[0][1]}, which its record does not name")
@@ -227,6 +304,14 @@ def cut_text(text, instance):
     return text[:instance.start] + changed + text[instance.end:]
 
 
+def enable_text(text, instance):
+    body = text[instance.start:instance.end]
+    changed, count = re.subn(r"\.SE\s*\([^()]*\)", ".SE(1'b0)", body)
+    if count != 1:
+        raise ChainError(f"no SE connection in the text of {plain(instance.name)}")
+    return text[:instance.start] + changed + text[instance.end:]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", type=Path, required=True, help="netlist of the level")
@@ -236,7 +321,7 @@ def main():
                         help="a hardened block inside the level, with its netlist and record")
     parser.add_argument("--header", type=Path, help="write the bench's chain parameters here")
     parser.add_argument("--json", type=Path, help="write the traced chains here")
-    parser.add_argument("--break", dest="damage", choices=["swap", "cut"],
+    parser.add_argument("--break", dest="damage", choices=["swap", "cut", "enable"],
                         help="write a damaged copy of the level's netlist instead")
     parser.add_argument("--output", type=Path, help="damaged copy")
     args = parser.parse_args()
@@ -271,9 +356,12 @@ def main():
                 damaged = swap_text(text, flops[100], flops[200])
                 progress(f"SI of {plain(flops[100].name)} and {plain(flops[200].name)} (flops 101 and 201 "
                          f"of chain 0) swapped")
-            else:
+            elif args.damage == "cut":
                 damaged = cut_text(text, flops[150])
                 progress(f"chain 0 cut at flop 151, {plain(flops[150].name)}, whose SI is tied low")
+            else:
+                damaged = enable_text(text, flops[120])
+                progress(f"SE of flop 121 of chain 0, {plain(flops[120].name)}, tied low")
             args.output.parent.mkdir(parents=True, exist_ok=True)
             args.output.write_text(damaged)
             progress(f"damaged copy written to {args.output}")
@@ -294,6 +382,14 @@ def main():
             parts = ", ".join(f"{step[1]} {step[2]} ({step[4]})" for step in steps if step[0] == "child")
             progress(f"chain {number}: {bit} to {end}, {length} flops, {inversions} inversions"
                      + (f", through {parts}" if parts else ""))
+
+        # Every scan flop reads SI, never D, while scan_en is 1 (the shift mode's exceptions rest on it)
+        problems, flops = check_scan_enable(level.module)
+        for problem in problems[:20]:
+            progress(f"ERROR {problem}")
+        if problems:
+            raise ChainError(f"{len(problems)} scan flops whose SE is not scan_en")
+        progress(f"the SE pins of all {flops} scan flops come from scan_en without inversion")
 
         # Cross-check with the flow's record
         problems = check_record(args.top, chains, read_record(args.record), child_records)

@@ -46,7 +46,7 @@ sdc = ["constraints/zc_top.shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's flops become scan flops after the floorplan and are stitched ahead of the slices' chains after global placement"
+reason = "the top's flops become scan flops after the floorplan and are stitched after the slices' chains, ahead of the scan outputs, after global placement"
 
 # Port budgets beside the specification's
 [[timing.port]]

@@ -369,8 +369,8 @@ These exceptions stand in the functional mode:
   where the reference-domain flops meet the core flops.
 - The scan ports' paths are only bounded, to 2 ns, because with ``scan_en`` at
   0 the inputs reach only unselected scan pins and no partner reads the
-  outputs. Chain 0 starts in the reference domain, so ``scan_in[0]`` crosses
-  into it like the other crossings.
+  outputs. Chain 0 ends in the reference domain, so ``scan_out[0]`` leaves
+  it like the other crossings.
 - The core copy of the interleave setting (``u_pll_ctrl.interleave``) has four
   cycles for setup, because it loads only while the core is held in reset and
   no slice sends before its 256-cycle sweep ends.
@@ -383,30 +383,41 @@ These exceptions stand in the functional mode:
 
 In the shift mode the resets and the lock are bounded to 2 ns with no hold
 check, and the control word into the PLL (``scan_clk`` to ``ref_clk``) to
-10 ns.
+10 ns. The interleave setting's path from ``u_cfg.interleave`` into the D pins
+of the first stages of ``u_pll_ctrl.u_interleave_sync`` has no hold check in
+this mode: both domains run on ``scan_clk``, the core registers some 560 ps
+after the reference ones at SS, and ``scan_en`` at 1 holds every scan flop's
+SE at 1, with which the SDFH cell's next state is its SI alone (the
+Liberty's ``next_state`` of ``IQN`` reduces to ``!SI``). The scan flush's
+trace checks on each routed netlist that every SE pin comes from ``scan_en``
+through buffers, inverters and assigns with an even number of inversions.
 
 Scan
 ----
 
 After the floorplan every top flop becomes its scan twin (the slice's
 ``scan_swap`` script). After global placement ``scan_stitch.tcl`` builds the
-eight chains that ``zc_top`` describes: ``scan_in[c]`` passes the top's
-chain c and then enters chain 0 of slice c, whose four chains run on to
-``scan_out[c]``. The top's flops are cut into eight lengths that differ by one
-flop at most, the northern half for chains 0 to 3 and the southern half for
-chains 4 to 7, each half in strips from west to east, so that chain c ends
-at slice c. Within a strip a chain runs in columns 5.4 um wide, each column
-the other way round.
+eight chains that ``zc_top`` describes: ``scan_in[c]`` enters chain 0 of
+slice c, whose four chains run in turn to the slice's ``scan_out[3]``, from
+which chain c passes the top's own flops to ``scan_out[c]``. The slices'
+scan inputs so keep the connections that the RTL gives them, and only the
+scan outputs, which the RTL ties to the slices' last chains, change at
+layout. The top's flops are cut into eight lengths that differ by one flop at
+most, the northern half for chains 0 to 3 and the southern half for chains 4
+to 7, each half in strips from west to east, so that chain c starts at
+slice c. Within a strip a chain runs in columns 5.4 um wide, each column the
+other way round, from the slice towards the scan pins.
 
 The 68 reference-domain flops (``u_cfg``, the reference half of
-``u_pll_ctrl`` and ``u_ref_reset_sync``) start chain 0, next to the scan pins,
+``u_pll_ctrl`` and ``u_ref_reset_sync``) end chain 0, next to the scan pins,
 so that a chain changes clock domain at most once. In shift mode they run on
 ``scan_clk`` through ``u_ref_clock_mux``. A synchronizer's first stage
 (``meta``) is kept right ahead of its own second stage (``q``), so it feeds
 nothing else and never ends a chain. The stitch removes any buffers and
-inverters that placement had put between ``scan_in[c]`` and the slice's pin,
-and writes the
-chains into ``build/zc_top/reports/scan_chains.txt``.
+inverters that synthesis or placement had put between the slice's
+``scan_out[3]`` and ``scan_out[c]``, and writes the chains into
+``build/zc_top/reports/scan_chains.txt``, each line with ``from u_slice_c``
+to say that the chain passes the slice before the top's flops.
 
 Placement results
 -----------------

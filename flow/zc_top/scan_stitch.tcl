@@ -49,9 +49,10 @@ proc serpentine {flops} {
 }
 
 # Cut the flops into eight chains of equal length, the north half for chains 0 to 3 and the south
-# half for chains 4 to 7, each half in strips from west to east, so that chain c ends at slice c.
-# The reference-domain flops start chain 0, next to the scan pins, so that a chain changes clock domain
-# at most once.
+# half for chains 4 to 7, each half in strips from west to east, so that chain c starts at slice c.
+# Each chain runs through its slice's chains first and then through the top's flops to the scan
+# output, so the slices' scan inputs keep their connections from the RTL. The reference-domain flops
+# end chain 0, next to the scan pins, so that a chain changes clock domain at most once.
 set lengths {}
 for {set chain 0} {$chain < 8} {incr chain} {
     lappend lengths [expr {($chain + 1) * $count / 8 - $chain * $count / 8}]
@@ -72,7 +73,8 @@ foreach row $halves {
         if {![llength $chains]} {
             set order [concat [serpentine $reference_flops] $order]
         }
-        lappend chains [lmap flop $order { lindex $flop 0 }]
+        # The serpentine runs from the scan pins towards the slice: walk it the other way
+        lappend chains [lreverse [lmap flop $order { lindex $flop 0 }]]
         incr first $wanted
     }
 }
@@ -85,7 +87,11 @@ proc base_name {inst} {
 
 # Bring each second stage into its first stage's chain
 # Placement can put the two stages into different strips. The second stage then trades places with a
-# plain flop near the end of the first stage's chain, so every chain keeps its length.
+# plain flop of its own clock domain near the end of the first stage's chain, so every chain keeps its
+# length and changes clock domain at most once.
+proc in_reference_domain {inst} {
+    expr {[[$inst findITerm CLK] getNet] eq $::reference_clock}
+}
 proc gather_synchronizers {chains} {
     set count [llength $chains]
     for {set a 0} {$a < $count} {incr a} {
@@ -108,11 +114,18 @@ proc gather_synchronizers {chains} {
             if {$from < 0} {
                 error "scan: no second stage $partner for $name"
             }
+            # The plain flop that trades places is of the second stage's clock domain, so that the
+            # chain changes domain no more often than before
+            set domain [in_reference_domain [lindex [lindex $chains $b] $from]]
             for {set k [expr {[llength $names] - 1}]} {$k >= 0} {incr k -1} {
                 set plain [lindex $names $k]
-                if {![regexp $::scan(sync_first) $plain] && ![regexp {\.q(\\?\[[0-9]+\\?\])?$} $plain]} {
+                if {![regexp $::scan(sync_first) $plain] && ![regexp {\.q(\\?\[[0-9]+\\?\])?$} $plain]
+                        && [in_reference_domain [lindex [lindex $chains $a] $k]] == $domain} {
                     break
                 }
+            }
+            if {$k < 0} {
+                error "scan: no plain flop of the clock domain of $partner in chain $a"
             }
             set chain_a [lindex $chains $a]
             set chain_b [lindex $chains $b]
@@ -163,7 +176,8 @@ proc output_net {inst} {
     return $net
 }
 
-# Remove the buffers and inverters that placement put between a scan input and its slice
+# Remove the buffers and inverters that synthesis or placement put between a slice's scan output and
+# its scan output pin
 proc remove_buffer_chain {net source} {
     while {$net ne $source} {
         set driver ""
@@ -182,27 +196,32 @@ proc remove_buffer_chain {net source} {
     }
 }
 
-# Stitch chain c from scan_in[c] through its flops into the first chain of slice c
+# Stitch chain c from the last chain of slice c through the top's flops to scan_out[c]
 set record [open $build/reports/scan_chains.txt w]
 for {set chain 0} {$chain < 8} {incr chain} {
     set insts [lindex $chains $chain]
-    set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set slice_input [[$block findInst u_slice_$chain] findITerm "scan_in\[0\]"]
-    set net [$slice_input getNet]
-    $slice_input disconnect
-    remove_buffer_chain $net $source
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set port_net [$port getNet]
+    set source [[[$block findInst u_slice_$chain] findITerm "scan_out\[3\]"] getNet]
+    if {$port_net eq "NULL" || $source eq "NULL"} {
+        error "scan: scan_out\[$chain\] or u_slice_$chain/scan_out\[3\] has no net"
+    }
+    $port disconnect
+    if {$port_net ne $source} {
+        remove_buffer_chain $port_net $source
+    }
     foreach inst $insts {
         [$inst findITerm SI] connect $source
         set source [output_net $inst]
     }
-    $slice_input connect $source
+    $port connect $source
     set last [lindex $insts end]
     if {[regexp $scan(sync_first) [base_name $last]]} {
         error "scan: chain $chain ends on a synchronizer's first stage"
     }
-    puts $record "chain $chain [llength $insts] [[lindex $insts 0] getName] [$last getName] u_slice_$chain"
-    puts [format "scan: chain %d has %d top flops, %s to %s, then u_slice_%d" $chain [llength $insts] \
-        [[lindex $insts 0] getName] [$last getName] $chain]
+    puts $record "chain $chain [llength $insts] [[lindex $insts 0] getName] [$last getName] from u_slice_$chain"
+    puts [format "scan: chain %d runs through u_slice_%d, then %d top flops, %s to %s" $chain $chain \
+        [llength $insts] [[lindex $insts 0] getName] [$last getName]]
 }
 close $record
 
