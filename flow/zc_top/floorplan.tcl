@@ -226,6 +226,58 @@ add_pdn_connect -grid pll -layers {M7 M8}
 add_pdn_connect -grid pll -layers {M8 M9} -cut_pitch 0.114
 pdngen
 
+# Keep the partner clock pins on the north and south edges clear of the M5 pads that the grid's via
+# stacks put under each M7 strap: a pin within a spacing of them breaks the M5 spacing rule at the
+# die edge (run rt09). Each pin moves to the M5 track in its window that lies farthest from any strap.
+proc m7_strap_spans {} {
+    set spans {}
+    foreach net {VDD VSS} {
+        foreach swire [[$::block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq "M7" && [$box dy] > [$box dx]} {
+                    lappend spans [list [um [$box xMin]] [um [$box xMax]]]
+                }
+            }
+        }
+    }
+    if {![llength $spans]} {
+        error "floorplan: no M7 straps found"
+    }
+    return $spans
+}
+proc strap_clearance {x spans} {
+    set clearance 1e9
+    foreach span $spans {
+        lassign $span x0 x1
+        set distance [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+        set clearance [expr {min($clearance, $distance)}]
+    }
+    return $clearance
+}
+set spans [m7_strap_spans]
+set m5 [$tech findLayer M5]
+set m5_tracks [[$block findTrackGrid $m5] getGridX]
+foreach {name y} [list clk_out_north $die_height clk_out_south 0] {
+    set best ""
+    foreach track $m5_tracks {
+        set x [um $track]
+        if {$x < $middle - 2 || $x > $middle + 2} {
+            continue
+        }
+        set clearance [strap_clearance $x $spans]
+        if {$best eq "" || $clearance > [lindex $best 1] + 1e-6
+                || (abs($clearance - [lindex $best 1]) <= 1e-6 && abs($x - $middle) < abs([lindex $best 0] - $middle))} {
+            set best [list $x $clearance]
+        }
+    }
+    if {$best eq "" || [lindex $best 1] < 0.5} {
+        error "floorplan: no M5 track for $name within 2 um of [format %.3f $middle] clears the M7 straps by 0.5 um"
+    }
+    place_pin -pin_name $name -layer M5 -location [list [lindex $best 0] $y] -pin_size {0.024 0.084} \
+        -force_to_die_boundary
+    puts [format "floorplan: %s at x %.3f um, %.3f um clear of the M7 straps" $name {*}$best]
+}
+
 # Record the feed points: a point on each M9 strap under a bump's pad, the two rails' bumps half a
 # pitch apart in both axes
 proc m9_straps {net} {
