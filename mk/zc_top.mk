@@ -57,7 +57,7 @@ picture-top: runs/zc_top_place.png
 picture-route-top: runs/zc_top_route.png
 
 runs/zc_top_place.png: $(TOP_BUILD)/place.odb flow/lib/picture.tcl
-	FLOW_LEVEL=zc_top PICTURE_DEF=$(TOP_BUILD)/place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.4 \
+	FLOW_LEVEL=zc_top PICTURE_DEF=$(TOP_BUILD)/place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.4 PICTURE_HIDE="M1 M2" PICTURE_DENSITY=1 \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/picture.tcl
 
 runs/zc_top_route.png: $(TOP_BUILD)/final.odb flow/lib/picture.tcl
