@@ -48,5 +48,6 @@ every path with negative hold slack, run by hand on each routed top. The
 setup misses of the final stage stand, as in rt08, at the clock gate
 enables of the L2 ports' FIFOs and at the ingress registers behind them.
 Those gates sit about 195 ps ahead of the register that the port budgets
-count from. The hold misses are at ROP inputs of the slices (-25 ps and
-less) and are listed.
+count from. The final stage's path report lists hold at SS only, where the
+misses are at ROP inputs of the slices (-25.7 ps and less); where its
+-42.2 ps lies was not read.
