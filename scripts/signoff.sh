@@ -2,8 +2,9 @@
 # Sign-off of both levels
 #
 # Order: the slice's layout and views, the slice's sign-off (the top's 'levels' check reads its
-# verdict), then the top's layout, then the top's sign-off beside the project's own checks, which
-# need only the two layouts. The IR sum comes last, since it reads both sign-off reports.
+# verdict), the top's layout, the project's own checks, and then the top's sign-off alone, because
+# it takes most of the machine's memory (a run of six cores beside the project's checks was killed
+# for memory). The IR sum comes last, since it reads both sign-off reports.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -11,9 +12,9 @@ step_label=signoff
 step_dir=build/signoff-steps
 source scripts/steps.sh
 
-# Cores for each sign-off run; the top's run shares the machine with the project checks
+# Cores for each sign-off run
 SLICE_CORES="${SIGNOFF_SLICE_CORES:-6}"
-TOP_CORES="${SIGNOFF_TOP_CORES:-6}"
+TOP_CORES="${SIGNOFF_TOP_CORES:-2}"
 
 # The slice's layout and views, stopping here if they cannot be built
 make final-slice views-slice || { echo "signoff: the slice's layout did not build"; exit 1; }
@@ -23,9 +24,6 @@ step slice signoff run signoff/zc_slice.toml -j "$SLICE_CORES" --out build/signo
 
 # The top's layout, stopping here if it cannot be built
 make final-top || { echo "signoff: the top's layout did not build"; exit 1; }
-
-# Sign-off of the top, in the background
-step_start top signoff run signoff/zc_top.toml -j "$TOP_CORES" --out build/signoff/zc_top
 
 # Flat timing of both levels at SS and FF in both modes, with the core clock's insertion and spread
 step flat-timing make flat-top
@@ -44,8 +42,8 @@ step targets-top make targets-top
 step clock-slice make clock-slice
 step clock-outputs make clock-outputs-top
 
-# The top's sign-off, then the IR sum of both levels
-step_wait top
+# Sign-off of the top, then the IR sum of both levels
+step top signoff run signoff/zc_top.toml -j "$TOP_CORES" --out build/signoff/zc_top
 step ir-sum make ir-sum
 
 summary

@@ -2,6 +2,9 @@
 include = "signoff/zc_top.limits.toml"
 design = "designs/zc_top.json"
 
+# Eight slices and the switch make every tool run several times as long as at the slice
+patience = 3
+
 [vars]
 slice_views = "build/zc_slice/views"
 
