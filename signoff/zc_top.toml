@@ -128,6 +128,21 @@ from = ["u_pll_ctrl.ctrl_word*"]
 modes = ["shift"]
 reason = "the control word shifts on scan_clk while the PLL samples it on ref_clk, and the PLL output is not used in this mode"
 
+# Scan connections at the slices and the scan outputs
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func"]
+to = ["u_slice_*.scan_in"]
+reason = "each scan input reaches only its slice's first scan flop, at the scan input that scan_en at 0 leaves unselected in this mode"
+
+[[crossing]]
+scheme = "other"
+from = ["u_cfg.*", "u_pll_ctrl.*", "u_ref_reset_sync.*"]
+modes = ["func"]
+to = ["scan_out"]
+reason = "chain 0 ends on a reference-domain flop, whose scan output no partner reads in this mode"
+
 # Supplies: a feed point on each M9 strap under a bump's 16 um pad, bumps every 40 um for each rail,
 # the two rails half a pitch apart. The PLL's 3 mW comes from the limits.
 [power]
