@@ -1,6 +1,6 @@
 # Top stages
 
-.PHONY: synth-top floor-top place-top cts-top route-top eco-top final-top picture-top picture-route-top early-top timing-top budgets-top ci-top flat-top targets-top clock-outputs-top
+.PHONY: synth-top floor-top place-top cts-top route-top eco-top final-top picture-top picture-route-top early-top timing-top budgets-top ci-top flat-top targets-top clock-outputs-top sources-top
 
 TOP_BUILD    ?= build/zc_top
 SLICE_VIEWS  ?= build/zc_slice/views
@@ -88,7 +88,7 @@ timing-top: $(TOP_BUILD)/place.odb
 		openroad -no_init -threads 8 -exit scripts/check_flow_timing.tcl
 
 # Top flow through routing, GDS and its checks for CI, after the slice's views
-TOP_CI := views-slice synth-top place-top timing-top early-top final-top targets-top clock-outputs-top flat-top
+TOP_CI := views-slice synth-top place-top timing-top early-top final-top targets-top sources-top clock-outputs-top flat-top
 ci-top:
 	@start=$$(date +%s); \
 	for target in $(TOP_CI); do \
@@ -117,3 +117,7 @@ flat-top: $(TOP_BUILD)/final.odb $(SLICE_BUILD)/final.odb
 # Latest input arrivals at the slices' pins in the placed top, for the slice's port budgets
 budgets-top: $(TOP_BUILD)/place.odb
 	$(call place_route,zc_top,$(TOP_BUILD),scripts/derive_slice_budgets.tcl)
+
+# Power sources of the top's sign-off against the floorplan's feed points
+sources-top: $(TOP_BUILD)/floorplan.odb
+	python3 scripts/power_sources.py --record $(TOP_BUILD)/reports/power_sources.toml --config signoff/zc_top.toml

@@ -39,6 +39,7 @@ step reset-top make xreset-top
 step floorplan-slice make check-slice
 step targets-slice make targets-slice
 step targets-top make targets-top
+step sources-top make sources-top
 step clock-slice make clock-slice
 step clock-outputs make clock-outputs-top
 

@@ -70,14 +70,14 @@ checkout if you like; every result is rebuilt from committed files.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks at both levels, the slice flow through routing and GDS and the top flow through routing, ECO and GDS with their checks, early sign-off, equivalence, flat timing and the netlist simulations |
-| `make signoff` | both levels rebuilt, `signoff run` on the slice and then the top, and the project's own checks: flat timing, scan flush, four-state reset, layout targets, clock checks and the IR sum |
+| `make signoff` | both levels rebuilt, `signoff run` on the slice, the project's own checks (flat timing, scan flush, four-state reset, layout targets, clock checks), then `signoff run` on the top alone, since it needs most of the memory of a 48 GB machine, and the IR sum |
 | `make bench` | both testbenches (`tb/README.rst`) |
 | `make model` | the two Murphi models of the slice's ordering (outside CI) |
 | `make ci-slice`, `make ci-top` | one level's flow and checks |
 | `make final-slice`, `make final-top` | a level's routed database, netlist, parasitics and GDS |
 | `make views-slice` | the routed slice's LEF and its SS, TT and FF timing models, one corner a session |
 | `make flat-top` | flat timing of the routed top over eight routed slices at SS and FF in both modes, with the clock's insertion and spread |
-| `make scan-slice`, `make scan-top`, `make scan-bad` | scan shift flush of the routed netlists, and of two damaged slices that must fail |
+| `make scan-slice`, `make scan-top`, `make scan-bad` | scan shift flush of the routed netlists, with every scan enable traced to `scan_en`, and of three damaged slices that must fail |
 | `make xreset-slice`, `make xreset-top` | four-state reset of the routed netlists |
 | `make targets-slice`, `make targets-top` | layout targets that sign-off does not measure |
 | `make clock-slice`, `make clock-outputs-top` | the slice's clock insertion, and the partner clock outputs against the slice clock pins |
