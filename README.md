@@ -11,34 +11,38 @@ registers, PLL control and the clocking team's PLL.
 ![Routed top: eight slices, the spine with the switch, the PLL in the northwest corner](runs/zc_top_route.png)
 
 The design is **not signed off**. Both levels are routed to GDS with no
-router violations. The slice's sign-off run passed every check but
-`record`, which wanted a row in `runs/signoff.csv`; that row has since been
-recorded (run so01). The top's sign-off run was killed for memory before its
-timing, power and layout checks ended, and had failed `equiv`, `rtl` and
-`crossings` by then (run so02). The flow's own timer still reads setup
-misses at the L2 ports' clock gates. Flat timing across both levels meets
-setup and hold in the functional mode but misses hold in the shift mode and
-the clock insertion and spread targets. Open items stand in
+router violations. The slice's whole sign-off run passes every check but
+`record`, whose recorded figures were incomplete (run so03); a run that
+records them all is so05. The top's whole sign-off run (so04, on the routed
+top of run rt10) passes equivalence with the RTL, placement, the bench,
+coverage, power, the grid and the gate-level simulation, and fails on
+setup at the L2 ports' clock gates, on hold and parasitics at the ROP ports
+(wired straight onto the slices' pins, without buffers), on shift-mode hold
+at the PLL control outputs, on crossings and IR drop (both since mended in
+the configuration) and on the partner clock output window by 0.2 ps. Flat
+timing across both levels meets hold in both modes but misses setup at SS
+by 21.4 ps, and the clock insertion and spread targets. Open items stand in
 `signoff/pending` with their figures.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| slice setup and hold, routed, sign-off (SS, 5% OCV, 25 ps) | WNS >= 0 | setup +19.6 ps, hold +7.9 ps (FF) | so01, a0062cf |
-| slice sign-off, routed | SIGNOFF PASS | 28 checks passed, `record` failed (no recorded row yet, recorded since) | so01, a0062cf |
+| slice setup and hold, routed, sign-off (SS, 5% OCV, 25 ps) | WNS >= 0 | setup +19.6 ps, hold +7.9 ps (FF) | so01 and so03, a0062cf layout |
+| slice sign-off, routed | SIGNOFF PASS | 28 checks passed, `record` failed (12 figures not recorded by the partial recording run) | so03, f0abd31 |
 | slice IR drop | 0.6% of the 2% | 0.409% VDD, 0.327% VSS | r04 |
-| slice clock insertion, pin to register | <= 200 ps | 228 ps mean arrival in sign-off (open) | r04 |
+| slice clock insertion, pin to register | <= 200 ps | 203.1 ps mean, 229.4 ps latest, in the project's clock check (open); sign-off's clocks check passes | so03 |
 | slice utilization, outline | 66%, near-square | 67.8% routed, 192.6 x 192.5 um die | r04 |
-| top sign-off, routed | SIGNOFF PASS | run killed for memory; `equiv` and `rtl` failed, `crossings` failed and passes alone since 971010b, 8 checks passed | so02 |
-| top routing | no overflow, no violations | 0 router violations, no gcell edge without free tracks | rt07, 060dfa0+ |
-| top setup after routing (SS), the flow's own timer | WNS >= 0 | -118.8 ps, TNS -35.5 ns, at the L2 ports' clock gate enables (-97.4 ps in rt07) | `make final-top` on 8a00bf0 |
-| flat timing, functional, between registers | WNS >= 0 | setup +9.9 ps at SS; hold +15.7 ps at SS, +3.6 ps at FF | `make flat-top` on 8a00bf0 |
-| flat timing, shift, between registers | WNS >= 0 | hold -587.6 ps at SS, -444.2 ps at FF, reference-domain data into switch flops (open) | `make flat-top` on 8a00bf0 |
-| core clock insertion and spread over both levels | <= 650 ps, <= 120 ps | 635.0 to 805.1 ps at SS, 442.8 to 564.9 ps at FF, early to late (open) | `make flat-top` on 8a00bf0 |
-| top channels, PLL keep-out, routing over the PLL, layers, SLVT | plan | channels 9.942 um, no cell within 5 um, no wire below M7 over the PLL but its own pins, M7 and M9 tops, SLVT 19.7% | `make targets-top` on 8a00bf0 |
-| IR drop of both levels together | <= 2% | slice 0.409%; the top's ir check did not finish, so the sum has no figure | r04, so02 |
-| scan flush and four-state reset, routed netlists | pass | slice and top pass; damaged slices fail as required | rt07, `make scan-* xreset-*` |
+| top sign-off, routed | SIGNOFF PASS | FAIL: equiv, rtl, bench, coverage, power, grid, gatesim and 10 more pass; slack, parasitics, electrical, crossings and ir fail (see `signoff/pending` and runs/so04.rst) | so04, rt10 at aba2a40 |
+| top routing | no overflow, no violations | 0 router violations after the ECO stage | rt10, aba2a40 |
+| top setup after routing (SS) | WNS >= 0 | -68.4 ps, TNS -4.57 ns in sign-off (-56.1 ps in the flow's timer), at the L2 ports' clock gate enables | so04, rt10 |
+| flat timing, functional, between registers | WNS >= 0 | setup -21.4 ps at SS (open); hold +18.4 ps at SS, +3.0 ps at FF | so03, rt10 |
+| flat timing, shift, between registers | WNS >= 0 | setup +1413.8 ps at SS; hold +18.4 ps at SS, +3.0 ps at FF | so03, rt10 |
+| core clock insertion and spread over both levels | <= 650 ps, <= 120 ps | 623.7 to 796.1 ps at SS, 431.2 to 556.6 ps at FF, early to late; spread 172.4 ps SS, 125.4 ps FF (open) | so03, rt10 |
+| top channels, PLL keep-out, routing over the PLL, layers, SLVT | plan | channels 9.942 um, no cell within 5 um, no wire below M7 over the PLL but its own pins, M7 and M9 tops, SLVT 16.4% | so03, rt10 |
+| IR drop of both levels together | <= 2% | slice 0.409%; top 1.60% VDD and 1.73% VSS on stale feed points (mended since), so the sum has no valid figure | so03, so04 |
+| partner clock outputs against the slice clock pins | within 50 ps | all within at FF; clk_out_north and clk_out_south 0.6 and 0.4 ps outside at SS (open) | so03, rt10 |
+| scan flush and four-state reset, routed netlists | pass | slice and top pass, every scan enable from `scan_en`; three damaged slices fail as required | so03, rt10 |
 | top cells of its own (synthesis) | 38,000 planned, 76,000 limit | 71,591 | tp11, 5099251 |
 | slice cells at first synthesis (LANES = 32) | 35,000 planned, 70,000 limit | 84,771 | r04 sign-off |
 | encode, two-plane tiles (slice, top) | <= 6.0 cycles a tile | 6.0 (672 / 112), 6.0 (192 / 32) | bench `test=workload` |
