@@ -50,3 +50,4 @@ so01,zc_slice,sign-off of r04: 28 checks passed and record failed,19.6,0,7.9,,0,
 so02,zc_top,sign-off of rt07: killed for memory after 97 min; equiv rtl crossings failed,,,,,,,,,03d8451
 rt09,zc_top,routed top with the top's flops after the slices' chains; one M5 spacing violation beside clk_out_south; flat shift hold -441.3 ps (SS) at a reference flop traded into a core chain and -568.2 ps at the interleave D pins,-70.1,-19983,-38.5,0,1,,,67,f0abd31+
 rt10,zc_top,routed top with the partner clock pins clear of the M7 straps and synchronizer stages traded within a domain; flat shift hold has no violating path at SS or FF,-56.1,-3109,-42.2,0,0,,,67,aba2a40
+so03,zc_slice,make signoff: slice sign-off of r04 passed 28 checks and failed record (12 figures not recorded); the top's run was ended for memory,19.6,0,7.9,,0,,16296,,f0abd31
