@@ -1,6 +1,10 @@
 # Clock insertion and skew check
 
 source flow/lib/common.tcl
+# The sign-off constraints, without the layout margins
+if {[info exists layout(signoff_sdc)]} {
+    set layout(sdc) $layout(signoff_sdc)
+}
 source flow/$level/clock.tcl
 set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
 set report_file $build/reports/clock_insertion.rpt

@@ -1,6 +1,10 @@
 # Placement timing and legality check
 
 source flow/lib/common.tcl
+# The sign-off constraints, without the layout margins
+if {[info exists layout(signoff_sdc)]} {
+    set layout(sdc) $layout(signoff_sdc)
+}
 set sdc_file [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : $layout(sdc)}]
 set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
 set failures 0

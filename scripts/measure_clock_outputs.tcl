@@ -1,6 +1,10 @@
 # Partner clock outputs after the tree
 
 source flow/lib/common.tcl
+# The sign-off constraints, without the layout margins
+if {[info exists layout(signoff_sdc)]} {
+    set layout(sdc) $layout(signoff_sdc)
+}
 set corner [expr {[info exists ::env(MEASURE_CORNER)] ? $::env(MEASURE_CORNER) : "SS"}]
 set sdc_file [expr {[info exists ::env(MEASURE_SDC)] ? $::env(MEASURE_SDC) : $layout(sdc)}]
 set clock_name [expr {[info exists ::env(MEASURE_CLOCK)] ? $::env(MEASURE_CLOCK) : "core_clk"}]

@@ -30,15 +30,17 @@ set pitch   [snap [expr {$slice_width + $floorplan(channel) + 1e-6}] $macro_grid
 set east_column [expr {ceil($floorplan(east_column) / $macro_grid) * $macro_grid}]
 set die_width  [expr {$column + 3 * $pitch + $slice_width + $east_column}]
 set die_width  [expr {ceil($die_width / $macro_grid) * $macro_grid}]
-set north_row  [expr {ceil(($slice_height + $floorplan(spine)) / $macro_grid) * $macro_grid}]
-set die_height [expr {$north_row + $slice_height}]
-set spine_low  $slice_height
+# A band along the north and south edges holds the ROP ports' buffers and hold cells.
+set rop_band   [expr {ceil($floorplan(rop_band) / $macro_grid) * $macro_grid}]
+set north_row  [expr {ceil(($rop_band + $slice_height + $floorplan(spine)) / $macro_grid) * $macro_grid}]
+set die_height [expr {$north_row + $slice_height + $rop_band}]
+set spine_low  [expr {$rop_band + $slice_height}]
 set spine_high $north_row
 puts [format "floorplan: slice %.3f x %.3f um, die %.3f x %.3f um, spine %.3f um" \
     $slice_width $slice_height $die_width $die_height [expr {$spine_high - $spine_low}]]
 
-# Rows cover the whole die. The slices stand flush with the north and south edges, so that the top's
-# ROP pins sit on the slices' own.
+# Rows cover the whole die. The slices stand a band's width inside the north and south edges, and each
+# ROP pin lies on the edge straight out from its slice's pin, with its buffer in the band between.
 initialize_floorplan -site $platform(site) \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height]
@@ -53,7 +55,7 @@ for {set slice 0} {$slice < 8} {incr slice} {
         set y $north_row
         set orient R0
     } else {
-        set y 0
+        set y $rop_band
         set orient MX
     }
     # The rows end below the die's north edge, so the north row is placed through the database rather
@@ -116,14 +118,7 @@ puts "floorplan: $removed taps removed under the PLL keep-out"
 # Routing layers
 set_routing_layers -signal $floorplan(layers) -clock $floorplan(layers)
 
-# Keep the ROP nets free of buffers, since each top pin lies on its slice's pin
-foreach bterm [$block getBTerms] {
-    if {[string match rop* [$bterm getName]]} {
-        [$bterm getNet] setDoNotTouch 1
-    }
-}
-
-# Place each ROP pin right on its slice's pin
+# Place each ROP pin on the die's edge straight out from its slice's pin
 set placed 0
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -139,7 +134,7 @@ foreach bterm [$block getBTerms] {
         -pin_size [list [um [$box dx]] [um [$box dy]]] -force_to_die_boundary
     incr placed
 }
-puts "floorplan: $placed ROP pins placed on their slices' pins"
+puts "floorplan: $placed ROP pins placed straight out from their slices' pins"
 
 # Ports of a group, by name patterns
 proc ports_of {patterns} {

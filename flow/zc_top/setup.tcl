@@ -43,7 +43,10 @@ set synth(dont_use) {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DFF*_R DFF*_SL DHL* DLL* 
 # The HB delay cells wait for hold repair. SLVT comes in only after a first repair with LVT and
 # RVT, and stays under its cap.
 set layout(vts)         {LVT RVT SLVT}
-set layout(sdc)         constraints/zc_top.func.sdc
+# The layout stages read the functional constraints with margins for the shift mode; checks read the
+# functional constraints alone.
+set layout(signoff_sdc) constraints/zc_top.func.sdc
+set layout(sdc)         constraints/zc_top.layout.sdc
 # The DC clock gates ask about 107 ps of enable setup at SS against 58 ps for the plain ones, and the
 # L2 inputs reach the port FIFOs' gates late in the cycle.
 set layout(dont_use)    {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DFF*_R DFF*_SL SDF*_R SDF*_SL DHL* DLL* HB* ICGx*DC_*}
@@ -58,6 +61,10 @@ set floorplan(spine)        150.0
 set floorplan(pll_offset)   5.0
 set floorplan(pll_halo)     5.0
 set floorplan(slice_halo)   1.0
+# Every port has a buffer (sign-off's electrical check), and the ROP inputs need hold cells ahead of the
+# slices' pins (run so04: -26.7 to -48.2 ps with the pins wired straight to the slices). Each slice has
+# 557 ROP pins over 132 um of its edge.
+set floorplan(rop_band)     5.76
 set floorplan(slice_band)   35.0
 # The L2 pins spread over this height at each end, and their wires turn into the spine in the columns.
 set floorplan(pin_height)   320.0
