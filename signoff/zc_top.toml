@@ -270,116 +270,117 @@ sources.VSS = [
     ["M9", 35.000, 120.000], ["M9", 45.000, 160.000], ["M9", 35.000, 160.000], ["M9", 45.000, 200.000], ["M9", 35.000, 200.000],
     ["M9", 45.000, 240.000], ["M9", 35.000, 240.000], ["M9", 45.000, 280.000], ["M9", 35.000, 280.000], ["M9", 45.000, 320.000],
     ["M9", 35.000, 320.000], ["M9", 45.000, 360.000], ["M9", 35.000, 360.000], ["M9", 45.000, 400.000], ["M9", 35.000, 400.000],
-    ["M9", 45.000, 440.000], ["M9", 35.000, 440.000], ["M9", 45.000, 480.000], ["M9", 45.000, 520.000], ["M9", 85.000, 40.000],
-    ["M9", 75.000, 40.000], ["M9", 85.000, 80.000], ["M9", 75.000, 80.000], ["M9", 85.000, 120.000], ["M9", 75.000, 120.000],
-    ["M9", 85.000, 160.000], ["M9", 75.000, 160.000], ["M9", 85.000, 200.000], ["M9", 75.000, 200.000], ["M9", 85.000, 240.000],
-    ["M9", 75.000, 240.000], ["M9", 85.000, 280.000], ["M9", 75.000, 280.000], ["M9", 85.000, 320.000], ["M9", 75.000, 320.000],
-    ["M9", 85.000, 360.000], ["M9", 75.000, 360.000], ["M9", 85.000, 400.000], ["M9", 75.000, 400.000], ["M9", 85.000, 440.000],
-    ["M9", 75.000, 440.000], ["M9", 85.000, 480.000], ["M9", 75.000, 480.000], ["M9", 85.000, 520.000], ["M9", 75.000, 520.000],
-    ["M9", 125.000, 40.000], ["M9", 115.000, 40.000], ["M9", 125.000, 80.000], ["M9", 115.000, 80.000], ["M9", 125.000, 120.000],
-    ["M9", 115.000, 120.000], ["M9", 125.000, 160.000], ["M9", 115.000, 160.000], ["M9", 125.000, 200.000], ["M9", 115.000, 200.000],
-    ["M9", 125.000, 240.000], ["M9", 115.000, 240.000], ["M9", 125.000, 280.000], ["M9", 115.000, 280.000], ["M9", 125.000, 320.000],
-    ["M9", 115.000, 320.000], ["M9", 125.000, 360.000], ["M9", 115.000, 360.000], ["M9", 125.000, 400.000], ["M9", 115.000, 400.000],
-    ["M9", 125.000, 440.000], ["M9", 115.000, 440.000], ["M9", 125.000, 480.000], ["M9", 115.000, 480.000], ["M9", 125.000, 520.000],
-    ["M9", 115.000, 520.000], ["M9", 165.000, 40.000], ["M9", 155.000, 40.000], ["M9", 165.000, 80.000], ["M9", 155.000, 80.000],
-    ["M9", 165.000, 120.000], ["M9", 155.000, 120.000], ["M9", 165.000, 160.000], ["M9", 155.000, 160.000], ["M9", 165.000, 200.000],
-    ["M9", 155.000, 200.000], ["M9", 165.000, 240.000], ["M9", 155.000, 240.000], ["M9", 165.000, 280.000], ["M9", 155.000, 280.000],
-    ["M9", 165.000, 320.000], ["M9", 155.000, 320.000], ["M9", 165.000, 360.000], ["M9", 155.000, 360.000], ["M9", 165.000, 400.000],
-    ["M9", 155.000, 400.000], ["M9", 165.000, 440.000], ["M9", 155.000, 440.000], ["M9", 165.000, 480.000], ["M9", 155.000, 480.000],
-    ["M9", 165.000, 520.000], ["M9", 155.000, 520.000], ["M9", 205.000, 40.000], ["M9", 195.000, 40.000], ["M9", 205.000, 80.000],
-    ["M9", 195.000, 80.000], ["M9", 205.000, 120.000], ["M9", 195.000, 120.000], ["M9", 205.000, 160.000], ["M9", 195.000, 160.000],
-    ["M9", 205.000, 200.000], ["M9", 195.000, 200.000], ["M9", 205.000, 240.000], ["M9", 195.000, 240.000], ["M9", 205.000, 280.000],
-    ["M9", 195.000, 280.000], ["M9", 205.000, 320.000], ["M9", 195.000, 320.000], ["M9", 205.000, 360.000], ["M9", 195.000, 360.000],
-    ["M9", 205.000, 400.000], ["M9", 195.000, 400.000], ["M9", 205.000, 440.000], ["M9", 195.000, 440.000], ["M9", 205.000, 480.000],
-    ["M9", 195.000, 480.000], ["M9", 205.000, 520.000], ["M9", 195.000, 520.000], ["M9", 245.000, 40.000], ["M9", 235.000, 40.000],
-    ["M9", 245.000, 80.000], ["M9", 235.000, 80.000], ["M9", 245.000, 120.000], ["M9", 235.000, 120.000], ["M9", 245.000, 160.000],
-    ["M9", 235.000, 160.000], ["M9", 245.000, 200.000], ["M9", 235.000, 200.000], ["M9", 245.000, 240.000], ["M9", 235.000, 240.000],
-    ["M9", 245.000, 280.000], ["M9", 235.000, 280.000], ["M9", 245.000, 320.000], ["M9", 235.000, 320.000], ["M9", 245.000, 360.000],
-    ["M9", 235.000, 360.000], ["M9", 245.000, 400.000], ["M9", 235.000, 400.000], ["M9", 245.000, 440.000], ["M9", 235.000, 440.000],
-    ["M9", 245.000, 480.000], ["M9", 235.000, 480.000], ["M9", 245.000, 520.000], ["M9", 235.000, 520.000], ["M9", 285.000, 40.000],
-    ["M9", 275.000, 40.000], ["M9", 285.000, 80.000], ["M9", 275.000, 80.000], ["M9", 285.000, 120.000], ["M9", 275.000, 120.000],
-    ["M9", 285.000, 160.000], ["M9", 275.000, 160.000], ["M9", 285.000, 200.000], ["M9", 275.000, 200.000], ["M9", 285.000, 240.000],
-    ["M9", 275.000, 240.000], ["M9", 285.000, 280.000], ["M9", 275.000, 280.000], ["M9", 285.000, 320.000], ["M9", 275.000, 320.000],
-    ["M9", 285.000, 360.000], ["M9", 275.000, 360.000], ["M9", 285.000, 400.000], ["M9", 275.000, 400.000], ["M9", 285.000, 440.000],
-    ["M9", 275.000, 440.000], ["M9", 285.000, 480.000], ["M9", 275.000, 480.000], ["M9", 285.000, 520.000], ["M9", 275.000, 520.000],
-    ["M9", 325.000, 40.000], ["M9", 315.000, 40.000], ["M9", 325.000, 80.000], ["M9", 315.000, 80.000], ["M9", 325.000, 120.000],
-    ["M9", 315.000, 120.000], ["M9", 325.000, 160.000], ["M9", 315.000, 160.000], ["M9", 325.000, 200.000], ["M9", 315.000, 200.000],
-    ["M9", 325.000, 240.000], ["M9", 315.000, 240.000], ["M9", 325.000, 280.000], ["M9", 315.000, 280.000], ["M9", 325.000, 320.000],
-    ["M9", 315.000, 320.000], ["M9", 325.000, 360.000], ["M9", 315.000, 360.000], ["M9", 325.000, 400.000], ["M9", 315.000, 400.000],
-    ["M9", 325.000, 440.000], ["M9", 315.000, 440.000], ["M9", 325.000, 480.000], ["M9", 315.000, 480.000], ["M9", 325.000, 520.000],
-    ["M9", 315.000, 520.000], ["M9", 365.000, 40.000], ["M9", 355.000, 40.000], ["M9", 365.000, 80.000], ["M9", 355.000, 80.000],
-    ["M9", 365.000, 120.000], ["M9", 355.000, 120.000], ["M9", 365.000, 160.000], ["M9", 355.000, 160.000], ["M9", 365.000, 200.000],
-    ["M9", 355.000, 200.000], ["M9", 365.000, 240.000], ["M9", 355.000, 240.000], ["M9", 365.000, 280.000], ["M9", 355.000, 280.000],
-    ["M9", 365.000, 320.000], ["M9", 355.000, 320.000], ["M9", 365.000, 360.000], ["M9", 355.000, 360.000], ["M9", 365.000, 400.000],
-    ["M9", 355.000, 400.000], ["M9", 365.000, 440.000], ["M9", 355.000, 440.000], ["M9", 365.000, 480.000], ["M9", 355.000, 480.000],
-    ["M9", 365.000, 520.000], ["M9", 355.000, 520.000], ["M9", 405.000, 40.000], ["M9", 395.000, 40.000], ["M9", 405.000, 80.000],
-    ["M9", 395.000, 80.000], ["M9", 405.000, 120.000], ["M9", 395.000, 120.000], ["M9", 405.000, 160.000], ["M9", 395.000, 160.000],
-    ["M9", 405.000, 200.000], ["M9", 395.000, 200.000], ["M9", 405.000, 240.000], ["M9", 395.000, 240.000], ["M9", 405.000, 280.000],
-    ["M9", 395.000, 280.000], ["M9", 405.000, 320.000], ["M9", 395.000, 320.000], ["M9", 405.000, 360.000], ["M9", 395.000, 360.000],
-    ["M9", 405.000, 400.000], ["M9", 395.000, 400.000], ["M9", 405.000, 440.000], ["M9", 395.000, 440.000], ["M9", 405.000, 480.000],
-    ["M9", 395.000, 480.000], ["M9", 405.000, 520.000], ["M9", 395.000, 520.000], ["M9", 445.000, 40.000], ["M9", 435.000, 40.000],
-    ["M9", 445.000, 80.000], ["M9", 435.000, 80.000], ["M9", 445.000, 120.000], ["M9", 435.000, 120.000], ["M9", 445.000, 160.000],
-    ["M9", 435.000, 160.000], ["M9", 445.000, 200.000], ["M9", 435.000, 200.000], ["M9", 445.000, 240.000], ["M9", 435.000, 240.000],
-    ["M9", 445.000, 280.000], ["M9", 435.000, 280.000], ["M9", 445.000, 320.000], ["M9", 435.000, 320.000], ["M9", 445.000, 360.000],
-    ["M9", 435.000, 360.000], ["M9", 445.000, 400.000], ["M9", 435.000, 400.000], ["M9", 445.000, 440.000], ["M9", 435.000, 440.000],
-    ["M9", 445.000, 480.000], ["M9", 435.000, 480.000], ["M9", 445.000, 520.000], ["M9", 435.000, 520.000], ["M9", 485.000, 40.000],
-    ["M9", 475.000, 40.000], ["M9", 485.000, 80.000], ["M9", 475.000, 80.000], ["M9", 485.000, 120.000], ["M9", 475.000, 120.000],
-    ["M9", 485.000, 160.000], ["M9", 475.000, 160.000], ["M9", 485.000, 200.000], ["M9", 475.000, 200.000], ["M9", 485.000, 240.000],
-    ["M9", 475.000, 240.000], ["M9", 485.000, 280.000], ["M9", 475.000, 280.000], ["M9", 485.000, 320.000], ["M9", 475.000, 320.000],
-    ["M9", 485.000, 360.000], ["M9", 475.000, 360.000], ["M9", 485.000, 400.000], ["M9", 475.000, 400.000], ["M9", 485.000, 440.000],
-    ["M9", 475.000, 440.000], ["M9", 485.000, 480.000], ["M9", 475.000, 480.000], ["M9", 485.000, 520.000], ["M9", 475.000, 520.000],
-    ["M9", 525.000, 40.000], ["M9", 515.000, 40.000], ["M9", 525.000, 80.000], ["M9", 515.000, 80.000], ["M9", 525.000, 120.000],
-    ["M9", 515.000, 120.000], ["M9", 525.000, 160.000], ["M9", 515.000, 160.000], ["M9", 525.000, 200.000], ["M9", 515.000, 200.000],
-    ["M9", 525.000, 240.000], ["M9", 515.000, 240.000], ["M9", 525.000, 280.000], ["M9", 515.000, 280.000], ["M9", 525.000, 320.000],
-    ["M9", 515.000, 320.000], ["M9", 525.000, 360.000], ["M9", 515.000, 360.000], ["M9", 525.000, 400.000], ["M9", 515.000, 400.000],
-    ["M9", 525.000, 440.000], ["M9", 515.000, 440.000], ["M9", 525.000, 480.000], ["M9", 515.000, 480.000], ["M9", 525.000, 520.000],
-    ["M9", 515.000, 520.000], ["M9", 565.000, 40.000], ["M9", 555.000, 40.000], ["M9", 565.000, 80.000], ["M9", 555.000, 80.000],
-    ["M9", 565.000, 120.000], ["M9", 555.000, 120.000], ["M9", 565.000, 160.000], ["M9", 555.000, 160.000], ["M9", 565.000, 200.000],
-    ["M9", 555.000, 200.000], ["M9", 565.000, 240.000], ["M9", 555.000, 240.000], ["M9", 565.000, 280.000], ["M9", 555.000, 280.000],
-    ["M9", 565.000, 320.000], ["M9", 555.000, 320.000], ["M9", 565.000, 360.000], ["M9", 555.000, 360.000], ["M9", 565.000, 400.000],
-    ["M9", 555.000, 400.000], ["M9", 565.000, 440.000], ["M9", 555.000, 440.000], ["M9", 565.000, 480.000], ["M9", 555.000, 480.000],
-    ["M9", 565.000, 520.000], ["M9", 555.000, 520.000], ["M9", 605.000, 40.000], ["M9", 595.000, 40.000], ["M9", 605.000, 80.000],
-    ["M9", 595.000, 80.000], ["M9", 605.000, 120.000], ["M9", 595.000, 120.000], ["M9", 605.000, 160.000], ["M9", 595.000, 160.000],
-    ["M9", 605.000, 200.000], ["M9", 595.000, 200.000], ["M9", 605.000, 240.000], ["M9", 595.000, 240.000], ["M9", 605.000, 280.000],
-    ["M9", 595.000, 280.000], ["M9", 605.000, 320.000], ["M9", 595.000, 320.000], ["M9", 605.000, 360.000], ["M9", 595.000, 360.000],
-    ["M9", 605.000, 400.000], ["M9", 595.000, 400.000], ["M9", 605.000, 440.000], ["M9", 595.000, 440.000], ["M9", 605.000, 480.000],
-    ["M9", 595.000, 480.000], ["M9", 605.000, 520.000], ["M9", 595.000, 520.000], ["M9", 645.000, 40.000], ["M9", 635.000, 40.000],
-    ["M9", 645.000, 80.000], ["M9", 635.000, 80.000], ["M9", 645.000, 120.000], ["M9", 635.000, 120.000], ["M9", 645.000, 160.000],
-    ["M9", 635.000, 160.000], ["M9", 645.000, 200.000], ["M9", 635.000, 200.000], ["M9", 645.000, 240.000], ["M9", 635.000, 240.000],
-    ["M9", 645.000, 280.000], ["M9", 635.000, 280.000], ["M9", 645.000, 320.000], ["M9", 635.000, 320.000], ["M9", 645.000, 360.000],
-    ["M9", 635.000, 360.000], ["M9", 645.000, 400.000], ["M9", 635.000, 400.000], ["M9", 645.000, 440.000], ["M9", 635.000, 440.000],
-    ["M9", 645.000, 480.000], ["M9", 635.000, 480.000], ["M9", 645.000, 520.000], ["M9", 635.000, 520.000], ["M9", 685.000, 40.000],
-    ["M9", 675.000, 40.000], ["M9", 685.000, 80.000], ["M9", 675.000, 80.000], ["M9", 685.000, 120.000], ["M9", 675.000, 120.000],
-    ["M9", 685.000, 160.000], ["M9", 675.000, 160.000], ["M9", 685.000, 200.000], ["M9", 675.000, 200.000], ["M9", 685.000, 240.000],
-    ["M9", 675.000, 240.000], ["M9", 685.000, 280.000], ["M9", 675.000, 280.000], ["M9", 685.000, 320.000], ["M9", 675.000, 320.000],
-    ["M9", 685.000, 360.000], ["M9", 675.000, 360.000], ["M9", 685.000, 400.000], ["M9", 675.000, 400.000], ["M9", 685.000, 440.000],
-    ["M9", 675.000, 440.000], ["M9", 685.000, 480.000], ["M9", 675.000, 480.000], ["M9", 685.000, 520.000], ["M9", 675.000, 520.000],
-    ["M9", 725.000, 40.000], ["M9", 715.000, 40.000], ["M9", 725.000, 80.000], ["M9", 715.000, 80.000], ["M9", 725.000, 120.000],
-    ["M9", 715.000, 120.000], ["M9", 725.000, 160.000], ["M9", 715.000, 160.000], ["M9", 725.000, 200.000], ["M9", 715.000, 200.000],
-    ["M9", 725.000, 240.000], ["M9", 715.000, 240.000], ["M9", 725.000, 280.000], ["M9", 715.000, 280.000], ["M9", 725.000, 320.000],
-    ["M9", 715.000, 320.000], ["M9", 725.000, 360.000], ["M9", 715.000, 360.000], ["M9", 725.000, 400.000], ["M9", 715.000, 400.000],
-    ["M9", 725.000, 440.000], ["M9", 715.000, 440.000], ["M9", 725.000, 480.000], ["M9", 715.000, 480.000], ["M9", 725.000, 520.000],
-    ["M9", 715.000, 520.000], ["M9", 765.000, 40.000], ["M9", 755.000, 40.000], ["M9", 765.000, 80.000], ["M9", 755.000, 80.000],
-    ["M9", 765.000, 120.000], ["M9", 755.000, 120.000], ["M9", 765.000, 160.000], ["M9", 755.000, 160.000], ["M9", 765.000, 200.000],
-    ["M9", 755.000, 200.000], ["M9", 765.000, 240.000], ["M9", 755.000, 240.000], ["M9", 765.000, 280.000], ["M9", 755.000, 280.000],
-    ["M9", 765.000, 320.000], ["M9", 755.000, 320.000], ["M9", 765.000, 360.000], ["M9", 755.000, 360.000], ["M9", 765.000, 400.000],
-    ["M9", 755.000, 400.000], ["M9", 765.000, 440.000], ["M9", 755.000, 440.000], ["M9", 765.000, 480.000], ["M9", 755.000, 480.000],
-    ["M9", 765.000, 520.000], ["M9", 755.000, 520.000], ["M9", 805.000, 40.000], ["M9", 795.000, 40.000], ["M9", 805.000, 80.000],
-    ["M9", 795.000, 80.000], ["M9", 805.000, 120.000], ["M9", 795.000, 120.000], ["M9", 805.000, 160.000], ["M9", 795.000, 160.000],
-    ["M9", 805.000, 200.000], ["M9", 795.000, 200.000], ["M9", 805.000, 240.000], ["M9", 795.000, 240.000], ["M9", 805.000, 280.000],
-    ["M9", 795.000, 280.000], ["M9", 805.000, 320.000], ["M9", 795.000, 320.000], ["M9", 805.000, 360.000], ["M9", 795.000, 360.000],
-    ["M9", 805.000, 400.000], ["M9", 795.000, 400.000], ["M9", 805.000, 440.000], ["M9", 795.000, 440.000], ["M9", 805.000, 480.000],
-    ["M9", 795.000, 480.000], ["M9", 805.000, 520.000], ["M9", 795.000, 520.000], ["M9", 845.000, 40.000], ["M9", 835.000, 40.000],
-    ["M9", 845.000, 80.000], ["M9", 835.000, 80.000], ["M9", 845.000, 120.000], ["M9", 835.000, 120.000], ["M9", 845.000, 160.000],
-    ["M9", 835.000, 160.000], ["M9", 845.000, 200.000], ["M9", 835.000, 200.000], ["M9", 845.000, 240.000], ["M9", 835.000, 240.000],
-    ["M9", 845.000, 280.000], ["M9", 835.000, 280.000], ["M9", 845.000, 320.000], ["M9", 835.000, 320.000], ["M9", 845.000, 360.000],
-    ["M9", 835.000, 360.000], ["M9", 845.000, 400.000], ["M9", 835.000, 400.000], ["M9", 845.000, 440.000], ["M9", 835.000, 440.000],
-    ["M9", 845.000, 480.000], ["M9", 835.000, 480.000], ["M9", 845.000, 520.000], ["M9", 835.000, 520.000], ["M9", 885.000, 40.000],
-    ["M9", 875.000, 40.000], ["M9", 885.000, 80.000], ["M9", 875.000, 80.000], ["M9", 885.000, 120.000], ["M9", 875.000, 120.000],
-    ["M9", 885.000, 160.000], ["M9", 875.000, 160.000], ["M9", 885.000, 200.000], ["M9", 875.000, 200.000], ["M9", 885.000, 240.000],
-    ["M9", 875.000, 240.000], ["M9", 885.000, 280.000], ["M9", 875.000, 280.000], ["M9", 885.000, 320.000], ["M9", 875.000, 320.000],
-    ["M9", 885.000, 360.000], ["M9", 875.000, 360.000], ["M9", 885.000, 400.000], ["M9", 875.000, 400.000], ["M9", 885.000, 440.000],
-    ["M9", 875.000, 440.000], ["M9", 885.000, 480.000], ["M9", 875.000, 480.000], ["M9", 885.000, 520.000], ["M9", 875.000, 520.000],
+    ["M9", 45.000, 440.000], ["M9", 35.000, 440.000], ["M9", 45.000, 480.000], ["M9", 35.000, 480.000], ["M9", 45.000, 520.000],
+    ["M9", 85.000, 40.000], ["M9", 75.000, 40.000], ["M9", 85.000, 80.000], ["M9", 75.000, 80.000], ["M9", 85.000, 120.000],
+    ["M9", 75.000, 120.000], ["M9", 85.000, 160.000], ["M9", 75.000, 160.000], ["M9", 85.000, 200.000], ["M9", 75.000, 200.000],
+    ["M9", 85.000, 240.000], ["M9", 75.000, 240.000], ["M9", 85.000, 280.000], ["M9", 75.000, 280.000], ["M9", 85.000, 320.000],
+    ["M9", 75.000, 320.000], ["M9", 85.000, 360.000], ["M9", 75.000, 360.000], ["M9", 85.000, 400.000], ["M9", 75.000, 400.000],
+    ["M9", 85.000, 440.000], ["M9", 75.000, 440.000], ["M9", 85.000, 480.000], ["M9", 75.000, 480.000], ["M9", 85.000, 520.000],
+    ["M9", 75.000, 520.000], ["M9", 125.000, 40.000], ["M9", 115.000, 40.000], ["M9", 125.000, 80.000], ["M9", 115.000, 80.000],
+    ["M9", 125.000, 120.000], ["M9", 115.000, 120.000], ["M9", 125.000, 160.000], ["M9", 115.000, 160.000], ["M9", 125.000, 200.000],
+    ["M9", 115.000, 200.000], ["M9", 125.000, 240.000], ["M9", 115.000, 240.000], ["M9", 125.000, 280.000], ["M9", 115.000, 280.000],
+    ["M9", 125.000, 320.000], ["M9", 115.000, 320.000], ["M9", 125.000, 360.000], ["M9", 115.000, 360.000], ["M9", 125.000, 400.000],
+    ["M9", 115.000, 400.000], ["M9", 125.000, 440.000], ["M9", 115.000, 440.000], ["M9", 125.000, 480.000], ["M9", 115.000, 480.000],
+    ["M9", 125.000, 520.000], ["M9", 115.000, 520.000], ["M9", 165.000, 40.000], ["M9", 155.000, 40.000], ["M9", 165.000, 80.000],
+    ["M9", 155.000, 80.000], ["M9", 165.000, 120.000], ["M9", 155.000, 120.000], ["M9", 165.000, 160.000], ["M9", 155.000, 160.000],
+    ["M9", 165.000, 200.000], ["M9", 155.000, 200.000], ["M9", 165.000, 240.000], ["M9", 155.000, 240.000], ["M9", 165.000, 280.000],
+    ["M9", 155.000, 280.000], ["M9", 165.000, 320.000], ["M9", 155.000, 320.000], ["M9", 165.000, 360.000], ["M9", 155.000, 360.000],
+    ["M9", 165.000, 400.000], ["M9", 155.000, 400.000], ["M9", 165.000, 440.000], ["M9", 155.000, 440.000], ["M9", 165.000, 480.000],
+    ["M9", 155.000, 480.000], ["M9", 165.000, 520.000], ["M9", 155.000, 520.000], ["M9", 205.000, 40.000], ["M9", 195.000, 40.000],
+    ["M9", 205.000, 80.000], ["M9", 195.000, 80.000], ["M9", 205.000, 120.000], ["M9", 195.000, 120.000], ["M9", 205.000, 160.000],
+    ["M9", 195.000, 160.000], ["M9", 205.000, 200.000], ["M9", 195.000, 200.000], ["M9", 205.000, 240.000], ["M9", 195.000, 240.000],
+    ["M9", 205.000, 280.000], ["M9", 195.000, 280.000], ["M9", 205.000, 320.000], ["M9", 195.000, 320.000], ["M9", 205.000, 360.000],
+    ["M9", 195.000, 360.000], ["M9", 205.000, 400.000], ["M9", 195.000, 400.000], ["M9", 205.000, 440.000], ["M9", 195.000, 440.000],
+    ["M9", 205.000, 480.000], ["M9", 195.000, 480.000], ["M9", 205.000, 520.000], ["M9", 195.000, 520.000], ["M9", 245.000, 40.000],
+    ["M9", 235.000, 40.000], ["M9", 245.000, 80.000], ["M9", 235.000, 80.000], ["M9", 245.000, 120.000], ["M9", 235.000, 120.000],
+    ["M9", 245.000, 160.000], ["M9", 235.000, 160.000], ["M9", 245.000, 200.000], ["M9", 235.000, 200.000], ["M9", 245.000, 240.000],
+    ["M9", 235.000, 240.000], ["M9", 245.000, 280.000], ["M9", 235.000, 280.000], ["M9", 245.000, 320.000], ["M9", 235.000, 320.000],
+    ["M9", 245.000, 360.000], ["M9", 235.000, 360.000], ["M9", 245.000, 400.000], ["M9", 235.000, 400.000], ["M9", 245.000, 440.000],
+    ["M9", 235.000, 440.000], ["M9", 245.000, 480.000], ["M9", 235.000, 480.000], ["M9", 245.000, 520.000], ["M9", 235.000, 520.000],
+    ["M9", 285.000, 40.000], ["M9", 275.000, 40.000], ["M9", 285.000, 80.000], ["M9", 275.000, 80.000], ["M9", 285.000, 120.000],
+    ["M9", 275.000, 120.000], ["M9", 285.000, 160.000], ["M9", 275.000, 160.000], ["M9", 285.000, 200.000], ["M9", 275.000, 200.000],
+    ["M9", 285.000, 240.000], ["M9", 275.000, 240.000], ["M9", 285.000, 280.000], ["M9", 275.000, 280.000], ["M9", 285.000, 320.000],
+    ["M9", 275.000, 320.000], ["M9", 285.000, 360.000], ["M9", 275.000, 360.000], ["M9", 285.000, 400.000], ["M9", 275.000, 400.000],
+    ["M9", 285.000, 440.000], ["M9", 275.000, 440.000], ["M9", 285.000, 480.000], ["M9", 275.000, 480.000], ["M9", 285.000, 520.000],
+    ["M9", 275.000, 520.000], ["M9", 325.000, 40.000], ["M9", 315.000, 40.000], ["M9", 325.000, 80.000], ["M9", 315.000, 80.000],
+    ["M9", 325.000, 120.000], ["M9", 315.000, 120.000], ["M9", 325.000, 160.000], ["M9", 315.000, 160.000], ["M9", 325.000, 200.000],
+    ["M9", 315.000, 200.000], ["M9", 325.000, 240.000], ["M9", 315.000, 240.000], ["M9", 325.000, 280.000], ["M9", 315.000, 280.000],
+    ["M9", 325.000, 320.000], ["M9", 315.000, 320.000], ["M9", 325.000, 360.000], ["M9", 315.000, 360.000], ["M9", 325.000, 400.000],
+    ["M9", 315.000, 400.000], ["M9", 325.000, 440.000], ["M9", 315.000, 440.000], ["M9", 325.000, 480.000], ["M9", 315.000, 480.000],
+    ["M9", 325.000, 520.000], ["M9", 315.000, 520.000], ["M9", 365.000, 40.000], ["M9", 355.000, 40.000], ["M9", 365.000, 80.000],
+    ["M9", 355.000, 80.000], ["M9", 365.000, 120.000], ["M9", 355.000, 120.000], ["M9", 365.000, 160.000], ["M9", 355.000, 160.000],
+    ["M9", 365.000, 200.000], ["M9", 355.000, 200.000], ["M9", 365.000, 240.000], ["M9", 355.000, 240.000], ["M9", 365.000, 280.000],
+    ["M9", 355.000, 280.000], ["M9", 365.000, 320.000], ["M9", 355.000, 320.000], ["M9", 365.000, 360.000], ["M9", 355.000, 360.000],
+    ["M9", 365.000, 400.000], ["M9", 355.000, 400.000], ["M9", 365.000, 440.000], ["M9", 355.000, 440.000], ["M9", 365.000, 480.000],
+    ["M9", 355.000, 480.000], ["M9", 365.000, 520.000], ["M9", 355.000, 520.000], ["M9", 405.000, 40.000], ["M9", 395.000, 40.000],
+    ["M9", 405.000, 80.000], ["M9", 395.000, 80.000], ["M9", 405.000, 120.000], ["M9", 395.000, 120.000], ["M9", 405.000, 160.000],
+    ["M9", 395.000, 160.000], ["M9", 405.000, 200.000], ["M9", 395.000, 200.000], ["M9", 405.000, 240.000], ["M9", 395.000, 240.000],
+    ["M9", 405.000, 280.000], ["M9", 395.000, 280.000], ["M9", 405.000, 320.000], ["M9", 395.000, 320.000], ["M9", 405.000, 360.000],
+    ["M9", 395.000, 360.000], ["M9", 405.000, 400.000], ["M9", 395.000, 400.000], ["M9", 405.000, 440.000], ["M9", 395.000, 440.000],
+    ["M9", 405.000, 480.000], ["M9", 395.000, 480.000], ["M9", 405.000, 520.000], ["M9", 395.000, 520.000], ["M9", 445.000, 40.000],
+    ["M9", 435.000, 40.000], ["M9", 445.000, 80.000], ["M9", 435.000, 80.000], ["M9", 445.000, 120.000], ["M9", 435.000, 120.000],
+    ["M9", 445.000, 160.000], ["M9", 435.000, 160.000], ["M9", 445.000, 200.000], ["M9", 435.000, 200.000], ["M9", 445.000, 240.000],
+    ["M9", 435.000, 240.000], ["M9", 445.000, 280.000], ["M9", 435.000, 280.000], ["M9", 445.000, 320.000], ["M9", 435.000, 320.000],
+    ["M9", 445.000, 360.000], ["M9", 435.000, 360.000], ["M9", 445.000, 400.000], ["M9", 435.000, 400.000], ["M9", 445.000, 440.000],
+    ["M9", 435.000, 440.000], ["M9", 445.000, 480.000], ["M9", 435.000, 480.000], ["M9", 445.000, 520.000], ["M9", 435.000, 520.000],
+    ["M9", 485.000, 40.000], ["M9", 475.000, 40.000], ["M9", 485.000, 80.000], ["M9", 475.000, 80.000], ["M9", 485.000, 120.000],
+    ["M9", 475.000, 120.000], ["M9", 485.000, 160.000], ["M9", 475.000, 160.000], ["M9", 485.000, 200.000], ["M9", 475.000, 200.000],
+    ["M9", 485.000, 240.000], ["M9", 475.000, 240.000], ["M9", 485.000, 280.000], ["M9", 475.000, 280.000], ["M9", 485.000, 320.000],
+    ["M9", 475.000, 320.000], ["M9", 485.000, 360.000], ["M9", 475.000, 360.000], ["M9", 485.000, 400.000], ["M9", 475.000, 400.000],
+    ["M9", 485.000, 440.000], ["M9", 475.000, 440.000], ["M9", 485.000, 480.000], ["M9", 475.000, 480.000], ["M9", 485.000, 520.000],
+    ["M9", 475.000, 520.000], ["M9", 525.000, 40.000], ["M9", 515.000, 40.000], ["M9", 525.000, 80.000], ["M9", 515.000, 80.000],
+    ["M9", 525.000, 120.000], ["M9", 515.000, 120.000], ["M9", 525.000, 160.000], ["M9", 515.000, 160.000], ["M9", 525.000, 200.000],
+    ["M9", 515.000, 200.000], ["M9", 525.000, 240.000], ["M9", 515.000, 240.000], ["M9", 525.000, 280.000], ["M9", 515.000, 280.000],
+    ["M9", 525.000, 320.000], ["M9", 515.000, 320.000], ["M9", 525.000, 360.000], ["M9", 515.000, 360.000], ["M9", 525.000, 400.000],
+    ["M9", 515.000, 400.000], ["M9", 525.000, 440.000], ["M9", 515.000, 440.000], ["M9", 525.000, 480.000], ["M9", 515.000, 480.000],
+    ["M9", 525.000, 520.000], ["M9", 515.000, 520.000], ["M9", 565.000, 40.000], ["M9", 555.000, 40.000], ["M9", 565.000, 80.000],
+    ["M9", 555.000, 80.000], ["M9", 565.000, 120.000], ["M9", 555.000, 120.000], ["M9", 565.000, 160.000], ["M9", 555.000, 160.000],
+    ["M9", 565.000, 200.000], ["M9", 555.000, 200.000], ["M9", 565.000, 240.000], ["M9", 555.000, 240.000], ["M9", 565.000, 280.000],
+    ["M9", 555.000, 280.000], ["M9", 565.000, 320.000], ["M9", 555.000, 320.000], ["M9", 565.000, 360.000], ["M9", 555.000, 360.000],
+    ["M9", 565.000, 400.000], ["M9", 555.000, 400.000], ["M9", 565.000, 440.000], ["M9", 555.000, 440.000], ["M9", 565.000, 480.000],
+    ["M9", 555.000, 480.000], ["M9", 565.000, 520.000], ["M9", 555.000, 520.000], ["M9", 605.000, 40.000], ["M9", 595.000, 40.000],
+    ["M9", 605.000, 80.000], ["M9", 595.000, 80.000], ["M9", 605.000, 120.000], ["M9", 595.000, 120.000], ["M9", 605.000, 160.000],
+    ["M9", 595.000, 160.000], ["M9", 605.000, 200.000], ["M9", 595.000, 200.000], ["M9", 605.000, 240.000], ["M9", 595.000, 240.000],
+    ["M9", 605.000, 280.000], ["M9", 595.000, 280.000], ["M9", 605.000, 320.000], ["M9", 595.000, 320.000], ["M9", 605.000, 360.000],
+    ["M9", 595.000, 360.000], ["M9", 605.000, 400.000], ["M9", 595.000, 400.000], ["M9", 605.000, 440.000], ["M9", 595.000, 440.000],
+    ["M9", 605.000, 480.000], ["M9", 595.000, 480.000], ["M9", 605.000, 520.000], ["M9", 595.000, 520.000], ["M9", 645.000, 40.000],
+    ["M9", 635.000, 40.000], ["M9", 645.000, 80.000], ["M9", 635.000, 80.000], ["M9", 645.000, 120.000], ["M9", 635.000, 120.000],
+    ["M9", 645.000, 160.000], ["M9", 635.000, 160.000], ["M9", 645.000, 200.000], ["M9", 635.000, 200.000], ["M9", 645.000, 240.000],
+    ["M9", 635.000, 240.000], ["M9", 645.000, 280.000], ["M9", 635.000, 280.000], ["M9", 645.000, 320.000], ["M9", 635.000, 320.000],
+    ["M9", 645.000, 360.000], ["M9", 635.000, 360.000], ["M9", 645.000, 400.000], ["M9", 635.000, 400.000], ["M9", 645.000, 440.000],
+    ["M9", 635.000, 440.000], ["M9", 645.000, 480.000], ["M9", 635.000, 480.000], ["M9", 645.000, 520.000], ["M9", 635.000, 520.000],
+    ["M9", 685.000, 40.000], ["M9", 675.000, 40.000], ["M9", 685.000, 80.000], ["M9", 675.000, 80.000], ["M9", 685.000, 120.000],
+    ["M9", 675.000, 120.000], ["M9", 685.000, 160.000], ["M9", 675.000, 160.000], ["M9", 685.000, 200.000], ["M9", 675.000, 200.000],
+    ["M9", 685.000, 240.000], ["M9", 675.000, 240.000], ["M9", 685.000, 280.000], ["M9", 675.000, 280.000], ["M9", 685.000, 320.000],
+    ["M9", 675.000, 320.000], ["M9", 685.000, 360.000], ["M9", 675.000, 360.000], ["M9", 685.000, 400.000], ["M9", 675.000, 400.000],
+    ["M9", 685.000, 440.000], ["M9", 675.000, 440.000], ["M9", 685.000, 480.000], ["M9", 675.000, 480.000], ["M9", 685.000, 520.000],
+    ["M9", 675.000, 520.000], ["M9", 725.000, 40.000], ["M9", 715.000, 40.000], ["M9", 725.000, 80.000], ["M9", 715.000, 80.000],
+    ["M9", 725.000, 120.000], ["M9", 715.000, 120.000], ["M9", 725.000, 160.000], ["M9", 715.000, 160.000], ["M9", 725.000, 200.000],
+    ["M9", 715.000, 200.000], ["M9", 725.000, 240.000], ["M9", 715.000, 240.000], ["M9", 725.000, 280.000], ["M9", 715.000, 280.000],
+    ["M9", 725.000, 320.000], ["M9", 715.000, 320.000], ["M9", 725.000, 360.000], ["M9", 715.000, 360.000], ["M9", 725.000, 400.000],
+    ["M9", 715.000, 400.000], ["M9", 725.000, 440.000], ["M9", 715.000, 440.000], ["M9", 725.000, 480.000], ["M9", 715.000, 480.000],
+    ["M9", 725.000, 520.000], ["M9", 715.000, 520.000], ["M9", 765.000, 40.000], ["M9", 755.000, 40.000], ["M9", 765.000, 80.000],
+    ["M9", 755.000, 80.000], ["M9", 765.000, 120.000], ["M9", 755.000, 120.000], ["M9", 765.000, 160.000], ["M9", 755.000, 160.000],
+    ["M9", 765.000, 200.000], ["M9", 755.000, 200.000], ["M9", 765.000, 240.000], ["M9", 755.000, 240.000], ["M9", 765.000, 280.000],
+    ["M9", 755.000, 280.000], ["M9", 765.000, 320.000], ["M9", 755.000, 320.000], ["M9", 765.000, 360.000], ["M9", 755.000, 360.000],
+    ["M9", 765.000, 400.000], ["M9", 755.000, 400.000], ["M9", 765.000, 440.000], ["M9", 755.000, 440.000], ["M9", 765.000, 480.000],
+    ["M9", 755.000, 480.000], ["M9", 765.000, 520.000], ["M9", 755.000, 520.000], ["M9", 805.000, 40.000], ["M9", 795.000, 40.000],
+    ["M9", 805.000, 80.000], ["M9", 795.000, 80.000], ["M9", 805.000, 120.000], ["M9", 795.000, 120.000], ["M9", 805.000, 160.000],
+    ["M9", 795.000, 160.000], ["M9", 805.000, 200.000], ["M9", 795.000, 200.000], ["M9", 805.000, 240.000], ["M9", 795.000, 240.000],
+    ["M9", 805.000, 280.000], ["M9", 795.000, 280.000], ["M9", 805.000, 320.000], ["M9", 795.000, 320.000], ["M9", 805.000, 360.000],
+    ["M9", 795.000, 360.000], ["M9", 805.000, 400.000], ["M9", 795.000, 400.000], ["M9", 805.000, 440.000], ["M9", 795.000, 440.000],
+    ["M9", 805.000, 480.000], ["M9", 795.000, 480.000], ["M9", 805.000, 520.000], ["M9", 795.000, 520.000], ["M9", 845.000, 40.000],
+    ["M9", 835.000, 40.000], ["M9", 845.000, 80.000], ["M9", 835.000, 80.000], ["M9", 845.000, 120.000], ["M9", 835.000, 120.000],
+    ["M9", 845.000, 160.000], ["M9", 835.000, 160.000], ["M9", 845.000, 200.000], ["M9", 835.000, 200.000], ["M9", 845.000, 240.000],
+    ["M9", 835.000, 240.000], ["M9", 845.000, 280.000], ["M9", 835.000, 280.000], ["M9", 845.000, 320.000], ["M9", 835.000, 320.000],
+    ["M9", 845.000, 360.000], ["M9", 835.000, 360.000], ["M9", 845.000, 400.000], ["M9", 835.000, 400.000], ["M9", 845.000, 440.000],
+    ["M9", 835.000, 440.000], ["M9", 845.000, 480.000], ["M9", 835.000, 480.000], ["M9", 845.000, 520.000], ["M9", 835.000, 520.000],
+    ["M9", 885.000, 40.000], ["M9", 875.000, 40.000], ["M9", 885.000, 80.000], ["M9", 875.000, 80.000], ["M9", 885.000, 120.000],
+    ["M9", 875.000, 120.000], ["M9", 885.000, 160.000], ["M9", 875.000, 160.000], ["M9", 885.000, 200.000], ["M9", 875.000, 200.000],
+    ["M9", 885.000, 240.000], ["M9", 875.000, 240.000], ["M9", 885.000, 280.000], ["M9", 875.000, 280.000], ["M9", 885.000, 320.000],
+    ["M9", 875.000, 320.000], ["M9", 885.000, 360.000], ["M9", 875.000, 360.000], ["M9", 885.000, 400.000], ["M9", 875.000, 400.000],
+    ["M9", 885.000, 440.000], ["M9", 875.000, 440.000], ["M9", 885.000, 480.000], ["M9", 875.000, 480.000], ["M9", 885.000, 520.000],
+    ["M9", 875.000, 520.000],
 ]
-sources.VDDPLL = [["M9", 29.784, 509.584]]
-sources.VSSPLL = [["M9", 27.184, 506.984]]
+sources.VDDPLL = [["M9", 29.784, 521.104]]
+sources.VSSPLL = [["M9", 27.184, 518.504]]
