@@ -51,3 +51,7 @@ so02,zc_top,sign-off of rt07: killed for memory after 97 min; equiv rtl crossing
 rt09,zc_top,routed top with the top's flops after the slices' chains; one M5 spacing violation beside clk_out_south; flat shift hold -441.3 ps (SS) at a reference flop traded into a core chain and -568.2 ps at the interleave D pins,-70.1,-19983,-38.5,0,1,,,67,f0abd31+
 rt10,zc_top,routed top with the partner clock pins clear of the M7 straps and synchronizer stages traded within a domain; flat shift hold has no violating path at SS or FF,-56.1,-3109,-42.2,0,0,,,67,aba2a40
 so03,zc_slice,make signoff: slice sign-off of r04 passed 28 checks and failed record (12 figures not recorded); the top's run was ended for memory,19.6,0,7.9,,0,,16296,,f0abd31
+so04,zc_top,whole sign-off of rt10 on 2 cores: 16 checks passed; crossings parasitics electrical slack ir failed; ended with the session in its DRC windows (215 of 972) without a verdict,-68.4,-4569,-48.2,,,,,,aba2a40
+rt11,zc_top,routed top with the ROP ports buffered in a 5.76 um band and a 15 ps ROP input hold margin (not committed): ROP inputs miss setup by up to 111.1 ps after hold cells,-111.1,-40843,-11.3,0,0,,,66,a4fdb85 with a ROP margin
+rt12,zc_top,routed top with the ROP ports buffered and 600 ps of hold margin at the reference-domain outputs; ROP window about 60 ps short; flat functional setup +9.9 ps,-69.9,-36585,-20.6,0,0,163952,321303,66,a4fdb85
+so05,zc_slice,whole sign-off of r04 with --record: SIGNOFF PASS,19.6,0,7.9,,0,,16296,,6eeab45

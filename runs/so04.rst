@@ -54,3 +54,21 @@ gates are those of rt08 and rt10. The shift-mode output hold at
 ``pll_ctrl_rsp_data`` comes from the reference-domain registers, which get
 ``scan_clk`` some 580 ps before the core registers whose mean arrival the
 port budget counts from.
+
+How it ended
+------------
+
+After the earlier part of this record was written, two more checks passed:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 19292 s
+   PASS  mutants      2 of 2 items passed, 24294 s
+
+The run was still in its DRC windows (215 of 972 reports written, 7.4 hours
+in) when the machine's session ended, and it ended with it: ``drc``,
+``routing``, the timing audit, ``levels``, ``goals`` and ``record`` have no
+result, and there is no verdict. One of its windows, run again by hand alone,
+took 2 minutes 5 seconds and 437 MB, so the 972 windows need some 32 hours of
+one core. On two cores no whole run of the top can end within a working
+session; the next whole run, so06, runs on twelve.
