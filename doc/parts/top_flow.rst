@@ -112,10 +112,13 @@ their wires turn into the spine in the columns.
 Macros
 ~~~~~~
 
-Slices 0 to 3 stand in the north row (R0), flush with the north edge, and
-slices 4 to 7 in the south row, mirrored about the x axis (MX) and flush with
-the south edge. Their switch pins then face the spine, and their ROP pins lie
-on the die's edges. The rows of standard cells cover the whole die, and the
+Slices 0 to 3 stand in the north row (R0) and slices 4 to 7 in the south row,
+mirrored about the x axis (MX), each row 5.76 um inside its edge
+(``floorplan(rop_band)``). Their switch pins then face the spine, and their
+ROP pins face the die's edges across that band, which holds the ROP ports'
+buffers and hold cells. Up to run rt10 the rows stood flush with the edges
+and the ROP nets had neither wire nor buffer; sign-off failed them on
+parasitics, port buffers and hold (run so04). The rows of standard cells cover the whole die, and the
 placer keeps 1 um off every slice.
 
 The PLL is placed unflipped in the northwest corner, 5 um from both edges, on
@@ -165,15 +168,16 @@ last 200 um at each end and meets timing (run rt05b).
 Pins
 ~~~~
 
-Each ROP pin is placed right on its slice's own pin (M5, same x, same size),
-at the north edge for slices 0 to 3 and the south edge for slices 4 to 7. The
-top pin and the slice pin then overlap, and the nets have no wire and no
-buffer (they are marked don't-touch, so that repair leaves them alone).
+Each ROP pin is placed on the die's edge straight out from its slice's own
+pin (M5, same x, same size), at the north edge for slices 0 to 3 and the south
+edge for slices 4 to 7. Placement repair buffers it like every other port,
+and hold repair reaches it. Each slice has 557 ROP pins over 132 um of its
+edge.
 
 =========================================== ======================================= ================
 pins                                        edge                                    layers
 =========================================== ======================================= ================
-``rop<N>_*``                                on slice N's pins, north or south       M5
+``rop<N>_*``                                out from slice N's pins, north or south M5
 ``l2p0_*`` to ``l2p3_*``, ``clk_out_west``  west, 320 um about the spine's middle   M4, M6
 ``l2p4_*`` to ``l2p7_*``, ``clk_out_east``  east, 320 um about the spine's middle   M4, M6
 ``pll_ref_clk``, ``pll_ctrl_*``,            west, between the spine and the PLL     M4, M6
@@ -322,6 +326,18 @@ Constraints
 picoseconds and femtofarads. Both set 25 ps of setup and 8 ps of hold
 uncertainty on every clock, 5% early and late derates on cells and nets, a
 BUFx4 driver on every input and 5 fF on every output.
+
+The layout stages time the functional mode only, and read
+``constraints/zc_top.layout.sdc``: the functional constraints and a margin
+for the shift mode. There the reference-domain registers get ``scan_clk``
+some 550 ps ahead of the mean arrival of all scan registers, which the port
+budgets count from, and their outputs (``pll_ctrl_rsp_*``, ``pll_ctrl_ready``
+and ``scan_out[0]``, where the stitch ends chain 0 with them) missed output
+hold by up to 487.6 ps at SS (run so04). The margin asks 600 ps of hold delay
+at those outputs against the reference clock; in the functional mode they
+have 5.3 ns of setup slack. Sign-off, flat timing and the project's checks
+read the functional and shift constraints alone; the final stage's report
+includes the margin.
 
 ========== ================================= =========== ======================
 clock      source                            period      modes
