@@ -144,10 +144,11 @@ pins.
 Top
 ~~~
 
-The north row holds slices 0 to 3 (R0) from west to east against the north
-edge. The south row holds slices 4 to 7, mirrored about the x axis (MX), so
-that their switch pins face the spine and their ROP pins face the south
-edge. Channels between slices are at most 10 um wide. A west column about
+The north row holds slices 0 to 3 (R0) from west to east, 5.76 um inside the
+north edge. The south row holds slices 4 to 7, mirrored about the x axis (MX),
+so that their switch pins face the spine and their ROP pins face the south
+edge, 5.76 um inside it. The band along each edge holds the ROP ports'
+buffers and hold cells, since every port has a buffer. Channels between slices are at most 10 um wide. A west column about
 45 um wide holds the PLL in the northwest corner, with a 5 um placement halo
 and a routing blockage on M1 to M6, the PLL control and configuration logic,
 the west L2 ports 0 to 3, and the reference, PLL control and scan pins. The
