@@ -83,3 +83,23 @@ and spread (171.3 ps SS, 126.9 ps FF) and the partner clock outputs
 ``clk_out_south`` 4.1 and 4.3 ps at SS) stay open.
 
 .. image:: zc_top_route.png
+
+rt13, an experiment on rt12 (not committed)
+-------------------------------------------
+
+With ``clock(partner_lead)`` at 20 ps in place of 8, the tree stage padded
+slice columns 1 and 2 by 24 ps, and the partner clock outputs of the routed
+top all fall within their window (``make clock-outputs-top`` in a separate
+build):
+
+.. code-block:: text
+
+   clock outputs: slice clock pins at 523.1 ps on average (8 pins, spread 24.4 ps), 183.8 ps ahead of the registers
+   clk_out_east         521.5     -1.6    185.4       6.0      51.8  ok
+   clk_out_north        522.1     -1.0    184.8      36.2      30.2  ok
+   (FF: clk_out_east +6.7 ps offset, 5.7 ps of setup in hand, all four ok)
+
+Its flow figures: setup -77.3 ps, TNS -17.7 ns, hold -16.4 ps, 0 router
+violations. Flat timing, the ROP windows and sign-off were not run on it,
+since the sign-off run so06 of rt12 held the machine's memory, so the change
+is left for the next layout.

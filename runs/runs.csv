@@ -55,3 +55,4 @@ so04,zc_top,whole sign-off of rt10 on 2 cores: 16 checks passed; crossings paras
 rt11,zc_top,routed top with the ROP ports buffered in a 5.76 um band and a 15 ps ROP input hold margin (not committed): ROP inputs miss setup by up to 111.1 ps after hold cells,-111.1,-40843,-11.3,0,0,,,66,a4fdb85 with a ROP margin
 rt12,zc_top,routed top with the ROP ports buffered and 600 ps of hold margin at the reference-domain outputs; ROP window about 60 ps short; flat functional setup +9.9 ps,-69.9,-36585,-20.6,0,0,163952,321303,66,a4fdb85
 so05,zc_slice,whole sign-off of r04 with --record: SIGNOFF PASS,19.6,0,7.9,,0,,16296,,6eeab45
+rt13,zc_top,experiment on rt12 with clock(partner_lead) 20 (not committed): all four partner clock outputs within their window at SS and FF; slices 1 and 2 padded 24 ps later; ROP and flat timing not read,-77.3,-17747,-16.4,0,0,,,66,e270a60 with partner_lead 20
