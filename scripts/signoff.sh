@@ -3,8 +3,8 @@
 #
 # Order: the slice's layout and views, the slice's sign-off (the top's 'levels' check reads its
 # verdict), the top's layout, the project's own checks, and then the top's sign-off alone, because
-# it takes most of the machine's memory (a run of six cores beside the project's checks was killed
-# for memory). The IR sum comes last, since it reads both sign-off reports.
+# it takes most of the machine's memory (a run of six cores beside the project's checks and a slice
+# run was killed for memory). The IR sum comes last, since it reads both sign-off reports.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -12,9 +12,13 @@ step_label=signoff
 step_dir=build/signoff-steps
 source scripts/steps.sh
 
-# Cores for each sign-off run
+# Cores for each sign-off run. The top's DRC runs some 990 windows of about two minutes and 0.45 GB each,
+# some 32 hours of one core, so the top runs on twelve. Run so06 on twelve had DRC done after 3.7 hours
+# and 43.7 GB in use at its peak, while two equivalence proofs of some 9 GB each ran beside the run's
+# own 11 to 16 GB. Its timing audits, one core for each mode, run through every port one by one and
+# were not done 3.8 hours into the run (2.5 hours into the audits).
 SLICE_CORES="${SIGNOFF_SLICE_CORES:-6}"
-TOP_CORES="${SIGNOFF_TOP_CORES:-2}"
+TOP_CORES="${SIGNOFF_TOP_CORES:-12}"
 
 # The slice's layout and views, stopping here if they cannot be built
 make final-slice views-slice || { echo "signoff: the slice's layout did not build"; exit 1; }

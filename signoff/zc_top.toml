@@ -138,10 +138,10 @@ reason = "each scan input reaches only its slice's first scan flop, at the scan 
 
 [[crossing]]
 scheme = "other"
-from = ["u_cfg.*", "u_pll_ctrl.*", "u_ref_reset_sync.*"]
+from = ["u_cfg.*"]
 modes = ["func"]
 to = ["scan_out"]
-reason = "chain 0 ends on a reference-domain flop, whose scan output no partner reads in this mode"
+reason = "chain 0 ends on a reference-domain flop (u_cfg.ready in rt12), whose scan output no partner reads in this mode"
 
 # Supplies: a feed point on each M9 strap under a bump's 16 um pad, bumps every 40 um for each rail,
 # the two rails half a pitch apart. The PLL's 3 mW comes from the limits.

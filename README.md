@@ -11,38 +11,41 @@ registers, PLL control and the clocking team's PLL.
 ![Routed top: eight slices, the spine with the switch, the PLL in the northwest corner](runs/zc_top_route.png)
 
 The design is **not signed off**. Both levels are routed to GDS with no
-router violations. The slice's whole sign-off run passes every check but
-`record`, whose recorded figures were incomplete (run so03); a run that
-records them all is so05. The top's whole sign-off run (so04, on the routed
-top of run rt10) passes equivalence with the RTL, placement, the bench,
-coverage, power, the grid and the gate-level simulation, and fails on
-setup at the L2 ports' clock gates, on hold and parasitics at the ROP ports
-(wired straight onto the slices' pins, without buffers), on shift-mode hold
-at the PLL control outputs, on crossings and IR drop (both since mended in
-the configuration) and on the partner clock output window by 0.2 ps. Flat
-timing across both levels meets hold in both modes but misses setup at SS
-by 21.4 ps, and the clock insertion and spread targets. Open items stand in
-`signoff/pending` with their figures.
+router violations. The slice's whole sign-off run passes (run so05, SIGNOFF
+PASS). The top's whole sign-off run so06, on the routed top of run rt12, reached every check but its timing audits,
+`levels`, `goals` and `record` before the working session ended (runs/so06.rst),
+and has no verdict. It passes equivalence with the RTL, placement, the
+bench, coverage, power, the grid, the gate-level simulation and the mutants;
+the ROP ports are now buffered, which cleared parasitics and their hold. It
+fails on setup (-74.1 ps at SS) and hold (-26.3 ps) at the L2 ingress
+registers and on setup at the ROP ports, whose windows are about 60 ps
+short, on the partner clock output window by 4.9 ps, on one unbuffered port,
+on V6 via spacing in the top's power grid (179,411 markers), on IR drop
+(3.99% on VDD against 1.4%), and on three pending rows that nothing failed
+under, now removed.
+Flat timing across both levels meets setup and hold in both modes; the
+clock insertion and spread targets and the partner clock output windows are
+missed. Open items stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | slice setup and hold, routed, sign-off (SS, 5% OCV, 25 ps) | WNS >= 0 | setup +19.6 ps, hold +7.9 ps (FF) | so01 and so03, a0062cf layout |
-| slice sign-off, routed | SIGNOFF PASS | 28 checks passed, `record` failed (12 figures not recorded by the partial recording run) | so03, f0abd31 |
+| slice sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, 19 figures recorded | so05, 6eeab45 (r04 layout) |
 | slice IR drop | 0.6% of the 2% | 0.409% VDD, 0.327% VSS | r04 |
 | slice clock insertion, pin to register | <= 200 ps | 203.1 ps mean, 229.4 ps latest, in the project's clock check (open); sign-off's clocks check passes | so03 |
 | slice utilization, outline | 66%, near-square | 67.8% routed, 192.6 x 192.5 um die | r04 |
-| top sign-off, routed | SIGNOFF PASS | FAIL: equiv, rtl, bench, coverage, power, grid, gatesim and 10 more pass; slack, parasitics, electrical, crossings and ir fail (see `signoff/pending` and runs/so04.rst) | so04, rt10 at aba2a40 |
-| top routing | no overflow, no violations | 0 router violations after the ECO stage | rt10, aba2a40 |
-| top setup after routing (SS) | WNS >= 0 | -68.4 ps, TNS -4.57 ns in sign-off (-56.1 ps in the flow's timer), at the L2 ports' clock gate enables | so04, rt10 |
-| flat timing, functional, between registers | WNS >= 0 | setup -21.4 ps at SS (open); hold +18.4 ps at SS, +3.0 ps at FF | so03, rt10 |
-| flat timing, shift, between registers | WNS >= 0 | setup +1413.8 ps at SS; hold +18.4 ps at SS, +3.0 ps at FF | so03, rt10 |
-| core clock insertion and spread over both levels | <= 650 ps, <= 120 ps | 623.7 to 796.1 ps at SS, 431.2 to 556.6 ps at FF, early to late; spread 172.4 ps SS, 125.4 ps FF (open) | so03, rt10 |
-| top channels, PLL keep-out, routing over the PLL, layers, SLVT | plan | channels 9.942 um, no cell within 5 um, no wire below M7 over the PLL but its own pins, M7 and M9 tops, SLVT 16.4% | so03, rt10 |
-| IR drop of both levels together | <= 2% | slice 0.409%; top 1.60% VDD and 1.73% VSS on stale feed points (mended since), so the sum has no valid figure | so03, so04 |
-| partner clock outputs against the slice clock pins | within 50 ps | all within at FF; clk_out_north and clk_out_south 0.6 and 0.4 ps outside at SS (open) | so03, rt10 |
-| scan flush and four-state reset, routed netlists | pass | slice and top pass, every scan enable from `scan_en`; three damaged slices fail as required | so03, rt10 |
+| top sign-off, routed | SIGNOFF PASS | no verdict (run ended with the session in its timing audits): 14 checks pass; crossings, parasitics (stale rows), slack, drc fail, electrical open, ir VDD 3.99% (see `signoff/pending` and runs/so06.rst) | so06, rt12 at a4fdb85 |
+| top routing | no overflow, no violations | 0 router violations after the ECO stage | rt12, a4fdb85 |
+| top setup and hold after routing | WNS >= 0 | setup -74.1 ps at SS, 1,020 endpoints, TNS -17.37 ns, at the L2 ingress registers and clock gate enables and the ROP ports; hold -21.2 ps at FF (1,159 endpoints) and -26.3 ps in the shift mode at SS, at L2 ingress registers (open) | so06, rt12 |
+| flat timing, functional, between registers | WNS >= 0 | setup +9.9 ps at SS; hold +18.5 ps at SS, +7.0 ps at FF | rt12 |
+| flat timing, shift, between registers | WNS >= 0 | setup +1362.9 ps at SS; hold +18.5 ps at SS, +7.0 ps at FF | rt12 |
+| core clock insertion and spread over both levels | <= 650 ps, <= 120 ps | 641.3 to 812.6 ps at SS, 444.7 to 571.6 ps at FF, early to late; spread 171.3 ps SS, 126.9 ps FF (open) | rt12 |
+| top channels, PLL keep-out, routing over the PLL, layers, SLVT | plan | channels 9.942 um, no cell within 5 um, no wire below M7 over the PLL but its own pins, M7 and M9 tops, SLVT 11.6% | rt12 |
+| IR drop of both levels together | <= 2% | slice 0.409%; top 3.99% on VDD alone (VSS not run), so the sum has no figure (open) | r04, so06 |
+| partner clock outputs against the slice clock pins | within 50 ps | clk_out_east 7.0 ps, clk_out_north 4.1 ps, clk_out_south 4.3 ps outside at SS, clk_out_east 6.3 ps at FF (open); all within in the experiment rt13 | rt12 |
+| scan flush and four-state reset, routed netlists | pass | slice and top pass (8 chains at the top), every scan enable from `scan_en`; three damaged slices fail as required | so03 (slice, scan-bad), rt12 (top) |
 | top cells of its own (synthesis) | 38,000 planned, 76,000 limit | 71,591 | tp11, 5099251 |
 | slice cells at first synthesis (LANES = 32) | 35,000 planned, 70,000 limit | 84,771 | r04 sign-off |
 | encode, two-plane tiles (slice, top) | <= 6.0 cycles a tile | 6.0 (672 / 112), 6.0 (192 / 32) | bench `test=workload` |
