@@ -103,3 +103,27 @@ Its flow figures: setup -77.3 ps, TNS -17.7 ns, hold -16.4 ps, 0 router
 violations. Flat timing, the ROP windows and sign-off were not run on it,
 since the sign-off run so06 of rt12 held the machine's memory, so the change
 is left for the next layout.
+
+rt14, an experiment on rt12 (not committed)
+-------------------------------------------
+
+Sign-off run so06 failed DRC on 179,411 V6 cuts closer than 45 nm, first at
+(758.67, 283.23) in the spine: the core grid's via stacks from the M2 rails
+to the M7 straps, which have no cut pitch (the slices' M6-to-M7 joins have
+0.078 um). rt14 gives that stack ``-cut_pitch 0.078``. A probe of the
+project's own, not part of any make target, clipped a 20 x 20 um window
+around (758.7, 283.2) from each routed GDS with KLayout's Python module and
+ran sign-off's DRC deck on it by hand:
+
+.. code-block:: text
+
+   rt12 V6.S.1-2-3: 592 markers in the window
+   rt14 V6.S.1-2-3: 0 markers in the window
+
+The window of rt14 shows three M4.S.3 and three M4.S.4 markers that rt12's
+did not; whether sign-off judges those rules was not read. rt14's flow
+figures: setup -77.5 ps, TNS -54.2 ns, hold -2.5 ps, 0 router violations.
+Its flat timing was not run (an attempt from a separate checkout began to
+rebuild the slice's stages in the main build folder, because the stages'
+checksums name the build folder's path, and was stopped), so the change is
+left for the next layout, with rt13's partner clock lead.

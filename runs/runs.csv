@@ -57,3 +57,4 @@ rt12,zc_top,routed top with the ROP ports buffered and 600 ps of hold margin at 
 so05,zc_slice,whole sign-off of r04 with --record: SIGNOFF PASS,19.6,0,7.9,,0,,16296,,6eeab45
 rt13,zc_top,experiment on rt12 with clock(partner_lead) 20 (not committed): all four partner clock outputs within their window at SS and FF; slices 1 and 2 padded 24 ps later; ROP and flat timing not read,-77.3,-17747,-16.4,0,0,,,66,e270a60 with partner_lead 20
 so06,zc_top,whole sign-off of rt12 on 12 cores: 14 checks passed; crossings parasitics slack drc failed; electrical open; ended with the session in its timing audits without a verdict,-74.1,-17370,-26.3,,179411,,,,a4fdb85
+rt14,zc_top,experiment on rt12 with a cut pitch of 0.078 um on the core grid's M2-to-M7 via stacks (not committed): no V6.S.1-2-3 marker in the probe window that held 592 on rt12; flat timing and sign-off not run,-77.5,-54191,-2.5,0,0,,,66,5b24bfa with the cut pitch
