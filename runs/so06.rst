@@ -53,7 +53,7 @@ IR drop: the VDD analysis ended at 3.99% (27.9 mV) against 1.4%, worst at
 the slices' pins (``u_slice_2`` at 546.5, 443.1 um), with 4,425 cells of the
 ROP bands under 0.690 V; VSS and the PLL's pair had not run.
 
-When the session had to end, at 22:30 UTC, the run had been going 4.1 hours.
+When the working session had to end, at 22:40 UTC, the run had been going 4.25 hours.
 Its two timing audits (func and shift at SS, one core each, port by port) had
 written 4,012 of some 7,400 ports in 2.5 hours, and the IR analysis of VSS,
 ``levels``, ``goals`` and ``record`` waited behind them. The run ended with the
