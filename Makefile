@@ -58,9 +58,9 @@ $(eval $(call slice_stage,scan_stitch,global_place.odb))
 $(eval $(call slice_stage,repair,scan_stitch.odb))
 $(eval $(call slice_stage,place,repair.odb))
 $(eval $(call slice_stage,cts,place.odb,flow/zc_slice/clock.tcl))
-$(eval $(call slice_stage,global_route,cts.odb,flow/zc_slice/clock.tcl))
+$(eval $(call slice_stage,global_route,cts.odb,flow/zc_slice/clock.tcl flow/lib/ports.tcl))
 $(eval $(call slice_stage,route,global_route.odb,flow/zc_slice/clock.tcl))
-$(eval $(call slice_stage,eco,route.odb,flow/zc_slice/clock.tcl))
+$(eval $(call slice_stage,eco,route.odb,flow/zc_slice/clock.tcl flow/lib/ports.tcl))
 $(eval $(call slice_stage,final,eco.odb,flow/zc_slice/clock.tcl))
 
 # GDS of the routed slice, with the cells' layouts merged in

@@ -43,9 +43,9 @@ $(eval $(call top_stage,scan_stitch,global_place.odb,flow/zc_top/scan_stitch.tcl
 $(eval $(call top_stage,repair,scan_stitch.odb,flow/lib/repair.tcl))
 $(eval $(call top_stage,place,repair.odb,flow/lib/place.tcl))
 $(eval $(call top_stage,cts,place.odb,flow/zc_top/cts.tcl,flow/zc_top/clock.tcl))
-$(eval $(call top_stage,global_route,cts.odb,flow/lib/global_route.tcl,flow/zc_top/clock.tcl))
+$(eval $(call top_stage,global_route,cts.odb,flow/lib/global_route.tcl,flow/zc_top/clock.tcl flow/lib/ports.tcl))
 $(eval $(call top_stage,route,global_route.odb,flow/lib/route.tcl,flow/zc_top/clock.tcl))
-$(eval $(call top_stage,eco,route.odb,flow/lib/eco.tcl,flow/zc_top/clock.tcl))
+$(eval $(call top_stage,eco,route.odb,flow/lib/eco.tcl,flow/zc_top/clock.tcl flow/lib/ports.tcl))
 $(eval $(call top_stage,final,eco.odb,flow/lib/final.tcl,flow/zc_top/clock.tcl))
 
 # GDS of the routed top, with the cells' layouts and the slice's own GDS merged in

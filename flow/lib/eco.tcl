@@ -2,6 +2,7 @@
 
 source flow/lib/common.tcl
 source flow/$level/clock.tcl
+source flow/lib/ports.tcl
 read_corners $clock(corners)
 read_db $build/route.odb
 set ::clock_tree_built 1
@@ -65,6 +66,7 @@ foreach net [$block getNets] {
 # Repair setup on the extracted wires, then any hold that it broke
 remove_fillers
 global_route -start_incremental
+set bare_before [bare_ports]
 allow_slvt
 unset_dont_use [get_lib_cells $clock(hold_cells)]
 repair_timing -setup -setup_margin $clock(setup_margin) -max_utilization $repair(max_utilization)
@@ -76,6 +78,7 @@ set hold_floor [expr {min($hold_before, $clock(hold_margin))}]
 if {[worst_slack -min] < $hold_floor} {
     repair_timing -hold -hold_margin $hold_floor -max_utilization $repair(max_utilization)
 }
+restore_port_buffers $bare_before $repair(port_buffer)
 
 # Lock the cells that kept their master, so that only new, resized and marked cells are legalized
 set locked {}

@@ -2,6 +2,7 @@
 
 source flow/lib/common.tcl
 source flow/$level/clock.tcl
+source flow/lib/ports.tcl
 read_corners $clock(corners)
 read_db $build/cts.odb
 set ::clock_tree_built 1
@@ -18,11 +19,13 @@ report_worst_slack -min -digits 1
 
 # Repair on the routed wires, then route the changed nets again
 global_route -start_incremental
+set bare_before [bare_ports]
 repair_design
 allow_slvt
 unset_dont_use [get_lib_cells $clock(hold_cells)]
 repair_timing -setup -setup_margin $route(setup_margin) -max_utilization $repair(max_utilization)
 repair_timing -hold -hold_margin $clock(hold_margin) -max_utilization $repair(max_utilization)
+restore_port_buffers $bare_before $repair(port_buffer)
 limit_slvt $layout(slvt_cap)
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/global_route_congestion.rpt
