@@ -23,8 +23,10 @@ set clock(west_offset)   3.0
 # reached this much ahead of the top's registers
 set clock(slice_insertion) 205
 
-# The partner outputs aim at the middle of their window, 42 ps ahead of to 25 ps behind the slice pin.
-set clock(partner_lead) 8
+# The partner outputs' window runs from 42 ps ahead of to 25 ps behind the slice pin. They aim 20 ps
+# ahead of it, since the routed wires make them 10 to 20 ps later than the placement wires that the
+# branches are padded on (run rt12 at 8 ps: three outputs 4 to 7 ps late; run rt13 at 20: all in).
+set clock(partner_lead) 20
 
 # Rounds of delay padding on the branches, and the remainder that no pad is added for (ps)
 set clock(pad_rounds)    4

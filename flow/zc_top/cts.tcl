@@ -268,8 +268,11 @@ for {set round 0} {$round < $clock(pad_rounds)} {incr round} {
         foreach column {0 1 2 3} {
             set slice_aim [expr {max($slice_aim, [dict get $arrivals slice_$column])}]
         }
+        # A slice column may stay up to the pad tolerance short of its aim, which would eat into the
+        # partner outputs' lead (run rt15: columns 0 and 3 left 9 ps short, clk_out_west and
+        # clk_out_east 1.3 and 2.8 ps outside their window after routing), so the aim allows for it.
         foreach {side slice} $references {
-            set slice_aim [expr {max($slice_aim, [dict get $arrivals partner_$side] + $clock(partner_lead))}]
+            set slice_aim [expr {max($slice_aim, [dict get $arrivals partner_$side] + $clock(partner_lead) + $clock(pad_tolerance))}]
         }
     }
     set aims {}
@@ -285,7 +288,14 @@ for {set round 0} {$round < $clock(pad_rounds)} {incr round} {
     set added 0
     dict for {name aim} $aims {
         set short [expr {$aim - [dict get $arrivals $name]}]
-        set count [expr {$short > $clock(pad_tolerance) ? max(1, int($short / $step)) : 0}]
+        # A partner output may come early within its window but not late, so it gets only whole pads
+        # that keep it at or ahead of its aim (run rt18: a pad for 11.6 ps short left clk_out_west and
+        # clk_out_east 10 ps ahead of their slice pins in place of 20).
+        if {[string match partner_* $name]} {
+            set count [expr {$short > $clock(pad_tolerance) ? int($short / $step) : 0}]
+        } else {
+            set count [expr {$short > $clock(pad_tolerance) ? max(1, int($short / $step)) : 0}]
+        }
         puts [format "cts:   %-15s at %6.1f ps, aim %6.1f ps, %d pads" $name [dict get $arrivals $name] $aim $count]
         set last [expr {$name eq "registers" ? $root : [dict get $last_buffers $name]}]
         set point [centre [$last getBBox]]
