@@ -195,7 +195,9 @@ add_pdn_stripe -grid core -layer M8 -width $grid(m8_width) -spacing $grid(m8_spa
 add_pdn_stripe -grid core -layer M9 -width $grid(m9_width) -spacing $grid(m9_spacing) \
     -pitch $grid(m9_pitch) -offset $grid(m9_offset)
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The stacks from the rails to the M7 straps need their cuts spread too: without a pitch, their V6 cuts
+# stand 34 nm apart against 45 (run so06).
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 # The default via arrays between M8 and M9 break the spacing rule, so their cuts are spread.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
