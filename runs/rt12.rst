@@ -82,7 +82,7 @@ and spread (171.3 ps SS, 126.9 ps FF) and the partner clock outputs
 (``clk_out_east`` 7.0 ps out at SS and 6.3 ps at FF, ``clk_out_north`` and
 ``clk_out_south`` 4.1 and 4.3 ps at SS) stay open.
 
-.. image:: zc_top_route.png
+.. image:: rt12_top_route.png
 
 rt13, an experiment on rt12 (not committed)
 -------------------------------------------
