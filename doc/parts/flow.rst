@@ -25,9 +25,11 @@ repair          ``flow/lib/repair.tcl``          ``repair.odb``: port buffers, s
 detailed place  ``flow/lib/place.tcl``           ``place.odb``, ``place.def``, ``place.v``
 clock tree      ``flow/lib/cts.tcl`` with        ``cts.odb``: tree, SRAM clocks, setup and
                 ``flow/zc_slice/clock.tcl``      hold repair at SS and FF
-global route    ``flow/lib/global_route.tcl``    ``global_route.odb``: routes, repair on them
+global route    ``flow/lib/global_route.tcl``    ``global_route.odb``: routes, repair on them,
+                with ``flow/lib/ports.tcl``      port buffers that the repair took out put back
 detailed route  ``flow/lib/route.tcl``           ``route.odb``: fillers, decaps, wires
-ECO             ``flow/lib/eco.tcl``             ``eco.odb``: setup repair on extracted wires
+ECO             ``flow/lib/eco.tcl``             ``eco.odb``: setup repair on extracted wires,
+                with ``flow/lib/ports.tcl``      port buffers put back as above
 final           ``flow/lib/final.tcl``           ``final.odb``, ``final.def``, ``final.v``,
                                                  ``final.spef``
 GDS             ``flow/lib/stream.tcl``,         ``final.gds``

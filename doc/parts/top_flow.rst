@@ -203,10 +203,12 @@ M8           1.6 um   10 um           mesh
 M9           1.6 um   10 um           mesh and feed points
 ============ ======== =============== ===================================================
 
-The rails join the M7 straps through via stacks. A macro grid over the
-slices joins their M6 supply straps to the M7 straps above them, with cuts at
-0.078 um pitch, because the default via arrays break the V6 spacing rule.
-M8 and M9 are joined with cuts at 0.114 um for the same reason.
+The rails join the M7 straps through via stacks, whose cuts stand at
+0.078 um pitch: without a pitch their V6 cuts stood 34 nm apart against the
+rule's 45 (sign-off run so06). A macro grid over the slices joins their M6
+supply straps to the M7 straps above them, with cuts at 0.078 um pitch for
+the same rule. M8 and M9 are joined with cuts at 0.114 um, because the
+default via arrays there break the spacing rule as well.
 
 The core grid's M7, M8 and M9 are cut out over the PLL and its 5 um
 keep-out. The PLL's own pair, ``VDDPLL`` and ``VSSPLL``, has M8 straps across
@@ -280,8 +282,15 @@ partner outputs are timed against their slice pins. It then pads each branch
 with BUFx4 cells ahead of its last buffer, timed at SS on the placement's
 wires. The slice pins aim at the registers' mean arrival less the slice's own
 mean insertion (205 ps, run r03), or later where a column or a partner
-output cannot come earlier. Each partner output aims 8 ps ahead of its slice
-pin, the middle of its window. The partner branches start at the trunk's
+output cannot come earlier; where a partner output limits them, the aim
+adds the 10 ps that a branch may stay short of it unpadded. Each partner
+output aims 20 ps ahead of its slice pin, inside its window (42 ps ahead to
+25 ps behind), since the routed wires make the partner outputs 10 to 20 ps
+later than the placement wires that the pads are chosen on (run rt12, with
+an aim of 8 ps: three outputs 4 to 7 ps late). A partner output gets only
+whole pads that keep it at or ahead of its aim. Run rt19 has all four
+within their window after routing, by 22.0 ps or more at SS and 16.3 ps or
+more at FF. The partner branches start at the trunk's
 end like the slice branches, because a west branch from the west column,
 padded with eleven small buffers, was 39 ps early at FF while it met the
 window at SS. Setup and hold repair follow at SS and FF, with 5 ps of hold
@@ -487,7 +496,11 @@ target                does
 ===================== ==========================================================
 
 Signals route on M2 to M7, with a quarter of each layer kept free for
-detailed routing. The GDS merges the cells' layouts and the slice's own GDS,
+detailed routing. Setup repair in the global-route and ECO stages may take
+out the buffer between a port and its logic (run rt12: ``l2p0_rd_ready``);
+``flow/lib/ports.tcl`` lists the bare ports before each repair and buffers
+again those that the repair left bare. In runs rt15 and rt19 it found none
+to restore. The GDS merges the cells' layouts and the slice's own GDS,
 ``final.gds`` in the folder above the slice's views (``SLICE_VIEWS``). The
 PLL has only an abstract, so its cell stays empty, as do the SRAMs inside
 the slices.
