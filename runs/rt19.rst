@@ -104,4 +104,12 @@ it found M4.S.3 and M4.S.4 markers on all three (504 and 388 on rt12, 545
 and 425 on rt15, 559 and 433 on rt19), which so06's DRC did not report.
 Sign-off has not run on rt19.
 
+The slice's stage scripts changed too (the port buffer step), so the slice
+was rebuilt from synthesis in the same separate build, at commit f0d14f2:
+its ``final.def``, LEF and SS, TT and FF Liberty views came out identical
+to r04's byte for byte, and its GDS identical in geometry (KLayout's layout
+comparison; the files differ in their time stamps). The step restored no
+port in the slice either, and sign-off run so05 stands for the slice that
+the current commit builds.
+
 .. image:: zc_top_route.png

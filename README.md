@@ -8,24 +8,29 @@ ASAP7 at 1.41 GHz (709 ps) as one hardened slice, `zc_slice`, placed eight
 times, and a top, `zc_top`, with the sector switch, the configuration
 registers, PLL control and the clocking team's PLL.
 
-![Routed top: eight slices, the spine with the switch, the PLL in the northwest corner](runs/zc_top_route.png)
+![Routed top of run rt19: eight slices, the spine with the switch, the PLL in the northwest corner](runs/zc_top_route.png)
 
 The design is **not signed off**. Both levels are routed to GDS with no
 router violations. The slice's whole sign-off run passes (run so05, SIGNOFF
-PASS). The top's whole sign-off run so06, on the routed top of run rt12, reached every check but its timing audits,
-`levels`, `goals` and `record` before the working session ended (runs/so06.rst),
-and has no verdict. It passes equivalence with the RTL, placement, the
-bench, coverage, power, the grid, the gate-level simulation and the mutants;
-the ROP ports are now buffered, which cleared parasitics and their hold. It
-fails on setup (-74.1 ps at SS) and hold (-26.3 ps) at the L2 ingress
-registers and on setup at the ROP ports, whose windows are about 60 ps
-short, on the partner clock output window by 4.9 ps, on one unbuffered port,
-on V6 via spacing in the top's power grid (179,411 markers), on IR drop
-(3.99% on VDD against 1.4%), and on three pending rows that nothing failed
-under, now removed.
-Flat timing across both levels meets setup and hold in both modes; the
-clock insertion and spread targets and the partner clock output windows are
-missed. Open items stand in `signoff/pending` with their figures.
+PASS), and a clean rebuild of the slice at the current commit reproduces
+that layout (r04) exactly. The top's whole sign-off run so07, on the routed
+top of run rt12, had reported every check up to DRC and was in its timing
+audits when this was written (runs/so07.rst); its verdict is to come.
+It passes equivalence with the RTL, placement, the bench, coverage,
+crossings, the grid, power, parasitics, the gate-level simulation, the
+mutants, corners and macros. It misses, each item listed in
+`signoff/pending`: setup (-74.1 ps at SS) and hold (-26.3 ps) at the L2
+ingress registers, clock gate enables and ROP ports; the partner clock
+output window by 4.9 ps; one unbuffered port; V6 via spacing in the top's
+power grid (179,411 markers); and IR drop (3.99% on VDD against 1.4%).
+
+The current commit's flow builds a newer top, run rt19, on which sign-off
+has not run: a cut pitch on the grid's via stacks (no V6 spacing marker in
+a probe), partner clock outputs within their window at SS and FF, and port
+buffers kept through the routing stages' repair. Its flat timing misses
+functional setup by 59.4 ps at SS (rt12 met it by 9.9 ps) and meets hold in
+both modes; the clock insertion and spread targets are missed. Open items
+stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
@@ -36,16 +41,16 @@ missed. Open items stand in `signoff/pending` with their figures.
 | slice IR drop | 0.6% of the 2% | 0.409% VDD, 0.327% VSS | r04 |
 | slice clock insertion, pin to register | <= 200 ps | 203.1 ps mean, 229.4 ps latest, in the project's clock check (open); sign-off's clocks check passes | so03 |
 | slice utilization, outline | 66%, near-square | 67.8% routed, 192.6 x 192.5 um die | r04 |
-| top sign-off, routed | SIGNOFF PASS | no verdict (run ended with the session in its timing audits): 14 checks pass; crossings, parasitics (stale rows), slack, drc fail, electrical open, ir VDD 3.99% (see `signoff/pending` and runs/so06.rst) | so06, rt12 at a4fdb85 |
-| top routing | no overflow, no violations | 0 router violations after the ECO stage | rt12, a4fdb85 |
-| top setup and hold after routing | WNS >= 0 | setup -74.1 ps at SS, 1,020 endpoints, TNS -17.37 ns, at the L2 ingress registers and clock gate enables and the ROP ports; hold -21.2 ps at FF (1,159 endpoints) and -26.3 ps in the shift mode at SS, at L2 ingress registers (open) | so06, rt12 |
-| flat timing, functional, between registers | WNS >= 0 | setup +9.9 ps at SS; hold +18.5 ps at SS, +7.0 ps at FF | rt12 |
-| flat timing, shift, between registers | WNS >= 0 | setup +1362.9 ps at SS; hold +18.5 ps at SS, +7.0 ps at FF | rt12 |
-| core clock insertion and spread over both levels | <= 650 ps, <= 120 ps | 641.3 to 812.6 ps at SS, 444.7 to 571.6 ps at FF, early to late; spread 171.3 ps SS, 126.9 ps FF (open) | rt12 |
-| top channels, PLL keep-out, routing over the PLL, layers, SLVT | plan | channels 9.942 um, no cell within 5 um, no wire below M7 over the PLL but its own pins, M7 and M9 tops, SLVT 11.6% | rt12 |
-| IR drop of both levels together | <= 2% | slice 0.409%; top 3.99% on VDD alone (VSS not run), so the sum has no figure (open) | r04, so06 |
-| partner clock outputs against the slice clock pins | within 50 ps | clk_out_east 7.0 ps, clk_out_north 4.1 ps, clk_out_south 4.3 ps outside at SS, clk_out_east 6.3 ps at FF (open); all within in the experiment rt13 | rt12 |
-| scan flush and four-state reset, routed netlists | pass | slice and top pass (8 chains at the top), every scan enable from `scan_en`; three damaged slices fail as required | so03 (slice, scan-bad), rt12 (top) |
+| top sign-off, routed | SIGNOFF PASS | no verdict yet: every check up to DRC passes or fails only on listed items (crossings and parasitics pass now); the timing audits, VSS IR, `levels` and `goals` were still running (runs/so07.rst) | so07, rt12 at a4fdb85 |
+| top routing | no overflow, no violations | 0 router violations after the ECO stage | rt12 (a4fdb85), rt19 (f0d14f2) |
+| top setup and hold after routing | WNS >= 0 | sign-off on rt12: setup -74.1 ps at SS, 1,020 endpoints, TNS -17.37 ns, at the L2 ingress registers, clock gate enables and ROP ports; hold -21.2 ps at FF (1,159 endpoints) and -26.3 ps in the shift mode at SS, at L2 ingress registers (open). Flow's timer on rt19: setup -65.7 ps, TNS -56.2 ns, hold -22.7 ps | so06 and so07, rt12; rt19 |
+| flat timing, functional, between registers | WNS >= 0 | setup -59.4 ps at SS (open; +9.9 ps on rt12); hold +14.6 ps at SS, +7.0 ps at FF | rt19 |
+| flat timing, shift, between registers | WNS >= 0 | setup +1379.1 ps at SS; hold +14.6 ps at SS, +7.0 ps at FF | rt19 |
+| core clock insertion and spread over both levels | <= 650 ps, <= 120 ps | 657.0 to 829.3 ps at SS, 454.6 to 581.6 ps at FF, early to late; spread 172.3 ps SS, 127.0 ps FF (open) | rt19 |
+| top channels, PLL keep-out, routing over the PLL, layers, SLVT | plan | channels 9.942 um, no cell within 5 um, no wire below M7 over the PLL but its own pins, M7 and M9 tops, SLVT 3.2% | rt19 |
+| IR drop of both levels together | <= 2% | slice 0.409%; top 3.99% on VDD (sign-off applies each slice's power along its middle, runs/so07.rst); VSS not yet run, so the sum has no figure (open) | r04, so07 |
+| partner clock outputs against the slice clock pins | within 50 ps | all four within their window: margins 22.0 to 41.4 ps at SS, 16.3 to 43.5 ps at FF (rt12 missed by 4.1 to 7.0 ps) | rt19 |
+| scan flush and four-state reset, routed netlists | pass | slice and top pass (8 chains at the top), every scan enable from `scan_en`; three damaged slices fail as required | so03 (slice, scan-bad), rt19 (top) |
 | top cells of its own (synthesis) | 38,000 planned, 76,000 limit | 71,591 | tp11, 5099251 |
 | slice cells at first synthesis (LANES = 32) | 35,000 planned, 70,000 limit | 84,771 | r04 sign-off |
 | encode, two-plane tiles (slice, top) | <= 6.0 cycles a tile | 6.0 (672 / 112), 6.0 (192 / 32) | bench `test=workload` |
