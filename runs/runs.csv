@@ -63,3 +63,4 @@ rt16,zc_top,experiment on rt15 with -clone_clock_gates: 2482 gate copies; enable
 rt17,zc_top,experiment on rt15 with -useful_skew 70: register tree 50 to 65 ps later; skew 39.2 ps (dropped),-85.9,-63312,-25.2,0,0,,321417,66,rt15 with useful skew
 rt18,zc_top,experiment on rt15 with the pad tolerance added to the slice pins' aim; stopped after the tree stage (a pad left clk_out_west and clk_out_east 10 ps ahead),,,,,,,,,rt15 with the aim allowance
 rt19,zc_top,routed top of the committed flow: all four partner clock outputs within their window at SS and FF; flat functional setup -59.4 ps at SS; flat hold +14.6 SS +7.0 FF; port buffer step restored none,-65.7,-56218,-22.7,0,0,,321399,66,f0d14f2
+so07,zc_top,whole sign-off of rt12 on 11 cores: SIGNOFF FAIL; 21 passed; clocks sdc constrained exceptions failed on the timing audits' 180-minute time-out; ir drc slack electrical open; routing levels goals pass; VDD 3.99% VSS 3.90%,-74.1,-17370,-26.3,,179411,,,,a4fdb85

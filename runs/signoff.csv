@@ -18,3 +18,19 @@ zc_slice,setup_slack_ns,0.019597
 zc_slice,synth_cells,84771
 zc_slice,timed_endpoints,104190
 zc_slice,wire_length_um,1.09536e+06
+zc_top,bench_decode_cycles,192
+zc_top,bench_decode_tiles,32
+zc_top,bench_encode_cycles,192
+zc_top,bench_encode_tiles,32
+zc_top,bench_sector_latency_cycles,5
+zc_top,cell_area_um2,22665.5
+zc_top,core_area_um2,486737
+zc_top,decode_cycles_per_tile,6
+zc_top,die_area_um2,486813
+zc_top,encode_cycles_per_tile,6
+zc_top,hold_slack_ns,-0.026292
+zc_top,period_ns,10
+zc_top,power_mw,730.86
+zc_top,setup_slack_ns,-0.074144
+zc_top,synth_cells,76609
+zc_top,wire_length_um,3.01951e+06

@@ -16,11 +16,27 @@ processes: ``mutants`` then notes that its survivors were not tried for
 equivalence (``yosys exited with -9``). Two later shortages ended
 experiment processes only.
 
-At the time of this record the run had reported every check up to
-``drc``, and its two timing audits (func and shift at SS, one core each,
-port by port through some 7,190 ports) had passed 5,600 and 6,000 ports;
-the IR analysis of VSS, ``levels``, ``goals`` and ``record`` were still to
-come. The verdict is added below when the run ends.
+The run ended at 07:42 UTC after 6.05 hours with:
+
+.. code-block:: text
+
+   SIGNOFF FAIL zc_top (not signed off): 21 passed; failed: clocks, sdc, constrained, exceptions; open: ir, drc, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its two timing audits (func and shift at SS, one core each, port by port)
+ran into the time-out of 180 minutes that ``patience = 3`` gives, with
+about 6,000 ports written to their tables (some 33 a minute; the top has
+7,196 pins), so ``sdc``, ``exceptions``, ``constrained`` and ``clocks``
+end in ERROR. Those checks have no result, which counts as a failure; they
+are not known design misses. The configuration now has ``patience = 5``
+(300 minutes), which at that rate leaves about 80 minutes in hand if the
+audits visit every pin. Every other item that fails stands in the pending
+list that the run read, and ``routing``, ``levels`` and ``goals``, which
+so06 never reached, pass.
+
+After the run, the pending rows for the unbuffered port, the partner clock
+output window and the V6 spacing were taken out, since the current commit's
+layout (rt19) settles them by the project's checks and probe; a sign-off
+run on rt19 has to show it.
 
 What each check found:
 
@@ -49,6 +65,17 @@ What each check found:
    PASS  corners      11 of 11 items passed, 4152 s
    PASS  macros       11 of 11 items passed, 4252 s
    OPEN  drc          3 of 4 items passed, 12825 s
+   ERROR sdc          0 of 1 items passed, 15832 s
+   ERROR exceptions   0 of 1 items passed, 15832 s
+   ERROR constrained  0 of 1 items passed, 15832 s
+   ERROR clocks       0 of 1 items passed, 15832 s
+   PASS  lvs          7 of 7 items passed, 17350 s
+   OPEN  ir           2 of 4 items passed, 17654 s
+   PASS  routing      6 of 6 items passed, 21258 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
 
 Against so06 on the same layout:
 
@@ -64,8 +91,8 @@ IR drop
 -------
 
 VDD: 3.99% (27.9 mV) against 1.4%, worst at ``u_slice_2``'s middle
-(546.5, 443.1 um), with 728 mW in the net; VSS had not run when this was
-written.
+(546.5, 443.1 um), with 728 mW in the net; VSS: 3.90% (27.3 mV), worst at
+``u_slice_6``'s middle (546.5, 103.8 um).
 
 The run's current file shows where the VDD drop comes from. The solver
 applies each slice's 88.09 mW at the slice's middle: every one of a

@@ -2,8 +2,10 @@
 include = "signoff/zc_top.limits.toml"
 design = "designs/zc_top.json"
 
-# Eight slices and the switch make every tool run several times as long as at the slice
-patience = 3
+# Eight slices and the switch make every tool run several times as long as at the slice. The timing
+# audits go port by port on one core, some 33 ports a minute (run so07), and ran into the 180 minutes
+# of patience 3 after about 6,000 ports; patience 5 gives them 300.
+patience = 5
 
 [vars]
 slice_views = "build/zc_slice/views"

@@ -14,15 +14,17 @@ The design is **not signed off**. Both levels are routed to GDS with no
 router violations. The slice's whole sign-off run passes (run so05, SIGNOFF
 PASS), and a clean rebuild of the slice at the current commit reproduces
 that layout (r04) exactly. The top's whole sign-off run so07, on the routed
-top of run rt12, had reported every check up to DRC and was in its timing
-audits when this was written (runs/so07.rst); its verdict is to come.
+top of run rt12, ended with SIGNOFF FAIL (runs/so07.rst): its four timing
+audit checks (`sdc`, `exceptions`, `constrained`, `clocks`) have no result,
+since the audits ran into their 180-minute time-out (the configuration now
+gives them 300), and every other failing item is listed.
 It passes equivalence with the RTL, placement, the bench, coverage,
 crossings, the grid, power, parasitics, the gate-level simulation, the
-mutants, corners and macros. It misses, each item listed in
+mutants, corners, macros, LVS by tracing, routing, levels and goals. It misses, each item listed in
 `signoff/pending`: setup (-74.1 ps at SS) and hold (-26.3 ps) at the L2
 ingress registers, clock gate enables and ROP ports; the partner clock
 output window by 4.9 ps; one unbuffered port; V6 via spacing in the top's
-power grid (179,411 markers); and IR drop (3.99% on VDD against 1.4%).
+power grid (179,411 markers); and IR drop (3.99% on VDD and 3.90% on VSS against 1.4%).
 
 The current commit's flow builds a newer top, run rt19, on which sign-off
 has not run: a cut pitch on the grid's via stacks (no V6 spacing marker in
@@ -41,14 +43,14 @@ stand in `signoff/pending` with their figures.
 | slice IR drop | 0.6% of the 2% | 0.409% VDD, 0.327% VSS | r04 |
 | slice clock insertion, pin to register | <= 200 ps | 203.1 ps mean, 229.4 ps latest, in the project's clock check (open); sign-off's clocks check passes | so03 |
 | slice utilization, outline | 66%, near-square | 67.8% routed, 192.6 x 192.5 um die | r04 |
-| top sign-off, routed | SIGNOFF PASS | no verdict yet: every check up to DRC passes or fails only on listed items (crossings and parasitics pass now); the timing audits, VSS IR, `levels` and `goals` were still running (runs/so07.rst) | so07, rt12 at a4fdb85 |
+| top sign-off, routed | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; sdc, exceptions, constrained and clocks without a result (timing audits timed out at 180 minutes); ir, drc, slack and electrical open (see `signoff/pending` and runs/so07.rst); not run on rt19 | so07, rt12 at a4fdb85 |
 | top routing | no overflow, no violations | 0 router violations after the ECO stage | rt12 (a4fdb85), rt19 (f0d14f2) |
 | top setup and hold after routing | WNS >= 0 | sign-off on rt12: setup -74.1 ps at SS, 1,020 endpoints, TNS -17.37 ns, at the L2 ingress registers, clock gate enables and ROP ports; hold -21.2 ps at FF (1,159 endpoints) and -26.3 ps in the shift mode at SS, at L2 ingress registers (open). Flow's timer on rt19: setup -65.7 ps, TNS -56.2 ns, hold -22.7 ps | so06 and so07, rt12; rt19 |
 | flat timing, functional, between registers | WNS >= 0 | setup -59.4 ps at SS (open; +9.9 ps on rt12); hold +14.6 ps at SS, +7.0 ps at FF | rt19 |
 | flat timing, shift, between registers | WNS >= 0 | setup +1379.1 ps at SS; hold +14.6 ps at SS, +7.0 ps at FF | rt19 |
 | core clock insertion and spread over both levels | <= 650 ps, <= 120 ps | 657.0 to 829.3 ps at SS, 454.6 to 581.6 ps at FF, early to late; spread 172.3 ps SS, 127.0 ps FF (open) | rt19 |
 | top channels, PLL keep-out, routing over the PLL, layers, SLVT | plan | channels 9.942 um, no cell within 5 um, no wire below M7 over the PLL but its own pins, M7 and M9 tops, SLVT 3.2% | rt19 |
-| IR drop of both levels together | <= 2% | slice 0.409%; top 3.99% on VDD (sign-off applies each slice's power along its middle, runs/so07.rst); VSS not yet run, so the sum has no figure (open) | r04, so07 |
+| IR drop of both levels together | <= 2% | slice 0.409%; top 3.99% VDD, 3.90% VSS (sign-off applies each slice's power along its middle, runs/so07.rst); sum 4.400% VDD, 4.231% VSS by `make ir-sum` (open) | r04, so07 |
 | partner clock outputs against the slice clock pins | within 50 ps | all four within their window: margins 22.0 to 41.4 ps at SS, 16.3 to 43.5 ps at FF (rt12 missed by 4.1 to 7.0 ps) | rt19 |
 | scan flush and four-state reset, routed netlists | pass | slice and top pass (8 chains at the top), every scan enable from `scan_en`; three damaged slices fail as required | so03 (slice, scan-bad), rt19 (top) |
 | top cells of its own (synthesis) | 38,000 planned, 76,000 limit | 71,591 | tp11, 5099251 |
