@@ -15,8 +15,9 @@ source scripts/steps.sh
 # Cores for each sign-off run. The top's DRC runs some 990 windows of about two minutes and 0.45 GB each,
 # some 32 hours of one core, so the top runs on twelve. Run so06 on twelve had DRC done after 3.7 hours
 # and 43.7 GB in use at its peak, while two equivalence proofs of some 9 GB each ran beside the run's
-# own 11 to 16 GB. Its timing audits, one core for each mode, run through every port one by one and
-# were not done 3.8 hours into the run (2.5 hours into the audits).
+# own 11 to 16 GB. Its timing audits, one core for each mode, run through every port one by one, some
+# 33 ports a minute; in run so07 they reached their 180-minute time-out at about 6,000 of 7,196 pins,
+# so the top's configuration has patience 5. A whole top run takes over six hours.
 SLICE_CORES="${SIGNOFF_SLICE_CORES:-6}"
 TOP_CORES="${SIGNOFF_TOP_CORES:-12}"
 
