@@ -39,3 +39,9 @@ max = 6.0
 [[goal]]
 figure = "bench_fill_latency_cycles"
 max = 8
+
+# Outline at RTL freeze: the routed slice's cells, taps and six SRAMs fill
+# 66% of this area (near-square, about 195 x 195 um at most)
+[[goal]]
+figure = "die_area_um2"
+max = 38100

@@ -67,3 +67,9 @@ max = 6.0
 [[goal]]
 figure = "bench_sector_latency_cycles"
 max = 5
+
+# Outline at RTL freeze: eight slices at their outline limit, channels of
+# 10 um, 45 um west and east columns, the 150 um spine and the ROP bands
+[[goal]]
+figure = "die_area_um2"
+max = 497300
