@@ -13,6 +13,10 @@ synthesize = FLOW_LEVEL=$(1) SYNTH_OUT=$(2) SYNTH_FILES="$(3)" SYNTH_PARAMS="$(4
 PNR := laypnr
 place_route = FLOW_LEVEL=$(1) FLOW_BUILD=$(2) $(PNR) -no_init -threads $(PNR_THREADS) -exit $(3)
 
+# Hand-off views and their read-back, on four threads: $(call handoff_session,LEVEL,BUILD,SCRIPT)
+HANDOFF_THREADS := 4
+handoff_session = FLOW_LEVEL=$(1) FLOW_BUILD=$(2) $(PNR) -no_init -threads $(HANDOFF_THREADS) -exit $(3)
+
 # Simulator: $(call simulate,FILE_LIST,TOP,SEED)
 SIM := poppy
 simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3)
