@@ -177,3 +177,4 @@ clean:
 
 include mk/zc_top.mk
 include mk/netlist.mk
+include mk/handoff.mk

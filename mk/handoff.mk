@@ -1,0 +1,71 @@
+# Hand-off views
+
+.PHONY: handoff
+
+# Routed builds that the views come from; another copy of them can be named on the command line
+HANDOFF             := build/handoff
+HANDOFF_SLICE_BUILD ?= $(SLICE_BUILD)
+HANDOFF_TOP_BUILD   ?= $(TOP_BUILD)
+HANDOFF_SLICE_VIEWS ?= $(HANDOFF_SLICE_BUILD)/views
+HANDOFF_CORNERS     := SS TT FF
+HANDOFF_MODES       := func shift
+HANDOFF_LEVELS      := zc_slice zc_top
+HANDOFF_PLL_FILES   := zc_pll.lef zc_pll.v zc_pll_ss.lib zc_pll_tt.lib zc_pll_ff.lib
+
+# Views of one level: $(call handoff_views,LEVEL)
+handoff_views = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .pg.v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
+
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_views,$(level))) $(addprefix $(HANDOFF)/zc_pll/,$(HANDOFF_PLL_FILES))
+	@echo "handoff: views of $(HANDOFF_LEVELS) and zc_pll in $(HANDOFF)"
+
+# Copies, netlists and constraints of one level: $(call handoff_level,LEVEL,BUILD,MORE INPUTS)
+define handoff_level
+$(HANDOFF)/$(1)/$(1).gds: $(2)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# The extraction has one RC corner, so each timing corner gets the same parasitics
+$(HANDOFF)/$(1)/$(1)_%.spef: $(2)/final.odb
+	@mkdir -p $$(@D)
+	cp $(2)/final.spef $$@
+
+$(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(1).%.sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).pg.v &: $(2)/final.odb flow/lib/handoff.tcl $(3)
+	@mkdir -p $(HANDOFF)/$(1)/reports
+	$$(call logged,HANDOFF_VIEW=netlist HANDOFF_SOURCE=$(2) SLICE_VIEWS=$(HANDOFF_SLICE_VIEWS) \
+		$$(call handoff_session,$(1),$(HANDOFF)/$(1),flow/lib/handoff.tcl),$(HANDOFF)/$(1)/reports/netlist.log)
+endef
+
+$(eval $(call handoff_level,zc_slice,$(HANDOFF_SLICE_BUILD)))
+$(eval $(call handoff_level,zc_top,$(HANDOFF_TOP_BUILD),$(HANDOFF_SLICE_VIEWS)/zc_slice.lef $(HANDOFF_SLICE_VIEWS)/zc_slice_SS.lib))
+
+# Slice abstract and timing models, as the top was built with them
+$(HANDOFF)/zc_slice/zc_slice.lef: $(HANDOFF_SLICE_VIEWS)/zc_slice.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/zc_slice/zc_slice_%.lib: $(HANDOFF_SLICE_VIEWS)/zc_slice_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Top abstract and timing models, each in a session of its own
+HANDOFF_TOP_SESSION = SLICE_VIEWS=$(HANDOFF_SLICE_VIEWS) HANDOFF_SOURCE=$(HANDOFF_TOP_BUILD) \
+	$(call handoff_session,zc_top,$(HANDOFF)/zc_top,flow/lib/handoff.tcl)
+
+$(HANDOFF)/zc_top/zc_top.lef: $(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF_SLICE_VIEWS)/zc_slice.lef flow/lib/handoff.tcl
+	@mkdir -p $(@D)/reports
+	$(call logged,HANDOFF_VIEW=lef $(HANDOFF_TOP_SESSION),$(@D)/reports/lef.log)
+
+$(HANDOFF)/zc_top/zc_top_%.lib: $(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF)/zc_top/zc_top_%.spef $(HANDOFF_SLICE_VIEWS)/zc_slice_%.lib \
+		flow/lib/handoff.tcl constraints/zc_top.func.sdc
+	@mkdir -p $(@D)/reports
+	$(call logged,HANDOFF_VIEW=$* $(HANDOFF_TOP_SESSION),$(@D)/reports/$*.log)
+
+# PLL views, as the clocking team delivered them
+$(HANDOFF)/zc_pll/%: views/%
+	@mkdir -p $(@D)
+	cp $< $@
