@@ -1,6 +1,6 @@
 # Hand-off views
 
-.PHONY: handoff
+.PHONY: handoff handoff-check handoff-check-layout handoff-check-timing
 
 # Routed builds that the views come from; another copy of them can be named on the command line
 HANDOFF             := build/handoff
@@ -69,3 +69,42 @@ $(HANDOFF)/zc_top/zc_top_%.lib: $(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF)/zc_top
 $(HANDOFF)/zc_pll/%: views/%
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Read-back of every view by a tool that uses it, each kind run whether or not another failed
+HANDOFF_CHECKS := layout timing
+handoff-check:
+	@failed=""; \
+	for check in $(HANDOFF_CHECKS); do \
+		$(MAKE) --no-print-directory handoff-check-$$check || failed="$$failed $$check"; \
+	done; \
+	[ -z "$$failed" ] || { echo "handoff: read-backs FAILED:$$failed"; exit 1; }
+
+# LEF in a layout session against the netlist and the routed die, GDS in KLayout against the LEF
+handoff-check-layout: handoff
+	@failed=0; \
+	for level in $(HANDOFF_LEVELS); do \
+		case $$level in zc_slice) routed=$(HANDOFF_SLICE_BUILD);; zc_top) routed=$(HANDOFF_TOP_BUILD);; esac; \
+		log=$(HANDOFF)/$$level/reports/check_lef.log; \
+		HANDOFF_LEVEL=$$level HANDOFF_DIR=$(HANDOFF) HANDOFF_DEF=$$routed/final.def SLICE_VIEWS=$(HANDOFF)/zc_slice \
+			openroad -no_init -exit scripts/handoff_lef.tcl > $$log 2>&1 || failed=$$((failed + 1)); \
+		grep '^handoff:' $$log || tail -5 $$log; \
+		python3 scripts/handoff_gds.py --gds $(HANDOFF)/$$level/$$level.gds --lef $(HANDOFF)/$$level/$$level.lef \
+			--top $$level || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ] || { echo "handoff: $$failed layout read-backs FAILED"; exit 1; }
+
+# Liberty, parasitics, netlist and constraints in the timer, each corner in a session of its own, and the
+# shift mode at SS
+HANDOFF_TIMING_RUNS := $(addsuffix _func,$(HANDOFF_CORNERS)) SS_shift
+handoff-check-timing: handoff
+	@failed=0; \
+	for level in $(HANDOFF_LEVELS); do \
+		for run in $(HANDOFF_TIMING_RUNS); do \
+			corner=$${run%_*}; mode=$${run#*_}; log=$(HANDOFF)/$$level/reports/check_timing_$$run.log; \
+			HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode SLICE_VIEWS=$(HANDOFF)/zc_slice \
+				$(call handoff_session,$$level,$(HANDOFF)/$$level,scripts/handoff_timing.tcl) > $$log 2>&1 \
+				|| failed=$$((failed + 1)); \
+			grep '^handoff:' $$log || { echo "handoff: $$level $$run left no result"; tail -5 $$log; }; \
+		done; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "handoff: $$failed timing read-backs FAILED"; exit 1; }
