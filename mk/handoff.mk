@@ -1,6 +1,6 @@
 # Hand-off views
 
-.PHONY: handoff handoff-check handoff-check-layout handoff-check-timing
+.PHONY: handoff handoff-check handoff-check-layout handoff-check-timing handoff-check-model
 
 # Routed builds that the views come from; another copy of them can be named on the command line
 HANDOFF             := build/handoff
@@ -71,7 +71,7 @@ $(HANDOFF)/zc_pll/%: views/%
 	cp $< $@
 
 # Read-back of every view by a tool that uses it, each kind run whether or not another failed
-HANDOFF_CHECKS := layout timing
+HANDOFF_CHECKS := layout timing model
 handoff-check:
 	@failed=""; \
 	for check in $(HANDOFF_CHECKS); do \
@@ -108,3 +108,26 @@ handoff-check-timing: handoff
 		done; \
 	done; \
 	[ $$failed -eq 0 ] || { echo "handoff: $$failed timing read-backs FAILED"; exit 1; }
+
+# The top's models against the routed top's own port timing, at SS and FF
+HANDOFF_MODEL_CORNERS := SS FF
+HANDOFF_TOLERANCE     := 2
+handoff-check-model: handoff
+	@mkdir -p $(HANDOFF)/zc_top/reports
+	@python3 scripts/handoff_wrapper.py --netlist $(HANDOFF)/zc_top/zc_top.v --top zc_top \
+		--out $(HANDOFF)/zc_top/reports/zc_top_model.v
+	@failed=0; \
+	for corner in $(HANDOFF_MODEL_CORNERS); do \
+		reports=$(HANDOFF)/zc_top/reports; \
+		HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner HANDOFF_SIDE=routed SLICE_VIEWS=$(HANDOFF)/zc_slice \
+			HANDOFF_OUT=$$reports/ports_routed_$$corner.txt \
+			$(call handoff_session,zc_top,$(HANDOFF)/zc_top,scripts/handoff_ports.tcl) > $$reports/ports_routed_$$corner.log 2>&1 \
+			|| { failed=$$((failed + 1)); tail -5 $$reports/ports_routed_$$corner.log; }; \
+		FLOW_LEVEL=zc_top HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$$corner HANDOFF_SIDE=model \
+			HANDOFF_OUT=$$reports/ports_model_$$corner.txt HANDOFF_WRAPPER=$$reports/zc_top_model.v \
+			sta -no_init -exit scripts/handoff_ports.tcl > $$reports/ports_model_$$corner.log 2>&1 \
+			|| { failed=$$((failed + 1)); tail -5 $$reports/ports_model_$$corner.log; }; \
+		python3 scripts/handoff_compare.py --corner $$corner --tolerance $(HANDOFF_TOLERANCE) \
+			$$reports/ports_routed_$$corner.txt $$reports/ports_model_$$corner.txt || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ] || { echo "handoff: $$failed model comparisons FAILED"; exit 1; }
