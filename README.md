@@ -97,6 +97,8 @@ checkout if you like; every result is rebuilt from committed files.
 | `make clock-slice`, `make clock-outputs-top` | the slice's clock insertion, and the partner clock outputs against the slice clock pins |
 | `make ir-sum` | the IR drop of both levels together, from their sign-off reports |
 | `make budgets-top` | the latest arrival at every slice input pin in the placed top, against which the slice's port budgets are set |
+| `make handoff` | the hand-off views of both levels and the PLL for GPU integration, in `build/handoff/` (outside CI) |
+| `make handoff-check` | every hand-off view read back by a tool that uses it, and the top's timing model against the routed top |
 
 A check of the project's own that misses prints `OPEN KEY` and passes when
 KEY stands in `signoff/pending`, and fails otherwise.
@@ -110,4 +112,5 @@ CI runs `.ci/run`, which installs what it needs and calls `make ci`.
 - `doc/interface.rst`: ports, registers, formats and the outcome of every
   case where requests meet.
 - `doc/design_review.rst`: the review findings and the test or run for each.
+- `doc/handoff.rst`: the hand-off views, how they are made and read back.
 - `runs/`: the runs table and a record of each run that decided something.
