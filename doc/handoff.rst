@@ -131,11 +131,11 @@ target                    reads and checks
                           link error, a cell without Liberty or a loaded net without
                           parasitics fails it. Outputs that drive nothing have no wire and
                           are only counted. The worst slacks are printed for information.
-``handoff-check-model``   The top's SS and FF models against the routed top, below.
+``handoff-check-model``   The top's models at each corner against the routed top, below.
 ========================= ==================================================================
 
-The model comparison times 19 sampled ports of the top twice at SS and at
-FF: on the routed netlist with its SPEF in the place-and-route tool, and on
+The model comparison times 19 sampled ports of the top twice at each
+corner: on the routed netlist with its SPEF in the place-and-route tool, and on
 the model inside a wrapper netlist in OpenSTA. The samples are ROP and L2
 inputs and outputs of several slices and ports, ``rst_out_n`` and the four
 ``clk_out_*``. Each sample gets a budget of zero on the core clock and no
@@ -166,6 +166,7 @@ GDS bounding box against the LEF       equal                    890.699 x 546.58
 GDS labels of the LEF pins             911 of 911               7,196 of 7,198, fail
 unannotated loaded nets, each corner   0 (33 outputs unloaded)  0 (8 outputs unloaded)
 model against routed top, SS           \-                       38 arcs, at most 0.97 ps
+model against routed top, TT           \-                       38 arcs, at most 1.09 ps
 model against routed top, FF           \-                       38 arcs, at most 0.99 ps
 ====================================== ======================== ==========================
 

@@ -109,8 +109,8 @@ handoff-check-timing: handoff
 	done; \
 	[ $$failed -eq 0 ] || { echo "handoff: $$failed timing read-backs FAILED"; exit 1; }
 
-# The top's models against the routed top's own port timing, at SS and FF
-HANDOFF_MODEL_CORNERS := SS FF
+# The top's models against the routed top's own port timing at each corner
+HANDOFF_MODEL_CORNERS := SS TT FF
 HANDOFF_TOLERANCE     := 2
 handoff-check-model: handoff
 	@mkdir -p $(HANDOFF)/zc_top/reports
