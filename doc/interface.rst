@@ -354,6 +354,37 @@ from one L2 port to one slice, keep their order. Without contention a
 sector's first beat reaches an L2 port at most 5 cycles after it leaves a
 slice's ``sw_wr_*`` pins.
 
+Port arbitration
+~~~~~~~~~~~~~~~~
+
+Each L2 port has one arbiter for its writes and one for its reads, and each
+chooses among the eight slices. A slice contends at a port while the request
+at the head of its link to that side of the spine (ports 0 to 3 west, 4 to 7
+east) is for the port. A slice's request for another port on the same side
+therefore holds back its later requests for this one.
+
+An arbiter serves the contending slices in increasing cyclic order of slice
+number:
+
+=============================== ====================================================
+after                           served next
+=============================== ====================================================
+a core reset                    the contending slice with the lowest number
+a transfer of slice S           the contending slice with the lowest number above S,
+                                or, with none above S, the lowest-numbered one
+=============================== ====================================================
+
+A write holds its grant for both beats, and the next choice is made after
+its second beat. Under sustained contention every contending slice is served
+once in each round, so a request at the head of its link is passed over by
+at most one transfer of each other slice, seven in all.
+
+The port's output register and spare entry hold transfers that have already
+won, and while the port is stalled the arbiter also holds the grant of the
+next one. When a stalled port resumes, its first two writes, or first three
+reads, were therefore chosen among the slices that contended when each of
+them won, and the order above applies from the next transfer on.
+
 Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -372,6 +403,11 @@ address name       bits reset    meaning
 Status bit 0 is the synchronized PLL lock, bit 3 shows the core held in reset.
 Bits 1 and 2 are sticky: lock_lost is set when lock falls while the core runs,
 write_refused when a ``ctrl_word`` write is refused.
+
+The lock_lost flag is set at the end of the first reference cycle with bit 0
+low, if bit 3 was low two cycles earlier. When you read status in every
+reference cycle, the read after the first one that shows bit 0 low therefore
+shows bit 1 set, provided that the read two before that one showed bit 3 low.
 
 A ``ctrl_word`` write is accepted only while the core is held in reset
 (status bit 3). Otherwise it is refused, the word keeps its value,
@@ -449,8 +485,10 @@ size-table lookup and update on one bank       the lookup goes first
 lookup or update of a word being updated       waits for that write
 packet behind tiles or fills                   waits for their size codes and lookups
 write accepted at the switch, not yet at L2    size code not written until reported done
-reads at one L2 port from several slices       round-robin, order within a slice kept
-writes at one L2 port from several slices      round-robin, a write's beats kept together
+reads at one L2 port from several slices       cyclic order of slice (Port arbitration), order
+                                               within a slice kept
+writes at one L2 port from several slices      cyclic order of slice (Port arbitration), a
+                                               write's beats kept together
 responses across L2 ports                      any order, put back in order by tag
 control-word write while the core runs         refused and flagged
 reference reset while the core runs            core traffic and PLL unaffected
