@@ -63,7 +63,8 @@
       "+test=late_writes +seed=6",
       "+test=held_read +seed=7",
       "+test=reset +seed=8",
-      "+test=random_start +seed=9 +verilator+rand+reset+2 +verilator+seed+9"
+      "+test=random_start +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=sweep_reuse +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

@@ -924,6 +924,38 @@ module zc_slice_tb;
         wait_idle();
     endtask
 
+    // A fill's response held across a sweep while the fills behind it take every other entry
+    // The fill after them can reserve only the held fill's entry, so a slice
+    // that took the held beat more than once would free that entry early and
+    // hand its old sector to the later fill.
+    task automatic test_sweep_reuse();
+        tile_t data;
+        expect_t code;
+        l2_fast();
+        rop_fast();
+        data = pick_code(1, code);
+        evict(60, data, code);
+        data = pick_code(3, code);
+        evict(61, data, code);
+        data = pick_code(1, code);
+        evict(62, data, code);
+        wait_idle();
+
+        note("new base with a response held between its beats and 16 sectors of fills behind it");
+        l2_second_beat_wait = 20;
+        fill(60, 1'b0);
+        fill(100, 1'b1);
+        fill(101, 1'b0);
+        fill(61, 1'b1);
+        fill(62, 1'b0);
+        while (!(sw_rsp_valid && sw_rsp_ready && !sw_rsp_last)) begin
+            @(posedge clk);
+        end
+        packet(surface_base[slice] ^ 28'h0200000, 1'b1);
+        wait_idle();
+        l2_second_beat_wait = 0;
+    endtask
+
     // R3: fill latency with the ROP ready and with it stalled
     task automatic test_latency();
         note("isolated fills with the ROP ready");
@@ -1194,6 +1226,7 @@ module zc_slice_tb;
             "held_read":    test_held_read();
             "reset":        test_reset();
             "random_start": test_random_start();
+            "sweep_reuse":  test_sweep_reuse();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
 
