@@ -86,7 +86,9 @@
       "+test=lock_loss +seed=3",
       "+test=ref_reset +seed=4",
       "+test=core_reset +seed=5",
-      "+test=both_resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6"
+      "+test=both_resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=port_order +seed=7",
+      "+test=lock_status +seed=8"
     ]
   },
   "spec": "doc/interface.rst",

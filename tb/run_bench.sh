@@ -46,7 +46,8 @@ if not runs:
                   "+test=sweep_reuse +seed=10"]
     top_runs = ["+test=workload", "+test=traffic +seed=1", "+test=ctrl_refused +seed=2", "+test=lock_loss +seed=3",
                 "+test=ref_reset +seed=4", "+test=core_reset +seed=5",
-                "+test=both_resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6"]
+                "+test=both_resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+                "+test=port_order +seed=7", "+test=lock_status +seed=8"]
     runs = slice_runs if sys.argv[2] == "zc_slice" else top_runs
 for run in runs:
     print(run)

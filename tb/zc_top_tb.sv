@@ -262,6 +262,7 @@ module zc_top_tb;
     logic [15:0] register_read_data;
     logic        register_error;
     longint      register_accepted;
+    bit          status_stream;
 
     // Reset bookkeeping
     int     cause_cycles;
@@ -388,7 +389,9 @@ module zc_top_tb;
             interleave_change_cycle = cycle;
         end
         interleave_executing = pll_ctrl_valid && pll_ctrl_ready && pll_ctrl_write && pll_ctrl_addr == 2'd3;
-        if (pll_ctrl_rsp_valid && ref_reset_applied) begin
+        if (status_stream) begin
+            // Leave back-to-back reads to the status stream
+        end else if (pll_ctrl_rsp_valid && ref_reset_applied) begin
             if (!register_waiting || ref_cycle != register_accepted + 2) begin
                 fail("pll_ctrl response without a request two cycles before it");
             end else begin
@@ -1461,6 +1464,275 @@ module zc_top_tb;
         end
     endtask
 
+    // Port arbitration order
+    // A port's output register and spare hold one write (two reads) that won
+    // while the port was stalled, and its arbiter has already granted the
+    // next one, each among the slices that had arrived by then. The order
+    // check therefore starts with the third write and the fourth read.
+    localparam int ORDER_TILES = 4;
+    localparam int ORDER_STALL_CYCLES = 200;
+    localparam int ORDER_WRITES_AHEAD = 2;
+    localparam int ORDER_READS_AHEAD = 3;
+
+    bit    order_armed [2][8];
+    int    order_waiting [2][8][8];
+    int    order_last [2][8];
+    int    order_ahead [2][8];
+    string order_served [2][8];
+    int    order_checked;
+    int    order_rounds;
+
+    // Check one transfer of a channel (0 writes, 1 reads) at a port
+    function automatic void order_take(int channel, int port, int slice);
+        string kind;
+        int expected;
+        bit more;
+        kind = (channel == 0) ? "write" : "read";
+        if (order_waiting[channel][port][slice] <= 0) begin
+            fail($sformatf("L2 port %0d: %s of slice %0d, which has none waiting", port, kind, slice));
+            return;
+        end
+        if (order_ahead[channel][port] > 0) begin
+            order_ahead[channel][port]--;
+        end else begin
+            expected = -1;
+            /* verilator unroll_disable */
+            for (int step = 1; step <= 8 && expected < 0; step++) begin
+                if (order_waiting[channel][port][(order_last[channel][port] + step) % 8] > 0) begin
+                    expected = (order_last[channel][port] + step) % 8;
+                end
+            end
+            order_checked++;
+            if (slice != expected) begin
+                fail($sformatf("L2 port %0d served a %s of slice %0d after slice %0d, slice %0d waiting (served %s)",
+                               port, kind, slice, order_last[channel][port], expected, order_served[channel][port]));
+            end
+        end
+        order_served[channel][port] = {order_served[channel][port], $sformatf("%0d", slice)};
+        order_last[channel][port] = slice;
+        order_waiting[channel][port][slice]--;
+        more = 1'b0;
+        /* verilator unroll_disable */
+        for (int s = 0; s < 8; s++) begin
+            more |= order_waiting[channel][port][s] > 0;
+        end
+        if (!more) begin
+            order_armed[channel][port] = 1'b0;
+            note($sformatf("L2 port %0d %ss in order %s", port, kind, order_served[channel][port]));
+        end
+    endfunction
+
+    // Watch the first beat of each write and each read at the port pins
+    for (genvar m = 0; m < 8; m++) begin : gen_order
+        always @(posedge port_clock[m]) begin
+            if (order_armed[0][m] && l2_wr_valid[m] && l2_wr_ready[m] && !l2_wr_last[m]) begin
+                order_take(0, m, int'(28'(l2_wr_addr[m] - surface_base[0]) / 28'd6) % 8);
+            end
+            if (order_armed[1][m] && l2_rd_valid[m] && l2_rd_ready[m]) begin
+                order_take(1, m, int'(l2_rd_tag[m][6:4]));
+            end
+        end
+    end
+
+    // Find the first tile from a number whose sector 0 goes to a port
+    function automatic int order_tile(int slice, int port, int first);
+        /* verilator unroll_disable */
+        for (int t = first; t < first + 1024; t++) begin
+            if (interleave_port(sector_address(surface_base[slice], slice, t % 8192, 0), interleave_core) == port) begin
+                return t % 8192;
+            end
+        end
+        return -1;
+    endfunction
+
+    // Stall one port's writes, then its reads, while the chosen slices queue there
+    task automatic order_round(int port, logic [7:0] slices, int first);
+        int tiles [8][ORDER_TILES];
+        int served;
+        order_rounds++;
+        note($sformatf("L2 port %0d stalled with %0d one-sector tiles from each of slices %08b", port, ORDER_TILES, slices));
+        /* verilator unroll_disable */
+        for (int channel = 0; channel < 2; channel++) begin
+            order_served[channel][port] = "";
+            order_ahead[channel][port] = (channel == 0) ? ORDER_WRITES_AHEAD : ORDER_READS_AHEAD;
+            /* verilator unroll_disable */
+            for (int s = 0; s < 8; s++) begin
+                order_waiting[channel][port][s] = slices[s] ? ORDER_TILES : 0;
+            end
+        end
+
+        // Queue the writes behind the stalled port
+        order_armed[0][port] = 1'b1;
+        port_write_stall_until[port] = cycle + ORDER_STALL_CYCLES;
+        /* verilator unroll_disable */
+        for (int s = 0; s < 8; s++) begin
+            int tile;
+            tile = first;
+            /* verilator unroll_disable */
+            for (int i = 0; i < ORDER_TILES; i++) begin
+                tile_t data;
+                expect_t code;
+                tile = order_tile(s, port, tile);
+                tiles[s][i] = tile;
+                tile++;
+                if (slices[s]) begin
+                    do begin
+                        data = random_tile(1, $urandom_range(0, 1));
+                        code = encode(data);
+                    end while (code[775:772] != 4'd1);
+                    evict(s, tiles[s][i], data, code);
+                end
+            end
+        end
+        wait_idle();
+
+        // Read the same tiles back behind the stalled port
+        order_armed[1][port] = 1'b1;
+        port_read_stall_until[port] = cycle + ORDER_STALL_CYCLES;
+        /* verilator unroll_disable */
+        for (int s = 0; s < 8; s++) begin
+            /* verilator unroll_disable */
+            for (int i = 0; i < ORDER_TILES; i++) begin
+                if (slices[s]) begin
+                    fill(s, tiles[s][i], 1'($urandom));
+                end
+            end
+        end
+        wait_idle();
+
+        /* verilator unroll_disable */
+        for (int channel = 0; channel < 2; channel++) begin
+            if (order_armed[channel][port]) begin
+                fail($sformatf("L2 port %0d: %s round ended with transfers missing (served %s)",
+                               port, (channel == 0) ? "write" : "read", order_served[channel][port]));
+                order_armed[channel][port] = 1'b0;
+            end
+        end
+    endtask
+
+    // Every port under contention from all slices, then from a few
+    task automatic test_port_order();
+        order_checked = 0;
+        order_rounds = 0;
+        startup(2'd3, CTRL_DEFAULT);
+        ports_fast();
+        packets_all(28'h0900000, 1'b1);
+        wait_idle();
+        /* verilator unroll_disable */
+        for (int p = 0; p < 8; p++) begin
+            order_round(p, 8'hFF, 1024 * p);
+        end
+        order_round(4, 8'b1110_0000, 512);
+        order_round(1, 8'b0010_1101, 600);
+        order_round(6, 8'b1001_0010, 700);
+        note($sformatf("%0d transfers checked for port order in %0d rounds", order_checked, order_rounds));
+        if (order_checked < 8 * 2 * (8 * ORDER_TILES - ORDER_READS_AHEAD)) begin
+            fail($sformatf("only %0d transfers checked for port order", order_checked));
+        end
+    endtask
+
+    // Lock loss seen in the status register
+    // Reads go back to back on the reference clock around a forced lock
+    // loss, and the response check of single requests is set aside meanwhile.
+    localparam int STATUS_STREAM_CYCLES = 16;
+    localparam int STATUS_FALL_AT = 4;
+
+    logic [15:0] status_words [$];
+    longint      status_cycles [$];
+
+    always @(posedge pll_ref_clk) begin
+        if (status_stream && pll_ctrl_rsp_valid) begin
+            status_words.push_back(pll_ctrl_rsp_data);
+            status_cycles.push_back(ref_cycle);
+        end
+    end
+
+    // Read status in every reference cycle while the PLL loses lock
+    task automatic status_lock_loss();
+        int fall;
+        status_words.delete();
+        status_cycles.delete();
+        register_write = 1'b0;
+        register_address = 2'd1;
+        register_data = '0;
+        status_stream = 1'b1;
+        register_start = 1'b1;
+        /* verilator unroll_disable */
+        for (int i = 0; i < STATUS_STREAM_CYCLES; i++) begin
+            @(posedge pll_ref_clk);
+            register_start = 1'b1;
+            if (i == STATUS_FALL_AT) begin
+                fork
+                    begin
+                        #1.0;
+                        zc_pll_env::force_unlock = 1'b1;
+                    end
+                join_none
+            end
+        end
+        register_start = 1'b0;
+        repeat (3) @(posedge pll_ref_clk);
+        #1.0;
+        register_waiting = 1'b0;
+        register_busy = 1'b0;
+        status_stream = 1'b0;
+
+        // Check one word a cycle
+        /* verilator unroll_disable */
+        for (int i = 1; i < status_words.size(); i++) begin
+            if (status_cycles[i] != status_cycles[i - 1] + 1) begin
+                fail($sformatf("status responses %0d and %0d are %0d reference cycles apart", i - 1, i,
+                               status_cycles[i] - status_cycles[i - 1]));
+            end
+        end
+
+        // Find the first fall of lock from a running core and check the word after it
+        fall = -1;
+        /* verilator unroll_disable */
+        for (int i = 2; i + 1 < status_words.size() && fall < 0; i++) begin
+            if (!status_words[i][0] && status_words[i - 1][0] && !status_words[i - 1][3] && !status_words[i - 2][3]) begin
+                fall = i;
+            end
+        end
+        if (fall < 0) begin
+            fail($sformatf("no fall of lock from a running core in %0d status words", status_words.size()));
+        end else begin
+            note($sformatf("status around the lock loss: %04h %04h %04h %04h", status_words[fall - 1], status_words[fall],
+                           status_words[fall + 1], status_words[status_words.size() - 1]));
+            if (!status_words[fall + 1][1]) begin
+                fail($sformatf("status %04h one reference cycle after lock read low (%04h), lock_lost not set",
+                               status_words[fall + 1], status_words[fall]));
+            end
+        end
+
+        // Relock and clear the flag
+        repeat (20) @(posedge pll_ref_clk);
+        #1.0;
+        zc_pll_env::force_unlock = 1'b0;
+        wait_ready();
+        wait_status(16'h000F, 16'h0003, 20);
+        write_register(2'd2, 16'h0002);
+        expect_register(2'd1, 16'h0001, "status after clearing lock_lost");
+    endtask
+
+    // Two lock losses with status read in every cycle, one idle and one in traffic
+    task automatic test_lock_status();
+        status_stream = 1'b0;
+        startup(2'd0, CTRL_DEFAULT);
+        packets_all(28'h0A00000, 1'b1);
+        wait_idle();
+        note("lock loss with the core idle");
+        status_lock_loss();
+        note("lock loss in traffic");
+        traffic(80, 1'b0);
+        status_lock_loss();
+        traffic(60, 1'b0);
+        wait_idle();
+        if (out_falls != 2) begin
+            fail($sformatf("rst_out_n fell %0d times for two lock losses", out_falls));
+        end
+    endtask
+
     initial begin
         initialize();
         $readmemh("tests/cases/workload.tiles.hex", workload_tiles);
@@ -1484,6 +1756,8 @@ module zc_top_tb;
             "ref_reset":    test_ref_reset();
             "core_reset":   test_core_reset();
             "both_resets":  test_both_resets();
+            "port_order":   test_port_order();
+            "lock_status":  test_lock_status();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
 
