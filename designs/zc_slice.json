@@ -62,6 +62,7 @@
       "+test=latency +seed=5",
       "+test=late_writes +seed=6",
       "+test=held_read +seed=7",
+      "+test=model +seed=11",
       "+test=reset +seed=8",
       "+test=random_start +seed=9 +verilator+rand+reset+2 +verilator+seed+9"
     ]

@@ -76,6 +76,8 @@ package zc_bench_pkg;
     int  l2_hold_port;
     longint l2_hold_until;
     longint l2_write_stall_until;
+    int  l2_write_hold_port;
+    longint l2_write_hold_until;
     int  l2_pending;
 
     // L2 ports of the top
@@ -164,6 +166,8 @@ package zc_bench_pkg;
         l2_hold_port = -1;
         l2_hold_until = 0;
         l2_write_stall_until = 0;
+        l2_write_hold_port = -1;
+        l2_write_hold_until = 0;
         interleave_core = '0;
         port_response_min = 0;
         port_response_max = 0;

@@ -177,6 +177,10 @@ module zc_l2_model
                     entry.address = write_address;
                     entry.data = {sw_wr_data, write_low};
                     entry.due = later(l2_write_min, l2_write_max);
+                    if (interleave_port(write_address, interleave_setting) == l2_write_hold_port
+                        && entry.due < l2_write_hold_until) begin
+                        entry.due = l2_write_hold_until;
+                    end
                     write_port[interleave_port(write_address, interleave_setting)].push_back(entry);
                     write_half = 1'b0;
                 end

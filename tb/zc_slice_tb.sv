@@ -364,6 +364,8 @@ module zc_slice_tb;
         l2_hold_port = -1;
         l2_hold_until = 0;
         l2_write_stall_until = 0;
+        l2_write_hold_port = -1;
+        l2_write_hold_until = 0;
         l2_second_beat_wait = 0;
     endfunction
 
@@ -383,6 +385,8 @@ module zc_slice_tb;
         l2_hold_port = -1;
         l2_hold_until = 0;
         l2_write_stall_until = 0;
+        l2_write_hold_port = -1;
+        l2_write_hold_until = 0;
         l2_second_beat_wait = 0;
         eviction_gap_max[slice] = $urandom_range(0, 2);
         fill_ready_percent[slice] = $urandom_range(30, 100);
@@ -526,6 +530,7 @@ module zc_slice_tb;
         reset_switch_state();
         l2_write_stall_until = 0;
         l2_hold_port = -1;
+        l2_write_hold_port = -1;
         fill_ready_hold[slice] = 1'b0;
         interleave_setting = 2'($urandom);
         cycles(3);
@@ -1065,6 +1070,171 @@ module zc_slice_tb;
         end
     endtask
 
+    // L2 port of a tile's sector under the surface in force
+    function automatic int port_of_sector(int tile, int sector);
+        return interleave_port(sector_address(surface_base[slice], slice, tile, sector), interleave_setting);
+    endfunction
+
+    // First tile from a start whose sectors 0 and 1 sit at different L2 ports
+    function automatic int split_tile(int start);
+        /* verilator unroll_disable */
+        for (int tile = start; tile < start + 64; tile++) begin
+            if (port_of_sector(tile, 0) != port_of_sector(tile, 1)) begin
+                return tile;
+            end
+        end
+        fail($sformatf("no tile from %0d has sectors 0 and 1 at different ports under interleave %0d",
+                       start, interleave_setting));
+        return start;
+    endfunction
+
+    function automatic tile_t other_code(int sectors, tile_t previous, output expect_t code);
+        tile_t data;
+        data = pick_code(sectors, code);
+        while (data === previous) begin
+            data = pick_code(sectors, code);
+        end
+        return data;
+    endfunction
+
+    // Counterexamples of the ordering models, each replayed on the slice
+    task automatic test_model();
+        model_read_before_code();
+        model_code_before_writes();
+        model_overwritten_by_older();
+        model_code_order();
+        model_retired_surface();
+    endtask
+
+    // A fill passes its queue check, and an eviction of its tile follows in
+    // the next cycle while a read of the fill is held at its port
+    task automatic model_read_before_code();
+        int tile;
+        tile_t first;
+        tile_t second;
+        expect_t code;
+        l2_fast();
+        rop_fast();
+        tile = split_tile(800);
+        first = pick_code(2, code);
+        evict(tile, first, code);
+        wait_idle();
+
+        note($sformatf("model: eviction of tile %0d right behind a fill whose read is held", tile));
+        l2_hold_port = port_of_sector(tile, 1);
+        l2_hold_until = cycle + 80;
+        second = other_code(2, first, code);
+        fill(tile, 1'b1);
+        evict(tile, second, code, 5);
+        wait_idle();
+    endtask
+
+    // A two-sector eviction whose write to one port is held while the other
+    // port reports its write done, with a fill of the tile behind it
+    task automatic model_code_before_writes();
+        /* verilator unroll_disable */
+        for (int held = 0; held < 2; held++) begin
+            int tile;
+            tile_t first;
+            tile_t second;
+            expect_t code;
+            l2_fast();
+            rop_fast();
+            tile = split_tile(840 + 64 * held);
+            first = pick_code(2, code);
+            evict(tile, first, code);
+            wait_idle();
+
+            note($sformatf("model: tile %0d evicted with its sector %0d held at port %0d, fill behind it",
+                           tile, held, port_of_sector(tile, held)));
+            l2_write_hold_port = port_of_sector(tile, held);
+            l2_write_hold_until = cycle + 200;
+            second = other_code(2, first, code);
+            evict(tile, second, code);
+            fill(tile, 1'b0, 8);
+            wait_idle();
+        end
+    endtask
+
+    // Two evictions of a tile back to back, the first one's writes held at
+    // their ports, then a fill
+    task automatic model_overwritten_by_older();
+        int tile;
+        tile_t first;
+        tile_t second;
+        expect_t code;
+        l2_fast();
+        rop_fast();
+        tile = split_tile(980);
+        note($sformatf("model: two evictions of tile %0d back to back, the first held at L2", tile));
+        l2_write_min = 150;
+        l2_write_max = 150;
+        first = pick_code(2, code);
+        evict(tile, first, code);
+        second = other_code(2, first, code);
+        evict(tile, second, code);
+        fill(tile, 1'b0, 20);
+        wait_idle();
+    endtask
+
+    // A two-sector eviction with one write held, then a one-sector eviction
+    // of the same tile whose write completes first, then a fill
+    task automatic model_code_order();
+        int tile;
+        tile_t first;
+        tile_t second;
+        expect_t code;
+        l2_fast();
+        rop_fast();
+        tile = split_tile(1050);
+        note($sformatf("model: evictions of tile %0d with two and one sectors, the first one's sector 1 held", tile));
+        l2_write_hold_port = port_of_sector(tile, 1);
+        l2_write_hold_until = cycle + 200;
+        first = pick_code(2, code);
+        evict(tile, first, code);
+        second = pick_code(1, code);
+        evict(tile, second, code);
+        fill(tile, 1'b0, 20);
+        fill(tile, 1'b1, 150);
+        wait_idle();
+    endtask
+
+    // Fills of a compressed tile offered in every cycle across a change of
+    // base and its sweep, then one behind an eviction under the new base
+    task automatic model_retired_surface();
+        int tile;
+        int waited;
+        tile_t data;
+        expect_t code;
+        l2_fast();
+        rop_fast();
+        tile = split_tile(1120);
+        data = pick_code(2, code);
+        evict(tile, data, code);
+        wait_idle();
+
+        note($sformatf("model: fills of tile %0d in every cycle across a change of base", tile));
+        packet(surface_base[slice] ^ 28'h0040000, 1'b1);
+        /* verilator unroll_disable */
+        for (int i = 0; i < 12; i++) begin
+            fill(tile, 1'(i % 2));
+        end
+        waited = 0;
+        while (fill_queue[slice].size() > 8 && waited < 2000) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (waited >= 2000) begin
+            fail("fills never resumed after the change of base");
+        end
+
+        note($sformatf("model: eviction of tile %0d under the new base, fills behind it", tile));
+        data = pick_code(1, code);
+        evict(tile, data, code);
+        fill(tile, 1'b0);
+        wait_idle();
+    endtask
+
     // Resets of minimum length in mid-traffic
     task automatic test_reset();
         l2_random();
@@ -1192,6 +1362,7 @@ module zc_slice_tb;
             "latency":      test_latency();
             "late_writes":  test_late_writes();
             "held_read":    test_held_read();
+            "model":        test_model();
             "reset":        test_reset();
             "random_start": test_random_start();
             default:        fail($sformatf("unknown test %s", test_name));
