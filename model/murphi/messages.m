@@ -14,6 +14,10 @@ const
   READ_SLOTS: 2;
   RESPONSE_SLOTS: 4;
 
+  -- The sweep clears one tile's code a step, as the table clears a word a
+  -- cycle.
+  SWEEP_STEPS: TILES;
+
   -- STRICT holds a fill to the newest eviction accepted before it. Without
   -- it a later eviction of the tile, accepted while the fill waits, may be
   -- returned instead. AGE_COMPARE lets a fill pass evictions of its tile
@@ -121,14 +125,16 @@ var
   packet_waiting: boolean;
   packet_base: base_t;
   packet_compress: boolean;
+  sweep_left: 0..SWEEP_STEPS;
 
   -- eviction side
   eviction: array [eviction_t] of eviction_record;
   writes_sent: write_marks;
   writes_done: write_marks;
 
-  -- size table
+  -- size table, with the surface each code belongs to
   table_code: array [tile_t] of code_t;
+  table_base: array [tile_t] of base_t;
   update_count: 0..EVICTIONS;
   update_queue: array [0..EVICTIONS-1] of eviction_t;
   lookup_count: 0..FILLS;
@@ -172,6 +178,17 @@ end;
 function port_of(base: base_t; tile: tile_t; sector: sector_t): port_t;
 begin
   return (base + tile + sector) % PORTS;
+end;
+
+function sweep_busy(): boolean;
+begin
+  return sweep_left > 0;
+end;
+
+-- Version 0 stands for the codes of a reset or a sweep.
+function code_written(v: version_t): boolean;
+begin
+  return v = 0 | eviction[v].phase = EV_DONE;
 end;
 
 function in_queue(v: eviction_t): boolean;
@@ -281,6 +298,7 @@ begin
   packet_waiting := false;
   undefine packet_base;
   undefine packet_compress;
+  sweep_left := 0;
   for v: eviction_t do
     clear_eviction(v);
   endfor;
@@ -290,6 +308,7 @@ begin
   endfor;
   for t: tile_t do
     table_code[t] := 0;
+    table_base[t] := 0;
     newest[t] := 0;
   endfor;
   update_count := 0;
@@ -335,7 +354,8 @@ end;
 
 ruleset t: tile_t; code: code_t do
   rule "accept eviction"
-    evictions_accepted < EVICTIONS & !packet_waiting & (cfg_compress ? code != 0 : code = 0)
+    evictions_accepted < EVICTIONS & !packet_waiting & !sweep_busy()
+    & (cfg_compress ? code != 0 : code = 0)
   ==>
   var v: eviction_t;
   begin
@@ -353,7 +373,7 @@ end;
 
 ruleset t: tile_t do
   rule "accept fill"
-    fills_accepted < FILLS & !packet_waiting
+    fills_accepted < FILLS & !packet_waiting & !sweep_busy()
   ==>
   var f: fill_t;
   begin
@@ -369,7 +389,7 @@ end;
 
 ruleset base: base_t; compress: boolean do
   rule "accept packet"
-    packets_accepted < PACKETS & !packet_waiting
+    packets_accepted < PACKETS & !packet_waiting & !sweep_busy()
   ==>
   begin
     packets_accepted := packets_accepted + 1;
@@ -386,15 +406,27 @@ rule "apply packet"
 begin
   if packet_base != cfg_base then
     for t: tile_t do
-      table_code[t] := 0;
       newest[t] := 0;
     endfor;
+    sweep_left := SWEEP_STEPS;
   endif;
   cfg_base := packet_base;
   cfg_compress := packet_compress;
   packet_waiting := false;
   undefine packet_base;
   undefine packet_compress;
+end;
+
+-- Sweep to raw, holding the table, new requests and responses meanwhile
+rule "sweep"
+  sweep_busy()
+==>
+var t: tile_t;
+begin
+  t := SWEEP_STEPS - sweep_left;
+  table_code[t] := 0;
+  table_base[t] := cfg_base;
+  sweep_left := sweep_left - 1;
 end;
 
 -- Packer: sector writes in order
@@ -465,13 +497,23 @@ end;
 -- Size table
 
 rule "table update"
-  update_count > 0
+  update_count > 0 & !sweep_busy()
 ==>
 var v: eviction_t;
 begin
   v := update_queue[0];
   assert eviction[v].phase = EV_UPDATING "size update for an eviction not waiting on it";
+  assert forall u: eviction_t do
+    u < v -> (eviction[u].phase = EV_DONE | eviction[u].tile != eviction[v].tile)
+  end "size code written ahead of an older eviction of its tile";
+  for s: sector_t do
+    if s < sectors_of(eviction[v].code) then
+      assert memory[eviction[v].base][eviction[v].tile][s] >= v
+        "size code written before its sectors reached L2";
+    endif;
+  endfor;
   table_code[eviction[v].tile] := eviction[v].code;
+  table_base[eviction[v].tile] := eviction[v].base;
   clear_eviction(v);
   eviction[v].phase := EV_DONE;
   for i: 0..EVICTIONS-1 do
@@ -484,12 +526,13 @@ begin
 end;
 
 rule "table lookup"
-  lookup_count > 0
+  lookup_count > 0 & !sweep_busy()
 ==>
 var f: fill_t;
 begin
   f := lookup_queue[0];
   assert fill[f].phase = F_LOOKUP "lookup response for a fill not waiting on it";
+  assert table_base[fill[f].tile] = fill[f].base "fill looked up a size code of another surface";
   fill[f].code := table_code[fill[f].tile];
   fill[f].phase := F_CODED;
   for i: 0..FILLS-1 do
@@ -573,6 +616,7 @@ end;
 ruleset p: port_t do
   rule "deliver response beat"
     response_network[p].count > 0 & (isundefined(response_lock) | response_lock = p)
+    & !sweep_busy()
   ==>
   var beat: response_beat;
       e: entry_t;
@@ -670,6 +714,7 @@ ruleset p: port_t do
       assert half_write[p] "second beat without its first";
       assert half_beat[p].base = beat.base & half_beat[p].tile = beat.tile
         & half_beat[p].sector = beat.sector & half_beat[p].data = beat.data "beats of one write disagree";
+      assert memory[beat.base][beat.tile][beat.sector] <= beat.data "sector overwritten by an older eviction";
       memory[beat.base][beat.tile][beat.sector] := beat.data;
       half_write[p] := false;
       undefine half_beat[p];
@@ -693,6 +738,8 @@ ruleset p: port_t do
     read_network[p].count := read_network[p].count - 1;
     assert port_of(request.base, request.tile, request.sector) = p "read routed to the wrong port";
 
+    assert code_written(memory[request.base][request.tile][request.sector])
+      "sector read before the size code that covers it was written";
     count := response_network[p].count;
     response_network[p].slot[count].tag := request.tag;
     response_network[p].slot[count].data := memory[request.base][request.tile][request.sector];
@@ -706,7 +753,7 @@ end;
 -- End of a run: the flag toggles so that only a stuck state stutters
 rule "idle"
   evictions_accepted = EVICTIONS & fills_accepted = FILLS & packets_accepted = PACKETS
-  & !packet_waiting & queue_empty() & fills_returned = FILLS
+  & !packet_waiting & !sweep_busy() & queue_empty() & fills_returned = FILLS
 ==>
 begin
   finished := !finished;
@@ -722,5 +769,5 @@ invariant "entry owned by a reading fill"
 
 invariant "drained tile holds its newest eviction"
   forall t: tile_t do
-    !tile_queued(t) -> table_code[t] = written_code[newest[t]]
+    !tile_queued(t) & !sweep_busy() -> table_code[t] = written_code[newest[t]]
   end;

@@ -7,9 +7,13 @@ const
   PACKETS: 1;
   ENTRIES: 3;
   SECTORS: 2;
-  WRITE_SLOTS: 4;
+  PORTS: 2;
+  WRITE_SLOTS: 2;
   READ_SLOTS: 3;
   RESPONSE_SLOTS: 3;
+
+  -- The sweep writes one word a cycle. Two words stand for the 256 of a bank.
+  SWEEP_WORDS: 2;
 
   -- Both tiles share one size-table word of bank 0 (tile[0] = 0, equal
   -- tile[12:5]). With SAME_WORD false they sit in two words of that bank.
@@ -36,15 +40,20 @@ type
   entry_t: 0..ENTRIES-1;
   entry_count_t: 0..ENTRIES;
   beat_t: 0..2*SECTORS-1;
+  port_t: 0..PORTS-1;
   write_count_t: 0..EVICTIONS*SECTORS;
+  credit_t: -EVICTIONS*SECTORS..EVICTIONS*SECTORS;
+  sequence_t: 0..EVICTIONS;
+  word_index_t: 0..SWEEP_WORDS-1;
   lookup_stage_t: 0..3;
 
   eviction_phase_t: enum { EV_IDLE, EV_FITTING, EV_QUEUED, EV_WRITING, EV_DRAINING,
-                           EV_REQUEST, EV_ACCEPTED, EV_READ, EV_CAPTURED, EV_DONE };
+                           EV_ACCEPTED, EV_READ, EV_CAPTURED, EV_DONE };
   fill_phase_t: enum { F_IDLE, F_WAITING, F_LOOKUP, F_CODED, F_READING, F_DONE };
   entry_state_t: enum { E_FREE, E_RESERVED, E_REQUESTED, E_HALF, E_FULL };
 
   word_t: array [tile_t] of code_t;
+  port_counts: array [port_t] of write_count_t;
 
   eviction_record: record
     phase: eviction_phase_t;
@@ -52,7 +61,8 @@ type
     code: code_t;
     base: base_t;
     beat: beat_t;
-    mark: write_count_t;
+    cleared: boolean;
+    target: sequence_t;
     word: word_t;
   end;
 
@@ -105,16 +115,28 @@ var
   cfg_base: base_t;
   packet_waiting: boolean;
   packet_base: base_t;
-  sweep_busy: boolean;
+  sweep_left: 0..SWEEP_WORDS;
 
-  -- eviction queue, packer and write tracker
+  -- eviction queue and packer
   eviction: array [eviction_t] of eviction_record;
-  writes_sent: write_count_t;
-  writes_done: write_count_t;
-  done_pin: boolean;
+  pack_count: sequence_t;
 
-  -- size table: bank 0 contents
+  -- write tracker: issued writes and completions, registered at the pins
+  write_q: boolean;
+  write_port_q: port_t;
+  write_last_q: boolean;
+  done_pin: array [port_t] of boolean;
+  done_q: array [port_t] of boolean;
+  tile_writes: port_counts;
+  tile_record: array [0..EVICTIONS-1] of port_counts;
+  issue_count: sequence_t;
+  complete_count: sequence_t;
+  loaded: boolean;
+  credit: array [port_t] of credit_t;
+
+  -- size table: bank 0 contents and the surface each code belongs to
   table: word_t;
+  table_base: array [tile_t] of base_t;
 
   -- fill request FIFO, sector buffer and outstanding reads
   fill: array [fill_t] of fill_record;
@@ -125,9 +147,9 @@ var
   response_pin_valid: boolean;
   response_pin: sector_response;
 
-  -- switch and L2
-  write_count: 0..WRITE_SLOTS;
-  write_slot: array [0..WRITE_SLOTS-1] of sector_write;
+  -- switch and L2, writes kept in order per port
+  write_count: array [port_t] of 0..WRITE_SLOTS;
+  write_slot: array [port_t] of array [0..WRITE_SLOTS-1] of sector_write;
   read_count: 0..READ_SLOTS;
   read_slot: array [0..READ_SLOTS-1] of sector_read;
   response_count: 0..RESPONSE_SLOTS;
@@ -232,9 +254,34 @@ begin
   return 0;
 end;
 
+function sweep_busy(): boolean;
+begin
+  return sweep_left > 0;
+end;
+
 function input_ready(): boolean;
 begin
-  return !packet_waiting & !sweep_busy;
+  return !packet_waiting & !sweep_busy();
+end;
+
+-- The two tiles' first sectors go to different L2 ports.
+function port_of(base: base_t; tile: tile_t; sector: sector_t): port_t;
+begin
+  return (base + tile + sector) % PORTS;
+end;
+
+function word_of(t: tile_t): word_index_t;
+begin
+  if SAME_WORD then
+    return 0;
+  endif;
+  return t;
+end;
+
+-- Version 0 stands for the codes of a reset or a sweep.
+function code_written(v: version_t): boolean;
+begin
+  return v = 0 | eviction[v].phase = EV_DONE;
 end;
 
 -- oldest eviction in a phase, 0 when none
@@ -256,6 +303,17 @@ begin
     endif;
   endfor;
   return oldest(EV_QUEUED);
+end;
+
+-- oldest packed eviction whose size update is not yet accepted
+function update_requester(): version_t;
+begin
+  for v: eviction_t do
+    if eviction[v].phase = EV_WRITING | eviction[v].phase = EV_DRAINING then
+      return v;
+    endif;
+  endfor;
+  return 0;
 end;
 
 function head_fill(): 0..FILLS;
@@ -336,15 +394,27 @@ begin
   cfg_base := 0;
   packet_waiting := false;
   undefine packet_base;
-  sweep_busy := false;
+  sweep_left := 0;
   for v: eviction_t do
     clear_eviction(v);
   endfor;
-  writes_sent := 0;
-  writes_done := 0;
-  done_pin := false;
+  pack_count := 0;
+  write_q := false;
+  undefine write_port_q;
+  undefine write_last_q;
+  for p: port_t do
+    done_pin[p] := false;
+    done_q[p] := false;
+    tile_writes[p] := 0;
+    credit[p] := 0;
+  endfor;
+  undefine tile_record;
+  issue_count := 0;
+  complete_count := 0;
+  loaded := false;
   for t: tile_t do
     table[t] := 0;
+    table_base[t] := 0;
     newest[t] := 0;
   endfor;
   for f: fill_t do
@@ -358,7 +428,9 @@ begin
   fills_returned := 0;
   response_pin_valid := false;
   undefine response_pin;
-  write_count := 0;
+  for p: port_t do
+    write_count[p] := 0;
+  endfor;
   undefine write_slot;
   read_count := 0;
   undefine read_slot;
@@ -379,29 +451,33 @@ end;
 -- One clock cycle. The parameters are the inputs of the cycle: ROP
 -- eviction port (0 idle, 1 to 4 tile and code, 5 packet keeping the base,
 -- 6 packet changing it), ROP fill request (0 idle, else tile + 1), the fitter
--- handing a tile to the packer, the switch delivering a write or a read to
--- L2 or a response beat to the slice, and the ROP taking a fill.
-ruleset rop_eviction: 0..6; rop_fill: 0..TILES; fitted: boolean; write_lands: boolean;
-        read_lands: boolean; respond: boolean; fill_taken: boolean do
+-- handing a tile to the packer, the switch delivering a write to each L2
+-- port, a read to L2 or a response beat to the slice, and the ROP taking a
+-- fill.
+ruleset rop_eviction: 0..6; rop_fill: 0..TILES; fitted: boolean; write_lands_0: boolean;
+        write_lands_1: boolean; read_lands: boolean; respond: boolean; fill_taken: boolean do
 rule "cycle"
   (rop_eviction != 0 -> input_ready()
      & (rop_eviction <= 4 ? evictions_accepted < EVICTIONS : packets_accepted < PACKETS))
   & (rop_fill != 0 -> input_ready() & fills_accepted < FILLS)
   & (fitted -> oldest(EV_FITTING) != 0)
-  & (write_lands -> write_count > 0)
+  & (write_lands_0 -> write_count[0] > 0)
+  & (write_lands_1 -> write_count[1] > 0)
   & (read_lands -> read_count > 0 & response_count < RESPONSE_SLOTS)
-  & (respond -> response_count > 0)
+  & (respond -> response_count > 0 & !sweep_busy())
   & (fill_taken -> returning_fill() != 0)
 ==>
 var
   packer: version_t;
   send_beat: boolean;
-  tracked: version_t;
+  clear_stage: boolean;
+  requester: version_t;
+  load: boolean;
+  complete: boolean;
   lookup_head: 0..FILLS;
   pass_check: boolean;
   lookup_reader: 0..FILLS;
   lookup_read: boolean;
-  requester: version_t;
   accept_update: boolean;
   update_reader: version_t;
   update_read: boolean;
@@ -412,10 +488,12 @@ var
   reader: 0..FILLS;
   returning: 0..FILLS;
   apply_packet: boolean;
-  done_now: boolean;
+  sweep_word: word_index_t;
+  lands: boolean;
   landed: sector_write;
   read_request: sector_read;
   beat: sector_response;
+  port: port_t;
   v: eviction_t;
   f: fill_t;
   e: entry_t;
@@ -426,23 +504,26 @@ var
 begin
   -- decide from the registers of this cycle
   table_before := table;
+
+  -- packer: first beat after a cycle with no read of the tile in flight
   packer := packer_eviction();
   send_beat := false;
+  clear_stage := false;
   if packer != 0 then
-    send_beat := eviction[packer].phase = EV_WRITING | !read_hit(eviction[packer].tile);
+    send_beat := eviction[packer].phase = EV_WRITING | eviction[packer].cleared;
+    clear_stage := eviction[packer].phase = EV_QUEUED & !eviction[packer].cleared
+      & !read_hit(eviction[packer].tile);
   endif;
 
-  tracked := oldest(EV_DRAINING);
-  if tracked != 0 then
-    if writes_done < eviction[tracked].mark then
-      tracked := 0;
-    endif;
-  endif;
+  -- write tracker: load the oldest record, complete it on credits
+  load := !loaded & complete_count != issue_count;
+  complete := loaded & (forall p: port_t do credit[p] >= 0 end);
+  requester := update_requester();
 
   -- queue check into the lookup register
   lookup_head := head_fill();
   pass_check := false;
-  if lookup_head != 0 & !sweep_busy & lookup_register() = 0 then
+  if lookup_head != 0 & !sweep_busy() & lookup_register() = 0 then
     pass_check := !queue_hit(fill[lookup_head].tile);
   endif;
 
@@ -452,20 +533,21 @@ begin
   update_reader := oldest(EV_ACCEPTED);
   lookup_reader := lookup_register();
   lookup_read := false;
-  if lookup_reader != 0 then
+  if lookup_reader != 0 & !sweep_busy() then
     lookup_read := !word_in_update(fill[lookup_reader].tile)
       & (LOOKUP_FIRST | (update_writer = 0 & update_reader = 0));
   endif;
   update_write := update_writer != 0 & !lookup_read;
   update_read := update_reader != 0 & !lookup_read & !update_write;
 
-  requester := oldest(EV_REQUEST);
   accept_update := false;
-  if requester != 0 & !sweep_busy then
-    if ONE_UPDATE then
-      accept_update := forall v: eviction_t do !updating(v) end;
-    else
-      accept_update := update_reader = 0 | update_read;
+  if requester != 0 & !sweep_busy() then
+    if eviction[requester].target != complete_count then
+      if ONE_UPDATE then
+        accept_update := forall v: eviction_t do !updating(v) end;
+      else
+        accept_update := update_reader = 0 | update_read;
+      endif;
     endif;
   endif;
 
@@ -484,7 +566,7 @@ begin
 
   apply_packet := packet_waiting & queue_empty() & !lookups_pending();
 
-  -- switch and L2, reading memory before this cycle's write lands
+  -- switch and L2, reading memory before this cycle's writes land
   if read_lands then
     read_request := read_slot[0];
     for i: 0..READ_SLOTS-1 do
@@ -494,26 +576,61 @@ begin
     endfor;
     undefine read_slot[read_count-1];
     read_count := read_count - 1;
+    data := memory[read_request.base][read_request.tile][read_request.sector];
+    assert code_written(data) "sector read before the size code that covers it was written";
     response_slot[response_count].tag := read_request.tag;
-    response_slot[response_count].data := memory[read_request.base][read_request.tile][read_request.sector];
+    response_slot[response_count].data := data;
     response_slot[response_count].beat := 0;
     response_count := response_count + 1;
   endif;
 
-  done_now := done_pin;
-  done_pin := false;
-  if write_lands then
-    landed := write_slot[0];
-    for i: 0..WRITE_SLOTS-1 do
-      if i + 1 < write_count then
-        write_slot[i] := write_slot[i+1];
-      endif;
-    endfor;
-    undefine write_slot[write_count-1];
-    write_count := write_count - 1;
-    memory[landed.base][landed.tile][landed.sector] := landed.data;
-    done_pin := true;
+  -- write tracker registers
+  for p: port_t do
+    if load then
+      credit[p] := credit[p] + (done_q[p] ? 1 : 0) - tile_record[complete_count][p];
+    else
+      credit[p] := credit[p] + (done_q[p] ? 1 : 0);
+    endif;
+    done_q[p] := done_pin[p];
+    done_pin[p] := false;
+  endfor;
+  if load then
+    loaded := true;
+  elsif complete then
+    loaded := false;
+    undefine tile_record[complete_count];
+    complete_count := complete_count + 1;
   endif;
+  if write_q then
+    tile_writes[write_port_q] := tile_writes[write_port_q] + 1;
+    if write_last_q then
+      tile_record[issue_count] := tile_writes;
+      issue_count := issue_count + 1;
+      for p: port_t do
+        tile_writes[p] := 0;
+      endfor;
+    endif;
+  endif;
+  write_q := false;
+  undefine write_port_q;
+  undefine write_last_q;
+
+  for p: port_t do
+    lands := p = 0 ? write_lands_0 : write_lands_1;
+    if lands then
+      landed := write_slot[p][0];
+      for i: 0..WRITE_SLOTS-1 do
+        if i + 1 < write_count[p] then
+          write_slot[p][i] := write_slot[p][i+1];
+        endif;
+      endfor;
+      undefine write_slot[p][write_count[p]-1];
+      write_count[p] := write_count[p] - 1;
+      assert memory[landed.base][landed.tile][landed.sector] <= landed.data "sector overwritten by an older eviction";
+      memory[landed.base][landed.tile][landed.sector] := landed.data;
+      done_pin[p] := true;
+    endif;
+  endfor;
 
   -- response beat into the pin register, then the sector buffer
   if response_pin_valid then
@@ -546,19 +663,18 @@ begin
     endif;
   endif;
 
-  -- write tracker
-  if done_now then
-    assert writes_done < writes_sent "write done with no write outstanding";
-    writes_done := writes_done + 1;
-  endif;
-  if tracked != 0 then
-    eviction[tracked].phase := EV_REQUEST;
-    undefine eviction[tracked].mark;
-  endif;
-
   -- size table: write, reads, then the lookup and update registers
   if update_write then
     v := update_writer;
+    assert forall u: eviction_t do
+      u < v -> (eviction[u].phase = EV_DONE | eviction[u].tile != eviction[v].tile)
+    end "size code written ahead of an older eviction of its tile";
+    for s: sector_t do
+      if s < sectors_of(eviction[v].code) then
+        assert memory[eviction[v].base][eviction[v].tile][s] >= v
+          "size code written before its sectors reached L2";
+      endif;
+    endfor;
     word := eviction[v].word;
     word[eviction[v].tile] := eviction[v].code;
     for t: tile_t do
@@ -566,6 +682,7 @@ begin
         table[t] := word[t];
       endif;
     endfor;
+    table_base[eviction[v].tile] := eviction[v].base;
     clear_eviction(v);
     eviction[v].phase := EV_DONE;
   endif;
@@ -586,6 +703,7 @@ begin
   endif;
   if accept_update then
     eviction[requester].phase := EV_ACCEPTED;
+    undefine eviction[requester].target;
   endif;
 
   for g: fill_t do
@@ -598,6 +716,7 @@ begin
   endfor;
   if lookup_read then
     f := lookup_reader;
+    assert table_base[fill[f].tile] = fill[f].base "fill looked up a size code of another surface";
     fill[f].code := table_before[fill[f].tile];
     fill[f].lookup_stage := 1;
   endif;
@@ -608,21 +727,32 @@ begin
   endif;
 
   -- packer: one beat a cycle, the link always ready
+  if clear_stage then
+    eviction[packer].cleared := true;
+  endif;
   if send_beat then
     v := packer;
     assert cfg_base = eviction[v].base "sector written under a later configuration";
+    if eviction[v].phase = EV_QUEUED then
+      eviction[v].target := pack_count;
+      pack_count := pack_count + 1;
+      undefine eviction[v].cleared;
+    endif;
+    sector := eviction[v].beat / 2;
     if eviction[v].beat % 2 = 1 then
-      assert write_count < WRITE_SLOTS "switch write overflow";
-      write_slot[write_count].base := cfg_base;
-      write_slot[write_count].tile := eviction[v].tile;
-      write_slot[write_count].sector := eviction[v].beat / 2;
-      write_slot[write_count].data := v;
-      write_count := write_count + 1;
-      writes_sent := writes_sent + 1;
+      port := port_of(cfg_base, eviction[v].tile, sector);
+      assert write_count[port] < WRITE_SLOTS "switch write overflow";
+      write_slot[port][write_count[port]].base := cfg_base;
+      write_slot[port][write_count[port]].tile := eviction[v].tile;
+      write_slot[port][write_count[port]].sector := sector;
+      write_slot[port][write_count[port]].data := v;
+      write_count[port] := write_count[port] + 1;
+      write_q := true;
+      write_port_q := port;
+      write_last_q := eviction[v].beat = 2 * sectors_of(eviction[v].code) - 1;
     endif;
     if eviction[v].beat = 2 * sectors_of(eviction[v].code) - 1 then
       eviction[v].phase := EV_DRAINING;
-      eviction[v].mark := writes_sent;
       undefine eviction[v].beat;
     else
       eviction[v].phase := EV_WRITING;
@@ -631,7 +761,9 @@ begin
   endif;
 
   if fitted then
-    eviction[oldest(EV_FITTING)].phase := EV_QUEUED;
+    v := oldest(EV_FITTING);
+    eviction[v].phase := EV_QUEUED;
+    eviction[v].cleared := false;
   endif;
 
   -- read issue: reserve, then one read a cycle
@@ -687,16 +819,26 @@ begin
     fill[f].phase := F_DONE;
   endif;
 
+  -- sweep one word a cycle
+  if sweep_busy() then
+    sweep_word := SWEEP_WORDS - sweep_left;
+    for t: tile_t do
+      if word_of(t) = sweep_word then
+        table[t] := 0;
+        table_base[t] := cfg_base;
+      endif;
+    endfor;
+    sweep_left := sweep_left - 1;
+  endif;
+
   -- configuration packet
-  sweep_busy := false;
   if apply_packet then
     if packet_base != cfg_base then
       assert table_idle() "sweep with a table access in flight";
       for t: tile_t do
-        table[t] := 0;
         newest[t] := 0;
       endfor;
-      sweep_busy := true;
+      sweep_left := SWEEP_WORDS;
     endif;
     cfg_base := packet_base;
     packet_waiting := false;
@@ -734,7 +876,7 @@ end;
 -- End of a run: the flag toggles so that only a stuck state stutters
 rule "idle"
   evictions_accepted = EVICTIONS & fills_accepted = FILLS & packets_accepted = PACKETS
-  & !packet_waiting & queue_empty() & fills_returned = FILLS
+  & !packet_waiting & !sweep_busy() & queue_empty() & fills_returned = FILLS
 ==>
 begin
   finished := !finished;
@@ -750,5 +892,6 @@ invariant "entry owned by a reading fill"
 
 invariant "drained tile holds its newest eviction"
   forall t: tile_t do
-    !tile_queued(t) & (forall v: eviction_t do !updating(v) end) -> table[t] = written_code[newest[t]]
+    !tile_queued(t) & !sweep_busy() & (forall v: eviction_t do !updating(v) end)
+      -> table[t] = written_code[newest[t]]
   end;
