@@ -1,6 +1,6 @@
 # Top stages
 
-.PHONY: synth-top floor-top place-top cts-top route-top eco-top final-top picture-top picture-route-top early-top timing-top budgets-top ci-top flat-top targets-top clock-outputs-top sources-top
+.PHONY: synth-top floor-top place-top cts-top route-top eco-top final-top picture-top picture-route-top early-top timing-top budgets-top budgets-routed-top ci-top flat-top targets-top clock-outputs-top sources-top
 
 TOP_BUILD    ?= build/zc_top
 SLICE_VIEWS  ?= build/zc_slice/views
@@ -117,6 +117,20 @@ flat-top: $(TOP_BUILD)/final.odb $(SLICE_BUILD)/final.odb
 # Latest input arrivals at the slices' pins in the placed top, for the slice's port budgets
 budgets-top: $(TOP_BUILD)/place.odb
 	$(call place_route,zc_top,$(TOP_BUILD),scripts/derive_slice_budgets.tcl)
+
+# Slice port budgets from the routed top and its parasitics, with the slices as their timing views,
+# against the slice's sign-off configuration. The target has no rule for the routed databases, so that it
+# can read another build's without starting a stage there.
+BUDGET_BUILD ?= build/budgets
+budgets-routed-top:
+	@mkdir -p $(BUDGET_BUILD)
+	@BUDGET_SLICE_DB=$(SLICE_BUILD)/final.odb BUDGET_SLICE_SPEF=$(SLICE_BUILD)/final.spef \
+		$(call place_route,zc_slice,$(BUDGET_BUILD),scripts/slice_clock_mean.tcl) > $(BUDGET_BUILD)/slice_clock.log 2>&1 \
+		|| { tail -20 $(BUDGET_BUILD)/slice_clock.log; exit 1; }
+	@grep '^slice clock:' $(BUDGET_BUILD)/slice_clock.log
+	@BUDGET_TOP_DB=$(TOP_BUILD)/final.odb BUDGET_TOP_SPEF=$(TOP_BUILD)/final.spef \
+		$(call place_route,zc_top,$(BUDGET_BUILD),scripts/derive_routed_budgets.tcl) > $(BUDGET_BUILD)/budgets.log 2>&1; \
+		status=$$?; grep '^budget:\|^Error' $(BUDGET_BUILD)/budgets.log || tail -20 $(BUDGET_BUILD)/budgets.log; exit $$status
 
 # Power sources of the top's sign-off against the floorplan's feed points
 sources-top: $(TOP_BUILD)/floorplan.odb
