@@ -119,18 +119,25 @@ budgets-top: $(TOP_BUILD)/place.odb
 	$(call place_route,zc_top,$(TOP_BUILD),scripts/derive_slice_budgets.tcl)
 
 # Slice port budgets from the routed top and its parasitics, with the slices as their timing views,
-# against the slice's sign-off configuration. The target has no rule for the routed databases, so that it
-# can read another build's without starting a stage there.
-BUDGET_BUILD ?= build/budgets
+# against the slice's sign-off configuration: setup figures count at SS, hold figures at SS and FF. The
+# target has no rule for the routed databases, so that it can read another build's without starting a
+# stage there.
+BUDGET_BUILD   ?= build/budgets
+BUDGET_CORNERS := SS FF
 budgets-routed-top:
 	@mkdir -p $(BUDGET_BUILD)
-	@BUDGET_SLICE_DB=$(SLICE_BUILD)/final.odb BUDGET_SLICE_SPEF=$(SLICE_BUILD)/final.spef \
-		$(call place_route,zc_slice,$(BUDGET_BUILD),scripts/slice_clock_mean.tcl) > $(BUDGET_BUILD)/slice_clock.log 2>&1 \
-		|| { tail -20 $(BUDGET_BUILD)/slice_clock.log; exit 1; }
-	@grep '^slice clock:' $(BUDGET_BUILD)/slice_clock.log
-	@BUDGET_TOP_DB=$(TOP_BUILD)/final.odb BUDGET_TOP_SPEF=$(TOP_BUILD)/final.spef \
-		$(call place_route,zc_top,$(BUDGET_BUILD),scripts/derive_routed_budgets.tcl) > $(BUDGET_BUILD)/budgets.log 2>&1; \
-		status=$$?; grep '^budget:\|^Error' $(BUDGET_BUILD)/budgets.log || tail -20 $(BUDGET_BUILD)/budgets.log; exit $$status
+	@failed=0; \
+	for corner in $(BUDGET_CORNERS); do \
+		BUDGET_CORNER=$$corner BUDGET_SLICE_DB=$(SLICE_BUILD)/final.odb BUDGET_SLICE_SPEF=$(SLICE_BUILD)/final.spef \
+			$(call place_route,zc_slice,$(BUDGET_BUILD),scripts/slice_clock_mean.tcl) \
+			> $(BUDGET_BUILD)/slice_clock_$$corner.log 2>&1 || { tail -20 $(BUDGET_BUILD)/slice_clock_$$corner.log; exit 1; }; \
+		grep '^slice clock:' $(BUDGET_BUILD)/slice_clock_$$corner.log; \
+		BUDGET_CORNER=$$corner BUDGET_TOP_DB=$(TOP_BUILD)/final.odb BUDGET_TOP_SPEF=$(TOP_BUILD)/final.spef \
+			$(call place_route,zc_top,$(BUDGET_BUILD),scripts/derive_routed_budgets.tcl) \
+			> $(BUDGET_BUILD)/budgets_$$corner.log 2>&1 || failed=$$((failed + 1)); \
+		grep '^budget:\|^Error' $(BUDGET_BUILD)/budgets_$$corner.log || tail -20 $(BUDGET_BUILD)/budgets_$$corner.log; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "budget: $$failed corners FAILED"; exit 1; }
 
 # Power sources of the top's sign-off against the floorplan's feed points
 sources-top: $(TOP_BUILD)/floorplan.odb

@@ -2,7 +2,8 @@
 
 source flow/lib/common.tcl
 set config [expr {[info exists ::env(BUDGET_CONFIG)] ? $::env(BUDGET_CONFIG) : "signoff/zc_slice.toml"}]
-set report_file $build/reports/slice_budgets.rpt
+set corner [expr {[info exists ::env(BUDGET_CORNER)] ? $::env(BUDGET_CORNER) : "SS"}]
+set report_file $build/reports/slice_budgets_$corner.rpt
 set period 709.0
 set setup_uncertainty 25.0
 set hold_uncertainty 8.0
@@ -21,17 +22,17 @@ foreach name {BUDGET_TOP_DB BUDGET_TOP_SPEF} {
         exit 1
     }
 }
-foreach file [list $build/slice_clock.tcl $config] {
+foreach file [list $build/slice_clock_$corner.tcl $config] {
     if {![file exists $file]} {
         puts "budget: FAILED, $file is missing"
         exit 1
     }
 }
-source $build/slice_clock.tcl
-puts [format "budget: slice registers %.1f ps after the slice clock pin (%s)" $slice_mean_arrival $slice_mean_source]
+source $build/slice_clock_$corner.tcl
+puts [format "budget: slice registers %.1f ps after the slice clock pin at %s (%s)" $slice_mean_arrival $corner $slice_mean_source]
 
-# Read the routed top at SS, with the slices as their timing views
-read_libraries SS
+# Read the routed top at one corner, with the slices as their timing views of that corner
+read_libraries $corner
 read_db $::env(BUDGET_TOP_DB)
 read_spef $::env(BUDGET_TOP_SPEF)
 puts "budget: $::env(BUDGET_TOP_DB) with $::env(BUDGET_TOP_SPEF)"
@@ -244,7 +245,7 @@ if {![array size figures]} {
 
 # Compare each group with its entry, rounded outward to the step
 set report [open $report_file w]
-puts $report "Slice port budgets from the routed top $::env(BUDGET_TOP_DB) at SS, against $config"
+puts $report "Slice port budgets from the routed top $::env(BUDGET_TOP_DB) at $corner, against $config"
 puts $report [format "Counted from each copy's clock pin plus the slice's mean insertion of %.1f ps" $slice_mean_arrival]
 set header [format "%-6s %-10s %5s %9s %9s %15s %15s  %s" dir group pins latest earliest configured derived result]
 puts $report $header

@@ -1,7 +1,8 @@
 # Slice clock mean arrival
 
 source flow/lib/common.tcl
-set out $build/slice_clock.tcl
+set corner [expr {[info exists ::env(BUDGET_CORNER)] ? $::env(BUDGET_CORNER) : "SS"}]
+set out $build/slice_clock_$corner.tcl
 
 # Check the inputs
 foreach name {BUDGET_SLICE_DB BUDGET_SLICE_SPEF} {
@@ -11,8 +12,8 @@ foreach name {BUDGET_SLICE_DB BUDGET_SLICE_SPEF} {
     }
 }
 
-# Read the routed slice at SS with its extracted wires
-read_libraries SS
+# Read the routed slice at one corner with its extracted wires
+read_libraries $corner
 read_db $::env(BUDGET_SLICE_DB)
 read_spef $::env(BUDGET_SLICE_SPEF)
 puts "slice clock: $::env(BUDGET_SLICE_DB) with $::env(BUDGET_SLICE_SPEF)"
@@ -28,7 +29,7 @@ if {$mean == 0.0} {
     puts "slice clock: FAILED, core_clk has no propagated arrival at any register"
     exit 1
 }
-puts [format "slice clock: mean arrival at the registers %.1f ps at SS" $mean]
+puts [format "slice clock: mean arrival at the registers %.1f ps at %s" $mean $corner]
 
 # Write the figure for the top's budget script
 set channel [open $out w]
