@@ -231,6 +231,75 @@ so the reset must meet the registered ready at the last gate before the
 output. The budgets stand as ``[[timing.port]]`` entries in
 ``signoff/zc_slice.toml``, and the top's flow must hold its side to them.
 
+Budgets from the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Once the top is routed, ``make budgets-routed-top`` reads the budgets off
+it, and its figures replace the ones above. It times the routed top at SS and at FF on its extracted wires, with the
+slices as their timing views of the same corner and the clock propagated,
+and counts each copy's
+figures from that copy's clock pin plus the routed slice's own mean clock
+arrival at its registers (``scripts/slice_clock_mean.tcl``), which is where
+the slice's constraints count from. Arrivals and the mean are taken midway
+between early and late, as sign-off takes the mean.
+
+=========== ================================================================ =======================
+figure      definition, for each pin                                         maps onto
+=========== ================================================================ =======================
+input       latest arrival at the pin, less the reference                    ``input_ns[1]``
+            earliest arrival at the pin, less the reference, SS or FF        ``input_ns[0]`` if < 0
+output      reference + 709 - 25 ps, less the setup required time there      ``output_ns[1]``
+            reference + 8 ps, less the hold required time, SS or FF          ``output_ns[0]`` if < 0
+=========== ================================================================ =======================
+
+The reference is the copy's clock pin plus the slice's mean insertion
+(229.6 ps at SS and 144.4 ps at FF on r04), and the latest figures count at
+SS. The
+output figure is the time that the top takes after the pin, wire, logic,
+setup and clock offset included. Each group takes the worst figure over
+its pins in all eight copies, rounded outward to 5 ps, and the script fails
+where the entry that binds a group in ``signoff/zc_slice.toml`` does not
+cover it. ``interleave`` and ``scan_in`` are printed but not judged,
+because the top times them as a four-cycle path and a 2 ns bound.
+The target has no rule for the routed databases, so you can point it at
+another build without starting a stage there:
+
+.. code-block:: sh
+
+   make budgets-routed-top TOP_BUILD=/path/to/zc_top SLICE_BUILD=/path/to/zc_slice
+
+On the routed top of run rt19 and the routed slice r04 it gives:
+
+=========== ========== ============ ================== ============= ================================
+group       direction  before       latest at SS       earliest      worst pin at SS
+=========== ========== ============ ================== ============= ================================
+``rop_*``   input      0 to 310 ps  411.8 ps           -62.4 ps (SS) ``u_slice_2/rop_ev_data[63]``
+``rop_*``   output     310 ps       563.3 ps           9.6 ps (FF)   ``u_slice_5/rop_fill_data[161]``
+``sw_*``    input      0 to 370 ps  329.0 ps           -19.1 ps (FF) ``u_slice_1/sw_wr_ready``
+``sw_*``    output     340 ps       523.9 ps           6.9 ps (FF)   ``u_slice_2/sw_wr_addr[8]``
+``rst_n``   input      0 to 200 ps  181.8 ps           -3.7 ps (FF)  ``u_slice_7/rst_n``
+``scan_*``  output     340 ps       316.0 ps           34.0 ps (FF)  ``u_slice_1/scan_out[3]``
+=========== ========== ============ ================== ============= ================================
+
+The slice's constraints and its sign-off configuration now hold these
+figures: ROP inputs -65 to 415 ps and outputs 565 ps, switch inputs -20 to
+330 ps and outputs 525 ps, ``rst_n`` -5 to 185 ps and ``scan_out`` 320 ps.
+``slice_id`` is tied at the top, ``scan_en`` is held, and ``interleave``
+and ``scan_in`` keep their budgets of 370 ps.
+
+Most of each output figure is delay cells that the top's hold repair put
+behind the slice pins. The worst ROP output passes three of them (216 ps)
+between the slice pin and its port, and the worst switch output five
+(about 360 ps) before its ingress register. The earliest ROP inputs come
+62 ps before the slice's mean, because the top's port delays count from the
+top's registers, which are clocked about 30 ps before the slices' registers,
+and a hold figure takes the early arrival of that clock, about 50 ps ahead
+of its mean at SS.
+
+Note that the midway convention leaves out the on-chip variation of the
+trunk down to the slice pin (about 35 ps either way at SS). The top's own
+timing against the slice views, and the flat timing, do take it in.
+
 Checks
 ------
 

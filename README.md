@@ -12,8 +12,12 @@ registers, PLL control and the clocking team's PLL.
 
 The design is **not signed off**. Both levels are routed to GDS with no
 router violations. The slice's whole sign-off run passes (run so05, SIGNOFF
-PASS), and a clean rebuild of the slice at the current commit reproduces
-that layout (r04) exactly. The top's whole sign-off run so07, on the routed
+PASS) on the port budgets of the plan. Its budgets now come from the routed
+top of run rt19 (`make budgets-routed-top`), and against them the routed
+slice r04 misses setup by 190.3 ps at its outputs and 83.5 ps at its ROP
+inputs, and hold by up to 51.1 ps at FF (run so08, slack and electrical
+only), so the slice has to be closed again or the top's delay cells behind
+the slice pins moved. The top's whole sign-off run so07, on the routed
 top of run rt12, ended with SIGNOFF FAIL (runs/so07.rst): its four timing
 audit checks (`sdc`, `exceptions`, `constrained`, `clocks`) have no result,
 since the audits ran into their 180-minute time-out (the configuration now
@@ -40,6 +44,7 @@ stand in `signoff/pending` with their figures.
 |---|---|---|---|
 | slice setup and hold, routed, sign-off (SS, 5% OCV, 25 ps) | WNS >= 0 | setup +19.6 ps, hold +7.9 ps (FF) | so01 and so03, a0062cf layout |
 | slice sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, 19 figures recorded | so05, 6eeab45 (r04 layout) |
+| slice slack against the routed top's port budgets | WNS >= 0 | output setup -190.3 ps (403 of 461 outputs), setup -83.5 ps, hold -51.1 ps at FF (open); electrical passes | so08, r04 layout |
 | slice IR drop | 0.6% of the 2% | 0.409% VDD, 0.327% VSS | r04 |
 | slice clock insertion, pin to register | <= 200 ps | 203.1 ps mean, 229.4 ps latest, in the project's clock check (open); sign-off's clocks check passes | so03 |
 | slice utilization, outline | 66%, near-square | 67.8% routed, 192.6 x 192.5 um die | r04 |
@@ -97,6 +102,7 @@ checkout if you like; every result is rebuilt from committed files.
 | `make clock-slice`, `make clock-outputs-top` | the slice's clock insertion, and the partner clock outputs against the slice clock pins |
 | `make ir-sum` | the IR drop of both levels together, from their sign-off reports |
 | `make budgets-top` | the latest arrival at every slice input pin in the placed top, against which the slice's port budgets are set |
+| `make budgets-routed-top` | the slice's port budgets read off the routed top with its parasitics, against the slice's sign-off configuration |
 
 A check of the project's own that misses prints `OPEN KEY` and passes when
 KEY stands in `signoff/pending`, and fails otherwise.
@@ -109,5 +115,8 @@ CI runs `.ci/run`, which installs what it needs and calls `make ci`.
   and budgets; `doc/parts/` holds the unit and flow sections.
 - `doc/interface.rst`: ports, registers, formats and the outcome of every
   case where requests meet.
+- `doc/integration.rst`: the integration guide, with the outline and pin
+  map, partner clocks, reset, port budgets, PLL, supplies, scan and the open
+  items.
 - `doc/design_review.rst`: the review findings and the test or run for each.
 - `runs/`: the runs table and a record of each run that decided something.
