@@ -64,3 +64,4 @@ rt17,zc_top,experiment on rt15 with -useful_skew 70: register tree 50 to 65 ps l
 rt18,zc_top,experiment on rt15 with the pad tolerance added to the slice pins' aim; stopped after the tree stage (a pad left clk_out_west and clk_out_east 10 ps ahead),,,,,,,,,rt15 with the aim allowance
 rt19,zc_top,routed top of the committed flow: all four partner clock outputs within their window at SS and FF; flat functional setup -59.4 ps at SS; flat hold +14.6 SS +7.0 FF; port buffer step restored none,-65.7,-56218,-22.7,0,0,,321399,66,f0d14f2
 so07,zc_top,whole sign-off of rt12 on 11 cores: SIGNOFF FAIL; 21 passed; clocks sdc constrained exceptions failed on the timing audits' 180-minute time-out; ir drc slack electrical open; routing levels goals pass; VDD 3.99% VSS 3.90%,-74.1,-17370,-26.3,,179411,,,,a4fdb85
+so08,zc_slice,slack and electrical of r04 against the port budgets of the routed top rt19: electrical passes; slack fails at output setup (403 of 461 outputs) and setup (155 endpoints) at SS and hold at the ROP inputs (883 endpoints at FF),-190.3,-17408,-51.1,,,,,,8ae032a
