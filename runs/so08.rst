@@ -43,5 +43,10 @@ arrival at SS. In the top's own timing of rt19 against the slice views,
 1,946 of 3,688 slice output pins and 46 of 3,552 input pins lie on paths
 that miss setup, by up to 38.4 and 43.8 ps.
 
-The three slack items stand in the pending list. The slice was not
-rebuilt against the new budgets, and no other check ran.
+The three slack items stand in the pending list. The slice was then
+rebuilt from the new constraints up to placement in a separate build. Its
+placement check misses setup by 34.7 ps at the ready outputs (listed as
+``zc_slice_place_wns``), and sign-off's early run on that placement passes
+``sdc``, ``constrained`` and ``exceptions``, so the constraints meet the new
+bars of the configuration. Clock tree, routing and the other checks were
+not run on the new constraints.
