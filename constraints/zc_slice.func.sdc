@@ -24,8 +24,6 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Budgets from the mean clock arrival
-# The figures come from the routed top of run rt19 (make budgets-routed-top). The hold cells that the top
-# puts behind the ROP and switch outputs take most of their output budgets.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
@@ -34,9 +32,9 @@ set rop_inputs [get_ports {rop_ev_valid rop_ev_data rop_ev_tile rop_ev_cfg rop_e
     rop_fill_req_valid rop_fill_req_tile rop_fill_req_kind rop_fill_req_tag rop_fill_ready}]
 set rop_outputs [get_ports {rop_ev_ready rop_fill_req_ready
     rop_fill_valid rop_fill_data rop_fill_kind rop_fill_tag rop_fill_last}]
-set_input_delay {*}$outside -max 415 $rop_inputs
-set_input_delay {*}$outside -min -65 $rop_inputs
-set_output_delay {*}$outside -max 565 $rop_outputs
+set_input_delay {*}$outside -max 310 $rop_inputs
+set_input_delay {*}$outside -min 0 $rop_inputs
+set_output_delay {*}$outside -max 310 $rop_outputs
 set_output_delay {*}$outside -min 0 $rop_outputs
 
 # Switch interface
@@ -44,14 +42,14 @@ set switch_inputs [get_ports {sw_wr_ready sw_wr_done sw_rd_ready
     sw_rsp_valid sw_rsp_data sw_rsp_tag sw_rsp_last}]
 set switch_outputs [get_ports {sw_wr_valid sw_wr_data sw_wr_addr sw_wr_last
     sw_rd_valid sw_rd_addr sw_rd_tag sw_rsp_ready}]
-set_input_delay {*}$outside -max 330 $switch_inputs
-set_input_delay {*}$outside -min -20 $switch_inputs
-set_output_delay {*}$outside -max 525 $switch_outputs
+set_input_delay {*}$outside -max 370 $switch_inputs
+set_input_delay {*}$outside -min 0 $switch_inputs
+set_output_delay {*}$outside -max 340 $switch_outputs
 set_output_delay {*}$outside -min 0 $switch_outputs
 
 # Reset and slice number
-set_input_delay {*}$outside -max 185 [get_ports rst_n]
-set_input_delay {*}$outside -min -5 [get_ports rst_n]
+set_input_delay {*}$outside -max 200 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 set_input_delay {*}$outside -max 150 [get_ports slice_id*]
 set_input_delay {*}$outside -min 0 [get_ports slice_id*]
 
@@ -65,5 +63,5 @@ set scan_inputs [get_ports {scan_en scan_in}]
 set scan_outputs [get_ports scan_out]
 set_input_delay {*}$outside -max 370 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 320 $scan_outputs
+set_output_delay {*}$outside -max 340 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs

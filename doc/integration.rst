@@ -366,10 +366,12 @@ surface save and restore                    not built
 =========================================== ============================================ ====================
 
 The three slice rows come from the slice's port budgets as the routed top
-of run rt19 sets them (Implementation flow, Budgets from the routed top).
-The top's hold repair put delay cells behind the slice's ROP and switch
-outputs, which raises their budgets from 310 and 340 ps to 565 and 525 ps,
-and the routed slice r04, closed against the old budgets, misses them. A
+of run rt19 would set them (Implementation flow, Budgets from the routed
+top). The top's hold repair put delay cells behind the slice's ROP and
+switch outputs, which would raise their budgets from 310 and 340 ps to 565
+and 525 ps, and the routed slice r04, closed against the plan's budgets,
+misses them. Those budgets are not adopted: the slice keeps the plan's
+until a top without the delay cells is read. A
 group's budget takes its worst pin in all eight copies, so the slice misses
 by more than the paths do. In the top's own timing of rt19 against the
 slice views, 1,946 of the 3,688 slice output pins lie on paths that miss

@@ -50,3 +50,14 @@ placement check misses setup by 34.7 ps at the ready outputs (listed as
 ``sdc``, ``constrained`` and ``exceptions``, so the constraints meet the new
 bars of the configuration. Clock tree, routing and the other checks were
 not run on the new constraints.
+
+Decision
+--------
+
+The derived budgets are not adopted. The slice's constraints and sign-off
+configuration keep the plan's budgets, so r04 and its so05 SIGNOFF PASS
+stand for the current commit, and ``zc_slice_budgets_routed`` in the
+pending list holds the derived figures. The output figures measure the
+top's delay cells behind the slice pins, which is the top's own fault
+(hold cells on paths whose setup they spend), so the budgets are read
+again from a top layout without them.

@@ -281,11 +281,15 @@ group       direction  before       latest at SS       earliest      worst pin a
 ``scan_*``  output     340 ps       316.0 ps           34.0 ps (FF)  ``u_slice_1/scan_out[3]``
 =========== ========== ============ ================== ============= ================================
 
-The slice's constraints and its sign-off configuration now hold these
-figures: ROP inputs -65 to 415 ps and outputs 565 ps, switch inputs -20 to
-330 ps and outputs 525 ps, ``rst_n`` -5 to 185 ps and ``scan_out`` 320 ps.
-``slice_id`` is tied at the top, ``scan_en`` is held, and ``interleave``
-and ``scan_in`` keep their budgets of 370 ps.
+Rounded outward to 5 ps these would be ROP inputs -65 to 415 ps and
+outputs 565 ps, switch inputs -20 to 330 ps and outputs 525 ps, ``rst_n``
+-5 to 185 ps and ``scan_out`` 320 ps. They are not set in the slice's
+constraints or its sign-off configuration, which keep the plan's budgets
+(ROP 310 ps, switch 370 ps in and 340 ps out), because the routed slice
+r04 misses them (run so08) and most of each output figure is a fault of
+the top rather than a need of the slice, as below. ``make
+budgets-routed-top`` therefore fails on the current top, and the pending
+list carries ``zc_slice_budgets_routed``.
 
 Most of each output figure is delay cells that the top's hold repair put
 behind the slice pins. The worst ROP output passes three of them (216 ps)

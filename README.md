@@ -12,12 +12,12 @@ registers, PLL control and the clocking team's PLL.
 
 The design is **not signed off**. Both levels are routed to GDS with no
 router violations. The slice's whole sign-off run passes (run so05, SIGNOFF
-PASS) on the port budgets of the plan. Its budgets now come from the routed
-top of run rt19 (`make budgets-routed-top`), and against them the routed
-slice r04 misses setup by 190.3 ps at its outputs and 83.5 ps at its ROP
+PASS) on the port budgets of the plan. The budgets read off the routed top
+of run rt19 (`make budgets-routed-top`) are not adopted: the routed slice
+r04 would miss them by 190.3 ps at its outputs and 83.5 ps at its ROP
 inputs, and hold by up to 51.1 ps at FF (run so08, slack and electrical
-only), so the slice has to be closed again or the top's delay cells behind
-the slice pins moved. The top's whole sign-off run so07, on the routed
+only), and they are mostly the top's hold-repair delay cells behind the
+slice pins, which the top has to take off those paths. The top's whole sign-off run so07, on the routed
 top of run rt12, ended with SIGNOFF FAIL (runs/so07.rst): its four timing
 audit checks (`sdc`, `exceptions`, `constrained`, `clocks`) have no result,
 since the audits ran into their 180-minute time-out (the configuration now
@@ -44,7 +44,7 @@ stand in `signoff/pending` with their figures.
 |---|---|---|---|
 | slice setup and hold, routed, sign-off (SS, 5% OCV, 25 ps) | WNS >= 0 | setup +19.6 ps, hold +7.9 ps (FF) | so01 and so03, a0062cf layout |
 | slice sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, 19 figures recorded | so05, 6eeab45 (r04 layout) |
-| slice slack against the routed top's port budgets | WNS >= 0 | output setup -190.3 ps (403 of 461 outputs), setup -83.5 ps, hold -51.1 ps at FF (open); electrical passes | so08, r04 layout |
+| slice slack against the port budgets read off the routed top rt19 | WNS >= 0 | output setup -190.3 ps (403 of 461 outputs), setup -83.5 ps, hold -51.1 ps at FF; electrical passes. Budgets not adopted (open, `zc_slice_budgets_routed`) | so08, r04 layout |
 | slice IR drop | 0.6% of the 2% | 0.409% VDD, 0.327% VSS | r04 |
 | slice clock insertion, pin to register | <= 200 ps | 203.1 ps mean, 229.4 ps latest, in the project's clock check (open); sign-off's clocks check passes | so03 |
 | slice utilization, outline | 66%, near-square | 67.8% routed, 192.6 x 192.5 um die | r04 |
