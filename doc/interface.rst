@@ -395,9 +395,22 @@ reset                   minimum low     what it clears
 ======================= =============== ==============================================
 ``rst_n`` (top)         40 core cycles  slices, switch, the core copy of the interleave
 ``ref_rst_n``           4 ref cycles    the configuration port and status flags
-PLL lock loss           \-              as ``rst_n``, and sets lock_lost
+PLL lock loss           64 ref cycles   as ``rst_n``, and sets lock_lost
 ``rst_n`` (slice)       8 cycles        the slice
 ======================= =============== ==============================================
+
+A slice registers ``rst_n`` at its pin, and every unit and ready gate of the
+slice takes that copy. The slice therefore needs two cycles of reset: on the
+first edge that samples ``rst_n`` low the pin register falls (a transfer
+accepted on that edge is taken and then dropped), and on the next every unit
+clears its queues, its configuration (base 0, compression on) and its
+handshake state, and starts the size-table sweep. Its valid outputs are low
+within 3 cycles. The 8-cycle minimum leaves margin over those two cycles and
+over the third in which the valids fall.
+
+You do not control the length of a lock loss. The PLL raises lock only after
+64 stable reference cycles, so lock stays low for at least that long once it
+falls, which is about 900 core cycles and far more than the core reset needs.
 
 A core reset (``rst_n``, or the PLL out of lock) is synchronized and then
 pipelined to its loads, so both its edges take effect a fixed number of core
@@ -423,8 +436,27 @@ write's response.
 within 3 reference cycles of the pin, and the reference-domain reset ends 2
 or 3 reference cycles after the pin rises. A reference-domain reset alone
 leaves the core running. It clears the status flags, returns ``interleave``
-to 0 in the register only, and holds the PLL's inputs stable. It returns ``ctrl_word`` to 0x248D only when the core is also
-held in reset.
+to 0 in the register only, and holds the PLL's inputs stable. It returns
+``ctrl_word`` to 0x248D only when the core is also held in reset.
+
+The reference domain sees the core in reset one core cycle after
+``rst_out_n`` falls, through a synchronizer as long as that of ``ref_rst_n``.
+Count the rising edges of ``pll_ref_clk`` that sample ``ref_rst_n`` low while
+``rst_out_n`` has been low for at least one core cycle. With two or more such
+edges the word returns to 0x248D, and with none, not even one edge apart, it
+keeps its value. Between the two either can happen, because each
+synchronizer can take a change one edge late. A word that returns to 0x248D
+takes the PLL out of lock for 64 reference cycles. If ``rst_n`` has ended by
+then, the core can leave reset for a few cycles before the lock loss resets it
+again (``rst_out_n`` falls twice), and lock_lost is set only when the
+reference domain has seen the core running for two of its cycles.
+
+A reference reset also decides whether a lock loss is flagged. Lock_lost is
+set when lock falls on or after the first edge of ``pll_ref_clk`` that samples
+``ref_rst_n`` high again. It stays clear when lock falls three or more edges
+before that one, and later in the reset than its first edge, because the
+reset still holds the flag when the fall reaches it. Between the two either
+can happen. The core is reset by the lock loss in every case.
 
 Scan
 ----
