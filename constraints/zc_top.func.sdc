@@ -118,6 +118,12 @@ set_output_delay {*}$ref_outside -min 0 $ctrl_outputs
 # u_ref_reset_sync, and the lock also u_pll_ctrl/u_lock_sync. A late arrival there costs one edge of
 # latency and nothing else, so these paths have no timing requirement. They keep a bound of one core
 # period, so that no asynchronous input is left unconstrained, and have no hold check.
+# Why no hold check is needed: with scan_mode at 0 the scan inputs of the reset bypass muxes are blocked,
+# so every path from these starts ends at one of the three first stages (u_sync/meta, u_lock_sync/meta),
+# and each first stage drives only its own second stage. The starts have no clock, so a hold miss only
+# makes a first stage take the change one edge earlier, which a slightly earlier change would also do,
+# and the second stage gives a metastable first stage a cycle to settle. No other register samples
+# these inputs, so no two loads can take one change on different edges.
 set async_starts [list [get_ports rst_n] [get_ports ref_rst_n] [get_pins u_pll/lock]]
 set_max_delay 709 -ignore_clock_latency -from $async_starts
 set_false_path -hold -from $async_starts

@@ -83,6 +83,11 @@ set_output_delay {*}$outside -min 0 $functional_outputs
 # Asynchronous resets and lock
 # The resets come straight from their pins and the tester holds them while it shifts, and the lock
 # only reaches the first stages of two synchronizers, so their paths are bounded and have no hold check.
+# Why no hold check is needed: here the resets reach the D pins of registers in both domains, clock
+# gate enables and outputs, and the lock the D pins of the two first stages. scan_en holds every scan
+# flop's SE at 1, so none of them loads D (the scan flush's trace checks that every SE comes from
+# scan_en), and it holds every clock gate open. The resets do not change while the tester shifts, so
+# the outputs they reach have nothing to hold either.
 set async_starts [list [get_ports rst_n] [get_ports ref_rst_n] [get_pins u_pll/lock]]
 set_max_delay 2000 -ignore_clock_latency -from $async_starts
 set_false_path -hold -from $async_starts

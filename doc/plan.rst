@@ -66,6 +66,19 @@ In functional mode (``func``) ``scan_mode`` and ``scan_en`` are 0. In shift mode
 (``shift``) both are 1, the scan muxes give every register ``scan_clk``, and the
 resets come straight from their pins.
 
+The resets ``rst_n`` and ``ref_rst_n`` and the PLL's lock are asynchronous, and
+the constraints give their paths no hold check in either mode. In functional
+mode each of them reaches only the first stage of a two-flop synchronizer
+(``rst_n`` and lock that of ``u_core_reset_sync``, ``ref_rst_n`` that of
+``u_ref_reset_sync``, and lock also that of ``u_pll_ctrl.u_lock_sync``), whose
+only load is the second stage. A hold miss there makes the stage take a change
+one edge early, as an earlier change of the input would, so it moves the reset
+or the lock by the one edge that the synchronizer allows anyway. Since no other
+register samples these inputs, no two loads can take one change on different
+edges. In shift mode the resets reach the D pins of many registers, but every
+scan flop then loads its scan input, every clock gate is open, and the tester
+holds the resets still while it shifts.
+
 Slice
 -----
 
