@@ -439,13 +439,13 @@ leaves the core running. It clears the status flags, returns ``interleave``
 to 0 in the register only, and holds the PLL's inputs stable. It returns
 ``ctrl_word`` to 0x248D only when the core is also held in reset.
 
-The reference domain sees the core in reset one core cycle after
-``rst_out_n`` falls, through a synchronizer as long as that of ``ref_rst_n``.
-Count the rising edges of ``pll_ref_clk`` that sample ``ref_rst_n`` low while
-``rst_out_n`` has been low for at least one core cycle. With two or more such
-edges the word returns to 0x248D, and with none, not even one edge apart, it
-keeps its value. Between the two either can happen, because each
-synchronizer can take a change one edge late. A word that returns to 0x248D
+The reference domain sees a core reset that ``rst_n`` starts 5 core cycles
+after the pin (one after ``rst_out_n``), through a synchronizer as long as that
+of ``ref_rst_n``. Count the rising edges of ``pll_ref_clk`` that sample
+``ref_rst_n`` low while ``rst_n`` was low 5 core cycles earlier. With two or
+more such edges the word returns to 0x248D. With none, even when either low
+is stretched by one reference edge, it keeps its value. Between the two
+either can happen, because each synchronizer can take a change one edge late. A word that returns to 0x248D
 takes the PLL out of lock for 64 reference cycles. If ``rst_n`` has ended by
 then, the core can leave reset for a few cycles before the lock loss resets it
 again (``rst_out_n`` falls twice), and lock_lost is set only when the
