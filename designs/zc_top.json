@@ -86,7 +86,10 @@
       "+test=lock_loss +seed=3",
       "+test=ref_reset +seed=4",
       "+test=core_reset +seed=5",
-      "+test=both_resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6"
+      "+test=both_resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=reset_minimum +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_crossings +seed=8",
+      "+test=reset_together +seed=9"
     ]
   },
   "spec": "doc/interface.rst",

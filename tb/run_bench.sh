@@ -45,7 +45,9 @@ if not runs:
                   "+test=random_start +seed=9 +verilator+rand+reset+2 +verilator+seed+9"]
     top_runs = ["+test=workload", "+test=traffic +seed=1", "+test=ctrl_refused +seed=2", "+test=lock_loss +seed=3",
                 "+test=ref_reset +seed=4", "+test=core_reset +seed=5",
-                "+test=both_resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6"]
+                "+test=both_resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+                "+test=reset_minimum +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+                "+test=reset_crossings +seed=8", "+test=reset_together +seed=9"]
     runs = slice_runs if sys.argv[2] == "zc_slice" else top_runs
 for run in runs:
     print(run)

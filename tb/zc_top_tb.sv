@@ -1461,6 +1461,398 @@ module zc_top_tb;
         end
     endtask
 
+    // Reset runs: minimum lengths, resets together and clock crossings
+    localparam int LOCK_CYCLES = 64;
+
+    // Core reset from rst_n as the reference domain sees it
+    // The PLL control registers the core branch reset one core edge after
+    // rst_out_n's twin changes, 5 core edges after rst_n, and its
+    // synchronizer and the reference reset synchronizer are both two
+    // stages. A reference edge that samples ref_rst_n low while this copy is
+    // high therefore counts one cycle in which the control word sees both
+    // resets. The copy follows the pin rather than rst_out_n, so that a lock
+    // loss caused by the word's return does not count.
+    logic [4:0] core_flag_delay;
+    logic core_flag_copy;
+    logic core_flag_last;
+    logic ref_low_last;
+    int   overlap_edges;
+    int   overlap_near;
+
+    always @(posedge clk_out_west) begin
+        core_flag_delay <= {core_flag_delay[3:0], !rst_n};
+    end
+
+    assign core_flag_copy = core_flag_delay[4];
+
+    always @(posedge pll_ref_clk) begin
+        if (!ref_rst_n && core_flag_copy) begin
+            overlap_edges++;
+        end
+        if ((!ref_rst_n || ref_low_last) && (core_flag_copy || core_flag_last)) begin
+            overlap_near++;
+        end
+        ref_low_last = !ref_rst_n;
+        core_flag_last = core_flag_copy;
+    end
+
+    // Offer an eviction and a fill on every slice
+    // Queued while the agents are held in reset, they are offered in the
+    // first cycle after rst_out_n rises.
+    function automatic void offer_everywhere();
+        /* verilator unroll_disable */
+        for (int s = 0; s < 8; s++) begin
+            tile_t data;
+            expect_t code;
+            pick_tile(data, code);
+            evict(s, $urandom_range(0, 8191), data, code);
+            fill(s, $urandom_range(0, 8191), 1'($urandom));
+        end
+    endfunction
+
+    task automatic wait_reset_out(bit level, int limit = 4000);
+        int waited;
+        waited = 0;
+        while (rst_out_n !== level && waited < limit) begin
+            @(posedge clk_out_west);
+            waited++;
+        end
+        if (rst_out_n !== level) begin
+            fail($sformatf("rst_out_n never went to %0d", level));
+        end
+    endtask
+
+    // Hold the core in reset, write the control word and wait for lock
+    task automatic retune(logic [15:0] word, logic [1:0] interleave);
+        assert_core_reset();
+        wait_status(16'h0008, 16'h0008);
+        write_register(2'd0, word);
+        set_interleave(interleave);
+        repeat (4) @(posedge pll_ref_clk);
+        wait_status(16'h0001, 16'h0001);
+        release_core_reset_now();
+        wait_ready();
+    endtask
+
+    // Start a register request without waiting for its response
+    task automatic offer_register(bit write, logic [1:0] address, logic [15:0] data);
+        register_write = write;
+        register_address = address;
+        register_data = data;
+        register_busy = 1'b1;
+        register_start = 1'b1;
+    endtask
+
+    task automatic wait_register();
+        int waited;
+        waited = 0;
+        while (register_busy && waited < 200) begin
+            @(posedge pll_ref_clk);
+            waited++;
+        end
+        if (register_busy) begin
+            fail("pll_ctrl request never answered");
+            register_busy = 1'b0;
+        end
+    endtask
+
+    // Drop both reset pins at the same instant, each held for its minimum
+    // With rise_together the reference reset starts first, so that both
+    // pins rise within one core cycle of each other.
+    task automatic both_resets_minimum(bit rise_together);
+        realtime start;
+        realtime spread;
+        @(posedge pll_ref_clk);
+        #1.0;
+        start = $realtime;
+        ref_rst_n = 1'b0;
+        overlap_edges = 0;
+        overlap_near = 0;
+        fork
+            begin
+                repeat (REF_RESET_CYCLES - 1) @(posedge pll_ref_clk);
+                offer_register(1'b0, 2'd1, 16'h0000);
+                @(posedge pll_ref_clk);
+                #1.0;
+                ref_rst_n = 1'b1;
+            end
+            begin
+                if (rise_together) begin
+                    #(REF_RESET_CYCLES * ref_period_ns - CORE_RESET_CYCLES * PERIOD_DEFAULT_NS - PERIOD_DEFAULT_NS);
+                    assert_core_reset();
+                end else begin
+                    rst_n = 1'b0;
+                end
+                release_core_reset(CORE_RESET_CYCLES);
+            end
+        join
+        spread = $realtime - start;
+        interleave_register = 2'd0;
+        note($sformatf("ref_rst_n for %0d reference cycles and rst_n for %0d core cycles, %s, %0d reference edges saw both",
+                       REF_RESET_CYCLES, CORE_RESET_CYCLES, rise_together ? "rising together" : "falling together",
+                       overlap_edges));
+        if (spread > REF_RESET_CYCLES * ref_period_ns + 1.0) begin
+            fail($sformatf("the bench placed the two resets over %0.1f ns", spread));
+        end
+
+        // The status read offered in the first cycle after ref_rst_n rose
+        wait_register();
+        if (register_lost || (register_read_data & 16'h0006) != 0) begin
+            fail($sformatf("status read in the first cycle after ref_rst_n rose: %s %04h",
+                           register_lost ? "lost," : "flags set in", register_read_data));
+        end
+    endtask
+
+    // Minimum lengths of ref_rst_n and of a lock loss, alone and from a random start
+    task automatic test_reset_minimum();
+        int falls;
+
+        // The PLL starts out of lock, so its lock holds the core in reset
+        ref_rst_n = 1'b1;
+        rst_n = 1'b1;
+        repeat (12) @(posedge pll_ref_clk);
+        note("ref_rst_n alone at its minimum from a random start, rst_n high, the PLL out of lock");
+        pulse_ref_reset(REF_RESET_CYCLES, 1'b1);
+        wait_register();
+        if (register_read_data !== 16'h0008) begin
+            fail($sformatf("status read in the first cycle after ref_rst_n rose returned %04h, expected 0008",
+                           register_read_data));
+        end
+        models_on = 1'b1;
+        sweep_open = 1'b1;
+        offer_everywhere();
+        note("lock holds the core in reset until the PLL locks on the reset word");
+        wait_status(16'h0001, 16'h0001);
+        wait_ready();
+        protocol_on = 1'b1;
+        interleave_core = 2'd0;
+        expect_register(2'd0, CTRL_DEFAULT, "control word after a reference reset from a random start");
+        expect_register(2'd3, 16'h0000, "interleave after a reference reset from a random start");
+        expect_register(2'd1, 16'h0001, "status after the first lock");
+        expect_period(PERIOD_DEFAULT_NS, "after the first lock");
+        packets_all(28'h0080000, 1'b1);
+        traffic(60, 1'b0);
+
+        // A lock loss as short as the PLL makes it, in traffic
+        note("PLL forced out of lock for one reference cycle in traffic, lock low for its 64-cycle minimum");
+        falls = out_falls;
+        @(posedge pll_ref_clk);
+        #1.0;
+        zc_pll_env::force_unlock = 1'b1;
+        @(posedge pll_ref_clk);
+        #1.0;
+        zc_pll_env::force_unlock = 1'b0;
+        wait_reset_out(1'b0);
+        offer_everywhere();
+        wait_status(16'h000F, 16'h000A, 20);
+        wait_status(16'h000F, 16'h0003, LOCK_CYCLES);
+        wait_ready();
+        if (out_falls != falls + 1) begin
+            fail($sformatf("rst_out_n fell %0d times for one lock loss", out_falls - falls));
+        end
+        write_register(2'd2, 16'h0002);
+        expect_register(2'd1, 16'h0001, "status after clearing lock_lost");
+        traffic(60, 1'b0);
+        wait_idle();
+    endtask
+
+    // The two reset pins and the PLL's lock together at their minimum lengths
+    // Each case changes the interleave register within the core reset, so
+    // the copy's multicycle paths hold only if the core stays in reset
+    // 8 cycles past that change.
+    task automatic test_reset_together();
+        int default_seen;
+        int kept_seen;
+        startup(2'd0, CTRL_DEFAULT);
+        packets_all(28'h0090000, 1'b1);
+
+        // Both pins, falling and then rising together, from the reset word
+        /* verilator unroll_disable */
+        for (int variant = 0; variant < 2; variant++) begin
+            set_interleave(2'd2);
+            traffic(60, 1'b0);
+            wait_idle();
+            both_resets_minimum(1'(variant));
+            wait_ready();
+            settle_interleave();
+            expect_register(2'd0, CTRL_DEFAULT, "control word after both resets at their minimum");
+            expect_register(2'd1, 16'h0001, "status after both resets at their minimum");
+            traffic(40, 1'b0);
+            wait_idle();
+        end
+
+        // All three: the word's return to 0x248D takes the PLL out of lock
+        note("control word 248C and interleave 2, then both pins falling together in traffic");
+        retune(CTRL_OTHER, 2'd2);
+        traffic(60, 1'b0);
+        wait_idle();
+        both_resets_minimum(1'b0);
+        wait_status(16'h0001, 16'h0001);
+        wait_ready();
+        settle_interleave();
+        expect_register(2'd0, CTRL_DEFAULT, "control word after all three resets");
+        expect_register(2'd1, 16'h0001, "status after all three resets");
+        expect_period(PERIOD_DEFAULT_NS, "after all three resets");
+
+        // Core-reset flag into the reference domain: ref_rst_n from 6
+        // reference cycles before to 4 after rst_n falls, both at their minimum
+        default_seen = 0;
+        kept_seen = 0;
+        retune(CTRL_OTHER, 2'd2);
+        /* verilator unroll_disable */
+        for (int offset = -6; offset <= 4; offset++) begin
+            logic [15:0] word;
+            set_interleave(2'd2);
+            overlap_edges = 0;
+            overlap_near = 0;
+            @(posedge pll_ref_clk);
+            #1.0;
+            fork
+                begin
+                    if (offset > 0) begin
+                        repeat (offset) @(posedge pll_ref_clk);
+                        #1.0;
+                    end
+                    ref_rst_n = 1'b0;
+                    repeat (REF_RESET_CYCLES) @(posedge pll_ref_clk);
+                    #1.0;
+                    ref_rst_n = 1'b1;
+                end
+                begin
+                    if (offset < 0) begin
+                        repeat (-offset) @(posedge pll_ref_clk);
+                        #1.0;
+                    end
+                    rst_n = 1'b0;
+                    release_core_reset(CORE_RESET_CYCLES);
+                end
+            join
+            interleave_register = 2'd0;
+            repeat (4) @(posedge pll_ref_clk);
+            read_register(2'd0, word);
+            note($sformatf("ref_rst_n %0d reference cycles after rst_n: %0d edges saw both (%0d near), control word %04h",
+                           offset, overlap_edges, overlap_near, word));
+            if (word !== CTRL_DEFAULT && word !== CTRL_OTHER) begin
+                fail($sformatf("control word %04h after resets %0d cycles apart", word, offset));
+            end else if (overlap_edges >= 2 && word !== CTRL_DEFAULT) begin
+                fail($sformatf("control word %04h kept although %0d reference edges saw both resets", word, overlap_edges));
+            end else if (overlap_near == 0 && word !== CTRL_OTHER) begin
+                fail($sformatf("control word returned to %04h although no reference edge saw both resets", word));
+            end
+
+            // Write the word back while lock is down, which counts as a core reset
+            if (word === CTRL_DEFAULT) begin
+                default_seen++;
+                wait_status(16'h0008, 16'h0008);
+                write_register(2'd0, CTRL_OTHER);
+                repeat (4) @(posedge pll_ref_clk);
+                wait_status(16'h0001, 16'h0001);
+                write_register(2'd2, 16'h0006);
+            end else begin
+                kept_seen++;
+            end
+            wait_ready();
+            expect_register(2'd1, 16'h0001, "status after the resets");
+        end
+        if (default_seen == 0 || kept_seen == 0) begin
+            fail($sformatf("the offsets gave %0d returns and %0d kept words, not both", default_seen, kept_seen));
+        end
+        settle_interleave();
+        expect_period(PERIOD_OTHER_NS, "after the core-flag offsets");
+        traffic(40, 1'b0);
+        wait_idle();
+    endtask
+
+    // Give the core copy of the interleave a known value with a core reset alone
+    // After resets that change the register near the release, the copy can
+    // hold either value, so traffic waits for this.
+    task automatic settle_interleave();
+        wait_idle();
+        assert_core_reset();
+        release_core_reset(CORE_RESET_CYCLES);
+        wait_ready();
+        expect_register(2'd3, {14'd0, interleave_register}, "interleave register before the settling reset");
+    endtask
+
+    // Resets in each cycle of the transfers between the two clocks
+    task automatic test_reset_crossings();
+        int set_seen;
+        int clear_seen;
+        startup(2'd0, CTRL_DEFAULT);
+        packets_all(28'h00A0000, 1'b1);
+        traffic(40, 1'b0);
+        wait_idle();
+
+        // Interleave into the core: rst_n from 3 core cycles before to 4
+        // after the register changes, each time to a new value
+        /* verilator unroll_disable */
+        for (int offset = 11; offset <= 18; offset++) begin
+            logic [1:0] value;
+            value = 2'(1 + offset % 3);
+            offer_register(1'b1, 2'd3, {14'd0, value});
+            while (!register_waiting) begin
+                @(posedge clk_out_west);
+            end
+            interleave_register = value;
+            core_cycles(offset);
+            #0.1;
+            rst_n = 1'b0;
+            release_core_reset(CORE_RESET_CYCLES);
+            wait_register();
+            note($sformatf("rst_n %0d core cycles after the interleave write's acceptance, interleave %0d", offset, value));
+            wait_ready();
+            expect_register(2'd3, {14'd0, value}, "interleave register after the crossing");
+            traffic(16, 1'b0);
+            wait_idle();
+        end
+
+        // Lock loss into the reference domain: ref_rst_n released from 1
+        // reference cycle before to 2 after the edge on which lock falls
+        set_seen = 0;
+        clear_seen = 0;
+        /* verilator unroll_disable */
+        for (int offset = -1; offset <= 2; offset++) begin
+            logic [15:0] status;
+            int first;
+            int last;
+            last = 9 + offset;
+            first = last - REF_RESET_CYCLES + 1;
+            /* verilator unroll_disable */
+            for (int edge_number = 1; edge_number <= 12; edge_number++) begin
+                @(posedge pll_ref_clk);
+                #1.0;
+                ref_rst_n = !(edge_number + 1 >= first && edge_number + 1 <= last);
+                zc_pll_env::force_unlock = edge_number + 1 == 9;
+            end
+            ref_rst_n = 1'b1;
+            zc_pll_env::force_unlock = 1'b0;
+            interleave_register = 2'd0;
+            interleave_core = 2'd0;
+            wait_status(16'h0001, 16'h0001);
+            wait_ready();
+            read_register(2'd1, status);
+            note($sformatf("ref_rst_n released %0d reference cycles before lock fell: status %04h", -offset, status));
+            if (offset <= -1 && status[1] !== 1'b1) begin
+                fail($sformatf("lock_lost clear after a lock loss %0d cycles behind the reference reset", -offset));
+            end else if (offset >= 2 && status[1] !== 1'b0) begin
+                fail($sformatf("lock_lost set by a lock loss %0d cycles inside the reference reset", offset));
+            end
+            if (status[1] === 1'b1) begin
+                set_seen++;
+                write_register(2'd2, 16'h0002);
+            end else begin
+                clear_seen++;
+            end
+            expect_register(2'd0, CTRL_DEFAULT, "control word after a lock loss");
+            expect_register(2'd1, 16'h0001, "status after a lock loss");
+        end
+        if (set_seen == 0 || clear_seen == 0) begin
+            fail($sformatf("the offsets set lock_lost %0d times and left it clear %0d times, not both", set_seen, clear_seen));
+        end
+        traffic(40, 1'b0);
+        wait_idle();
+    endtask
+
     initial begin
         initialize();
         $readmemh("tests/cases/workload.tiles.hex", workload_tiles);
@@ -1484,6 +1876,9 @@ module zc_top_tb;
             "ref_reset":    test_ref_reset();
             "core_reset":   test_core_reset();
             "both_resets":  test_both_resets();
+            "reset_minimum":   test_reset_minimum();
+            "reset_together":  test_reset_together();
+            "reset_crossings": test_reset_crossings();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase
 
