@@ -34,6 +34,14 @@ functional setup by 59.4 ps at SS (rt12 met it by 9.9 ps) and meets hold in
 both modes; the clock insertion and spread targets are missed. Open items
 stand in `signoff/pending` with their figures.
 
+The top bench's reset runs, added after so07 (Testbenches, Resets, line by
+line), include one that fails on the RTL, `reset_together`: with both reset
+pins at their minimum lengths together, the reference reset changes the
+interleave register within 8 core cycles of the core leaving reset, which
+the bench's rule for the interleave copy's multicycle paths forbids. The
+interface gives no order for the two resets. It is listed in
+`signoff/pending`.
+
 ## Targets and results
 
 | target | limit | measured | run, commit |
