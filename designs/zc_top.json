@@ -88,7 +88,10 @@
       "+test=core_reset +seed=5",
       "+test=both_resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=port_order +seed=7",
-      "+test=lock_status +seed=8"
+      "+test=lock_status +seed=8",
+      "+test=reset_minimum +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_crossings +seed=8",
+      "+test=reset_together +seed=9"
     ]
   },
   "spec": "doc/interface.rst",
