@@ -1731,6 +1731,8 @@ module zc_top_tb;
         if (out_falls != 2) begin
             fail($sformatf("rst_out_n fell %0d times for two lock losses", out_falls));
         end
+    endtask
+
     // Reset runs: minimum lengths, resets together and clock crossings
     localparam int LOCK_CYCLES = 64;
 
