@@ -1,7 +1,8 @@
 // Switch 2-entry output buffer
 
 module zc_sw_output #(
-    parameter WIDTH = 8
+    parameter WIDTH = 8,
+    parameter GATED = 1
 ) (
     input  wire             clk,
     input  wire             rst_n,
@@ -48,28 +49,43 @@ module zc_sw_output #(
         end
     end
 
-    // load the registers through their own gates
-    wire head_clk;
-    wire spare_clk;
+    // Load the registers through their own gates. A buffer that drives a port
+    // loads through the data path instead, because its gate enables follow the
+    // port's ready, and a gate sits ahead of its registers in the tree.
+    wire head_load  = head_free && (spare_valid || push);
+    wire spare_load = push && !head_free;
 
-    zc_clock_gate u_head_gate (
-        .clk         (clk),
-        .enable      (head_free && (spare_valid || push)),
-        .test_enable (test_enable),
-        .gated_clk   (head_clk)
-    );
+    if (GATED) begin : gated
+        wire head_clk;
+        wire spare_clk;
 
-    zc_clock_gate u_spare_gate (
-        .clk         (clk),
-        .enable      (push && !head_free),
-        .test_enable (test_enable),
-        .gated_clk   (spare_clk)
-    );
+        zc_clock_gate u_head_gate (
+            .clk         (clk),
+            .enable      (head_load),
+            .test_enable (test_enable),
+            .gated_clk   (head_clk)
+        );
 
-    always @(posedge head_clk)
-        head_data <= spare_valid ? spare_data : in_data;
+        zc_clock_gate u_spare_gate (
+            .clk         (clk),
+            .enable      (spare_load),
+            .test_enable (test_enable),
+            .gated_clk   (spare_clk)
+        );
 
-    always @(posedge spare_clk)
-        spare_data <= in_data;
+        always @(posedge head_clk)
+            head_data <= spare_valid ? spare_data : in_data;
+
+        always @(posedge spare_clk)
+            spare_data <= in_data;
+    end else begin : loaded
+        always @(posedge clk)
+            if (head_load)
+                head_data <= spare_valid ? spare_data : in_data;
+
+        always @(posedge clk)
+            if (spare_load)
+                spare_data <= in_data;
+    end
 
 endmodule

@@ -68,12 +68,23 @@ more than one stretch of spine wire, and at most one arbitration.
 Each FIFO slot is clock-gated through ``zc_clock_gate``, with ``scan_en``
 as the gates' test enable. A slot's gate opens on a push into that slot, so
 its enable depends on the input side only. The FIFO's output is a 2:1
-select of its two slots by the read pointer. At the L2 ports that select
-and its 160-way pointer fan-out took about 200 ps of the 329 ps that the
-output budget leaves, so the port buffer (``zc_sw_output``) keeps a head
-register on the pins and a spare register behind it. Its gates do see
-``l2_wr_ready``, which arrives 355 ps into the cycle and still meets the
-gate's setup next to the port.
+select of its two slots by the read pointer. The pointer is kept in one
+copy for each group of 16 output bits (``read_select``), next to the
+selects that it steers, because a single pointer register driving some 160
+selects through its buffer tree left the next stage's registers with no
+margin (flat timing of run rt19, functional mode at SS: -59.4 ps, from a
+spine FIFO's ``read_slot`` to the L2 write egress head register). At the L2
+ports that select took about 200 ps of the 329 ps that the output budget
+leaves, so the port buffer (``zc_sw_output``) keeps a head register on the
+pins and a spare register behind it.
+
+Two kinds of stage take their enable from a port: the response ingress
+FIFOs (``l2p*_rsp_valid``) and the write and read port buffers
+(``l2p*_wr_ready``, ``l2p*_rd_ready``). They are built with ``GATED = 0`` and
+load their registers through the data path. A clock gate sits one or more
+levels ahead of its registers in the tree, 110 to 140 ps earlier than the
+registers' mean arrival, while the port budget counts from that mean, so a
+gate enable from a port missed setup by up to 61 ps (run rt19).
 
 Stages by distance
 ------------------
