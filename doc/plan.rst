@@ -167,24 +167,54 @@ Clock
 -----
 
 The core clock leaves the PLL in the northwest corner, passes the scan mux
-next to it and runs in a balanced trunk down the west column and along the
-spine's centre line to the eight slice clock pins and the spine's register
-groups. The budget from the PLL output to any register is 650 ps, with at
-most 120 ps of skew across both levels:
+next to it and runs in a trunk down the west column and along the spine's
+centre line to the middle channel. From the trunk's end, branches run to
+the eight slice clock pins and the four partner clock outputs, and the tree
+builder makes the register tree of the top. The budget from the PLL output
+to any register is 650 ps, with at most 120 ps between the earliest and the
+latest register of both levels.
 
-=================================== ========
-segment                             budget
-=================================== ========
-scan clock mux                      30 ps
-trunk to the farthest slice pin     420 ps
-slice clock pin to its registers    200 ps
-=================================== ========
+Insertion and spread are measured at SS from the propagated clock arrivals
+with extracted parasitics, over every register and SRAM clock pin of both
+levels (flat timing, ``make flat-top``). The 5% OCV derate is left to the
+setup and hold checks that carry it. The derated early-to-late spread is
+printed beside the figures for information.
 
-The farthest slice pin is about 800 um of trunk from the PLL. The trunk uses
-large buffers on M6 and M7 with a double-width rule. The trunk to each slice
-pin is matched to the slice's own insertion delay, and the partner clock
-outputs (``clk_out_*``) are tapped from the trunk at the point whose delay
-matches the insertion delay of the port registers.
+On this die the farthest slice pin is about 940 um of wire from the PLL
+pin: 230 um down the west column, 400 um along the spine to the middle
+channel, 305 um out to the outer slice columns and 75 um to the pin. Each
+segment is budgeted from what it took on the routed top of run rt19:
+
+=================================== ======== ==============================================
+segment                             budget   basis
+=================================== ======== ==============================================
+PLL pin, buffer and scan clock mux  60 ps    57.6 ps in rt19
+trunk, 630 um in five BUFx24 steps  160 ps   about 31 ps a 140 um step on M6 and M7 at
+                                             0.16 um width; 43 to 60 ps at the default
+                                             width in rt19
+trunk end, six loads                45 ps    58 ps in rt19
+branch to the slice pins, 380 um    135 ps   three BUFx16f steps of 34 to 38 ps and the
+                                             last buffer before the pins (rt19)
+slice clock pin to its registers    240 ps   228 ps mean in sign-off (r04), 24,731
+                                             registers behind five to seven levels
+total to the slice registers        640 ps
+=================================== ======== ==============================================
+
+The slice's share is 240 ps rather than the first plan's 200 ps, because
+no setting of the slice's tree brought its latest register under about
+245 ps (24,731 registers need five to seven buffer levels of about 35 ps
+at SS), while the trunk, at 0.16 um width on M6 and M7, takes some 130 ps
+less than at the default width. The top's register tree starts at the
+trunk's end and is padded so that its registers' mean arrival is the slice
+registers' mean. The partner clock outputs are padded to 20 ps ahead of
+the slice pin beside each. Every picosecond taken off the trunk is also
+returned at the ports, whose budgets pay about 5% of the insertion on each
+side through the OCV derate.
+
+The trunk's width must be one of the layer's widths (0.032, 0.16, 0.288,
+0.416 and 0.544 um on M6 and M7). The first plan's double width
+(0.064 um) is not one of them, so the router drew every trunk wire of
+rt19 at the default width, about 13 ohm/um.
 
 Power
 -----
@@ -197,6 +227,38 @@ within the slice and 1.4% from the feed points to the slice pins, with 4 mW
 for each SRAM. The PLL has its own 0.7 V pair, ``VDDPLL`` and ``VSSPLL``
 (3 mW), fed from M9 points above it by straps that do not touch the core
 grid, which has a cut-out over the PLL.
+
+Sign-off applies each slice's power (88.09 mW, run so07) as about 126 mA a
+rail entering the top's grid along the slice's middle line: a node at the
+middle of each of the slice's 36 M6 straps of each rail, 3.5 mA each. The
+top's grid is sized for that current:
+
+=================== ================================== ==========================================
+part                size                               reason
+=================== ================================== ==========================================
+M7 on the middle    one VSS and one VDD strap,         puts an M6-to-M7 via array within 0.4 um of
+line                0.544 um, 0.388 um left of each    each node; the M6 strap (0.288 um,
+                    slice column's middle              1.3 ohm/um) otherwise ran up to 5.4 um to
+                                                       the next strap of its net
+M7 elsewhere        0.544 um pairs every 10.8 um       signals cross the slices on M7
+M8 and M9           1.96 um, 1.04 um apart,            33% of each layer for each net, against
+                    a pair every 6 um                  16% at 1.6 um every 10 um; M8 and M9 are
+                                                       at most 2 um wide, and wires of 1 um and
+                                                       more stand 1 um apart
+feed points         a bump every 40 um for each rail,  the closest pitch that keeps 28 um between
+                    16 um pads, a point on every M9    the two rails' bumps; about three points a
+                    strap under a pad                  pad
+=================== ================================== ==========================================
+
+A resistive estimate of M6 to M9 under sign-off's current and sign-off's
+layer resistances (0.38 ohm a square on M6, 0.401 on M7 to M9, 8.2 ohm a
+cut on V6 and V7, 6.3 on V8), made with ``scripts/grid_estimate.py``, gives
+32.7 mV for the grid of rt19, where sign-off read 27.9 mV (so07), and
+15.7 mV for this grid. Scaled by sign-off's reading, that is about 13 mV,
+or 1.9%, against the top's 1.4%. Most of what is left is spreading in M8
+and M9 between the bump rows, and the bump pitch is already the closest
+allowed. The top's share is therefore expected to stay open until sign-off
+has judged this grid.
 
 Budgets
 -------

@@ -8,12 +8,21 @@ set clock(root_buffer) BUFx24_ASAP7_75t_SL
 # Trunk and branches
 # The trunk, the slice branches and the partner clock branches are placed by the stage itself, because
 # the tree builder moved u_core_clock_mux to the middle of the die and reached the registers only after
-# 760 to 860 ps. Their nets get double width and spacing.
+# 760 to 860 ps.
 set clock(trunk_buffer)  BUFx24_ASAP7_75t_SL
 set clock(branch_buffer) BUFx16f_ASAP7_75t_SL
 set clock(pad_buffer)    BUFx4_ASAP7_75t_SL
 set clock(trunk_step)    140
-set clock(trunk_ndr)     clock_double
+
+# The trunk's nets take wide wires on M6 and M7. A width must be one of the layer's width table
+# (0.032, 0.16, 0.288 um and up): at twice the default (0.064 um) the router drew every trunk wire at
+# the default width, about 13 ohm/um, and each 140 um step took 43 to 60 ps at SS (run rt19). At
+# 0.16 um the wire has a fifth of that resistance. The branches and pads keep the default width, since
+# their pads are chosen on placement wires of the default width, with twice the spacing.
+set clock(trunk_ndr)     clock_trunk_wide
+set clock(trunk_width)   {M6 0.16 M7 0.16}
+set clock(trunk_spacing) {M6 0.072 M7 0.072}
+set clock(branch_ndr)    clock_spaced
 
 # Offsets (um) of the mux from the PLL's clock pin and of the trunk from the west slice column
 set clock(mux_offset)    5.5

@@ -120,7 +120,8 @@ foreach side {north south west east} {
 puts "cts: 8 slice clock pins and 4 partner outputs taken off the core clock, $removed buffers before the outputs removed"
 
 # Trunk from the mux down the west column and along the spine to the middle channel
-create_ndr -name $clock(trunk_ndr) -width *2 -spacing *2
+create_ndr -name $clock(trunk_ndr) -width $clock(trunk_width) -spacing $clock(trunk_spacing)
+create_ndr -name $clock(branch_ndr) -spacing *2
 set trunk_corners [list $mux_point [list $west_x $pll_y] [list $west_x $spine_y] [list $middle_x $spine_y]]
 set trunk_points [points_along $trunk_corners $clock(trunk_step)]
 
@@ -209,13 +210,15 @@ foreach side {west east north south} {
 }
 detailed_placement
 
-# Give the nets of the trunk, the branches and the pads double width and spacing, the register root's
+# Give the trunk's nets wide wires, and the branches and pads double spacing, the register root's
 # aside, which the tree builder rules itself
 proc rule_nets {} {
     foreach inst $::placed_buffers {
-        if {$inst ne $::root} {
-            assign_ndr -ndr $::clock(trunk_ndr) -net [[[$inst findITerm Y] getNet] getName]
+        if {$inst eq $::root} {
+            continue
         }
+        set rule [expr {$inst in $::trunk ? $::clock(trunk_ndr) : $::clock(branch_ndr)}]
+        assign_ndr -ndr $rule -net [[[$inst findITerm Y] getNet] getName]
     }
 }
 rule_nets
@@ -324,7 +327,7 @@ foreach inst $placed_buffers {
     set_dont_touch [get_cells [$inst getName]]
 }
 rule_nets
-puts "cts: [llength $placed_buffers] trunk, branch and pad buffers placed, their nets on $clock(trunk_ndr)"
+puts "cts: [llength $placed_buffers] trunk, branch and pad buffers placed, their nets on $clock(trunk_ndr) and $clock(branch_ndr)"
 
 # Tree figures before repair
 estimate_parasitics -placement

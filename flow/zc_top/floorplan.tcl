@@ -190,6 +190,12 @@ add_pdn_stripe -grid core -layer M1 -width $grid(rail_width) -followpins
 add_pdn_stripe -grid core -layer M2 -width $grid(rail_width) -followpins
 add_pdn_stripe -grid core -layer M7 -width $grid(m7_width) -spacing $grid(m7_spacing) \
     -pitch $grid(m7_pitch) -offset $grid(m7_offset)
+
+# Put a pair of M7 straps on each slice column's middle line, where sign-off takes in the slice's
+# current. The pair stands 0.388 um left of the middle so that it clears the regular straps by more
+# than the 0.072 um spacing in every column.
+add_pdn_stripe -grid core -layer M7 -width $grid(m7_width) -spacing $grid(m7_spacing) \
+    -pitch $pitch -offset [expr {$column + $slice_width / 2 + $grid(m7_middle)}]
 add_pdn_stripe -grid core -layer M8 -width $grid(m8_width) -spacing $grid(m8_spacing) \
     -pitch $grid(m8_pitch) -offset $grid(m8_offset)
 add_pdn_stripe -grid core -layer M9 -width $grid(m9_width) -spacing $grid(m9_spacing) \
@@ -317,3 +323,19 @@ foreach net {VDDPLL VSSPLL} {
     puts $record [format {sources.%s = [["M9", %.3f, %.3f]]} $net [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
 }
 close $record
+
+# Give the PLL's supplies a pin on their first M9 strap, around the feed point
+# The core grid reaches the die's edge and gets its pins there, but the PLL's straps stay over the
+# macro, so without these the layout has no VDDPLL or VSSPLL pin and the grid check finds no source.
+foreach net {VDDPLL VSSPLL} type {POWER GROUND} {
+    lassign [lindex [m9_straps $net] 0] x0 x1 y0 y1
+    set middle [expr {($y0 + $y1) / 2}]
+    set bterm [odb::dbBTerm_create [$block findNet $net] $net]
+    $bterm setIoType INOUT
+    $bterm setSigType $type
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer M9] [expr {round($x0 * $dbu)}] [expr {round(($middle - 1.0) * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round(($middle + 1.0) * $dbu)}]
+    $bpin setPlacementStatus FIRM
+    puts "floorplan: pin $net on M9 at [format %.3f [expr {($x0 + $x1) / 2}]] [format %.3f $middle] um"
+}
