@@ -84,17 +84,31 @@ if {$corner eq "SS"} {
 judge "flat timing" "$mode hold at $corner" ${key}_hold [expr {$hold >= 0}] [format "WNS %.1f ps" $hold]
 
 # Measure the core clock's insertion from the PLL output over the registers and memories of both
-# levels, the earliest early arrival against the latest late one, as the timer reports it
+# levels from the propagated arrivals without the OCV derate, which the timing checks carry. The
+# derated spread, the earliest early arrival against the latest late one, is printed beside it.
 if {$mode eq "func"} {
+    set pattern {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency\n}
+    with_output_to_variable derated {report_clock_latency -clock core_clk -digits 1}
+    if {![regexp $pattern $derated -> early late]} {
+        puts "flat timing: FAILED, no derated latency of core_clk in the report"
+        exit 1
+    }
+    unset_timing_derate
     with_output_to_variable text {report_clock_latency -clock core_clk -digits 1}
-    if {![regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency\n} $text -> least most]} {
+    if {![regexp $pattern $text -> least most]} {
         puts "flat timing: FAILED, no latency of core_clk in the report"
         exit 1
     }
     set report [open $out a]
+    puts $report "Core clock latency without the OCV derate"
     puts $report $text
+    puts $report "Core clock latency with the OCV derate"
+    puts $report $derated
     close $report
-    puts [format "flat timing: core_clk insertion from u_pll/clk_out at %s, %.1f to %.1f ps" $corner $least $most]
+    puts [format "flat timing: core_clk insertion from u_pll/clk_out at %s, %.1f to %.1f ps (spread %.1f ps)" \
+        $corner $least $most [expr {$most - $least}]]
+    puts [format "flat timing: with the OCV derate, %.1f to %.1f ps (spread %.1f ps), for information" \
+        $early $late [expr {$late - $early}]]
     judge "flat timing" "insertion at $corner" zc_flat_insertion_$corner [expr {$most <= $clock_limit(insertion)}] \
         [format "latest sink %.1f ps after u_pll/clk_out, limit %s ps" $most $clock_limit(insertion)]
     judge "flat timing" "spread at $corner" zc_flat_spread_$corner [expr {$most - $least <= $clock_limit(skew)}] \
