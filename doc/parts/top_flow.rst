@@ -199,9 +199,15 @@ layer        width    pitch of a pair use
 M1, M2       0.018 um row             rails on the top's rows
 M7           0.544 um 10.8 um         straps over the whole die, joined to the rails
                                       below and to the slices' M6 straps
-M8           1.6 um   10 um           mesh
-M9           1.6 um   10 um           mesh and feed points
+M7           0.544 um slice pitch     one pair on each slice column's middle line
+                                      (VSS 0.388 um left of it, VDD 0.348 um right)
+M8           1.96 um  6 um            mesh
+M9           1.96 um  6 um            mesh and feed points
 ============ ======== =============== ===================================================
+
+The plan's Power section derives these sizes from the current that
+sign-off applies. Until run rt19 M8 and M9 were 1.6 um wide every 10 um,
+and no M7 strap stood on the slices' middle lines.
 
 The rails join the M7 straps through via stacks, whose cuts stand at
 0.078 um pitch: without a pitch their V6 cuts stood 34 nm apart against the
@@ -221,21 +227,17 @@ Bumps
 The supply comes from bumps above M9, at a pitch of 40 um for each rail, with
 the VSS bumps offset from the VDD bumps by half a pitch in both axes, so that
 no two bumps are closer than 28 um. A bump's pad is 16 um wide, which covers
-one or two M9 straps of its net at a 10 um pitch. Sign-off takes a feed point
-on each M9 strap of the net under each pad, at the pad's centre. The
+two or three M9 straps of its net at a 6 um pitch. Sign-off takes a feed
+point on each M9 strap of the net under each pad, at the pad's centre. The
 floorplan writes the points into ``build/zc_top/reports/power_sources.toml``,
-and ``signoff/zc_top.toml`` lists them (502 for VDD and 461 for VSS).
+and ``signoff/zc_top.toml`` lists them (918 for VDD and 765 for VSS from
+run rt20; 502 and 461 before it).
 
-The pitch follows from the drop that is left to the top. Of the 2% limit,
-1.4% (9.8 mV at 0.7 V) is the top's, from the feed points to the slices' M6
-pins. If the die draws about 0.6 W (0.9 A at 0.7 V) over its 0.41 mm2, each
-VDD bump carries about 3.5 mA over 1,600 um2. The M8 and M9 mesh (1.6 um of each net every 10 um, 0.4 ohm a
-square on M9) spreads like a sheet of about 2.5 ohm a square in each
-direction, and the drop from a pad of 16 um to the middle between four bumps
-is about I x Rs / (2 pi) x ln(pitch / pad) = 3.5 mA x 2.5 / 6.3 x 0.9, or
-1.3 mV. The M7 straps and the vias down to the slices add about as much again,
-which leaves more than half the budget for what this estimate leaves out. The
-drop has not been analysed yet, since it needs the workload's power.
+This even spread of the slices' power is not what sign-off applies. It
+takes each slice's power in along the slice's middle line, which is what the
+grid is now sized for (the plan's Power section): on the grid of rt12,
+sign-off read 3.99% on VDD (run so07), where the even estimate above gave
+about 0.4%.
 
 Clock trunk
 -----------
@@ -269,9 +271,16 @@ partner branches   ``clk_out_west`` and ``clk_out_east`` along the spine,
 Each partner branch ends on the output buffer at its port. The buffers that
 placement had put between the core clock and the output buffers are removed.
 The trunk, the branches and the mux are locked and don't-touch before the
-tree builder runs, so that it builds below the register root alone. Every
-net of the trunk and the branches gets a rule of double width and spacing
-(``clock_double``), and clock nets above the leaves route on M6 and M7. The
+tree builder runs, so that it builds below the register root alone. The
+trunk's nets get a rule of 0.16 um wires with 0.072 um spacing on M6 and M7
+(``clock_trunk_wide``), the branches and pads one of twice the default
+spacing (``clock_spaced``), and clock nets above the leaves route on M6 and
+M7. Until run rt19 every trunk and branch net had a rule of twice the
+default width, 0.064 um, which is not one of the widths that M6 and M7
+allow (0.032, 0.16, 0.288, 0.416 and 0.544 um), so the router drew all of
+them at the default width. The branches keep the default width because
+their pads are chosen on placement wires, which are estimated at the
+default width. The
 stage reads the functional constraints only, in which ``core_clk`` is the
 one clock through the mux, so the tree builder never sees two generated
 clocks on the mux output.
