@@ -1,9 +1,9 @@
 // Switch 2-entry FIFO
 
 module zc_sw_fifo #(
-    parameter WIDTH = 8,
-    parameter GATED = 1,
-    parameter GROUP = 16
+    parameter WIDTH      = 8,
+    parameter GROUP      = 16,
+    parameter GATE_GROUP = 0
 ) (
     input  wire             clk,
     input  wire             rst_n,
@@ -69,10 +69,11 @@ module zc_sw_fifo #(
 
     // Gate each slot on its own push. The gate enables depend on the input
     // side only, so a late out_ready never reaches a gate. A FIFO whose input
-    // comes from a port loads its slots through the data path instead, because
-    // a gate sits ahead of its registers in the tree and would take the port's
-    // enable that much earlier than the port budget allows.
-    if (GATED) begin : gated
+    // comes from a port has a gate for each GATE_GROUP bits of a slot, each
+    // driving its registers directly, because a single gate for a slot sits
+    // two or three levels ahead of its registers in the tree and takes the
+    // port's enable that much earlier than the port budget allows.
+    if (GATE_GROUP == 0) begin : gated
         wire slot_zero_clk;
         wire slot_one_clk;
 
@@ -95,14 +96,36 @@ module zc_sw_fifo #(
 
         always @(posedge slot_one_clk)
             slot_one <= in_data;
-    end else begin : loaded
-        always @(posedge clk)
-            if (push && !write_slot)
-                slot_zero <= in_data;
+    end else begin : grouped
+        localparam GATES = (WIDTH + GATE_GROUP - 1) / GATE_GROUP;
 
-        always @(posedge clk)
-            if (push && write_slot)
-                slot_one <= in_data;
+        for (group = 0; group < GATES; group = group + 1) begin : slot_group
+            localparam LOW  = group * GATE_GROUP;
+            localparam BITS = (WIDTH - LOW < GATE_GROUP) ? WIDTH - LOW : GATE_GROUP;
+
+            wire slot_zero_clk;
+            wire slot_one_clk;
+
+            zc_clock_gate u_slot_zero_gate (
+                .clk         (clk),
+                .enable      (push && !write_slot),
+                .test_enable (test_enable),
+                .gated_clk   (slot_zero_clk)
+            );
+
+            zc_clock_gate u_slot_one_gate (
+                .clk         (clk),
+                .enable      (push && write_slot),
+                .test_enable (test_enable),
+                .gated_clk   (slot_one_clk)
+            );
+
+            always @(posedge slot_zero_clk)
+                slot_zero[LOW +: BITS] <= in_data[LOW +: BITS];
+
+            always @(posedge slot_one_clk)
+                slot_one[LOW +: BITS] <= in_data[LOW +: BITS];
+        end
     end
 
 endmodule

@@ -1,8 +1,8 @@
 // Switch 2-entry output buffer
 
 module zc_sw_output #(
-    parameter WIDTH = 8,
-    parameter GATED = 1
+    parameter WIDTH      = 8,
+    parameter GATE_GROUP = 0
 ) (
     input  wire             clk,
     input  wire             rst_n,
@@ -50,12 +50,15 @@ module zc_sw_output #(
     end
 
     // Load the registers through their own gates. A buffer that drives a port
-    // loads through the data path instead, because its gate enables follow the
-    // port's ready, and a gate sits ahead of its registers in the tree.
+    // has a gate for each GATE_GROUP bits, each driving its registers
+    // directly, because its enables follow the port's ready and a single gate
+    // sits two or three levels ahead of its registers in the tree.
     wire head_load  = head_free && (spare_valid || push);
     wire spare_load = push && !head_free;
 
-    if (GATED) begin : gated
+    genvar group;
+
+    if (GATE_GROUP == 0) begin : gated
         wire head_clk;
         wire spare_clk;
 
@@ -78,14 +81,36 @@ module zc_sw_output #(
 
         always @(posedge spare_clk)
             spare_data <= in_data;
-    end else begin : loaded
-        always @(posedge clk)
-            if (head_load)
-                head_data <= spare_valid ? spare_data : in_data;
+    end else begin : grouped
+        localparam GATES = (WIDTH + GATE_GROUP - 1) / GATE_GROUP;
 
-        always @(posedge clk)
-            if (spare_load)
-                spare_data <= in_data;
+        for (group = 0; group < GATES; group = group + 1) begin : data_group
+            localparam LOW  = group * GATE_GROUP;
+            localparam BITS = (WIDTH - LOW < GATE_GROUP) ? WIDTH - LOW : GATE_GROUP;
+
+            wire head_clk;
+            wire spare_clk;
+
+            zc_clock_gate u_head_gate (
+                .clk         (clk),
+                .enable      (head_load),
+                .test_enable (test_enable),
+                .gated_clk   (head_clk)
+            );
+
+            zc_clock_gate u_spare_gate (
+                .clk         (clk),
+                .enable      (spare_load),
+                .test_enable (test_enable),
+                .gated_clk   (spare_clk)
+            );
+
+            always @(posedge head_clk)
+                head_data[LOW +: BITS] <= spare_valid ? spare_data[LOW +: BITS] : in_data[LOW +: BITS];
+
+            always @(posedge spare_clk)
+                spare_data[LOW +: BITS] <= in_data[LOW +: BITS];
+        end
     end
 
 endmodule

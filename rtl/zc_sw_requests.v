@@ -134,7 +134,7 @@ module zc_sw_requests #(
         );
 
         // The port's outputs come straight from a register.
-        zc_sw_output #(.WIDTH(MERGE_WIDTH), .GATED(0)) u_egress (
+        zc_sw_output #(.WIDTH(MERGE_WIDTH), .GATE_GROUP(16)) u_egress (
             .clk         (clk),
             .rst_n       (rst_n),
             .test_enable (test_enable),

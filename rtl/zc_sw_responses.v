@@ -48,7 +48,7 @@ module zc_sw_responses #(
         // straight from the FIFO's register.
         wire [7:0] slice_select = 8'd1 << port_slice[port*3 +: 3];
 
-        zc_sw_fifo #(.WIDTH(HEAD_WIDTH), .GATED(0)) u_ingress (
+        zc_sw_fifo #(.WIDTH(HEAD_WIDTH), .GATE_GROUP(16)) u_ingress (
             .clk         (clk),
             .rst_n       (rst_n),
             .test_enable (test_enable),
