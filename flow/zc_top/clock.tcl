@@ -13,24 +13,21 @@ set clock(trunk_buffer)  BUFx24_ASAP7_75t_SL
 set clock(branch_buffer) BUFx16f_ASAP7_75t_SL
 set clock(pad_buffer)    BUFx4_ASAP7_75t_SL
 set clock(trunk_step)    140
+set clock(branch_step)   140
 
-# The trunk's nets take wide wires on M6 and M7. A width must be one of the layer's width table
-# (0.032, 0.16, 0.288 um and up): at twice the default (0.064 um) the router drew every trunk wire at
-# the default width, about 13 ohm/um, and each 140 um step took 43 to 60 ps at SS (run rt19). At
-# 0.16 um the wire has a fifth of that resistance. The branches and pads keep the default width, since
-# their pads are chosen on placement wires of the default width, with twice the spacing.
-set clock(trunk_ndr)     clock_trunk_wide
-set clock(trunk_width)   {M6 0.16 M7 0.16}
-set clock(trunk_spacing) {M6 0.072 M7 0.072}
-set clock(branch_ndr)    clock_spaced
+# The trunk and branches route at the default width. A wider rule must use one of the widths that M6
+# and M7 allow (0.032, 0.16, 0.288 um and up), and along the spine M6 crosses an M7 strap pair every
+# 10.8 um, under which the rails' via stacks leave M6 pads 0.27 um apart, so a 0.16 um wire cannot pass
+# (run rt20: the trunk kept its 43 to 56 ps a 140 um step, with more capacitance). Buffers 70 um apart
+# made the trunk slower, since a BUFx24 step costs about 25 ps before any wire (run rt21, stopped).
 
 # Offsets (um) of the mux from the PLL's clock pin and of the trunk from the west slice column
 set clock(mux_offset)    5.5
 set clock(west_offset)   3.0
 
 # Mean insertion of the slice from its clock pin to its registers at SS, so that each slice pin is
-# reached this much ahead of the top's registers
-set clock(slice_insertion) 205
+# reached this much ahead of the top's registers (r04 through its timing view, 229.6 ps)
+set clock(slice_insertion) 230
 
 # The partner outputs' window runs from 42 ps ahead of to 25 ps behind the slice pin. They aim 20 ps
 # ahead of it, since the routed wires make them 10 to 20 ps later than the placement wires that the

@@ -120,8 +120,6 @@ foreach side {north south west east} {
 puts "cts: 8 slice clock pins and 4 partner outputs taken off the core clock, $removed buffers before the outputs removed"
 
 # Trunk from the mux down the west column and along the spine to the middle channel
-create_ndr -name $clock(trunk_ndr) -width $clock(trunk_width) -spacing $clock(trunk_spacing)
-create_ndr -name $clock(branch_ndr) -spacing *2
 set trunk_corners [list $mux_point [list $west_x $pll_y] [list $west_x $spine_y] [list $middle_x $spine_y]]
 set trunk_points [points_along $trunk_corners $clock(trunk_step)]
 
@@ -178,7 +176,7 @@ proc branch {loads source corners name} {
     }
     set index 0
     set last ""
-    foreach point [points_along $corners $::clock(trunk_step)] {
+    foreach point [points_along $corners $::clock(branch_step)] {
         set last [buffer_loads $loads $::clock(branch_buffer) $point ${name}_$index]
         incr index
     }
@@ -209,19 +207,6 @@ foreach side {west east north south} {
     dict set last_buffers partner_$side [branch [list [dict get $partner_loads $side]] $centre_net $corners clock_partner_$side]
 }
 detailed_placement
-
-# Give the trunk's nets wide wires, and the branches and pads double spacing, the register root's
-# aside, which the tree builder rules itself
-proc rule_nets {} {
-    foreach inst $::placed_buffers {
-        if {$inst eq $::root} {
-            continue
-        }
-        set rule [expr {$inst in $::trunk ? $::clock(trunk_ndr) : $::clock(branch_ndr)}]
-        assign_ndr -ndr $rule -net [[[$inst findITerm Y] getNet] getName]
-    }
-}
-rule_nets
 
 # Time with the tree, so that the partner outputs are checked against their slice pins
 set ::clock_tree_built 1
@@ -317,7 +302,6 @@ for {set round 0} {$round < $clock(pad_rounds)} {incr round} {
     if {$added == 0} {
         break
     }
-    rule_nets
     detailed_placement
 }
 
@@ -326,8 +310,7 @@ foreach inst $placed_buffers {
     $inst setPlacementStatus LOCKED
     set_dont_touch [get_cells [$inst getName]]
 }
-rule_nets
-puts "cts: [llength $placed_buffers] trunk, branch and pad buffers placed, their nets on $clock(trunk_ndr) and $clock(branch_ndr)"
+puts "cts: [llength $placed_buffers] trunk, branch and pad buffers placed"
 
 # Tree figures before repair
 estimate_parasitics -placement
