@@ -180,41 +180,49 @@ levels (flat timing, ``make flat-top``). The 5% OCV derate is left to the
 setup and hold checks that carry it. The derated early-to-late spread is
 printed beside the figures for information.
 
-On this die the farthest slice pin is about 940 um of wire from the PLL
-pin: 230 um down the west column, 400 um along the spine to the middle
-channel, 305 um out to the outer slice columns and 75 um to the pin. Each
-segment is budgeted from what it took on the routed top of run rt19:
+On this die the farthest slice pin is about 1,010 um of wire from the PLL
+pin along the trunk and its branch: 230 um down the west column, 400 um
+along the spine to the middle channel, 305 um out to the outer slice
+columns and 75 um to the pin. The segments took these times on the routed
+top of run rt19, at SS without the derate:
 
-=================================== ======== ==============================================
-segment                             budget   basis
-=================================== ======== ==============================================
-PLL pin, buffer and scan clock mux  60 ps    57.6 ps in rt19
-trunk, 630 um in five BUFx24 steps  160 ps   about 31 ps a 140 um step on M6 and M7 at
-                                             0.16 um width; 43 to 60 ps at the default
-                                             width in rt19
-trunk end, six loads                45 ps    58 ps in rt19
-branch to the slice pins, 380 um    135 ps   three BUFx16f steps of 34 to 38 ps and the
-                                             last buffer before the pins (rt19)
-slice clock pin to its registers    240 ps   228 ps mean in sign-off (r04), 24,731
-                                             registers behind five to seven levels
-total to the slice registers        640 ps
-=================================== ======== ==============================================
+=================================== ========== =============================================
+segment                             rt19       how it is built
+=================================== ========== =============================================
+PLL pin, buffer and scan clock mux  57.6 ps    the mux 5.5 um from the PLL's pin
+trunk, 630 um                       287 ps     six BUFx24 steps of 140 um at the default
+                                               width, 43 to 60 ps each
+trunk end, six loads                58 ps      slice root, four partner branches and the
+                                               register root
+branch to the slice pins, 380 um    90 to      three BUFx16f steps of 34 to 38 ps and the
+                                    200 ps     last buffer before the pins, with pads
+slice clock pin to its registers    229.6 ps   the slice's own tree (r04), 24,731 registers
+                                    mean       behind five to seven levels, latest about
+                                               245 ps
+latest register of both levels      789.9 ps   against 650 ps
+=================================== ========== =============================================
 
-The slice's share is 240 ps rather than the first plan's 200 ps, because
-no setting of the slice's tree brought its latest register under about
-245 ps (24,731 registers need five to seven buffer levels of about 35 ps
-at SS), while the trunk, at 0.16 um width on M6 and M7, takes some 130 ps
-less than at the default width. The top's register tree starts at the
-trunk's end and is padded so that its registers' mean arrival is the slice
-registers' mean. The partner clock outputs are padded to 20 ps ahead of
-the slice pin beside each. Every picosecond taken off the trunk is also
-returned at the ports, whose budgets pay about 5% of the insertion on each
-side through the OCV derate.
+The slices set the latest arrival, and the top's register tree is padded
+to their mean. The slice pins themselves wait for the partner clock
+outputs: each output must stay within its window of the slice pin beside
+it, and the west and east outputs, which run from the trunk's end to the
+die's edges, are the latest branches, so every slice pin is aimed about
+30 ps after them. The structure therefore misses the 650 ps budget by some
+140 ps, and the spread (98.3 ps) meets its 120 ps.
 
-The trunk's width must be one of the layer's widths (0.032, 0.16, 0.288,
-0.416 and 0.544 um on M6 and M7). The first plan's double width
-(0.064 um) is not one of them, so the router drew every trunk wire of
-rt19 at the default width, about 13 ohm/um.
+A faster trunk needs wider wires, and M6 and M7 allow 0.16, 0.288, 0.416
+and 0.544 um beside the default 0.032 um. Down the west column the trunk
+runs on M7 beside the straps and can be wide. Along the spine it runs on M6
+and crosses an M7 strap pair every 10.8 um, where the rails' via stacks
+leave M6 pads 0.27 um apart, which a 0.16 um wire with its spacing cannot
+pass (run rt20). Shorter steps do not help, since a BUFx24 step costs about
+25 ps before any wire (run rt21, stopped). Two changes are left for the
+next layout, each measured before it is adopted: a band along the spine's
+centre line without rows or rails, so that the trunk and the column
+branches can run at 0.16 um or more (a fifth of the default resistance, for
+an estimated 100 to 150 ps), and the west and east partner outputs tapped
+from the outer column branches, so that they no longer hold the slice pins
+back.
 
 Power
 -----

@@ -64,3 +64,5 @@ rt17,zc_top,experiment on rt15 with -useful_skew 70: register tree 50 to 65 ps l
 rt18,zc_top,experiment on rt15 with the pad tolerance added to the slice pins' aim; stopped after the tree stage (a pad left clk_out_west and clk_out_east 10 ps ahead),,,,,,,,,rt15 with the aim allowance
 rt19,zc_top,routed top of the committed flow: all four partner clock outputs within their window at SS and FF; flat functional setup -59.4 ps at SS; flat hold +14.6 SS +7.0 FF; port buffer step restored none,-65.7,-56218,-22.7,0,0,,321399,66,f0d14f2
 so07,zc_top,whole sign-off of rt12 on 11 cores: SIGNOFF FAIL; 21 passed; clocks sdc constrained exceptions failed on the timing audits' 180-minute time-out; ir drc slack electrical open; routing levels goals pass; VDD 3.99% VSS 3.90%,-74.1,-17370,-26.3,,179411,,,,a4fdb85
+rt20,zc_top,routed top with a 0.16 um trunk rule and port stages loaded through the data path (dropped): the trunk's end came no earlier; setup fails at the ports' load enables; flat functional setup -38.8 ps and hold +12.8 SS +0.1 FF,-148.7,-387800,-0.7,,,,,,a5136f9
+rt22,zc_top,routed top with a clock gate for each 16 bits at the port stages and the default-width trunk: hold met; registers padded to about 808 ps behind the partner outputs and the slice pins; setup failures not classified,-141.2,-442900,-0.05,,,,,,aae7630
