@@ -180,24 +180,62 @@ Clock
 -----
 
 The core clock leaves the PLL in the northwest corner, passes the scan mux
-next to it and runs in a balanced trunk down the west column and along the
-spine's centre line to the eight slice clock pins and the spine's register
-groups. The budget from the PLL output to any register is 650 ps, with at
-most 120 ps of skew across both levels:
+next to it and runs in a trunk down the west column and along the spine's
+centre line to the middle channel. From the trunk's end, branches run to
+the eight slice clock pins and the four partner clock outputs, and the tree
+builder makes the register tree of the top. The budget from the PLL output
+to any register is 650 ps, with at most 120 ps between the earliest and the
+latest register of both levels.
 
-=================================== ========
-segment                             budget
-=================================== ========
-scan clock mux                      30 ps
-trunk to the farthest slice pin     420 ps
-slice clock pin to its registers    200 ps
-=================================== ========
+Insertion and spread are measured at SS from the propagated clock arrivals
+with extracted parasitics, over every register and SRAM clock pin of both
+levels (flat timing, ``make flat-top``). The 5% OCV derate is left to the
+setup and hold checks that carry it. The derated early-to-late spread is
+printed beside the figures for information.
 
-The farthest slice pin is about 800 um of trunk from the PLL. The trunk uses
-large buffers on M6 and M7 with a double-width rule. The trunk to each slice
-pin is matched to the slice's own insertion delay, and the partner clock
-outputs (``clk_out_*``) are tapped from the trunk at the point whose delay
-matches the insertion delay of the port registers.
+On this die the farthest slice pin is about 1,010 um of wire from the PLL
+pin along the trunk and its branch: 230 um down the west column, 400 um
+along the spine to the middle channel, 305 um out to the outer slice
+columns and 75 um to the pin. The segments took these times on the routed
+top of run rt19, at SS without the derate:
+
+=================================== ========== =============================================
+segment                             rt19       how it is built
+=================================== ========== =============================================
+PLL pin, buffer and scan clock mux  57.6 ps    the mux 5.5 um from the PLL's pin
+trunk, 630 um                       287 ps     six BUFx24 steps of 140 um at the default
+                                               width, 43 to 60 ps each
+trunk end, six loads                58 ps      slice root, four partner branches and the
+                                               register root
+branch to the slice pins, 380 um    90 to      three BUFx16f steps of 34 to 38 ps and the
+                                    200 ps     last buffer before the pins, with pads
+slice clock pin to its registers    229.6 ps   the slice's own tree (r04), 24,731 registers
+                                    mean       behind five to seven levels, latest about
+                                               245 ps
+latest register of both levels      789.9 ps   against 650 ps
+=================================== ========== =============================================
+
+The slices set the latest arrival, and the top's register tree is padded
+to their mean. The slice pins themselves wait for the partner clock
+outputs: each output must stay within its window of the slice pin beside
+it, and the west and east outputs, which run from the trunk's end to the
+die's edges, are the latest branches, so every slice pin is aimed about
+30 ps after them. The structure therefore misses the 650 ps budget by some
+140 ps, and the spread (98.3 ps) meets its 120 ps.
+
+A faster trunk needs wider wires, and M6 and M7 allow 0.16, 0.288, 0.416
+and 0.544 um beside the default 0.032 um. Down the west column the trunk
+runs on M7 beside the straps and can be wide. Along the spine it runs on M6
+and crosses an M7 strap pair every 10.8 um, where the rails' via stacks
+leave M6 pads 0.27 um apart, which a 0.16 um wire with its spacing cannot
+pass (run rt20). Shorter steps do not help, since a BUFx24 step costs about
+25 ps before any wire (run rt21, stopped). Two changes are left for the
+next layout, each measured before it is adopted: a band along the spine's
+centre line without rows or rails, so that the trunk and the column
+branches can run at 0.16 um or more (a fifth of the default resistance, for
+an estimated 100 to 150 ps), and the west and east partner outputs tapped
+from the outer column branches, so that they no longer hold the slice pins
+back.
 
 Power
 -----
@@ -210,6 +248,38 @@ within the slice and 1.4% from the feed points to the slice pins, with 4 mW
 for each SRAM. The PLL has its own 0.7 V pair, ``VDDPLL`` and ``VSSPLL``
 (3 mW), fed from M9 points above it by straps that do not touch the core
 grid, which has a cut-out over the PLL.
+
+Sign-off applies each slice's power (88.09 mW, run so07) as about 126 mA a
+rail entering the top's grid along the slice's middle line: a node at the
+middle of each of the slice's 36 M6 straps of each rail, 3.5 mA each. The
+top's grid is sized for that current:
+
+=================== ================================== ==========================================
+part                size                               reason
+=================== ================================== ==========================================
+M7 on the middle    one VSS and one VDD strap,         puts an M6-to-M7 via array within 0.4 um of
+line                0.544 um, 0.388 um left of each    each node; the M6 strap (0.288 um,
+                    slice column's middle              1.3 ohm/um) otherwise ran up to 5.4 um to
+                                                       the next strap of its net
+M7 elsewhere        0.544 um pairs every 10.8 um       signals cross the slices on M7
+M8 and M9           1.96 um, 1.04 um apart,            33% of each layer for each net, against
+                    a pair every 6 um                  16% at 1.6 um every 10 um; M8 and M9 are
+                                                       at most 2 um wide, and wires of 1 um and
+                                                       more stand 1 um apart
+feed points         a bump every 40 um for each rail,  the closest pitch that keeps 28 um between
+                    16 um pads, a point on every M9    the two rails' bumps; about three points a
+                    strap under a pad                  pad
+=================== ================================== ==========================================
+
+A resistive estimate of M6 to M9 under sign-off's current and sign-off's
+layer resistances (0.38 ohm a square on M6, 0.401 on M7 to M9, 8.2 ohm a
+cut on V6 and V7, 6.3 on V8), made with ``scripts/grid_estimate.py``, gives
+32.7 mV for the grid of rt19, where sign-off read 27.9 mV (so07), and
+15.7 mV for this grid. Scaled by sign-off's reading, that is about 13 mV,
+or 1.9%, against the top's 1.4%. Most of what is left is spreading in M8
+and M9 between the bump rows, and the bump pitch is already the closest
+allowed. The top's share is therefore expected to stay open until sign-off
+has judged this grid.
 
 Budgets
 -------

@@ -1,7 +1,8 @@
 // Switch 2-entry output buffer
 
 module zc_sw_output #(
-    parameter WIDTH = 8
+    parameter WIDTH      = 8,
+    parameter GATE_GROUP = 0
 ) (
     input  wire             clk,
     input  wire             rst_n,
@@ -48,28 +49,68 @@ module zc_sw_output #(
         end
     end
 
-    // load the registers through their own gates
-    wire head_clk;
-    wire spare_clk;
+    // Load the registers through their own gates. A buffer that drives a port
+    // has a gate for each GATE_GROUP bits, each driving its registers
+    // directly, because its enables follow the port's ready and a single gate
+    // sits two or three levels ahead of its registers in the tree.
+    wire head_load  = head_free && (spare_valid || push);
+    wire spare_load = push && !head_free;
 
-    zc_clock_gate u_head_gate (
-        .clk         (clk),
-        .enable      (head_free && (spare_valid || push)),
-        .test_enable (test_enable),
-        .gated_clk   (head_clk)
-    );
+    genvar group;
 
-    zc_clock_gate u_spare_gate (
-        .clk         (clk),
-        .enable      (push && !head_free),
-        .test_enable (test_enable),
-        .gated_clk   (spare_clk)
-    );
+    if (GATE_GROUP == 0) begin : gated
+        wire head_clk;
+        wire spare_clk;
 
-    always @(posedge head_clk)
-        head_data <= spare_valid ? spare_data : in_data;
+        zc_clock_gate u_head_gate (
+            .clk         (clk),
+            .enable      (head_load),
+            .test_enable (test_enable),
+            .gated_clk   (head_clk)
+        );
 
-    always @(posedge spare_clk)
-        spare_data <= in_data;
+        zc_clock_gate u_spare_gate (
+            .clk         (clk),
+            .enable      (spare_load),
+            .test_enable (test_enable),
+            .gated_clk   (spare_clk)
+        );
+
+        always @(posedge head_clk)
+            head_data <= spare_valid ? spare_data : in_data;
+
+        always @(posedge spare_clk)
+            spare_data <= in_data;
+    end else begin : grouped
+        localparam GATES = (WIDTH + GATE_GROUP - 1) / GATE_GROUP;
+
+        for (group = 0; group < GATES; group = group + 1) begin : data_group
+            localparam LOW  = group * GATE_GROUP;
+            localparam BITS = (WIDTH - LOW < GATE_GROUP) ? WIDTH - LOW : GATE_GROUP;
+
+            wire head_clk;
+            wire spare_clk;
+
+            zc_clock_gate u_head_gate (
+                .clk         (clk),
+                .enable      (head_load),
+                .test_enable (test_enable),
+                .gated_clk   (head_clk)
+            );
+
+            zc_clock_gate u_spare_gate (
+                .clk         (clk),
+                .enable      (spare_load),
+                .test_enable (test_enable),
+                .gated_clk   (spare_clk)
+            );
+
+            always @(posedge head_clk)
+                head_data[LOW +: BITS] <= spare_valid ? spare_data[LOW +: BITS] : in_data[LOW +: BITS];
+
+            always @(posedge spare_clk)
+                spare_data[LOW +: BITS] <= in_data[LOW +: BITS];
+        end
+    end
 
 endmodule

@@ -8,20 +8,26 @@ set clock(root_buffer) BUFx24_ASAP7_75t_SL
 # Trunk and branches
 # The trunk, the slice branches and the partner clock branches are placed by the stage itself, because
 # the tree builder moved u_core_clock_mux to the middle of the die and reached the registers only after
-# 760 to 860 ps. Their nets get double width and spacing.
+# 760 to 860 ps.
 set clock(trunk_buffer)  BUFx24_ASAP7_75t_SL
 set clock(branch_buffer) BUFx16f_ASAP7_75t_SL
 set clock(pad_buffer)    BUFx4_ASAP7_75t_SL
 set clock(trunk_step)    140
-set clock(trunk_ndr)     clock_double
+set clock(branch_step)   140
+
+# The trunk and branches route at the default width. A wider rule must use one of the widths that M6
+# and M7 allow (0.032, 0.16, 0.288 um and up), and along the spine M6 crosses an M7 strap pair every
+# 10.8 um, under which the rails' via stacks leave M6 pads 0.27 um apart, so a 0.16 um wire cannot pass
+# (run rt20: the trunk kept its 43 to 56 ps a 140 um step, with more capacitance). Buffers 70 um apart
+# made the trunk slower, since a BUFx24 step costs about 25 ps before any wire (run rt21, stopped).
 
 # Offsets (um) of the mux from the PLL's clock pin and of the trunk from the west slice column
 set clock(mux_offset)    5.5
 set clock(west_offset)   3.0
 
 # Mean insertion of the slice from its clock pin to its registers at SS, so that each slice pin is
-# reached this much ahead of the top's registers
-set clock(slice_insertion) 205
+# reached this much ahead of the top's registers (r04 through its timing view, 229.6 ps)
+set clock(slice_insertion) 230
 
 # The partner outputs' window runs from 42 ps ahead of to 25 ps behind the slice pin. They aim 20 ps
 # ahead of it, since the routed wires make them 10 to 20 ps later than the placement wires that the
