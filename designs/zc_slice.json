@@ -57,8 +57,7 @@
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",
       "+test=raw +seed=3",
-      "+test=r1",
-      "+test=r2 +seed=4",
+            "+test=r1+r2 +seed=4",
       "+test=latency +seed=5",
       "+test=late_writes +seed=6",
       "+test=held_read +seed=7",

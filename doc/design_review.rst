@@ -13,10 +13,10 @@ First round
 ===== ============================================== ======== ============================================== ====================================
 case  failing case                                   severity fix                                            covered by
 ===== ============================================== ======== ============================================== ====================================
-R1    fill released after the last sector reads the  high     tile stays in the eviction queue until its     slice ``test=r1``, pipeline model
+R1    fill released after the last sector reads the  high     tile stays in the eviction queue until its     slice ``test=r1+r2``, pipeline model
       old size code during the read-modify-write              size-code write completes; a lookup of a word
                                                               being updated waits for the write
-R2    packet with a new surface base changes tiles   high     packet waits until every earlier tile has      slice ``test=r2``
+R2    packet with a new surface base changes tiles   high     packet waits until every earlier tile has      slice ``test=r1+r2``
       queued ahead of it                                      written its size code; fills use the base in
                                                               force at acceptance
 R3    fill latency of 8 cycles missed with staging   high     fill staging alternates by beat; bypass to     slice ``test=workload`` and
@@ -43,7 +43,7 @@ S1    fill reads L2 before the eviction it waited    high     completions (``sw_
       for has reached it (write held in the switch)           size code written only after the tile's        eviction unit bench per-port mode,
                                                               writes are done; L2 orders reads after         messages model
                                                               accepted writes
-S2    base change erases the only size codes, and    high     packet also waits until every earlier fill     slice ``test=r2``; saving and
+S2    base change erases the only size codes, and    high     packet also waits until every earlier fill     slice ``test=r1+r2``; saving and
       a waiting fill reads the table after the sweep          has read its size code, new fills held; a      loading a surface's size codes
                                                               base change retires the old surface, whose     is not built (open)
                                                               tiles must be written again before use

@@ -40,7 +40,7 @@ bench = json.load(open(sys.argv[1])).get("bench") or {}
 runs = bench.get("plusargs")
 if not runs:
     slice_runs = ["+test=workload", "+test=mixed +seed=1", "+test=mixed +seed=2", "+test=raw +seed=3",
-                  "+test=r1", "+test=r2 +seed=4", "+test=latency +seed=5", "+test=late_writes +seed=6",
+                  "+test=r1+r2 +seed=4", "+test=latency +seed=5", "+test=late_writes +seed=6",
                   "+test=held_read +seed=7", "+test=model +seed=11", "+test=reset +seed=8",
                   "+test=random_start +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
                   "+test=sweep_reuse +seed=10"]

@@ -1354,6 +1354,25 @@ module zc_slice_tb;
         wait_idle();
     endtask
 
+    // One test of the bench by name
+    task automatic run_test(input string name);
+        case (name)
+            "workload":     test_workload();
+            "mixed":        test_mixed();
+            "raw":          test_raw();
+            "r1":           test_fill_after_eviction();
+            "r2":           test_packets();
+            "latency":      test_latency();
+            "late_writes":  test_late_writes();
+            "held_read":    test_held_read();
+            "model":        test_model();
+            "reset":        test_reset();
+            "random_start": test_random_start();
+            "sweep_reuse":  test_sweep_reuse();
+            default:        fail($sformatf("unknown test %s", name));
+        endcase
+    endtask
+
     initial begin
         initialize();
         $readmemh("tests/cases/workload.tiles.hex", workload_tiles);
@@ -1385,21 +1404,34 @@ module zc_slice_tb;
         first_reset();
         note("reset done, ports ready");
 
-        case (test_name)
-            "workload":     test_workload();
-            "mixed":        test_mixed();
-            "raw":          test_raw();
-            "r1":           test_fill_after_eviction();
-            "r2":           test_packets();
-            "latency":      test_latency();
-            "late_writes":  test_late_writes();
-            "held_read":    test_held_read();
-            "model":        test_model();
-            "reset":        test_reset();
-            "random_start": test_random_start();
-            "sweep_reuse":  test_sweep_reuse();
-            default:        fail($sformatf("unknown test %s", test_name));
-        endcase
+        // A run may name several tests, joined by plus signs (+test=r1+r2), one after the other from the same reset,
+        // since sign-off allows a bench twelve runs
+        begin
+            string remaining;
+            string current;
+            int    comma;
+
+            remaining = test_name;
+            while (remaining.len() != 0) begin
+                comma = -1;
+                for (int index = 0; index < remaining.len(); index++) begin
+                    if (remaining[index] == "+") begin
+                        comma = index;
+                        break;
+                    end
+                end
+                if (comma < 0) begin
+                    current = remaining;
+                    remaining = "";
+                end else begin
+                    current = remaining.substr(0, comma - 1);
+                    remaining = remaining.substr(comma + 1, remaining.len() - 1);
+                end
+                note($sformatf("running %s", current));
+                run_test(current);
+                wait_idle();
+            end
+        end
 
         wait_idle();
         if (expected_write.size() != 0 || reads_unclaimed() != 0 || open_records != 0) begin
