@@ -74,7 +74,11 @@ repair_timing -setup -setup_margin $clock(setup_margin) -max_utilization $repair
 # Repair hold only if it fell below the lower of its own level before the stage and the tree's margin.
 # A hold repair that runs at all also pads a few hundred ends that meet hold narrowly, which the ECO
 # must not touch.
+# A level that leaves hold to this stage (route(hold_stage) eco) repairs it to the tree's margin.
 set hold_floor [expr {min($hold_before, $clock(hold_margin))}]
+if {[info exists route(hold_stage)] && $route(hold_stage) eq "eco"} {
+    set hold_floor $clock(hold_margin)
+}
 if {[worst_slack -min] < $hold_floor} {
     repair_timing -hold -hold_margin $hold_floor -max_utilization $repair(max_utilization)
 }

@@ -24,7 +24,10 @@ repair_design
 allow_slvt
 unset_dont_use [get_lib_cells $clock(hold_cells)]
 repair_timing -setup -setup_margin $route(setup_margin) -max_utilization $repair(max_utilization)
-repair_timing -hold -hold_margin $clock(hold_margin) -max_utilization $repair(max_utilization)
+# A level that repairs hold on extracted wires leaves it to the ECO stage (route(hold_stage))
+if {![info exists route(hold_stage)] || $route(hold_stage) ne "eco"} {
+    repair_timing -hold -hold_margin $clock(hold_margin) -max_utilization $repair(max_utilization)
+}
 restore_port_buffers $bare_before $repair(port_buffer)
 limit_slvt $layout(slvt_cap)
 detailed_placement

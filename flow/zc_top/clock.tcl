@@ -29,10 +29,21 @@ set clock(west_offset)   3.0
 # reached this much ahead of the top's registers (r04 through its timing view, 229.6 ps)
 set clock(slice_insertion) 230
 
-# The partner outputs' window runs from 42 ps ahead of to 25 ps behind the slice pin. They aim 20 ps
-# ahead of it, since the routed wires make them 10 to 20 ps later than the placement wires that the
-# branches are padded on (run rt12 at 8 ps: three outputs 4 to 7 ps late; run rt13 at 20: all in).
-set clock(partner_lead) 20
+# The branches are padded on placement wires, which time the routed tree wrongly: on run rt22 the
+# top's registers came 29.0 ps later on average than the estimate at the end of the tree stage, the
+# slice pins 31.2 to 34.0 ps earlier and the partner outputs 7.5 to 14.4 ps earlier (SS, extracted
+# wires against the placement estimate of the same tree). The pads aim on the estimate corrected by
+# these offsets, so that the routed registers meet the slices' registers; with the uncorrected
+# estimate the registers of rt22 came 70 ps after the slices' own.
+set clock(routed_registers) 29.0
+set clock(routed_slices)    -32.0
+set clock(routed_partners)  -10.0
+
+# The partner outputs' window runs from 42 ps ahead of to 25 ps behind the slice pin. They aim 10 ps
+# ahead of it, near the window's middle, now that the estimate is corrected for the routed wires
+# (runs rt12 and rt13 found the outputs 10 to 20 ps later after routing than on placement wires,
+# which the uncorrected aim of 20 ps made up for).
+set clock(partner_lead) 10
 
 # Rounds of delay padding on the branches, and the remainder that no pad is added for (ps)
 set clock(pad_rounds)    4

@@ -223,18 +223,24 @@ proc rise_arrival {object} {
     error "cts: no rising edge of core_clk at [get_full_name $object]"
 }
 
-# Arrivals of the branches: slice pins by column, partner outputs by port
+# Arrivals of the branches: slice pins by column, partner outputs by port, each corrected for the
+# routed wires
 proc branch_arrivals {} {
     set arrivals {}
     foreach column {0 1 2 3} {
         set north [rise_arrival [get_pins u_slice_$column/clk]]
         set south [rise_arrival [get_pins u_slice_[expr {$column + 4}]/clk]]
-        dict set arrivals slice_$column [expr {($north + $south) / 2}]
+        dict set arrivals slice_$column [expr {($north + $south) / 2 + $::clock(routed_slices)}]
     }
     foreach side {north south west east} {
-        dict set arrivals partner_$side [rise_arrival [get_ports clk_out_$side]]
+        dict set arrivals partner_$side [expr {[rise_arrival [get_ports clk_out_$side]] + $::clock(routed_partners)}]
     }
     return $arrivals
+}
+
+# Mean arrival at the top's registers, corrected for the routed wires
+proc register_arrival {} {
+    expr {[mean_clock_arrival core_clk SS] + $::clock(routed_registers)}
 }
 
 # Reference slice pin of each partner output
@@ -249,7 +255,7 @@ set references {north 1 south 5 west 0 east 3}
 set step 18.0
 for {set round 0} {$round < $clock(pad_rounds)} {incr round} {
     estimate_parasitics -placement
-    set mean [mean_clock_arrival core_clk SS]
+    set mean [register_arrival]
     set arrivals [branch_arrivals]
     if {$round == 0} {
         set slice_aim [expr {$mean - $clock(slice_insertion)}]
@@ -270,9 +276,9 @@ for {set round 0} {$round < $clock(pad_rounds)} {incr round} {
     dict set aims registers [expr {$slice_aim + $clock(slice_insertion)}]
     dict set arrivals registers $mean
     foreach {side slice} $references {
-        dict set aims partner_$side [expr {[rise_arrival [get_pins u_slice_$slice/clk]] - $clock(partner_lead)}]
+        dict set aims partner_$side [expr {[rise_arrival [get_pins u_slice_$slice/clk]] + $clock(routed_slices) - $clock(partner_lead)}]
     }
-    puts [format "cts: round %d, registers at %.1f ps on average, slice pins aimed at %.1f ps" $round $mean $slice_aim]
+    puts [format "cts: round %d, registers at %.1f ps on average, slice pins aimed at %.1f ps (routed estimates)" $round $mean $slice_aim]
     set added 0
     dict for {name aim} $aims {
         set short [expr {$aim - [dict get $arrivals $name]}]

@@ -131,6 +131,12 @@ set route(fill_cells)   {DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_7
     FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_SL}
 set route(diode)        {}
 set route(time_limit)   5400
+# Hold is repaired on the extracted wires of the ECO stage, not on the global router's estimate: on
+# run rt22 that estimate put the registers' mean arrival at 951.4 ps (SS) and 695.9 ps (FF) against
+# 837.5 and 591.4 ps once routed, so the global-route stage padded every slice output into a switch
+# register and every L2 response input with some 100 ps (FF) of delay cells that hold did not need,
+# and those cells made the setup paths fail (sw_wr_data[58]: five cells, 540 ps at SS).
+set route(hold_stage)   eco
 
 # GDS
 # The slice's GDS is merged from its build, beside its views. The PLL comes as an abstract alone, so
