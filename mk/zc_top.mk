@@ -8,7 +8,7 @@ export SLICE_VIEWS
 TOP_RTL      := rtl/zc_top.v rtl/zc_switch.v $(sort $(wildcard rtl/zc_sw_*.v)) rtl/zc_cfg.v rtl/zc_pll_ctrl.v \
 	rtl/zc_clock_mux.v rtl/zc_scan_mux.v rtl/zc_reset_sync.v rtl/zc_sync.v rtl/zc_clock_gate.v
 TOP_VIEWS    := $(SLICE_VIEWS)/zc_slice.lef $(SLICE_VIEWS)/zc_slice_SS.lib views/zc_pll.lef views/zc_pll_ss.lib
-TOP_SETTINGS := flow/lib/platform.tcl flow/zc_top/setup.tcl constraints/zc_top.func.sdc constraints/zc_top.layout.sdc
+TOP_SETTINGS := flow/lib/platform.tcl flow/zc_top/setup.tcl tools/repair_options.tcl constraints/zc_top.func.sdc constraints/zc_top.layout.sdc
 TOP_NETLIST  := $(TOP_BUILD)/synth/zc_top.v
 
 synth-top: $(TOP_NETLIST)

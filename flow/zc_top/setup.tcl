@@ -138,6 +138,9 @@ set route(time_limit)   5400
 # and those cells made the setup paths fail (sw_wr_data[58]: five cells, 540 ps at SS).
 set route(hold_stage)   eco
 
+# Repair options that belong to the place-and-route tool alone
+source tools/repair_options.tcl
+
 # GDS
 # The slice's GDS is merged from its build, beside its views. The PLL comes as an abstract alone, so
 # its cell stays empty, as do the SRAMs inside the slices.
