@@ -67,4 +67,6 @@ so07,zc_top,whole sign-off of rt12 on 11 cores: SIGNOFF FAIL; 21 passed; clocks 
 so08,zc_slice,slack and electrical of r04 against the port budgets of the routed top rt19: electrical passes; slack fails at output setup (403 of 461 outputs) and setup (155 endpoints) at SS and hold at the ROP inputs (883 endpoints at FF),-190.3,-17408,-51.1,,,,,,8ae032a
 rt20,zc_top,routed top with a 0.16 um trunk rule and port stages loaded through the data path (dropped): the trunk's end came no earlier; setup fails at the ports' load enables; flat functional setup -38.8 ps and hold +12.8 SS +0.1 FF,-148.7,-387800,-0.7,,,,,,a5136f9
 rt22,zc_top,routed top with a clock gate for each 16 bits at the port stages and the default-width trunk: hold met; registers padded to about 808 ps behind the partner outputs and the slice pins; setup failures not classified,-141.2,-442900,-0.05,,,,,,aae7630
-rt23,zc_top,routed top with the pads aimed on routed offsets and hold repaired at the ECO stage: no hold cells on the slice outputs or L2 inputs beyond need; setup misses at the ROP inputs and L2 ports; flat functional setup -53.5 ps at SS; partner outputs within their window,-96.2,-117170,-16.8,0,,,321500,66,this record's commit
+rt23,zc_top,routed top with the pads aimed on routed offsets and hold repaired at the ECO stage: no hold cells on the slice outputs or L2 inputs beyond need; setup misses at the ROP inputs and L2 ports; flat functional setup -53.5 ps at SS; partner outputs within their window,-96.2,-117170,-16.8,0,,,321500,66,17e6c3a
+rt24,zc_top,routed top with setup repair closing the paths within reach: only the ports fail; flat functional setup +9.9 ps at SS; spread 104.6 ps SS,-120.7,-67844,1.1,0,,,,,c87691e
+rt25,zc_top,rt24 with an M7 pair over the west trunk's buffers: only the ports fail; flat functional setup +9.9 ps; spread 122.1 ps SS; partner outputs and feed points pass,-79.1,-84487,0.6,0,,,,,the commit that adds runs/rt25.rst

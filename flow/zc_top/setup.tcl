@@ -82,6 +82,7 @@ set grid(m7_spacing)  0.192
 set grid(m7_pitch)    10.8
 set grid(m7_offset)   2.0
 set grid(m7_middle)   -0.388
+set grid(west_pair_inset) 0.2
 set grid(m8_width)    1.96
 set grid(m8_spacing)  1.04
 set grid(m8_pitch)    6.0
