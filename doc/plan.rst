@@ -216,26 +216,99 @@ latest register of both levels      789.9 ps   against 650 ps
 =================================== ========== =============================================
 
 The slices set the latest arrival, and the top's register tree is padded
-to their mean. The slice pins themselves wait for the partner clock
-outputs: each output must stay within its window of the slice pin beside
-it, and the west and east outputs, which run from the trunk's end to the
-die's edges, are the latest branches, so every slice pin is aimed about
-30 ps after them. The structure therefore misses the 650 ps budget by some
-140 ps, and the spread (98.3 ps) meets its 120 ps.
+so that its registers' mean meets the slices' registers. The partner clock
+outputs must each stay within their window of the slice pin beside them
+(42 ps ahead to 25 ps behind), and the west and east outputs, which run
+from the trunk's end to the die's edges, are the latest branches, so the
+slice pins are aimed 20 ps after them (10 ps lead and 10 ps of pad
+tolerance).
 
-A faster trunk needs wider wires, and M6 and M7 allow 0.16, 0.288, 0.416
-and 0.544 um beside the default 0.032 um. Down the west column the trunk
-runs on M7 beside the straps and can be wide. Along the spine it runs on M6
-and crosses an M7 strap pair every 10.8 um, where the rails' via stacks
-leave M6 pads 0.27 um apart, which a 0.16 um wire with its spacing cannot
-pass (run rt20). Shorter steps do not help, since a BUFx24 step costs about
-25 ps before any wire (run rt21, stopped). Two changes are left for the
-next layout, each measured before it is adopted: a band along the spine's
-centre line without rows or rails, so that the trunk and the column
-branches can run at 0.16 um or more (a fifth of the default resistance, for
-an estimated 100 to 150 ps), and the west and east partner outputs tapped
-from the outer column branches, so that they no longer hold the slice pins
-back.
+The tree stage sets its pads on placement wires, which time the routed
+tree wrongly. On run rt22 the extracted top's registers came 29.0 ps later
+than that estimate, its slice pins 31.2 to 34.0 ps earlier and its partner
+outputs 7.5 to 14.4 ps earlier, so the top's registers sat 70 ps after the
+slices' own. The pads now aim on the estimate corrected by these offsets
+(``clock(routed_*)`` in the top's clock settings). Since the tree builder
+makes the register tree anew in each run, the correction holds to some
+30 ps: the registers' mean came 36 ps under its aim on rt23 and 21 ps
+under on rt24.
+
+The global router's estimate is worse still for the register tree: on
+rt22 it put the registers' mean at 951.4 ps (SS) against 837.5 ps
+extracted, and the hold repair of the global-route stage, made on it, put
+up to 540 ps of delay cells on the slices' outputs and the L2 inputs,
+which then missed setup. The top therefore repairs hold on the ECO stage's
+extracted wires alone (run rt23).
+
+The structure reached these figures, at SS without the derate, on the
+extracted top of run rt25 (``make flat-top``):
+
+=================================== ========== ==============================================
+figure                              rt25       limit
+=================================== ========== ==============================================
+slice clock pins                    539 to     -
+                                    561 ps
+top registers' mean                 about      -
+                                    750 ps
+insertion, both levels              691.5 to   650 ps (open)
+                                    813.6 ps
+spread, both levels                 122.1 ps   120 ps (rt24: 104.6 ps; open at SS, met at
+                                               FF with 70.3 ps)
+partner outputs against their       all in     42 ps ahead to 25 ps behind
+slice pins, SS and FF               window
+=================================== ========== ==============================================
+
+The latest register is bounded from below by the wire: the farthest slice
+pin is about 1,010 um of Manhattan wire from the PLL pin, wherever the
+trunk runs, and at the default width each 140 um BUFx24 step takes 43 to
+60 ps, so that wire alone costs some 340 ps; with the mux (58 ps), the
+branch buffers and the slice's own tree (230 to 245 ps) the latest
+register cannot come much before 700 ps at this width. A faster trunk needs
+wider wires, and M6 and M7 allow 0.16, 0.288, 0.416 and 0.544 um beside the
+default 0.032 um. Down the west column the trunk runs on M7 beside the
+straps and can be wide. Along the spine it runs on M6 and crosses an M7
+strap pair every 10.8 um, where the rails' via stacks leave M6 pads 0.27 um
+apart, which a 0.16 um wire with its spacing cannot pass (run rt20).
+Shorter steps do not help, since a BUFx24 step costs about 25 ps before any
+wire (run rt21, stopped). These are the three attempts that the insertion
+item records in the pending list. The change left for a later layout is a
+band along the spine's centre line without rows or rails, so that the
+trunk and the column branches can run at 0.16 um or more (a fifth of the
+default resistance, for an estimated 100 to 150 ps).
+
+Port timing
+-----------
+
+Port delays count from the mean clock arrival at the top's registers
+(ROP ports 285 ps, L2 ports 355 ps each way). Three causes of the port
+misses were found and fixed at their source:
+
+* A single clock gate for a whole port FIFO slot sat two or three levels
+  above its registers, so a port's valid or ready reached a gate whose
+  clock came 110 to 140 ps ahead of the registers it fed. Each port-facing
+  FIFO and port buffer now has a gate for each 16 bits, each driving its
+  registers directly (run rt22; loading those stages through the data path
+  instead put a 300-load buffer tree on each port's valid, run rt20).
+* The global-route stage's hold repair padded the L2 inputs and the
+  slices' outputs on a clock estimate 114 ps too late, and those cells made
+  the setup paths fail. Hold is now repaired on extracted wires (rt23).
+* The pads left the top's registers 70 ps after the slices' own, so the
+  ROP inputs into the slices, counted from the top's registers, missed by
+  142 ps (rt22). The pads now aim on the routed offsets (rt23).
+
+What remains is a budget that the ports cannot meet at this insertion. On
+each side of a port the partner's reference (the top's registers, some
+750 ps after the PLL pin) and the capturing register are timed with the
+5% OCV derate, late against early, with no common-path credit between
+them, which costs some 70 to 80 ps a side. The ROP ports show it
+plainly: an input runs from its pin through a buffer to the slice's pin,
+and the sum of an input's and an output's slack does not move with the
+top's register tree (about -145 ps on rt24); moving the tree only trades
+one for the other. The L2 inputs also carry hold cells sized for the most
+demanding end of a shared net (41.7 ps of hold slack at FF left on an
+``l2p*_rsp_tag`` end that misses setup by 93 ps on rt24). The flow's timer
+reads -79.1 ps on rt25, at the ports alone, and the item stays open with
+its attempts in the pending list.
 
 Power
 -----
@@ -262,6 +335,8 @@ line                0.544 um, 0.388 um left of each    each node; the M6 strap (
                     slice column's middle              1.3 ohm/um) otherwise ran up to 5.4 um to
                                                        the next strap of its net
 M7 elsewhere        0.544 um pairs every 10.8 um       signals cross the slices on M7
+M7 over the west    one pair at the rows' east end     the trunk's BUFx24 buffers stand there, 7 to
+trunk               in the west column                 8 um of rail from the next straps (rt22)
 M8 and M9           1.96 um, 1.04 um apart,            33% of each layer for each net, against
                     a pair every 6 um                  16% at 1.6 um every 10 um; M8 and M9 are
                                                        at most 2 um wide, and wires of 1 um and
@@ -273,13 +348,18 @@ feed points         a bump every 40 um for each rail,  the closest pitch that ke
 
 A resistive estimate of M6 to M9 under sign-off's current and sign-off's
 layer resistances (0.38 ohm a square on M6, 0.401 on M7 to M9, 8.2 ohm a
-cut on V6 and V7, 6.3 on V8), made with ``scripts/grid_estimate.py``, gives
+cut on V6 and V7, 6.3 on V8), made with ``scripts/grid_estimate.py``, gave
 32.7 mV for the grid of rt19, where sign-off read 27.9 mV (so07), and
-15.7 mV for this grid. Scaled by sign-off's reading, that is about 13 mV,
-or 1.9%, against the top's 1.4%. Most of what is left is spreading in M8
-and M9 between the bump rows, and the bump pitch is already the closest
-allowed. The top's share is therefore expected to stay open until sign-off
-has judged this grid.
+15.7 mV for this grid, or about 13 mV scaled by sign-off's reading.
+
+Sign-off's ``ir`` check, run alone on run rt22, read this grid within the
+limit on VDD and 1.4496% (10.1 mV against 9.8 mV) on VSS, at a single spot:
+the BUFx24 trunk buffer at the rows' east end in the west column, whose
+rails reach the nearest M7 straps 7 to 8 um away (VDD 9.4 mV there). Every
+other point stayed under 9.1 mV, so the estimate was pessimistic by some
+30%. From run rt25 on, one more M7 pair stands over the trunk's buffers at
+the rows' east end of the west column; its drop is judged by the release's
+sign-off run.
 
 Budgets
 -------

@@ -1,5 +1,5 @@
 rt23: pads aimed on the routed offsets, hold repaired on extracted wires
-=======================================================================
+========================================================================
 
 Run rt23 is the top of the commit that adds this record, built on this
 machine at eight threads on the routed slice (layout identical to r04: the
@@ -41,9 +41,9 @@ Changes
 Figures
 -------
 
-================================================ =========== ===========
+================================================= =========== ===========
 figure (flow's timer at SS unless named)          rt22        rt23
-================================================ =========== ===========
+================================================= =========== ===========
 setup WNS after the final stage                   -141.2 ps   -96.2 ps
 setup TNS                                         -442.9 ns   -117.2 ns
 hold WNS (with the layout margins)                -0.05 ps    -16.8 ps
@@ -53,9 +53,9 @@ slice pins, extracted                             527.7-545.4 542.8-561.1
 flat functional setup at SS (make flat-top)       not run     -53.5 ps
 flat hold, SS and FF, both modes                  not run     +13.2, +7.9
 core clock insertion at SS, without the derate    not run     691.8-816.2
-spread at SS / FF, without the derate             not run     124.4 / 76.0
+spread at SS / FF, without the derate             not run     124.4/76.0
 partner outputs (make clock-outputs-top)          not run     all within
-================================================ =========== ===========
+================================================= =========== ===========
 
 The one hold miss is ``scan_out[0]`` at FF (-16.8 ps), against the layout
 margin of 600 ps that the shift mode's reference-domain outputs carry;

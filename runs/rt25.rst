@@ -1,5 +1,5 @@
 rt24 and rt25: repair within reach, an M7 pair over the west trunk
-=================================================================
+==================================================================
 
 Both runs were built on this machine at eight threads from the routed
 slice (r04's layout), each from the commit named below, and judged with
@@ -17,9 +17,9 @@ clock-outputs-top`` and ``make sources-top``.
   straps; every other point under 9.1 mV. rt25's drop has not been
   measured.
 
-================================================ =========== =========== ===========
+================================================= =========== =========== ===========
 figure (flow's timer at SS unless named)          rt23        rt24        rt25
-================================================ =========== =========== ===========
+================================================= =========== =========== ===========
 setup WNS after the final stage                   -96.2 ps    -120.7 ps   -79.1 ps
 setup TNS                                         -117.2 ns   -67.8 ns    -84.5 ns
 hold WNS (with the layout margins)                -16.8 ps    +1.1 ps     +0.6 ps
@@ -32,7 +32,7 @@ core clock insertion at SS, without the derate    691.8-816.2 709.5-814.1 691.5-
 spread at SS / FF, without the derate             124.4/76.0  104.6/73.6  122.1/70.3
 partner outputs within their window, SS and FF    yes         yes         yes
 feed points as the floorplan records              -           -           yes
-================================================ =========== =========== ===========
+================================================= =========== =========== ===========
 
 The ports' worst slack moves by 20 to 40 ps between these layouts, with
 the top's register tree, which the tree builder builds anew in each run
