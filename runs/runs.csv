@@ -70,3 +70,4 @@ rt22,zc_top,routed top with a clock gate for each 16 bits at the port stages and
 rt23,zc_top,routed top with the pads aimed on routed offsets and hold repaired at the ECO stage: no hold cells on the slice outputs or L2 inputs beyond need; setup misses at the ROP inputs and L2 ports; flat functional setup -53.5 ps at SS; partner outputs within their window,-96.2,-117170,-16.8,0,,,321500,66,17e6c3a
 rt24,zc_top,routed top with setup repair closing the paths within reach: only the ports fail; flat functional setup +9.9 ps at SS; spread 104.6 ps SS,-120.7,-67844,1.1,0,,,,,c87691e
 rt25,zc_top,rt24 with an M7 pair over the west trunk's buffers: only the ports fail; flat functional setup +9.9 ps; spread 122.1 ps SS; partner outputs and feed points pass,-79.1,-84487,0.6,0,,,,,the commit that adds runs/rt25.rst
+so09,zc_slice,whole sign-off of the rebuilt r04 layout on this machine: 28 checks passed; design failed on the bench's thirteen runs (at most twelve),19.6,0,7.9,,,,16296,,9cd1c64
