@@ -148,10 +148,10 @@ fails.
 Each line of the read-back starts with ``handoff:``. Logs and reports go to
 ``reports/`` in each level's folder.
 
-Results on rt19
+Results on rt25
 ---------------
 
-The read-back ran on the routed top of run rt19 and the routed slice it was
+The read-back ran on the routed top of run rt25 and the routed slice it was
 built on (layout r04). The model comparison and the timing read-back pass.
 The layout read-back passes for the slice and fails for the top:
 
@@ -163,17 +163,18 @@ LEF signal pins against netlist ports  909 of 909               7,194 of 7,194
 LEF supply pins                        VDD, VSS                 VDD, VSS, VDDPLL, VSSPLL
 LEF pin shapes inside the outline      pass                     fail (VSS)
 GDS bounding box against the LEF       equal                    890.699 x 546.585 um, fail
-GDS labels of the LEF pins             911 of 911               7,196 of 7,198, fail
+GDS labels of the LEF pins             911 of 911               7,198 of 7,198
 unannotated loaded nets, each corner   0 (33 outputs unloaded)  0 (8 outputs unloaded)
-model against routed top, SS           \-                       38 arcs, at most 0.97 ps
-model against routed top, TT           \-                       38 arcs, at most 1.09 ps
-model against routed top, FF           \-                       38 arcs, at most 0.99 ps
+model against routed top, SS           \-                       38 arcs, at most 1.08 ps
+model against routed top, TT           \-                       38 arcs, at most 1.08 ps
+model against routed top, FF           \-                       38 arcs, at most 0.92 ps
 ====================================== ======================== ==========================
 
-The top's rows start on the die's edge, so the M1 and M2 rails of its first
-row, the grid's via stacks and its M7 straps reach up to 27 nm beyond the
-outline (to x = -0.011 um and y = -0.027 um). The abstract shows the same
-VSS rail shapes outside its size. The PLL supplies have no pins in the
-routed layout, so the GDS has no label for ``VDDPLL`` or ``VSSPLL``, while
-the abstract gives them pins. Both need a change to the top's floorplan and
-stay open.
+The top's rows start on the die's south and west edges, so the M7 straps
+of its core grid, which reach down to the first row's rails, stand 27 nm
+below the outline, and the GDS starts at x = -0.011 um and y = -0.027 um.
+The abstract shows the same VSS shapes outside its size. The PLL's supply
+pins, added to the floorplan after rt19, are now in both views. A core one
+row inside the south edge clears the straps (run rt27) but moved the
+placement enough to lose the flat functional margin, so it was not adopted
+and the item stays open.
