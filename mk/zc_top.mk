@@ -61,7 +61,7 @@ runs/zc_top_place.png: $(TOP_BUILD)/place.odb flow/lib/picture.tcl
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/picture.tcl
 
 runs/zc_top_route.png: $(TOP_BUILD)/final.odb flow/lib/picture.tcl
-	FLOW_LEVEL=zc_top PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.4 \
+	FLOW_LEVEL=zc_top PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.95 \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/picture.tcl
 
 # Partner clock outputs of the routed top against the slice clock pins, one corner a session
