@@ -19,7 +19,7 @@ def read_def(path):
     pins = {}
     for match in PIN.finditer(section):
         name, body = match.groups()
-        if "+ SPECIAL" in body:
+        if "+ SPECIAL" in body or re.search(r"\+ USE (POWER|GROUND)", body):
             continue
         direction = re.search(r"\+ DIRECTION (\w+)", body).group(1).lower()
         layer = re.search(r"\+ LAYER (\w+)", body).group(1)
