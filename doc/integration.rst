@@ -17,7 +17,7 @@ it, and the items that are still open are listed at the end.
 Outline and pins
 ----------------
 
-The routed block of run rt19 is 890.688 x 546.558 um, with its origin at
+The routed block of run rt25 is 890.688 x 546.558 um, with its origin at
 the lower left corner. Slices 0 to 3 stand in the north row and slices 4 to
 7 in the south row, mirrored about the x axis, each 192.618 x 192.510 um
 and 5.76 um inside its edge. The spine between the rows holds the switch,
@@ -35,7 +35,7 @@ edge beside slice 0.
 The table below gives every signal pin group by edge, with its position
 along the edge (x from the west edge for north and south, y from the south
 edge for east and west). It was written by ``scripts/pin_map.py`` from the
-DEF of run rt19 (``python3 scripts/pin_map.py build/zc_top/final.def``), and
+DEF of run rt25 (``python3 scripts/pin_map.py build/zc_top/final.def``), and
 you can regenerate it the same way from any later layout.
 
 =====  ===============  ======  =============  =====  =========  =======
@@ -54,19 +54,19 @@ north  rop2_fill_req_*  M5      input, output  20     546.828    548.652
 north  rop3_ev_*        M5      input, output  273    682.572    736.524
 north  rop3_fill_*      M5      input, output  264    749.196    814.092
 north  rop3_fill_req_*  M5      input, output  20     749.388    751.212
-east   l2p4_rd_*        M4, M6  input, output  37     216.156    219.660
-east   l2p5_rd_*        M4, M6  input, output  37     217.488    221.052
-east   l2p7_rd_*        M4, M6  input, output  37     220.368    224.080
-east   l2p6_rd_*        M4, M6  input, output  37     222.588    225.424
-east   l2p7_wr_*        M4, M6  input, output  159    241.168    302.892
-east   l2p6_wr_*        M4, M6  input, output  159    243.132    308.752
-east   l2p4_wr_*        M4, M6  input, output  159    244.368    305.004
-east   l2p5_wr_*        M4, M6  input, output  159    247.760    308.268
-east   l2p7_rsp_*       M4, M6  input, output  138    261.840    317.676
-east   l2p6_rsp_*       M4, M6  input, output  138    262.288    320.976
-east   l2p5_rsp_*       M4, M6  input, output  138    262.736    324.112
-east   l2p4_rsp_*       M4, M6  input, output  138    265.740    322.332
-east   clk_out_east     M4      output         1      328.236    328.236
+east   l2p7_rd_*        M4, M6  input, output  37     221.436    223.696
+east   l2p5_rd_*        M4, M6  input, output  37     224.016    227.024
+east   l2p4_rd_*        M4, M6  input, output  37     225.468    228.588
+east   l2p6_rd_*        M4, M6  input, output  37     228.684    230.892
+east   l2p6_rsp_*       M4, M6  input, output  138    240.300    294.972
+east   l2p4_rsp_*       M4, M6  input, output  138    240.656    296.748
+east   l2p5_rsp_*       M4, M6  input, output  138    241.356    295.212
+east   l2p7_rsp_*       M4, M6  input, output  138    243.900    295.452
+east   l2p5_wr_*        M4, M6  input, output  159    258.768    321.372
+east   l2p7_wr_*        M4, M6  input, output  159    260.508    322.956
+east   l2p4_wr_*        M4, M6  input, output  159    262.524    325.356
+east   l2p6_wr_*        M4, M6  input, output  159    264.348    326.608
+east   clk_out_east     M6      output         1      334.928    334.928
 south  rop4_ev_*        M5      input, output  273    74.892     128.844
 south  rop4_fill_*      M5      input, output  264    141.516    206.412
 south  rop4_fill_req_*  M5      input, output  20     141.708    143.532
@@ -80,28 +80,28 @@ south  rop6_fill_req_*  M5      input, output  20     546.828    548.652
 south  rop7_ev_*        M5      input, output  273    682.572    736.524
 south  rop7_fill_*      M5      input, output  264    749.196    814.092
 south  rop7_fill_req_*  M5      input, output  20     749.388    751.212
-west   l2p2_rd_*        M4, M6  input, output  37     216.444    219.276
-west   l2p3_rd_*        M4, M6  input, output  37     218.512    222.096
-west   l2p0_rd_*        M4, M6  input, output  37     219.792    223.596
-west   l2p1_rd_*        M4, M6  input, output  37     223.308    225.756
-west   clk_out_west     M6      output         1      231.248    231.248
-west   l2p2_wr_*        M4, M6  input, output  159    241.680    309.136
-west   l2p3_wr_*        M4, M6  input, output  159    243.792    307.452
-west   l2p1_wr_*        M4, M6  input, output  159    245.584    305.808
-west   l2p0_wr_*        M4, M6  input, output  159    248.336    303.084
-west   l2p1_rsp_*       M4, M6  input, output  138    261.840    319.740
-west   l2p0_rsp_*       M4, M6  input, output  138    263.388    322.332
-west   l2p2_rsp_*       M4, M6  input, output  138    264.204    323.148
-west   l2p3_rsp_*       M4, M6  input, output  138    268.236    324.684
+west   l2p1_rd_*        M4, M6  input, output  37     221.388    223.884
+west   l2p0_rd_*        M4, M6  input, output  37     222.800    226.716
+west   l2p3_rd_*        M4, M6  input, output  37     225.708    228.688
+west   l2p2_rd_*        M4, M6  input, output  37     228.204    230.796
+west   l2p1_rsp_*       M4, M6  input, output  138    239.676    297.948
+west   l2p0_rsp_*       M4, M6  input, output  138    239.824    299.100
+west   l2p3_rsp_*       M4, M6  input, output  138    241.020    299.536
+west   l2p2_rsp_*       M4, M6  input, output  138    243.024    300.176
+west   l2p1_wr_*        M4, M6  input, output  159    260.844    325.068
+west   l2p2_wr_*        M4, M6  input, output  159    262.236    325.904
+west   l2p3_wr_*        M4, M6  input, output  159    263.292    322.384
+west   l2p0_wr_*        M4, M6  input, output  159    264.444    323.292
+west   clk_out_west     M6      output         1      335.312    335.312
 west   rst_n            M4      input          1      435.324    435.324
 west   rst_out_n        M6      output         1      435.344    435.344
 west   scan_en          M4      input          1      435.372    435.372
 west   scan_in          M4, M6  input          8      435.408    435.600
 west   scan_out         M4, M6  output         8      435.612    435.804
 west   scan_mode        M6      input          1      456.784    456.784
-west   ref_rst_n        M4      input          1      490.044    490.044
-west   pll_ctrl_*       M4, M6  input, output  39     490.576    496.140
-west   scan_clk         M6      input          1      496.464    496.464
+west   pll_ctrl_*       M4, M6  input, output  39     489.900    495.948
+west   ref_rst_n        M4      input          1      490.140    490.140
+west   scan_clk         M4      input          1      496.380    496.380
 west   pll_ref_clk      M4      input          1      496.476    496.476
 =====  ===============  ======  =============  =====  =========  =======
 
@@ -136,7 +136,7 @@ registers as the block does between ``clk_out_*`` and its registers. The
 residual error, within the window, and the skew of your own tree come out
 of your share of each port budget.
 
-These are the figures of run rt19 at SS and FF on the extracted wires. The
+These are the figures of run rt25 at SS and FF on the extracted wires. The
 offset is the output's edge against the mean of the eight slice clock pins,
 the lead is its distance ahead of the mean register arrival, and the margin
 is the smaller of the setup and hold slack of the 50 ps window.
@@ -144,19 +144,19 @@ is the smaller of the setup and hold slack of the 50 ps window.
 ================= ========================== ================== ========= ========= ======== ======== ========= =========
 output            partners                   reference pin      offset SS offset FF lead SS  lead FF  margin SS margin FF
 ================= ========================== ================== ========= ========= ======== ======== ========= =========
-``clk_out_north`` ROP of slices 0 to 3       ``u_slice_1/clk``  -3.3 ps   -4.9 ps   208.2 ps 143.1 ps 22.0 ps   23.1 ps
-``clk_out_south`` ROP of slices 4 to 7       ``u_slice_5/clk``  -8.6 ps   -10.0 ps  213.4 ps 148.2 ps 28.3 ps   29.4 ps
-``clk_out_west``  L2 ports 0 to 3            ``u_slice_0/clk``  +0.4 ps   +10.3 ps  204.5 ps 127.9 ps 26.4 ps   16.3 ps
-``clk_out_east``  L2 ports 4 to 7            ``u_slice_3/clk``  -4.1 ps   +6.1 ps   209.0 ps 132.1 ps 26.4 ps   16.3 ps
+``clk_out_north`` ROP of slices 0 to 3       ``u_slice_1/clk``  +10.4 ps  +5.0 ps   177.1 ps 126.9 ps 17.3 ps   18.2 ps
+``clk_out_south`` ROP of slices 4 to 7       ``u_slice_5/clk``  +10.9 ps  +5.4 ps   176.6 ps 126.5 ps 16.8 ps   17.9 ps
+``clk_out_west``  L2 ports 0 to 3            ``u_slice_0/clk``  -13.9 ps  -1.4 ps   201.4 ps 133.3 ps 29.7 ps   21.0 ps
+``clk_out_east``  L2 ports 4 to 7            ``u_slice_3/clk``  -23.8 ps  -10.2 ps  211.3 ps 142.1 ps 29.0 ps   27.4 ps
 ================= ========================== ================== ========= ========= ======== ======== ========= =========
 
-In the same run the block's registers are clocked 733.4 ps after the PLL
-output on average at SS (516.1 ps at FF), and the slice clock pins lead
-them by 204.9 ps (138.2 ps at FF). The lead shrinks from the slow to the
+In the same run the block's registers are clocked 738.4 ps after the PLL
+output on average at SS (521.5 ps at FF), and the slice clock pins lead
+them by 187.5 ps (131.9 ps at FF). The lead shrinks from the slow to the
 fast corner, and your partner's tree shrinks with it, which is why the
 window is specified against the slice pins rather than as a fixed lead.
 Note that the slice's own registers sit 229.6 ps after its clock pin at SS
-(r04, as the slice budgets count it), so they clock about 25 ps after the
+(r04, as the slice budgets count it), so they clock about 40 ps after the
 block's other registers.
 
 While ``scan_mode`` is 1, the outputs carry ``scan_clk``.
