@@ -272,70 +272,57 @@ Each partner branch ends on the output buffer at its port. The buffers that
 placement had put between the core clock and the output buffers are removed.
 The trunk, the branches and the mux are locked and don't-touch before the
 tree builder runs, so that it builds below the register root alone. The
-trunk's nets get a rule of 0.16 um wires with 0.072 um spacing on M6 and M7
-(``clock_trunk_wide``), the branches and pads one of twice the default
-spacing (``clock_spaced``), and clock nets above the leaves route on M6 and
-M7. Until run rt19 every trunk and branch net had a rule of twice the
-default width, 0.064 um, which is not one of the widths that M6 and M7
-allow (0.032, 0.16, 0.288, 0.416 and 0.544 um), so the router drew all of
-them at the default width. The branches keep the default width because
-their pads are chosen on placement wires, which are estimated at the
-default width. The
-stage reads the functional constraints only, in which ``core_clk`` is the
-one clock through the mux, so the tree builder never sees two generated
-clocks on the mux output.
+trunk and branches route at the default width on M6 and M7. A wider rule
+must use one of the widths that M6 and M7 allow (0.032, 0.16, 0.288, 0.416
+and 0.544 um); at 0.16 um it routed wide only down the west column, since
+the rails' via stacks under each M7 strap pair leave M6 pads 0.27 um apart
+along the spine, and the trunk came no faster (run rt20). The stage reads
+the functional constraints only, in which ``core_clk`` is the one clock
+through the mux, so the tree builder never sees two generated clocks on the
+mux output.
 
 After the register tree, the stage sets ``clock_tree_built`` and reads the
 constraints again, so that the port budgets count from the tree and the
 partner outputs are timed against their slice pins. It then pads each branch
 with BUFx4 cells ahead of its last buffer, timed at SS on the placement's
-wires. The slice pins aim at the registers' mean arrival less the slice's own
-mean insertion (205 ps, run r03), or later where a column or a partner
-output cannot come earlier; where a partner output limits them, the aim
-adds the 10 ps that a branch may stay short of it unpadded. Each partner
-output aims 20 ps ahead of its slice pin, inside its window (42 ps ahead to
-25 ps behind), since the routed wires make the partner outputs 10 to 20 ps
-later than the placement wires that the pads are chosen on (run rt12, with
-an aim of 8 ps: three outputs 4 to 7 ps late). A partner output gets only
-whole pads that keep it at or ahead of its aim. Run rt19 has all four
-within their window after routing, by 22.0 ps or more at SS and 16.3 ps or
-more at FF. The partner branches start at the trunk's
-end like the slice branches, because a west branch from the west column,
-padded with eleven small buffers, was 39 ps early at FF while it met the
-window at SS. Setup and hold repair follow at SS and FF, with 5 ps of hold
-margin.
+wires and corrected by what routing changes: the registers +29 ps, the slice
+pins -32 ps and the partner outputs -10 ps, as measured on run rt22
+(``clock(routed_*)``). The slice pins aim at the registers' mean arrival
+less the slice's own mean insertion (230 ps, r04), or later where a column
+or a partner output cannot come earlier; where a partner output limits
+them, the aim adds the 10 ps that a branch may stay short of it unpadded.
+Each partner output aims 10 ps ahead of its slice pin, inside its window
+(42 ps ahead to 25 ps behind), and gets only whole pads that keep it at or
+ahead of its aim. The partner branches start at the trunk's end like the
+slice branches, because a west branch from the west column, padded with
+eleven small buffers, was 39 ps early at FF while it met the window at SS.
+Setup repair follows at SS and FF, and hold repair with 5 ps of margin.
 
-These figures are for run ct02, at placement with the tree propagated:
+Hold is repaired again only on extracted wires, in the ECO stage. The
+global router's estimate of the register tree was 114 ps too late at SS on
+run rt22, and the hold repair of that stage put delay cells on the slices'
+outputs and the L2 inputs that then failed setup (run rt23). The top's
+setup repair goes on past the ports' misses, which it cannot reach, to
+close the paths between its own registers (run rt24).
+
+These figures are for run rt25, extracted, at SS unless named:
 
 =========================================== ================ ================
 figure                                      SS               FF
 =========================================== ================ ================
-registers, mean arrival from the PLL pin    648 ps           452 ps
-slice clock pins (8)                        454 to 458 ps
-lead of the slice pins over the registers   190 ps
-register skew (tree builder)                25.5 ps
-partner outputs from their slice pin        -8.2 to +9.4 ps  -7.6 to +13.5 ps
-setup WNS, TNS                              -66.4 ps, -4.8 ns
-hold WNS                                    -34.8 ps         -25.0 ps
+registers, mean arrival from the PLL pin    738.4 ps         521.5 ps
+slice clock pins (8)                        540.7 to 558.7   386.0 to 391.4
+                                            ps               ps
+partner outputs from their slice pin        -23.8 to +10.9   -10.2 to +5.4
+                                            ps               ps
+setup WNS, TNS (flow's timer)               -79.1 ps,
+                                            -84.5 ns
+hold WNS (flow's timer, layout margins)     +0.6 ps
 =========================================== ================ ================
 
-The partner figures come from ``scripts/measure_clock_outputs.tcl`` on
-``cts.def``, whose placement estimate reads the clock about 95 ps later than
-the stage's own. Three things remain open:
-
-- The registers are clocked about 650 ps after the PLL pin at SS, and the
-  slice registers up to about 690 ps, over the 650 ps budget. Half of that is
-  the trunk from the northwest corner to the middle of the die (six stages
-  of about 50 ps at SS), and the register tree takes 16 to 18 levels below
-  its root. Larger leaf clusters (32 pins, 60 um) gained 3 ps and lost 11 ps
-  of setup (run ct03).
-- The ROP inputs miss hold by up to 35 ps at ``u_slice_*/rop_ev_data[49]``.
-  These nets are don't-touch and have no buffer, so only an earlier slice
-  pin can mend them. The slice pins lead by 190 ps rather than 205, because
-  the east partner branch cannot arrive earlier.
-- Setup misses at the enables of the switch's clock gates, whose clocks
-  arrive up to 130 ps ahead of the registers, and at the response ingress
-  FIFOs beside the slices.
+The setup misses lie at the ROP and L2 ports alone (the plan's Port timing
+section). The latest register of both levels comes 813.6 ps after the PLL
+pin, over the 650 ps budget (the plan's Clock section).
 
 Constraints
 -----------
