@@ -71,23 +71,23 @@ floorplan's rule, not from a flow run.
 ===== ============================================== ======== ============================================== ====================================
 case  failing case                                   severity fix                                            covered by
 ===== ============================================== ======== ============================================== ====================================
-T1    the trunk's 0.16 um M6 run along the spine     high     keep the rails' via stacks out of a band       router violations on the
-      passes under an M7 strap pair every 10.8 um.            along the spine's centre line, or run the      ``clock_trunk_*`` nets in the next
-      The M2-to-M7 via stacks put an M6 pad                   spine part at the default width with double    routed top (open)
-      0.032 um high at every rail under the pair,             spacing and count it so. Only the 230 um M7
-      0.27 um apart, and a 0.16 um wire with                  run down the west column gains as planned
+T1    the trunk's 0.16 um M6 run along the spine     high     keep the rails' via stacks out of a band       run rt20: the trunk ran wide only
+      passes under an M7 strap pair every 10.8 um.            along the spine's centre line, or run the      down the west column, with no gain;
+      The M2-to-M7 via stacks put an M6 pad                   spine part at the default width with double    it routes at the default width from
+      0.032 um high at every rail under the pair,             spacing and count it so. Only the 230 um M7    rt22 on (a row-free band is left
+      0.27 um apart, and a 0.16 um wire with                  run down the west column gains as planned      open)
       0.072 um to each pad needs 0.304 um, so no
       M6 track passes
-T2    insertion and spread are now to be judged      high     judge insertion as the latest late arrival     flat timing (``make flat-top``),
-      without the 5% OCV, though the requirements             and spread with OCV and the common-path        open, since it still judges the
-      set both targets at SS with OCV. rt19's                 credit of the common trunk (the timer's        derated figures
-      172.3 ps spread reads about 98 ps with the              skew over both levels). Print nominal
+T2    insertion and spread are now to be judged      high     judge insertion as the latest late arrival     flat timing (make flat-top) judges
+      without the 5% OCV, though the requirements             and spread with OCV and the common-path        both without the derate and prints
+      set both targets at SS with OCV. rt19's                 credit of the common trunk (the timer's        the derated figures beside them;
+      172.3 ps spread reads about 98 ps with the              skew over both levels). Print nominal          open
       derate taken out, a pass with no layout                 figures only beside them
       change, and about 132 ps with OCV and the
       common-path credit
-T3    the clock budget does not add up with its own  high     budget the latest register under the late      flat timing insertion and spread on
-      figures. The segments sum to 1,010 um, not              derate (650 / 1.05 = 619 ps), which puts the   the next routed top (open)
-      940. The trunk end gets 45 ps against 58 ps             slice pins near 374 ps, and give the 120 ps
+T3    the clock budget does not add up with its own  high     budget the latest register under the late      flat timing on rt25: latest sink
+      figures. The segments sum to 1,010 um, not              derate (650 / 1.05 = 619 ps), which puts the   813.6 ps, spread 122.1 ps at SS
+      940. The trunk end gets 45 ps against 58 ps             slice pins near 374 ps, and give the 120 ps    (open)
       in rt19. The slice gets 240 ps, though its              spread its own table (slice tree, top tree,
       latest register stays at 245 ps or later                branch mismatch, partner lead)
       (the top's sign-off configuration allows
@@ -95,17 +95,17 @@ T3    the clock budget does not add up with its own  high     budget the latest 
       645 to 651 ps, and 677 to 683 ps with the
       late derate, and no part of the spread is
       budgeted
-T4    the stage still aims the slice pins 205 ps     medium   take the aim from the routed slice's mean      flat hold at FF and spread on the
-      ahead of the top registers' mean                        insertion and name its run in the settings     next routed top (open)
-      (``clock(slice_insertion)``, run r03), while
+T4    the stage still aims the slice pins 205 ps     medium   take the aim from the routed slice's mean      fixed: aim of 230 ps (r04) from rt22
+      ahead of the top registers' mean                        insertion and name its run in the settings     on, with routed offsets (rt23); flat
+      (``clock(slice_insertion)``, run r03), while                                                           hold +7.9 ps at FF on rt25
       the plan takes 228 ps (r04). The top's
       registers then lead the slice registers by
       about 23 ps on average, which adds to the
       spread and costs hold on top-to-slice paths,
       whose slice budgets start at 0 ps
-T5    the 15.7 mV (2.24%) grid estimate read rt12's  medium   run the estimate on the new floorplan's own    sign-off ``ir`` on the first layout
-      feed points, which have no VDD bump row at              points and strap centres, add the rails and    of this grid (open)
-      y = 540 um, and put VDD's M8 and M9 straps at           the top's cells beside the middle lines, and
+T5    the 15.7 mV (2.24%) grid estimate read rt12's  medium   run the estimate on the new floorplan's own    sign-off ir alone on rt22: VDD in,
+      feed points, which have no VDD bump row at              points and strap centres, add the rails and    VSS 1.4496% at one trunk buffer; M7
+      y = 540 um, and put VDD's M8 and M9 straps at           the top's cells beside the middle lines, and   pair added (rt25); release so10
       the VSS centres (3 + 6k um, not 6 + 6k). With           give the 28 um bump spacing a source (the
       the points the new floorplan writes it reads            kit's Pad rule asks 2 to 3 um) before the
       10.4 mV (1.49%, estimate), 8.9 mV scaled as             top's share is called out of reach
@@ -116,8 +116,8 @@ T5    the 15.7 mV (2.24%) grid estimate read rt12's  medium   run the estimate o
       the middle lines carry about 20 mA
       (estimate), not the 3.5 mA of Top flow,
       Bumps
-T6    sign-off's feed points are still rt12's. On    low      write the points from the new floorplan        ``make sources-top``, which fails
-      the new mesh only 194 of the 570 VDD points             before any sign-off run of it                  while they differ
+T6    sign-off's feed points are still rt12's. On    low      write the points from the new floorplan        fixed: make sources-top passes on
+      the new mesh only 194 of the 570 VDD points             before any sign-off run of it                  rt25
       land on a VDD strap, 194 fall on VSS straps
       and 182 between straps, and the row at
       y = 540 um is missing
@@ -127,15 +127,15 @@ T7    the middle-line pair clears the regular        low      derive the offset 
       and 2), 7 nm above the 0.072 um rule, with an
       offset set by hand for a 192.618 um slice
       that nothing checks
-T8    the branches now carry a legal rule (double    low      measure the partner outputs' lag after         ``make clock-outputs-top`` on the
-      spacing), where rt19 routed them with the               routing again on the first route with the      next routed top
-      illegal double-width rule dropped. The 20 ps            new rules before keeping 20 ps
-      partner lead was set on that routing (rt13,
+T8    the branches now carry a legal rule (double    low      measure the partner outputs' lag after         make clock-outputs-top on rt25 with
+      spacing), where rt19 routed them with the               routing again on the first route with the      a 10 ps lead and the routed offsets:
+      illegal double-width rule dropped. The 20 ps            new rules before keeping 20 ps                 margins 16.8 ps at SS and 17.9 ps at
+      partner lead was set on that routing (rt13,                                                            FF
       rt19), whose margins are 22.0 ps at SS and
       16.3 ps at FF
-T9    Top flow still gives the rt19 grid (1.6 um     low      bring Top flow (Power grid, Bumps, Clock       open
-      straps every 10 um, 502 and 461 feed points)            trunk) and the plan's Floorplan in line with
-      and the ``clock_double`` rule, and the plan's           the new Clock and Power sections
+T9    Top flow still gives the rt19 grid (1.6 um     low      bring Top flow (Power grid, Bumps, Clock       Top flow Clock brought in line
+      straps every 10 um, 502 and 461 feed points)            trunk) and the plan's Floorplan in line with   (rt25); Power grid and Bumps still
+      and the ``clock_double`` rule, and the plan's           the new Clock and Power sections               give the rt19 grid (open)
       Floorplan gives a die of 891.3 x 535.0 um
 ===== ============================================== ======== ============================================== ====================================
 
