@@ -197,10 +197,10 @@ add_pdn_stripe -grid core -layer M7 -width $grid(m7_width) -spacing $grid(m7_spa
 add_pdn_stripe -grid core -layer M7 -width $grid(m7_width) -spacing $grid(m7_spacing) \
     -pitch $pitch -offset [expr {$column + $slice_width / 2 + $grid(m7_middle)}]
 
-# Put one more M7 pair over the trunk's buffers in the west column, at the rows' east end. Without it
-# the rails there reach the nearest straps only 7 to 8 um to the west, and the BUFx24 trunk buffer at
-# the end of them dropped 10.1 mV on VSS and 9.4 mV on VDD against 9.8 mV, the worst of the die (run
-# rt22, sign-off's ir check alone).
+# Put one more M7 pair over the trunk's buffers in the west column, at the rows' east end, where the
+# rails reach the nearest straps only 7 to 8 um to the west. Sign-off's ir check alone on rt22 read
+# 10.1 mV on VSS at the BUFx24 trunk buffer there, in a run that left the slices' current out; with
+# the slices' current and the pair, the release run read 9.5 mV on VDD at the same buffer.
 set west_pair [expr {$column - $floorplan(slice_halo) - $grid(west_pair_inset) - 2 * $grid(m7_width) - $grid(m7_spacing)}]
 add_pdn_stripe -grid core -layer M7 -width $grid(m7_width) -spacing $grid(m7_spacing) \
     -pitch $die_width -offset $west_pair
