@@ -9,13 +9,14 @@ clock-outputs-top`` and ``make sources-top``.
 * rt24 (commit c87691e) lets the setup repair go on past the ports, whose
   misses it cannot reach, and close the top's own register paths
   (``tools/repair_options.tcl``).
-* rt25 (the commit that adds this record) adds one M7 strap pair over the
-  trunk's buffers in the west column. Sign-off's ``ir`` check alone on
-  rt22 (same grid otherwise) found the die's only spot over the limit
-  there: VSS 10.1 mV (1.4496%) and VDD 9.4 mV at ``clock_trunk_1``, a
-  BUFx24 at the rows' east end, 7 to 8 um of rail from the nearest
-  straps; every other point under 9.1 mV. rt25's drop has not been
-  measured.
+* rt25 (commit 538d3a6) adds one M7 strap pair over the trunk's buffers
+  in the west column, where sign-off's ``ir`` check alone on rt22 found its
+  highest drop (VSS 10.1 mV, VDD 9.4 mV at ``clock_trunk_1``). That check
+  ran in a build without the slice's sign-off report, and its slice nodes
+  show no drop, so it left the slices' current out. The release run so10
+  measured rt25 with it (the plan's Power section): the pair left the drop
+  at the trunk buffer as it was, and the slices of the west column set the
+  top's drop.
 
 ================================================= =========== =========== ===========
 figure (flow's timer at SS unless named)          rt23        rt24        rt25

@@ -69,7 +69,8 @@ rt20,zc_top,routed top with a 0.16 um trunk rule and port stages loaded through 
 rt22,zc_top,routed top with a clock gate for each 16 bits at the port stages and the default-width trunk: hold met; registers padded to about 808 ps behind the partner outputs and the slice pins; setup failures not classified,-141.2,-442900,-0.05,,,,,,aae7630
 rt23,zc_top,routed top with the pads aimed on routed offsets and hold repaired at the ECO stage: no hold cells on the slice outputs or L2 inputs beyond need; setup misses at the ROP inputs and L2 ports; flat functional setup -53.5 ps at SS; partner outputs within their window,-96.2,-117170,-16.8,0,,,321500,66,17e6c3a
 rt24,zc_top,routed top with setup repair closing the paths within reach: only the ports fail; flat functional setup +9.9 ps at SS; spread 104.6 ps SS,-120.7,-67844,1.1,0,,,,,c87691e
-rt25,zc_top,rt24 with an M7 pair over the west trunk's buffers: only the ports fail; flat functional setup +9.9 ps; spread 122.1 ps SS; partner outputs and feed points pass,-79.1,-84487,0.6,0,,,,,the commit that adds runs/rt25.rst
+rt25,zc_top,rt24 with an M7 pair over the west trunk's buffers: only the ports fail; flat functional setup +9.9 ps; spread 122.1 ps SS; partner outputs and feed points pass,-79.1,-84487,0.6,0,,,,,538d3a6
 so09,zc_slice,whole sign-off of the rebuilt r04 layout on this machine: 28 checks passed; design failed on the bench's thirteen runs (at most twelve),19.6,0,7.9,,,,16296,,9cd1c64
 rt26,zc_top,rt25 with the core a row inside the south edge and a site inside the west edge (not adopted): 51 router violations at the west pins and a short at extraction,,,,,51,,,,538d3a6 with the inset
 rt27,zc_top,rt25 with the core a row inside the south edge (not adopted): no special wiring outside the die; flat functional setup -49.9 ps at SS; hold -11.9 ps,-90.8,-123769,-11.9,0,0,,,,538d3a6 with the inset
+so10,zc_top,release 1.0's make signoff from a clean checkout: slice SIGNOFF PASS; top whole run killed twice for memory in the mutants proofs; the other checks run without it: 12 pass; crossings slack electrical fail; ir VDD 1.81%; drc routing lvs levels goals and timing audits unfinished,-84.8,-96120,-7.5,,,,,,538d3a6
