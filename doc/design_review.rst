@@ -103,10 +103,10 @@ T4    the stage still aims the slice pins 205 ps     medium   take the aim from 
       about 23 ps on average, which adds to the
       spread and costs hold on top-to-slice paths,
       whose slice budgets start at 0 ps
-T5    the 15.7 mV (2.24%) grid estimate read rt12's  medium   run the estimate on the new floorplan's own    sign-off ir alone on rt22: VDD in,
-      feed points, which have no VDD bump row at              points and strap centres, add the rails and    VSS 1.4496% at one trunk buffer; M7
-      y = 540 um, and put VDD's M8 and M9 straps at           the top's cells beside the middle lines, and   pair added (rt25); release so10
-      the VSS centres (3 + 6k um, not 6 + 6k). With           give the 28 um bump spacing a source (the
+T5    the 15.7 mV (2.24%) grid estimate read rt12's  medium   run the estimate on the new floorplan's own    release run so10 on rt25: VDD 1.81%
+      feed points, which have no VDD bump row at              points and strap centres, add the rails and    under the west column's slices
+      y = 540 um, and put VDD's M8 and M9 straps at           the top's cells beside the middle lines, and   (open); the earlier rt22 reading
+      the VSS centres (3 + 6k um, not 6 + 6k). With           give the 28 um bump spacing a source (the      left the slices' current out
       the points the new floorplan writes it reads            kit's Pad rule asks 2 to 3 um) before the
       10.4 mV (1.49%, estimate), 8.9 mV scaled as             top's share is called out of reach
       the plan does, so the share is not shown to

@@ -338,43 +338,36 @@ Open items
 =========================================== ============================================ ====================
 item                                        figure                                       run
 =========================================== ============================================ ====================
-top setup at SS, at the L2 ingress          -74.1 ps, 1,020 endpoints, TNS -17.37 ns     so06 and so07 (rt12)
-registers, clock gate enables and ROP ports
-top setup at SS in the flow's timer         -65.7 ps, TNS -56.2 ns                       rt19
-top hold                                    -26.3 ps (shift, SS) and -21.2 ps (FF)       so06 and so07 (rt12)
-top hold in the flow's timer                -22.7 ps                                     rt19
-flat setup across both levels, functional   -59.4 ps at SS                               rt19
-core clock insertion, budget 650 ps         657.0 to 829.3 ps at SS                      rt19
-core clock spread, budget 120 ps            172.3 ps at SS and 127.0 ps at FF            rt19
-top register clock arrival, budget 650 ps   665.5 ps mean after the PLL pin              rt07
+top sign-off                                no verdict: out of memory in the mutants     so10 (rt25)
+                                            check; see the rows below
+top setup at SS (ports only)                -84.8 ps, 3,329 endpoints, 96.1 ns in all    so10 (rt25)
+top hold at FF, L2 response inputs          -4.7 ps (shift mode -7.5 ps)                 so10 (rt25)
+port inputs without a buffer                5 L2 ready and valid inputs                  so10 (rt25)
+flat setup across both levels, functional   +9.9 ps at SS (-49.9 ps on rt27, one row     rt25, rt27
+                                            less in the core)
+core clock insertion, budget 650 ps         691.5 to 813.6 ps at SS                      rt25
+core clock spread, budget 120 ps            122.1 ps at SS, 70.3 ps at FF                rt25
 slice clock insertion, budget 200 ps        228 ps mean at the registers                 r04
-top placement timing check                  -162.0 ps against +52 ps in the flow's       CI rebuild on 3c3245f
-                                            own report, at SS with ideal clocks
-PLL supply in the flow's grid check         no feed point for ``VDDPLL`` and ``VSSPLL``  placement check
-                                            in the flow's database
-top IR drop, share 1.4%                     3.99% VDD and 3.90% VSS                      so07 (rt12)
-timing audits (sdc, exceptions,             no result after the 180-minute time-out      so07 (rt12)
-constrained, clocks)
-V6 via spacing in the top's grid            179,411 markers                              so07 (rt12)
-V6 via spacing, probe outside sign-off      no marker                                    rt19
-sign-off of the current layout              not run                                      rt19
-slice output setup at the routed top's      -190.3 ps, 403 of 461 outputs                so08 (r04)
-budgets
-slice input setup at those budgets          -83.5 ps, 155 endpoints                      so08 (r04)
-slice hold at those budgets                 -9.3 ps (SS) to -51.1 ps (FF)                so08 (r04)
+top IR drop, share 1.4%                     VDD 1.81% (12.7 mV under slice 0); VSS not   so10 (rt25)
+                                            finished
+top abstract and GDS                        VSS shapes 27 nm outside the outline         handoff-check, rt25
+scan chain 0 ends on a crossing's source    u_cfg.interleave[0] reaches scan_out[0],     so10 (rt25)
+                                            whose output setup misses by 72.3 ps
+both resets together at minimum length      bench run reset_together fails its           bench
+                                            interleave-copy rule by 3 to 5 cycles
+slice budgets read off the routed top       ROP inputs 523.4 ps against 310 ps;          rt25
+                                            not adopted
 surface save and restore                    not built
 =========================================== ============================================ ====================
 
-The three slice rows come from the slice's port budgets as the routed top
-of run rt19 would set them (Implementation flow, Budgets from the routed
-top). The top's hold repair put delay cells behind the slice's ROP and
-switch outputs, which would raise their budgets from 310 and 340 ps to 565
-and 525 ps, and the routed slice r04, closed against the plan's budgets,
-misses them. Those budgets are not adopted: the slice keeps the plan's
-until a top without the delay cells is read. A
-group's budget takes its worst pin in all eight copies, so the slice misses
-by more than the paths do. In the top's own timing of rt19 against the
-slice views, 1,946 of the 3,688 slice output pins lie on paths that miss
-setup, by up to 38.4 ps, and 46 of the 3,552 input pins, by up to 43.8 ps.
-These rows and the top's setup rows are therefore one problem seen from
-the two levels.
+The slice budgets come from the routed top of run rt25 (Implementation
+flow, Budgets from the routed top). Since the top repairs hold on
+extracted wires, its delay cells no longer raise the slice's output
+budgets as they did on rt19 (ROP 565 ps, switch 525 ps): rt25 asks 389.0
+ps of the ROP outputs and 345.4 ps of the switch outputs, against the
+plan's 310 and 340 ps. The ROP inputs ask 523.4 ps against 310 ps, since
+the top's register tree, from which the ROP partners' budgets count, and
+the slices' registers are timed with the OCV derate late against early
+over some 750 ps of insertion. Those budgets are not adopted, and the
+slice keeps the plan's. These rows and the top's setup rows are one
+problem seen from the two levels.

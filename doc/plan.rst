@@ -352,14 +352,17 @@ cut on V6 and V7, 6.3 on V8), made with ``scripts/grid_estimate.py``, gave
 32.7 mV for the grid of rt19, where sign-off read 27.9 mV (so07), and
 15.7 mV for this grid, or about 13 mV scaled by sign-off's reading.
 
-Sign-off's ``ir`` check, run alone on run rt22, read this grid within the
-limit on VDD and 1.4496% (10.1 mV against 9.8 mV) on VSS, at a single spot:
-the BUFx24 trunk buffer at the rows' east end in the west column, whose
-rails reach the nearest M7 straps 7 to 8 um away (VDD 9.4 mV there). Every
-other point stayed under 9.1 mV, so the estimate was pessimistic by some
-30%. From run rt25 on, one more M7 pair stands over the trunk's buffers at
-the rows' east end of the west column; its drop is judged by the release's
-sign-off run.
+Sign-off's ``ir`` check on the release's layout (run rt25, release run
+so10) reads 1.81% on VDD (12.7 mV), against 1.4%; its VSS solve had not
+ended when this was written. The drop peaks at the node where sign-off applies
+each slice's current, 12.7 mV under slice 0 and 12.1 mV under slice 4 on
+VDD, against 7 to 8.6 mV under the other columns' slices, so the west
+column of slices is short of grid. An earlier check of the grid alone on
+run rt22 read 1.45% on VSS and less on VDD, but it ran in a build without
+the slice's sign-off report, and its slice nodes show no drop at all, so
+the slices' current was left out and that reading does not stand. The M7
+pair added over the west trunk's buffers (rt25), sized from that reading,
+left the drop at those buffers as it was (9.5 mV on VDD).
 
 Budgets
 -------

@@ -8,81 +8,91 @@ ASAP7 at 1.41 GHz (709 ps) as one hardened slice, `zc_slice`, placed eight
 times, and a top, `zc_top`, with the sector switch, the configuration
 registers, PLL control and the clocking team's PLL.
 
-![Routed top of run rt19: eight slices, the spine with the switch, the PLL in the northwest corner](runs/zc_top_route.png)
+![Routed top of run rt25: eight slices, the spine with the switch between the rows, the PLL in the northwest corner](runs/zc_top_route.png)
 
-The design is **not signed off**. Both levels are routed to GDS with no
-router violations. The slice's whole sign-off run passes (run so05, SIGNOFF
-PASS) on the port budgets of the plan. The budgets read off the routed top
-of run rt19 (`make budgets-routed-top`) are not adopted: the routed slice
-r04 would miss them by 190.3 ps at its outputs and 83.5 ps at its ROP
-inputs, and hold by up to 51.1 ps at FF (run so08, slack and electrical
-only), and they are mostly the top's hold-repair delay cells behind the
-slice pins, which the top has to take off those paths. The top's whole sign-off run so07, on the routed
-top of run rt12, ended with SIGNOFF FAIL (runs/so07.rst): its four timing
-audit checks (`sdc`, `exceptions`, `constrained`, `clocks`) have no result,
-since the audits ran into their 180-minute time-out (the configuration now
-gives them 300), and every other failing item is listed.
-It passes equivalence with the RTL, placement, the bench, coverage,
-crossings, the grid, power, parasitics, the gate-level simulation, the
-mutants, corners, macros, LVS by tracing, routing, levels and goals. It misses, each item listed in
-`signoff/pending`: setup (-74.1 ps at SS) and hold (-26.3 ps) at the L2
-ingress registers, clock gate enables and ROP ports; the partner clock
-output window by 4.9 ps; one unbuffered port; V6 via spacing in the top's
-power grid (179,411 markers); and IR drop (3.99% on VDD and 3.90% on VSS against 1.4%).
+Release 1.0 is commit 538d3a6 (`doc/release.rst`). The design is **not
+signed off**: the slice signs off, and the top does not. Both levels are
+routed to GDS with no router violations.
 
-The current commit's flow builds a newer top, run rt19, on which sign-off
-has not run: a cut pitch on the grid's via stacks (no V6 spacing marker in
-a probe), partner clock outputs within their window at SS and FF, and port
-buffers kept through the routing stages' repair. Its flat timing misses
-functional setup by 59.4 ps at SS (rt12 met it by 9.9 ps) and meets hold in
-both modes; the clock insertion and spread targets are missed. Open items
-stand in `signoff/pending` with their figures.
+The release's sign-off run (so10, `runs/so10.rst`) gave SIGNOFF PASS at
+the slice. The top's whole run ran out of this machine's 48 GB twice, the
+second time alone, in the mutants check's equivalence proofs (two of 11
+and 12 GB beside the run's own 13 GB), so it has no verdict; the checks
+that it had not reached were run alone without the mutants check. The top
+passes lock, size, design, structure, equivalence with the RTL, placement,
+rtl, power, grid, parasitics, corners and macros, and misses, each item
+listed in `signoff/pending`: the bench's `reset_together` run (and with it
+coverage and the gate-level runs), crossings and one output (scan chain 0
+ends on the interleave register, which a synchronized crossing starts
+from), setup at the ROP and L2 ports (-84.8 ps at SS, 3,329 endpoints),
+hold at the L2 response inputs at FF (-4.7 ps, shift mode -7.5 ps), and
+five port inputs left without a buffer. Its IR check read 1.81% on VDD
+(12.7 mV at slice 0's node, against the top's 1.4%; the earlier reading of
+this grid on rt22 left the slices' current out). When this record was
+written, its VSS solve, DRC (321 of 990 windows), routing, LVS, levels,
+goals and the four timing audits had not finished, and the IR sum of both
+levels had not been made.
 
-The top bench's reset runs, added after so07 (Testbenches, Resets, line by
-line), include one that fails on the RTL, `reset_together`: with both reset
-pins at their minimum lengths together, the reference reset changes the
-interleave register within 8 core cycles of the core leaving reset, which
-the bench's rule for the interleave copy's multicycle paths forbids. The
-interface gives no order for the two resets. It is listed in
-`signoff/pending`.
+What is closed at the top since the last whole run (so07 on rt12): flat
+timing across both levels meets setup and hold in both modes at SS and FF
+(functional setup +9.9 ps at SS), the partner clock outputs lie within
+their window at both corners, the PLL supplies have pins and pass the
+flow's grid checks, the slices' budgets no longer carry the top's hold
+cells at their outputs, and only the ROP and L2 ports miss setup in the
+flow's timer (-79.1 ps, TNS -84.5 ns). What stays open is listed in
+`signoff/pending` with its figure, cause and attempts: the core clock's
+insertion (latest sink 813.6 ps against 650 ps) and its spread at SS
+(122.1 ps against 120 ps), the ports, whose budgets the OCV derate over
+that insertion leaves short, the slice budgets read off the routed top,
+the top's abstract and GDS, whose grid reaches 27 nm outside the outline,
+and one top bench run, `reset_together`, which fails on the RTL (the
+interleave copy's rule with both resets at their minimum lengths together)
+and with it the top's mutant and gate-level checks.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| slice setup and hold, routed, sign-off (SS, 5% OCV, 25 ps) | WNS >= 0 | setup +19.6 ps, hold +7.9 ps (FF) | so01 and so03, a0062cf layout |
-| slice sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, 19 figures recorded | so05, 6eeab45 (r04 layout) |
-| slice slack against the port budgets read off the routed top rt19 | WNS >= 0 | output setup -190.3 ps (403 of 461 outputs), setup -83.5 ps, hold -51.1 ps at FF; electrical passes. Budgets not adopted (open, `zc_slice_budgets_routed`) | so08, r04 layout |
-| slice IR drop | 0.6% of the 2% | 0.409% VDD, 0.327% VSS | r04 |
-| slice clock insertion, pin to register | <= 200 ps | 203.1 ps mean, 229.4 ps latest, in the project's clock check (open); sign-off's clocks check passes | so03 |
-| slice utilization, outline | 66%, near-square | 67.8% routed, 192.6 x 192.5 um die | r04 |
-| top sign-off, routed | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; sdc, exceptions, constrained and clocks without a result (timing audits timed out at 180 minutes); ir, drc, slack and electrical open (see `signoff/pending` and runs/so07.rst); not run on rt19 | so07, rt12 at a4fdb85 |
-| top routing | no overflow, no violations | 0 router violations after the ECO stage | rt12 (a4fdb85), rt19 (f0d14f2) |
-| top setup and hold after routing | WNS >= 0 | sign-off on rt12: setup -74.1 ps at SS, 1,020 endpoints, TNS -17.37 ns, at the L2 ingress registers, clock gate enables and ROP ports; hold -21.2 ps at FF (1,159 endpoints) and -26.3 ps in the shift mode at SS, at L2 ingress registers (open). Flow's timer on rt19: setup -65.7 ps, TNS -56.2 ns, hold -22.7 ps | so06 and so07, rt12; rt19 |
-| flat timing, functional, between registers | WNS >= 0 | setup -59.4 ps at SS (open; +9.9 ps on rt12); hold +14.6 ps at SS, +7.0 ps at FF | rt19 |
-| flat timing, shift, between registers | WNS >= 0 | setup +1379.1 ps at SS; hold +14.6 ps at SS, +7.0 ps at FF | rt19 |
-| core clock insertion and spread over both levels | <= 650 ps, <= 120 ps | 657.0 to 829.3 ps at SS, 454.6 to 581.6 ps at FF, early to late; spread 172.3 ps SS, 127.0 ps FF (open) | rt19 |
-| top channels, PLL keep-out, routing over the PLL, layers, SLVT | plan | channels 9.942 um, no cell within 5 um, no wire below M7 over the PLL but its own pins, M7 and M9 tops, SLVT 3.2% | rt19 |
-| IR drop of both levels together | <= 2% | slice 0.409%; top 3.99% VDD, 3.90% VSS (sign-off applies each slice's power along its middle, runs/so07.rst); sum 4.400% VDD, 4.231% VSS by `make ir-sum` (open) | r04, so07 |
-| partner clock outputs against the slice clock pins | within 50 ps | all four within their window: margins 22.0 to 41.4 ps at SS, 16.3 to 43.5 ps at FF (rt12 missed by 4.1 to 7.0 ps) | rt19 |
-| scan flush and four-state reset, routed netlists | pass | slice and top pass (8 chains at the top), every scan enable from `scan_en`; three damaged slices fail as required | so03 (slice, scan-bad), rt19 (top) |
-| top cells of its own (synthesis) | 38,000 planned, 76,000 limit | 71,591 | tp11, 5099251 |
-| slice cells at first synthesis (LANES = 32) | 35,000 planned, 70,000 limit | 84,771 | r04 sign-off |
-| encode, two-plane tiles (slice, top) | <= 6.0 cycles a tile | 6.0 (672 / 112), 6.0 (192 / 32) | bench `test=workload` |
-| decode (slice, top) | <= 6.0 cycles a tile | 6.0 (672 / 112), 6.0 (192 / 32) | bench `test=workload` |
-| fill latency, last sector in to first beat out | <= 8 cycles | 7 | slice bench `test=workload` |
+| slice sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed | so10 (release), 538d3a6 |
+| slice setup and hold, sign-off (SS, 5% OCV, 25 ps) | WNS >= 0 | setup +19.6 ps at SS, hold +7.9 ps at FF | so10, 538d3a6 |
+| slice IR drop | 0.6% of the 2% | 0.409% | so10, 538d3a6 |
+| slice utilization, outline | 66%, near-square; die goal 38,100 um2 | 67.8% routed, 192.618 x 192.510 um (37,081 um2) | so10, 538d3a6 |
+| slice clock insertion, pin to register | <= 200 ps | 228.0 ps mean at SS in sign-off (open, `zc_slice_clock_latency`) | so10, 538d3a6 |
+| slice budgets read off the routed top | within the plan's | tighter in every group but the switch inputs' latest arrival, ROP inputs 523.4 ps against 310 ps; not adopted (open) | rt25, 538d3a6 |
+| top sign-off, routed | SIGNOFF PASS | no verdict: the whole run ran out of memory twice (mutants proofs); of the other checks, 12 pass and crossings, slack and electrical fail, bench and gatesim miss only listed items, coverage stops on the failing bench run, and ir (VDD 1.81%), drc, routing, lvs, levels, goals and the timing audits were unfinished when the record was written | so10, 538d3a6 |
+| top setup and hold after routing | WNS >= 0 | setup -84.8 ps at SS (3,329 of 75,455 endpoints, 96.1 ns in all) at the ROP and L2 ports, output setup -72.3 ps at scan_out[0]; hold -4.7 ps at FF (15 endpoints), -7.5 ps in the shift mode at FF (83 endpoints), at L2 response inputs (open) | so10, 538d3a6 |
+| top setup and hold, flow's timer | WNS >= 0 | setup -79.1 ps at SS (ports only), TNS -84.5 ns; hold +0.6 ps | rt25, 538d3a6 |
+| top routing | no overflow, no violations | 0 router violations after the ECO stage | rt25, 538d3a6 |
+| flat timing, functional, between registers | WNS >= 0 | setup +9.9 ps at SS; hold +18.2 ps at SS, +7.9 ps at FF | so10 (flat-timing step), 538d3a6 |
+| flat timing, shift, between registers | WNS >= 0 | setup +1487.2 ps at SS; hold +18.2 ps at SS, +7.9 ps at FF | so10, 538d3a6 |
+| core clock insertion over both levels | <= 650 ps | 691.5 to 813.6 ps at SS, 488.3 to 558.6 ps at FF, without the derate (open at SS) | so10, 538d3a6 |
+| core clock spread over both levels | <= 120 ps | 122.1 ps at SS (open), 70.3 ps at FF | so10, 538d3a6 |
+| partner clock outputs against the slice clock pins | within their window | all four within: margins 16.8 to 29.7 ps at SS, 17.9 to 27.4 ps at FF | so10, 538d3a6 |
+| IR drop of both levels together | <= 2% (top 1.4%) | slice 0.409%; top VDD 1.81% (12.7 mV at slice 0's node), VSS not finished; no sum made (open) | so10, 538d3a6 |
+| top outline | die goal 497,300 um2 | 890.688 x 546.558 um (486,817 um2); the grid's M7 straps reach 27 nm below it (open, `zc_top_handoff_layout`) | rt25, 538d3a6 |
+| top channels, PLL keep-out, layers | plan | all pass (`make targets-top`) | so10, 538d3a6 |
+| scan flush and four-state reset, routed netlists | pass | slice and top pass (8 chains at the top); three damaged slices fail as required | so10, 538d3a6 |
+| top cells of its own (synthesis) | 38,000 planned, 76,000 limit | 80,155 by synthesis's count (35,647 registers); sign-off's size check passes | so10, 538d3a6 |
+| slice cells at first synthesis (LANES = 32) | 35,000 planned, 70,000 limit | 84,771 | so10, 538d3a6 |
+| encode, two-plane tiles (slice, top) | <= 6.0 cycles a tile | 6.0 (672 / 112), 6.0 (192 / 32) | bench `test=workload`, so10 |
+| decode (slice, top) | <= 6.0 cycles a tile | 6.0 (672 / 112), 6.0 (192 / 32) | bench `test=workload`, so10 |
+| fill latency, last sector in to first beat out | <= 8 cycles | 7 | slice bench, so10 |
 | sector latency, slice pin to L2 port | <= 5 cycles | 5 | top bench `test=workload` |
-| coverage (slice, top) | 90% lines and branches | 100% and 100%; 99.9% and 99.8% | CI steps `*-function` |
-| mutants caught (slice, top) | sign-off's bars | slice 27 of 30 and 20 of 20, top 27 of 30 and 17 of 20 | CI steps `*-mutants` |
+| coverage (slice, top) | 90% lines and branches | slice 100% and 100%; top no figure: coverage stops on the failing `reset_together` run (99.9% and 99.8% before it was added) | so10, 538d3a6 |
+| mutants caught (slice, top) | sign-off's bars | slice 93.3% (control 100%); top no figure: the check needs every bench run to pass, and its proofs ran the machine out of memory | so10, 538d3a6 |
 
-Figures name the run in `runs/runs.csv` that made them. Bench figures come
-from sign-off's bench check at the commit that last changed this table.
+Figures name the run in `runs/runs.csv` that made them. so10 is release
+1.0's `make signoff` from a clean checkout of commit 538d3a6, and rt25 is
+the layout that it built (the same databases as the run of that name).
 
 ## RTL freeze
 
-The RTL is frozen at commit 3c3245f, the last that changed `rtl/`. A later
-change to the RTL needs a reason from a sign-off report, a review finding or
-a failing test, named in its commit message.
+The RTL was frozen at commit 3c3245f. Two later changes touch the
+switch's FIFOs alone, each naming the report that asked for it in its
+commit message: a read-select copy for each 16 output bits (010a4c5, flat
+timing of rt19) and a clock gate for each 16 bits of the port-facing
+stages (9e28128, the flow's timing of rt20). A later change to the RTL
+needs a reason from a sign-off report, a review finding or a failing test.
 
 ## Using the repository
 
@@ -116,6 +126,13 @@ checkout if you like; every result is rebuilt from committed files.
 
 A check of the project's own that misses prints `OPEN KEY` and passes when
 KEY stands in `signoff/pending`, and fails otherwise.
+
+One pending row is the sign-off command's own (its reason starts with
+`tool:`): `zc_top:mutants:proofs`. The top's whole run runs out of the
+48 GB of this machine in the mutants check's equivalence proofs, so that
+check has no figure at the top and the top's other checks are run with
+`signoff run --only`, leaving it out. Nothing of the project's own stands
+in for the mutant figures.
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`.
 
