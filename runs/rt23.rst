@@ -12,7 +12,7 @@ Causes found on rt22
 --------------------
 
 Read from rt22's routed, extracted database with the flow's timer at SS and
-FF (paths and arrivals written by hand to the probe's log, not committed):
+FF (path and arrival reports of scripts that are not committed):
 
 * The global-route stage's estimate put the top registers' mean clock
   arrival at 951.4 ps (SS) and 695.9 ps (FF); extracted, it is 837.5 and

@@ -29,8 +29,8 @@ Top
 The top's whole run did not finish. It ran out of memory twice:
 
 * The first run (``-j 12``, the script's setting) was killed at 15:42 UTC,
-  600 s in, while an early sign-off run of the placed top ran beside it
-  (started by hand, and stopped once memory was seen to run short).
+  600 s in, while an early sign-off run of the placed top, which is not
+  part of the release run, ran beside it until it was stopped.
 * The same run again, alone, was killed at about 16:25 UTC by the kernel's
   out-of-memory handler, in the mutants check's two equivalence proofs
   (yosys, 11 and 12 GB each) beside the run's own process (13 GB) and its
@@ -77,7 +77,7 @@ the slice's sign-off report, and the slices' current was left out.
 
 When this record was written (17:50 UTC), the VSS solve, DRC (321 of 990
 windows), routing, LVS, levels, goals and the four timing audits were
-still running. In the 44 DRC windows read by hand at 17:10, the markers fell
+still running. In the 44 DRC windows whose marker files were read at 17:10, the markers fell
 in 19 rules: most in the AUX.2 rules that vias under wide straps break
 (V5.M6, V7.M8, V6.M7, V2.M3, V4.M5), some thousands in M4 and M5 spacing
 and width, LIG and gate rules, and a few in V1 enclosure and M2 and M3
