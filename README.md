@@ -47,7 +47,9 @@ that insertion leaves short, the slice budgets read off the routed top,
 the top's abstract and GDS, whose grid reaches 27 nm outside the outline,
 and one top bench run, `reset_together`, which fails on the RTL (the
 interleave copy's rule with both resets at their minimum lengths together)
-and with it the top's mutant and gate-level checks.
+and with it the top's mutant and gate-level checks. The flat functional
+margin is thin: a layout one row different (run rt27) missed it by 49.9 ps
+on long stretches between the spine's last stages and the ports.
 
 ## Targets and results
 
@@ -69,7 +71,7 @@ and with it the top's mutant and gate-level checks.
 | core clock spread over both levels | <= 120 ps | 122.1 ps at SS (open), 70.3 ps at FF | so10, 538d3a6 |
 | partner clock outputs against the slice clock pins | within their window | all four within: margins 16.8 to 29.7 ps at SS, 17.9 to 27.4 ps at FF | so10, 538d3a6 |
 | IR drop of both levels together | <= 2% (top 1.4%) | slice 0.409%; top VDD 1.81% (12.7 mV at slice 0's node), VSS not finished; no sum made (open) | so10, 538d3a6 |
-| top outline | die goal 497,300 um2 | 890.688 x 546.558 um (486,817 um2); the grid's M7 straps reach 27 nm below it (open, `zc_top_handoff_layout`) | rt25, 538d3a6 |
+| top outline | die goal 497,300 um2 | 890.688 x 546.558 um (486,813 um2); the grid's M7 straps reach 27 nm below it (open, `zc_top_handoff_layout`) | rt25, 538d3a6 |
 | top channels, PLL keep-out, layers | plan | all pass (`make targets-top`) | so10, 538d3a6 |
 | scan flush and four-state reset, routed netlists | pass | slice and top pass (8 chains at the top); three damaged slices fail as required | so10, 538d3a6 |
 | top cells of its own (synthesis) | 38,000 planned, 76,000 limit | 80,155 by synthesis's count (35,647 registers); sign-off's size check passes | so10, 538d3a6 |
