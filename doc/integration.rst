@@ -138,11 +138,11 @@ of your share of each port budget.
 
 These are the figures of run rt25 at SS and FF on the extracted wires. The
 offset is the output's edge against the mean of the eight slice clock pins,
-the lead is its distance ahead of the mean register arrival, and the margin
+the advance is its distance ahead of the mean register arrival, and the margin
 is the smaller of the setup and hold slack of the 50 ps window.
 
 ================= ========================== ================== ========= ========= ======== ======== ========= =========
-output            partners                   reference pin      offset SS offset FF lead SS  lead FF  margin SS margin FF
+output            partners                   reference pin      offset SS offset FF ahead SS ahead FF margin SS margin FF
 ================= ========================== ================== ========= ========= ======== ======== ========= =========
 ``clk_out_north`` ROP of slices 0 to 3       ``u_slice_1/clk``  +10.4 ps  +5.0 ps   177.1 ps 126.9 ps 17.3 ps   18.2 ps
 ``clk_out_south`` ROP of slices 4 to 7       ``u_slice_5/clk``  +10.9 ps  +5.4 ps   176.6 ps 126.5 ps 16.8 ps   17.9 ps
@@ -151,10 +151,10 @@ output            partners                   reference pin      offset SS offset
 ================= ========================== ================== ========= ========= ======== ======== ========= =========
 
 In the same run the block's registers are clocked 738.4 ps after the PLL
-output on average at SS (521.5 ps at FF), and the slice clock pins lead
-them by 187.5 ps (131.9 ps at FF). The lead shrinks from the slow to the
+output on average at SS (521.5 ps at FF), and the slice clock pins come
+ahead of them by 187.5 ps (131.9 ps at FF). The advance shrinks from the slow to the
 fast corner, and your partner's tree shrinks with it, which is why the
-window is specified against the slice pins rather than as a fixed lead.
+window is specified against the slice pins rather than as a fixed advance.
 Note that the slice's own registers sit 229.6 ps after its clock pin at SS
 (r04, as the slice budgets count it), so they clock about 40 ps after the
 block's other registers.

@@ -74,3 +74,5 @@ so09,zc_slice,whole sign-off of the rebuilt r04 layout on this machine: 28 check
 rt26,zc_top,rt25 with the core a row inside the south edge and a site inside the west edge (not adopted): 51 router violations at the west pins and a short at extraction,,,,,51,,,,538d3a6 with the inset
 rt27,zc_top,rt25 with the core a row inside the south edge (not adopted): no special wiring outside the die; flat functional setup -49.9 ps at SS; hold -11.9 ps,-90.8,-123769,-11.9,0,0,,,,538d3a6 with the inset
 so10,zc_top,release 1.0's make signoff from a clean checkout: slice SIGNOFF PASS; top whole run killed twice for memory in the mutants proofs; the other checks run without it: 12 pass; crossings slack electrical fail; ir VDD 1.81%; drc routing lvs levels goals and timing audits unfinished,-84.8,-96120,-7.5,,,,,,538d3a6
+rt21,zc_top,rt20 with the trunk's buffers every 70 um (stopped after the tree stage): slice pins 140 ps later on placement wires; a BUFx24 step costs about 25 ps before any wire,,,,,,,,,a5136f9 with 70 um steps
+ir22,zc_top,sign-off's ir check alone on rt22 (not a whole run): VSS 1.4496% at the west trunk buffer; the build had no slice sign-off report and the slices' current was left out (no drop at the slice nodes) so the reading does not stand,,,,,,,,,82b72fe with rt22's layout

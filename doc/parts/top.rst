@@ -61,7 +61,7 @@ the mean arrival at the registers, which all port delays count from (200 ps
 in the insertion budget, at the slow corner). A partner that inserts as much
 as a slice between its clock pin and its port registers therefore clocks them
 at that mean arrival. The outputs are specified against the slice pins, not
-as a fixed lead over the registers, because that lead shrinks by about half
+as a fixed advance over the registers, because that advance shrinks by about half
 from the slow to the fast corner, and the partners' own trees shrink with it.
 
 Each edge at an output must leave within 50 ps of the same edge at its
@@ -88,7 +88,7 @@ estimated from the placement::
         MEASURE_CORNER=SS openroad -no_init -exit scripts/measure_clock_outputs.tcl
 
 It prints each output's arrival, its offset from the mean arrival at the
-slice clock pins, its lead over the mean arrival at the registers and the
+slice clock pins, its advance over the mean arrival at the registers and the
 slack of its window. It fails when an output is more than 50 ps from the
 slice pins or outside its window. ``make clock-outputs-top`` runs it on the
 routed top at SS and FF (runs rt07 and rt08).

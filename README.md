@@ -37,8 +37,8 @@ What is closed at the top since the last whole run (so07 on rt12): flat
 timing across both levels meets setup and hold in both modes at SS and FF
 (functional setup +9.9 ps at SS), the partner clock outputs lie within
 their window at both corners, the PLL supplies have pins and pass the
-flow's grid checks, the slices' budgets no longer carry the top's hold
-cells at their outputs, and only the ROP and L2 ports miss setup in the
+flow's grid checks, the top's hold cells no longer raise the slices' output
+budgets as they did (ROP outputs 389 ps against 565 ps on rt19), and only the ROP and L2 ports miss setup in the
 flow's timer (-79.1 ps, TNS -84.5 ns). What stays open is listed in
 `signoff/pending` with its figure, cause and attempts: the core clock's
 insertion (latest sink 813.6 ps against 650 ps) and its spread at SS
@@ -59,7 +59,7 @@ on long stretches between the spine's last stages and the ports.
 | slice setup and hold, sign-off (SS, 5% OCV, 25 ps) | WNS >= 0 | setup +19.6 ps at SS, hold +7.9 ps at FF | so10, 538d3a6 |
 | slice IR drop | 0.6% of the 2% | 0.409% | so10, 538d3a6 |
 | slice utilization, outline | 66%, near-square; die goal 38,100 um2 | 67.8% routed, 192.618 x 192.510 um (37,081 um2) | so10, 538d3a6 |
-| slice clock insertion, pin to register | <= 200 ps | 228.0 ps mean at SS in sign-off (open, `zc_slice_clock_latency`) | so10, 538d3a6 |
+| slice clock insertion, pin to register | <= 200 ps | 203.1 ps mean, 229.4 ps latest in the project's clock check; 228.0 ps mean in sign-off (open, `zc_slice_clock_latency`) | so10, 538d3a6 |
 | slice budgets read off the routed top | within the plan's | tighter in every group but the switch inputs' latest arrival, ROP inputs 523.4 ps against 310 ps; not adopted (open) | rt25, 538d3a6 |
 | top sign-off, routed | SIGNOFF PASS | no verdict: the whole run ran out of memory twice (mutants proofs); of the other checks, 12 pass and crossings, slack and electrical fail, bench and gatesim miss only listed items, coverage stops on the failing bench run, and ir (VDD 1.81%), drc, routing, lvs, levels, goals and the timing audits were unfinished when the record was written | so10, 538d3a6 |
 | top setup and hold after routing | WNS >= 0 | setup -84.8 ps at SS (3,329 of 75,455 endpoints, 96.1 ns in all) at the ROP and L2 ports, output setup -72.3 ps at scan_out[0]; hold -4.7 ps at FF (15 endpoints), -7.5 ps in the shift mode at FF (83 endpoints), at L2 response inputs (open) | so10, 538d3a6 |
@@ -76,10 +76,10 @@ on long stretches between the spine's last stages and the ports.
 | scan flush and four-state reset, routed netlists | pass | slice and top pass (8 chains at the top); three damaged slices fail as required | so10, 538d3a6 |
 | top cells of its own (synthesis) | 38,000 planned, 76,000 limit | 80,155 by synthesis's count (35,647 registers); sign-off's size check passes | so10, 538d3a6 |
 | slice cells at first synthesis (LANES = 32) | 35,000 planned, 70,000 limit | 84,771 | so10, 538d3a6 |
-| encode, two-plane tiles (slice, top) | <= 6.0 cycles a tile | 6.0 (672 / 112), 6.0 (192 / 32) | bench `test=workload`, so10 |
-| decode (slice, top) | <= 6.0 cycles a tile | 6.0 (672 / 112), 6.0 (192 / 32) | bench `test=workload`, so10 |
-| fill latency, last sector in to first beat out | <= 8 cycles | 7 | slice bench, so10 |
-| sector latency, slice pin to L2 port | <= 5 cycles | 5 | top bench `test=workload` |
+| encode, two-plane tiles (slice, top) | <= 6.0 cycles a tile | 6.0 (672 / 112), 6.0 (192 / 32) | bench `test=workload`, so10, 538d3a6 |
+| decode (slice, top) | <= 6.0 cycles a tile | 6.0 (672 / 112), 6.0 (192 / 32) | bench `test=workload`, so10, 538d3a6 |
+| fill latency, last sector in to first beat out | <= 8 cycles | 7 | slice bench `test=workload`, so10, 538d3a6 |
+| sector latency, slice pin to L2 port | <= 5 cycles | 5 | top bench `test=workload`, so10, 538d3a6 |
 | coverage (slice, top) | 90% lines and branches | slice 100% and 100%; top no figure: coverage stops on the failing `reset_together` run (99.9% and 99.8% before it was added) | so10, 538d3a6 |
 | mutants caught (slice, top) | sign-off's bars | slice 93.3% (control 100%); top no figure: the check needs every bench run to pass, and its proofs ran the machine out of memory | so10, 538d3a6 |
 
