@@ -475,6 +475,11 @@ leaves the core running. It clears the status flags, returns ``interleave``
 to 0 in the register only, and holds the PLL's inputs stable. It returns
 ``ctrl_word`` to 0x248D only when the core is also held in reset.
 
+When the two resets overlap, the switch takes interleave 0 if ``ref_rst_n``
+rises before ``rst_n``, and otherwise either 0 or its old setting. The
+register reads 0 in both cases, so after any reference reset you must write
+``interleave`` and then give a core reset.
+
 The reference domain sees a core reset that ``rst_n`` starts 5 core cycles
 after the pin (one after ``rst_out_n``), through a synchronizer as long as that
 of ``ref_rst_n``. Count the rising edges of ``pll_ref_clk`` that sample
