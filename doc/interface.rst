@@ -442,7 +442,9 @@ accepted on that edge is taken and then dropped), and on the next every unit
 clears its queues, its configuration (base 0, compression on) and its
 handshake state, and starts the size-table sweep. Its valid outputs are low
 within 3 cycles. The 8-cycle minimum leaves margin over those two cycles and
-over the third in which the valids fall.
+over the third in which the valids fall. The first transfer after a slice
+reset can take place on the 257th rising edge after the first edge that
+samples ``rst_n`` high.
 
 You do not control the length of a lock loss. The PLL raises lock only after
 64 stable reference cycles, so lock stays low for at least that long once it
