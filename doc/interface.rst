@@ -431,7 +431,7 @@ reset                   minimum low     what it clears
 ======================= =============== ==============================================
 ``rst_n`` (top)         40 core cycles  slices, switch, the core copy of the interleave
 ``ref_rst_n``           4 ref cycles    the configuration port and status flags
-PLL lock loss           64 ref cycles   as ``rst_n``, and sets lock_lost
+PLL lock loss           63 ref cycles   as ``rst_n``, and sets lock_lost
 ``rst_n`` (slice)       8 cycles        the slice
 ======================= =============== ==============================================
 
@@ -446,9 +446,10 @@ over the third in which the valids fall. The first transfer after a slice
 reset can take place on the 257th rising edge after the first edge that
 samples ``rst_n`` high.
 
-You do not control the length of a lock loss. The PLL raises lock only after
-64 stable reference cycles, so lock stays low for at least that long once it
-falls, which is about 900 core cycles and far more than the core reset needs.
+You do not control the length of a lock loss. Lock falls at the first
+reference edge that sees a new word, one cycle after the change, so it stays
+low for at least 63 reference cycles. That is about 890 core cycles, far more
+than the core reset needs.
 
 A core reset (``rst_n``, or the PLL out of lock) is synchronized and then
 pipelined to its loads, so both its edges take effect a fixed number of core
@@ -489,7 +490,7 @@ of ``ref_rst_n``. Count the rising edges of ``pll_ref_clk`` that sample
 more such edges the word returns to 0x248D. With none, even when either low
 is stretched by one reference edge, it keeps its value. Between the two
 either can happen, because each synchronizer can take a change one edge late. A word that returns to 0x248D
-takes the PLL out of lock for 64 reference cycles. If ``rst_n`` has ended by
+takes the PLL out of lock for 63 reference cycles. If ``rst_n`` has ended by
 then, the core can leave reset for a few cycles before the lock loss resets it
 again (``rst_out_n`` falls twice), and lock_lost is set only when the
 reference domain has seen the core running for two of its cycles.
