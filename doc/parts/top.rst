@@ -151,9 +151,9 @@ L2 write and read valids        5 or 6 (6 or 7)   switch reset up to 2, output r
 
 Every ROP and L2 ready and valid is therefore low within seven core cycles,
 and from the third cycle in which ``rst_out_n`` is low. When the request
-rises, ``rst_out_n`` and the switch's readies rise 4 (5) core edges later,
-and the slices' readies stay low for the 256-cycle sweep after their own
-release.
+rises, ``rst_out_n`` rises 4 (5) core edges later, and the switch's readies
+5 or 6 (6 or 7). The slices' readies stay low for the 256-cycle sweep after
+their own release.
 
 Reference-domain reset
 ~~~~~~~~~~~~~~~~~~~~~~
