@@ -32,9 +32,7 @@ size code 0, plane count 0, width code 0, a zero stream and its six beats as
 sectors.
 
 The sector count is n = ceil((R + 64W) / 256). For P = 3 and W = 2 that is
-2 sectors (482 bits), while the sector table of the interface specification
-gives 3. The model, the case files and the packer use 2, so the table entry
-must be corrected.
+2 sectors (482 bits).
 
 ``model/test_ref.py`` checks the sector table, eight hand-computed tiles
 (constant, ramps, a falling ramp across the wrap, class 1 residuals, second
