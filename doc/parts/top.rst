@@ -210,7 +210,7 @@ control word last changed.
 
 Because the reset pipeline is clocked, a lock loss takes effect only on core
 clock edges. The PLL's model keeps its output running while it relocks, for
-64 reference cycles (more than 900 core cycles). A PLL that stopped its
+63 reference cycles (about 890 core cycles). A PLL that stopped its
 output while unlocked would have to hold lock low for at least 40 core
 cycles after its output returns.
 
