@@ -52,6 +52,7 @@ module zc_fill_path (
     wire         sector_done;
     wire [3:0]   sector_done_tag;
     wire [2:0]   entries_freed;
+    wire         tile_sent;
     wire [15:0]  full;
     wire [3:0]   read_entry;
     wire [255:0] read_data;
@@ -109,6 +110,7 @@ module zc_fill_path (
         .sector_done          (sector_done),
         .sector_done_tag      (sector_done_tag),
         .entries_freed        (entries_freed),
+        .tile_sent            (tile_sent),
         .head_valid           (head_valid),
         .head_first           (head_first),
         .head_code            (head_code),
@@ -192,6 +194,7 @@ module zc_fill_path (
         .tile_kind      (tile_kind),
         .tile_tag       (tile_tag),
         .space_ok       (space_ok),
+        .tile_sent      (tile_sent),
         .beat_valid     (beat_valid),
         .beat_data      (beat_data),
         .rop_fill_valid (rop_fill_valid),

@@ -36,6 +36,7 @@ module zc_fill_request (
     input  wire        sector_done,
     input  wire [3:0]  sector_done_tag,
     input  wire [2:0]  entries_freed,
+    input  wire        tile_sent,
 
     output wire        head_valid,
     output wire [3:0]  head_first,
@@ -47,6 +48,7 @@ module zc_fill_request (
 
     localparam DEPTH = 8;
     localparam [3:0] ROOM_LIMIT = DEPTH - 1;
+    localparam [4:0] STAGED = 5'd16;
 
     integer i;
 
@@ -93,15 +95,34 @@ module zc_fill_request (
     wire [3:0] occupied_next = tail_next - head_next;
     reg        room;
 
+    // Count fills from the queue to the output queue
+    // A request is taken only while the staging can hold every fill ahead of
+    // it, so each fill leaves the sector buffer even while the ROP takes no
+    // beats. A fill left waiting for entries would keep its tile out of the
+    // packer. Both limits are registered and the pin register picks one, so
+    // exactly 16 fills are held however the requests are spaced.
+    reg  [4:0] fills_open;
+    wire [4:0] fills_open_next = fills_open + {4'd0, pin_valid} - {4'd0, tile_sent};
+    reg        open_room;
+    reg        open_room_pinned;
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            room <= 1'b0;
+            room             <= 1'b0;
+            fills_open       <= 5'd0;
+            open_room        <= 1'b0;
+            open_room_pinned <= 1'b0;
         end else begin
-            room <= occupied_next < ROOM_LIMIT;
+            room             <= occupied_next < ROOM_LIMIT;
+            fills_open       <= fills_open_next;
+            open_room        <= fills_open_next < STAGED;
+            open_room_pinned <= fills_open_next < STAGED - 5'd1;
         end
     end
 
-    assign rop_fill_req_ready = rst_n & ~sweep_busy & ~fill_hold & room;
+    wire open_ok = pin_valid ? open_room_pinned : open_room;
+
+    assign rop_fill_req_ready = rst_n & ~sweep_busy & ~fill_hold & room & open_ok;
 
     assign fill_lookups_pending = pin_valid | (answered != tail);
 

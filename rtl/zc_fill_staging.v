@@ -8,6 +8,7 @@ module zc_fill_staging (
     input  wire         tile_kind,
     input  wire [3:0]   tile_tag,
     output wire         space_ok,
+    output reg          tile_sent,
 
     input  wire         beat_valid,
     input  wire [255:0] beat_data,
@@ -126,7 +127,9 @@ module zc_fill_staging (
             meta_write    <= 5'd0;
             meta_read     <= 5'd0;
             enter_beat    <= 3'd0;
+            tile_sent     <= 1'b0;
         end else begin
+            tile_sent <= enter & enter_last;
             if (write) begin
                 write_pointer <= write_pointer + 7'd1;
             end
