@@ -51,7 +51,7 @@ $(SLICE_BUILD)/$(1).odb: $(SLICE_BUILD)/$(1).sum
 	$$(call logged,$$(call place_route,zc_slice,$(SLICE_BUILD),flow/lib/$(1).tcl),$(SLICE_BUILD)/$(1).log)
 endef
 
-$(eval $(call slice_stage,floorplan,synth/zc_slice.v,flow/zc_slice/floorplan.tcl))
+$(eval $(call slice_stage,floorplan,synth/zc_slice.v,flow/zc_slice/floorplan.tcl flow/zc_slice/pins.txt))
 $(eval $(call slice_stage,scan_swap,floorplan.odb))
 $(eval $(call slice_stage,global_place,scan_swap.odb))
 $(eval $(call slice_stage,scan_stitch,global_place.odb))

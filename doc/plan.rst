@@ -142,7 +142,11 @@ The slice core is sized from its synthesized cell area, grown by 24% for
 scan, the clock tree and repair until a routed figure exists, at 66%
 utilization of cells, taps and macros over the core, and made near-square.
 With 12,538 um2 of cells (run s04) the core is 188.7 x 188.5 um, against the
-150 x 150 um first estimate.
+150 x 150 um first estimate. The core is now frozen at 188.298 x 188.190 um,
+the size that this sizing gave the routed slice r04, so that the top's
+floorplan, grid and routes keep the slice's outline and pins across RTL
+changes. The floorplan script stops when the cells need more than a point
+away from 66% of that core.
 The six macros cover 4 x 33.25 x 46.8 + 2 x 16.72 x 42.0 = 7,629 um2. The
 eviction-staging SRAMs and one size-table bank are stacked on the west edge,
 the fill-staging SRAMs and the other bank on the east edge, with their pins

@@ -119,7 +119,10 @@ Floorplan
 The core is sized from the synthesized cell area, grown by 24% for scan, the
 clock tree and repair, plus the taps and the six SRAMs, at 66% utilization,
 and is square to within a row. The floorplan script sizes it twice: once to
-count the taps, then again with their area. The first synthesis of the
+count the taps, then again with their area. The core itself is frozen
+at the 188.298 x 188.190 um that the sizing gave layout r04
+(``floorplan(core)``), and the sizing only checks that the cells need 66% of
+it within a point. The first synthesis of the
 committed RTL with clock gating (run s04) gave these figures:
 
 ============================== ================

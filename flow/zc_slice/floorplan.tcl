@@ -64,6 +64,16 @@ proc make_core {tap_area} {
         set height [snap [expr {$column + $row_height}] $row_height]
         set width  [snap [expr {$need / $height}] $site_width]
     }
+
+    # Keep the frozen core while the cells fit it within a point of the planned utilization
+    if {[info exists floorplan(core)]} {
+        lassign $floorplan(core) width height
+        set fixed_need [expr {$need * $floorplan(utilization) / ($width * $height)}]
+        if {abs($fixed_need - $floorplan(utilization)) > 0.01} {
+            error [format "floorplan: the cells need %.2f%% of the frozen core, against %.0f%%" \
+                [expr {100 * $fixed_need}] [expr {100 * $floorplan(utilization)}]]
+        }
+    }
     initialize_floorplan -site $::platform(site) \
         -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
         -core_area [list $margin $margin [expr {$width + $margin}] [expr {$height + $margin}]]
@@ -166,28 +176,49 @@ proc ports_of {patterns} {
     return $names
 }
 
-# Place the clock pin at the middle of the south edge
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-set middle [expr {$die_width / 2}]
-place_pin -pin_name clk -layer $floorplan(pin_layer_v) -location [list $middle 0] -force_to_die_boundary
+if {[info exists floorplan(pin_map)]} {
 
-# Assign the other pins to edges
-set west_end [expr {$middle - 8}]
-set east_start [expr {$middle + 8}]
-set_io_pin_constraint -region [format "top:%.2f-%.2f" 2 $middle] \
-    -pin_names [ports_of {rop_ev_*}]
-set_io_pin_constraint -region [format "top:%.2f-%.2f" $middle [expr {$die_width - 2}]] \
-    -pin_names [ports_of {rop_fill_*}]
-set_io_pin_constraint -region [format "bottom:%.2f-%.2f" 2 $west_end] \
-    -pin_names [ports_of {sw_wr_valid sw_wr_ready sw_wr_data* sw_wr_addr* sw_wr_last sw_rd_*}]
-set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $east_start [expr {$die_width - 2}]] \
-    -pin_names [ports_of {sw_rsp_* sw_wr_done*}]
-set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $west_end $middle] \
-    -pin_names [ports_of {rst_n slice_id* interleave* scan_en scan_in*}]
-set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $middle $east_start] \
-    -pin_names [ports_of {scan_out*}]
-place_pins -hor_layers $floorplan(pin_layer_h) -ver_layers $floorplan(pin_layer_v) -corner_avoidance 2
+    # Place every pin where the frozen map puts it
+    set channel [open $floorplan(pin_map)]
+    set mapped 0
+    foreach line [split [read $channel] \n] {
+        if {[string match "#*" $line] || [string trim $line] eq ""} {
+            continue
+        }
+        lassign $line name layer x y width height
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        incr mapped
+    }
+    close $channel
+    set ports [llength [ports_of *]]
+    if {$mapped != $ports} {
+        error "floorplan: the pin map places $mapped pins, and the slice has $ports"
+    }
+} else {
+
+    # Place the clock pin at the middle of the south edge
+    set die_width [expr {$core_width + 2 * $margin}]
+    set die_height [expr {$core_height + 2 * $margin}]
+    set middle [expr {$die_width / 2}]
+    place_pin -pin_name clk -layer $floorplan(pin_layer_v) -location [list $middle 0] -force_to_die_boundary
+
+    # Assign the other pins to edges
+    set west_end [expr {$middle - 8}]
+    set east_start [expr {$middle + 8}]
+    set_io_pin_constraint -region [format "top:%.2f-%.2f" 2 $middle] \
+        -pin_names [ports_of {rop_ev_*}]
+    set_io_pin_constraint -region [format "top:%.2f-%.2f" $middle [expr {$die_width - 2}]] \
+        -pin_names [ports_of {rop_fill_*}]
+    set_io_pin_constraint -region [format "bottom:%.2f-%.2f" 2 $west_end] \
+        -pin_names [ports_of {sw_wr_valid sw_wr_ready sw_wr_data* sw_wr_addr* sw_wr_last sw_rd_*}]
+    set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $east_start [expr {$die_width - 2}]] \
+        -pin_names [ports_of {sw_rsp_* sw_wr_done*}]
+    set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $west_end $middle] \
+        -pin_names [ports_of {rst_n slice_id* interleave* scan_en scan_in*}]
+    set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $middle $east_start] \
+        -pin_names [ports_of {scan_out*}]
+    place_pins -hor_layers $floorplan(pin_layer_h) -ver_layers $floorplan(pin_layer_v) -corner_avoidance 2
+}
 
 # Power grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -25,6 +25,11 @@ set layout(slvt_cap)    0.28
 # Floorplan
 set floorplan(growth)       1.24
 set floorplan(utilization)  0.66
+# The core is frozen at the size that the sizing gave the routed slice r04, so that a small RTL change
+# moves neither the outline nor the pins that the top's floorplan, grid and routes are built on
+set floorplan(core)         {188.298 188.190}
+# Pins stay where the pin constraints put them in r04 (scripts/freeze_pins.py wrote the map from its LEF)
+set floorplan(pin_map)      flow/zc_slice/pins.txt
 set floorplan(core_space)   2.16
 set floorplan(halo)         2.0
 set floorplan(tap_distance) 25
