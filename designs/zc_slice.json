@@ -64,7 +64,7 @@
       "+test=model +seed=11",
       "+test=reset +seed=8",
       "+test=random_start +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=sweep_reuse +seed=10"
+      "+test=sweep_reuse+flush+packet_behind_fills +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

@@ -43,7 +43,7 @@ if not runs:
                   "+test=r1+r2 +seed=4", "+test=latency +seed=5", "+test=late_writes +seed=6",
                   "+test=held_read +seed=7", "+test=model +seed=11", "+test=reset +seed=8",
                   "+test=random_start +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-                  "+test=sweep_reuse +seed=10"]
+                  "+test=sweep_reuse+flush+packet_behind_fills +seed=10"]
     top_runs = ["+test=workload", "+test=traffic +seed=1", "+test=ctrl_refused +seed=2", "+test=lock_loss +seed=3",
                 "+test=ref_reset +seed=4", "+test=core_reset +seed=5",
                 "+test=both_resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",

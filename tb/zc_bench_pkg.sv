@@ -57,6 +57,7 @@ package zc_bench_pkg;
     int  eviction_gap_max [8];
     int  fill_ready_percent [8];
     bit  fill_ready_hold [8];
+    bit  fill_ready_after_evictions [8];
 
     // Switch and L2 behaviour
     logic [1:0] interleave_setting;
@@ -187,6 +188,7 @@ package zc_bench_pkg;
             eviction_gap_max[s] = 0;
             fill_ready_percent[s] = 100;
             fill_ready_hold[s] = 1'b0;
+            fill_ready_after_evictions[s] = 1'b0;
             first_beat_cycle[s] = 0;
             last_beat_cycle[s] = 0;
             last_response_cycle[s] = 0;

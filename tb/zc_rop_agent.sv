@@ -266,8 +266,8 @@ module zc_rop_agent
                 end
             end
 
-            // Drive the fill ready
-            if (fill_ready_hold[s]) begin
+            // Drive the fill ready, held low while evictions wait if the run asks for it
+            if (fill_ready_hold[s] || (fill_ready_after_evictions[s] && (eviction_busy || eviction_queue[s].size() > 0))) begin
                 fill_ready <= 1'b0;
             end else begin
                 fill_ready <= ($urandom_range(1, 100) <= fill_ready_percent[s]);

@@ -396,6 +396,7 @@ module zc_slice_tb;
         eviction_gap_max[slice] = 0;
         fill_ready_percent[slice] = 100;
         fill_ready_hold[slice] = 1'b0;
+        fill_ready_after_evictions[slice] = 1'b0;
     endfunction
 
     // Stimulus
@@ -532,6 +533,7 @@ module zc_slice_tb;
         l2_hold_port = -1;
         l2_write_hold_port = -1;
         fill_ready_hold[slice] = 1'b0;
+        fill_ready_after_evictions[slice] = 1'b0;
         interleave_setting = 2'($urandom);
         cycles(3);
         if (valid_in_reset) begin
@@ -961,6 +963,111 @@ module zc_slice_tb;
         l2_second_beat_wait = 0;
     endtask
 
+    // Wait until the ROP's queued evictions and packets are all accepted, and
+    // stop the run if they are not, since the ROP then never takes a fill beat
+    task automatic wait_evictions_taken(int first_record, int limit = 4000);
+        int waited;
+        waited = 0;
+        while ((eviction_queue[slice].size() > 0 || u_rop.eviction_busy) && waited < limit) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (waited >= limit) begin
+            fail($sformatf("evictions stopped with rop_fill_ready low: %0d accepted, %0d queued, rop_ev_ready %0d, %0d fills accepted",
+                           record_count - first_record, eviction_queue[slice].size() + u_rop.eviction_busy,
+                           rop_ev_ready, fill_expected[slice].size()));
+            finish_run();
+            @(posedge clk);
+        end
+    endtask
+
+    // Check that the slice took 16 fills while the ROP took no beat
+    function automatic void check_fills_held(int offered);
+        note($sformatf("%0d of %0d fills accepted with rop_fill_ready low", fill_expected[slice].size(), offered));
+        if (fill_expected[slice].size() != 16) begin
+            fail($sformatf("%0d fills accepted with rop_fill_ready low, not 16", fill_expected[slice].size()));
+        end
+    endfunction
+
+    // A ROP that takes fill beats only once its evictions are accepted: 20
+    // raw texture reads and a read of tile 850, then a flush of 850 and 40
+    // tiles one beat a cycle. The evictions must not wait for the fills.
+    task automatic test_flush();
+        int first_record;
+        tile_t data;
+        expect_t code;
+        l2_fast();
+        rop_fast();
+        l2_in_order = 1'b0;
+        l2_read_min = 1;
+        l2_read_max = 8;
+        l2_done_min = 1;
+        l2_done_max = 6;
+        fill_ready_hold[slice] = 1'b1;
+        note("20 raw texture reads and one of tile 850 with rop_fill_ready low");
+        /* verilator unroll_disable */
+        for (int i = 0; i < 20; i++) begin
+            fill(3000 + i, 1'b1, 8);
+        end
+        fill(850, 1'b1, 30);
+        cycles(400);
+
+        note("flush of tile 850 and 40 more, fill beats taken once every eviction is accepted");
+        first_record = record_count;
+        data = pick_code(2, code);
+        evict(850, data, code);
+        /* verilator unroll_disable */
+        for (int i = 0; i < 40; i++) begin
+            pick_tile(data, code);
+            evict(3100 + i, data, code);
+        end
+        fill_ready_after_evictions[slice] = 1'b1;
+        fill_ready_hold[slice] = 1'b0;
+        wait_evictions_taken(first_record);
+        check_fills_held(21);
+        wait_idle();
+        fill_ready_after_evictions[slice] = 1'b0;
+    endtask
+
+    // The same ROP with a packet behind 20 fills, then ten tiles, the first
+    // of them the last fill's tile, a packet that restores compression and a
+    // tile that the second packet holds back until the ten are written
+    task automatic test_packet_behind_fills();
+        int first_record;
+        tile_t data;
+        expect_t code;
+        l2_fast();
+        rop_fast();
+        fill_ready_hold[slice] = 1'b1;
+        note("20 fills back to back with rop_fill_ready low, the last of tile 860");
+        /* verilator unroll_disable */
+        for (int i = 0; i < 19; i++) begin
+            fill(3200 + i, 1'($urandom));
+        end
+        fill(860, 1'b0);
+        cycles(300);
+
+        note("packet behind the fills, then ten tiles, a packet and a tile");
+        first_record = record_count;
+        packet(surface_base[slice], 1'b0);
+        data = pick_code(3, code);
+        evict(860, data, code);
+        /* verilator unroll_disable */
+        for (int i = 0; i < 9; i++) begin
+            pick_tile(data, code);
+            evict(3300 + i, data, code);
+        end
+        packet(surface_base[slice], 1'b1);
+        pick_tile(data, code);
+        evict(3310, data, code);
+        fill_ready_after_evictions[slice] = 1'b1;
+        fill_ready_hold[slice] = 1'b0;
+        wait_evictions_taken(first_record);
+        check_fills_held(20);
+        wait_idle();
+        fill_ready_after_evictions[slice] = 1'b0;
+    endtask
+
     // R3: fill latency with the ROP ready and with it stalled
     task automatic test_latency();
         note("isolated fills with the ROP ready");
@@ -1369,6 +1476,8 @@ module zc_slice_tb;
             "reset":        test_reset();
             "random_start": test_random_start();
             "sweep_reuse":  test_sweep_reuse();
+            "flush":        test_flush();
+            "packet_behind_fills": test_packet_behind_fills();
             default:        fail($sformatf("unknown test %s", name));
         endcase
     endtask

@@ -210,6 +210,7 @@ module zc_top_tb;
             .fill_last      (rop_fill_last[n])
         );
         assign agent_busy[n] = u_rop.eviction_busy | u_rop.request_busy;
+        assign agent_evicting[n] = u_rop.eviction_busy;
     end
 
     for (genvar m = 0; m < 8; m++) begin : gen_port
@@ -248,6 +249,7 @@ module zc_top_tb;
     logic [1:0] interleave_register;
     bit         ref_reset_applied;
     logic [7:0] agent_busy;
+    logic [7:0] agent_evicting;
     logic [7:0] port_half;
 
     // Register requests and their outcome
@@ -1050,6 +1052,57 @@ module zc_top_tb;
         end
     endtask
 
+    // A ROP that takes fill beats only once its evictions are accepted, on
+    // one slice with the others idle: 20 raw texture reads and a read of tile
+    // 850, then a flush of 850 and 40 tiles one beat a cycle
+    task automatic rop_flush(int slice);
+        int first_record;
+        int waited;
+        tile_t data;
+        expect_t code;
+        ports_fast();
+        fill_ready_hold[slice] = 1'b1;
+        note($sformatf("slice %0d: 20 raw texture reads and one of tile 850 with rop_fill_ready low", slice));
+        /* verilator unroll_disable */
+        for (int i = 0; i < 20; i++) begin
+            fill(slice, 3000 + i, 1'b1, 8);
+        end
+        fill(slice, 850, 1'b1, 30);
+        core_cycles(400);
+
+        note($sformatf("slice %0d: flush of tile 850 and 40 more, fill beats taken once every eviction is accepted", slice));
+        first_record = record_count;
+        do begin
+            data = workload_tiles[$urandom_range(0, 255)];
+            code = encode(data);
+        end while (code[775:772] != 4'd2);
+        evict(slice, 850, data, code);
+        /* verilator unroll_disable */
+        for (int i = 0; i < 40; i++) begin
+            pick_tile(data, code);
+            evict(slice, 3100 + i, data, code);
+        end
+        fill_ready_after_evictions[slice] = 1'b1;
+        fill_ready_hold[slice] = 1'b0;
+        waited = 0;
+        while ((eviction_queue[slice].size() > 0 || agent_evicting[slice]) && waited < 4000) begin
+            core_cycles(1);
+            waited++;
+        end
+        if (waited >= 4000) begin
+            fail($sformatf("slice %0d: evictions stopped with rop_fill_ready low, %0d accepted, %0d fills accepted",
+                           slice, record_count - first_record, fill_expected[slice].size()));
+            finish_run();
+            core_cycles(1);
+        end
+        note($sformatf("slice %0d: %0d of 21 fills accepted with rop_fill_ready low", slice, fill_expected[slice].size()));
+        if (fill_expected[slice].size() != 16) begin
+            fail($sformatf("slice %0d: %0d fills accepted with rop_fill_ready low, not 16", slice, fill_expected[slice].size()));
+        end
+        wait_idle();
+        fill_ready_after_evictions[slice] = 1'b0;
+    endtask
+
     // Sustained two-plane tiles on every slice, then evictions and fills together
     task automatic test_workload();
         longint worst_encode_cycles;
@@ -1154,6 +1207,7 @@ module zc_top_tb;
         traffic(700, 1'b1);
         wait_idle();
         surfaces();
+        rop_flush($urandom_range(0, 7));
     endtask
 
     // R7: a refused control-word write in traffic, then one accepted in reset
