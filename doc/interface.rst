@@ -209,6 +209,12 @@ and tag on every beat. Both kinds behave alike. Fills return in the order in
 which they were accepted. A fill's sector addresses use the configuration in
 force when it is accepted.
 
+You may hold ``rop_fill_ready`` low for any time, for example until your own
+evictions have been accepted. The slice accepts and writes every eviction,
+and applies every packet, without waiting for fill beats to be taken. With
+no fill outstanding and ``rop_fill_ready`` held low, it accepts exactly 16
+fill requests, and further requests wait until you take beats.
+
 A fill reaches the head of the fill queue and then checks the eviction
 queue. While an eviction of its tile is queued (from the acceptance of the
 eviction's first beat until its size code is written) the fill waits, and

@@ -139,6 +139,9 @@ Before the first write of a tile, ``rdq_probe_tile`` carries the stage's
 tile, and the tile enters the stream buffer only after a cycle in which
 ``rdq_probe_hit`` was low. The result cannot go stale, because a tile in the
 eviction queue blocks every new fill of it at the fill side's queue check.
+The wait ends without the ROP taking a fill beat, because every fill that
+counts for ``rdq_probe_hit`` finishes its reads on its own (Fill path,
+Request handling).
 
 Write tracker
 ~~~~~~~~~~~~~

@@ -59,7 +59,8 @@ port                       dir   width  meaning
 ========================== ===== ====== ==========================================================
 
 ``rop_fill_req_ready`` is low while ``rst_n`` is low, ``sweep_busy`` or
-``fill_hold`` is high, or the request queue has no room. ``sw_rsp_ready`` is
+``fill_hold`` is high, the request queue has no room, or 16 fills are held
+(see Request handling). ``sw_rsp_ready`` is
 low while ``rst_n`` is low or ``sweep_busy`` is high, and high otherwise,
 because every response has its sector-buffer entry reserved before its read
 is issued.
@@ -91,6 +92,15 @@ following steps in queue order.
 queued request has not received its size code. The queue accepts a new
 request while it holds at most six, because the pin register may hold one
 more.
+
+A request is also accepted only while fewer than 16 fills are held, counting
+each from the pin register until the cycle after its last beat enters the
+output queue. The staging holds 16 tiles, so the decoder can always take the
+oldest reserved fill and free its entries. Without the limit a fill that had
+passed the probe could wait for entries behind fills that the ROP had not
+taken, and its ``rdq_probe_hit`` would hold an eviction of its tile in the
+packer. With ``rop_fill_ready`` held low from an empty path, exactly 16
+requests are accepted.
 
 Sector buffer and gather
 ------------------------
@@ -201,6 +211,8 @@ These rules hold at the fill path's ports.
 - A fill waits at the probe while its tile is in the eviction queue, and its
   lookup is issued only after that, so it reads the new size code.
 - All of a tile's sector-buffer entries are reserved before its first read.
+- Every accepted fill finishes its reads whatever ``rop_fill_ready`` does, so
+  ``rdq_probe_hit`` never holds the packer on the ROP.
 - ``rdq_probe_hit`` is high for a tile from the cycle after a fill of it passes
   the probe until the cycle after that fill's last sector is received.
 

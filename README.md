@@ -93,8 +93,11 @@ The RTL was frozen at commit 3c3245f. Two later changes touch the
 switch's FIFOs alone, each naming the report that asked for it in its
 commit message: a read-select copy for each 16 output bits (010a4c5, flat
 timing of rt19) and a clock gate for each 16 bits of the port-facing
-stages (9e28128, the flow's timing of rt20). A later change to the RTL
-needs a reason from a sign-off report, a review finding or a failing test.
+stages (9e28128, the flow's timing of rt20). A third holds at most 16
+fills in the fill path, so that no eviction or packet waits on
+`rop_fill_ready` (334f442, for the slice bench's flush, which hangs without
+it). A later change to the RTL needs a reason from a sign-off report, a
+review finding or a failing test.
 
 ## Using the repository
 
