@@ -8,6 +8,28 @@ beats on ``rop_fill`` in request order. A compressed tile is decoded at one
 256-bit beat a cycle, and the next tile is unpacked while the current one is
 still being decoded, so the path sustains one tile every 6 cycles.
 
+That rate holds while L2 answers each read in time. The answer time counts
+from the edge that accepts a read at ``sw_rd`` to the edge that accepts the
+first beat of its response at ``sw_rsp``. The 16 sector-buffer entries, which
+are also the read tags, limit the reads in flight, so a longer answer time
+lowers the rate. At the top the switch adds n + 2 cycles each way for a link
+of n stages (Sector switch, Latency), which is 10 cycles for the slowest
+pairs of slice and L2 port, so the top's limits are the slice's less 10.
+
+================ ================== ==================
+tile             longest answer     longest answer
+                 time at the slice  time at the top's
+                 pins               L2 ports
+================ ================== ==================
+two sectors      26 cycles          16 cycles
+three sectors    20 cycles          10 cycles
+================ ================== ==================
+
+Past these times each extra cycle costs about 0.1 cycles a tile for
+two-sector tiles and 0.2 for three-sector tiles. The slice figures come from
+the unit testbench's answer-time sweep, ``tb/unit/run_fill.sh 1
++answer_sweep`` (see Unit testbench).
+
 ======================== ====================================================================
 module                   contents
 ======================== ====================================================================
@@ -255,7 +277,7 @@ case files (``tests/cases``). You build and run it with
    tb/unit/run_fill.sh SEED
 
 which builds into ``build/fill/``, starts every register from a random value
-and prints each phase as it runs.
+and prints each phase as it runs. Plusargs after the seed go to the run.
 
 ========= ==================================================================
 phase     traffic
@@ -285,3 +307,30 @@ first-beat latency, compressed           6 cycles
 first-beat latency, raw                  5 cycles
 decode rate, phase 1                     6.000 cycles per tile
 ======================================== =====================
+
+The answer-time sweep replaces the phases with back-to-back fills of two-
+and then three-sector tiles, with every ready high and L2 answering in order
+at a fixed answer time. It runs 112 fills at each time and takes the rate
+between the first beats of fills 16 and 111.
+
+.. code-block:: sh
+
+   tb/unit/run_fill.sh 1 +answer_sweep
+
+============ ================= =================
+answer time  two sectors       three sectors
+(cycles)     (cycles a tile)   (cycles a tile)
+============ ================= =================
+2, 10, 15    6.000             6.000
+20           6.000             6.000
+21           6.000             6.200
+22           6.000             6.400
+25           6.000             7.000
+26           6.000             7.200
+27           6.074             7.400
+28           6.189             7.600
+30           6.411             8.000
+============ ================= =================
+
+Seeds 2 and 3 give the same limits (26 and 20 cycles), with 6.084 and
+6.074 at 27 cycles for two-sector tiles.

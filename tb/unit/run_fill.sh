@@ -5,6 +5,7 @@ set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build="$root/build/fill"
 seed="${1:-1}"
+if [ $# -gt 0 ]; then shift; fi
 mkdir -p "$build"
 
 echo "fill testbench: building in $build"
@@ -29,4 +30,4 @@ verilator --binary --timing -j 4 -Wno-fatal --x-initial unique --x-assign unique
 # Start every register from a random value
 echo "fill testbench: running seed $seed"
 "$build/obj/zc_fill_tb" +seed="$seed" +cases="$root/tests/cases" \
-    +verilator+rand+reset+2 +verilator+seed+"$seed" | tee "$build/run_$seed.log"
+    +verilator+rand+reset+2 +verilator+seed+"$seed" "$@" | tee "$build/run_$seed${1:+_${1#+}}.log"

@@ -683,6 +683,32 @@ module zc_fill_tb;
         if (agree != 256) fail({"encoder disagrees on ", name});
     endtask
 
+    // Decode rate against the L2 answer time, two- and three-sector tiles
+    // The model answers in order, the first beat of a response taken on the
+    // edge that comes the answer time after the edge that took its read.
+    task automatic answer_sweep();
+        int answers [11] = '{2, 10, 15, 20, 21, 22, 25, 26, 27, 28, 30};
+        int first;
+        real per_tile;
+        phase = 4;
+        l2_in_order = 1'b1;
+        rsp_gap_pct = 0;
+        for (int sectors = 2; sectors <= 3; sectors++) begin
+            for (int i = 0; i < 8; i++) preload(active_tiles[i], sectors);
+            foreach (answers[a]) begin
+                l2_latency_min = answers[a] - 1;
+                l2_latency_max = answers[a] - 1;
+                first = accepted_count;
+                for (int i = 0; i < 112; i++) request(active_tiles[$urandom_range(0, 7)]);
+                wait_idle();
+                per_tile = real'(fills[first + 112 - 1].first_beat - fills[first + 16].first_beat) / 95.0;
+                $display("  answer %0d cycles, %0d-sector tiles: %0.3f cycles per tile", answers[a], sectors, per_tile);
+                $display("figure decode_cycles_per_tile_answer_%0d_sectors_%0d %0.3f", answers[a], sectors, per_tile);
+                repeat (20) @(negedge clk);
+            end
+        end
+    endtask
+
     int seed;
     int batch;
     int tally [4];
@@ -709,93 +735,98 @@ module zc_fill_tb;
         repeat (30) @(negedge clk);
         sweep_busy = 1'b0;
 
-        // Phase 0: single fills for the latency bound
-        $display("phase 0: latency, one fill at a time");
-        phase = 0;
-        l2_latency_min = 1;
-        l2_latency_max = 6;
-        l2_in_order = 1'b0;
-        for (int i = 0; i < 80; i++) begin
-            request(active_tiles[i % ACTIVE]);
-            wait_idle();
-            repeat (3) @(negedge clk);
-        end
-        $display("  %0d fills, latency max %0d, mean %0.2f cycles", latency_count[0], latency_max[0],
-                 real'(latency_sum[0]) / latency_count[0]);
-
-        // Phase 1: two- and three-sector tiles back to back
-        $display("phase 1: decode rate, two- and three-sector tiles back to back");
-        phase = 1;
-        l2_latency_min = 2;
-        l2_latency_max = 2;
-        l2_in_order = 1'b1;
-        for (int i = 0; i < 8; i++) preload(active_tiles[i], 2 + i % 2);
-        rate_first_fill = accepted_count;
-        for (int i = 0; i < 96; i++) request(active_tiles[$urandom_range(0, 7)]);
-        rate_fills = 96;
-        wait_idle();
-        $display("  %0d tiles in %0d cycles: %0.3f cycles per tile, latency max %0d, mean %0.2f",
-                 rate_fills, rate_last - rate_first + 1, real'(rate_last - rate_first + 1) / rate_fills,
-                 latency_max[1], real'(latency_sum[1]) / latency_count[1]);
-        if (real'(rate_last - rate_first + 1) / rate_fills > 6.0) fail("decode rate above 6 cycles per tile");
-
-        // Phase 2: raw tiles back to back
-        $display("phase 2: raw tiles back to back");
-        phase = 2;
-        for (int i = 8; i < 12; i++) preload(active_tiles[i], 0);
-        for (int i = 0; i < 24; i++) request(active_tiles[8 + i % 4]);
-        wait_idle();
-        $display("  latency max %0d, mean %0.2f", latency_max[2], real'(latency_sum[2]) / latency_count[2]);
-
-        // Phase 3: random traffic with evictions and back-pressure
-        for (batch = 0; batch < 4; batch++) begin
-            $display("phase 3.%0d: random traffic, %0d fills done, %0d evictions, %0d errors",
-                     batch, good_fills + bad_fills, evict_count, errors);
-            phase = 3;
-            rd_ready_pct = 40 + 20 * batch;
-            rop_ready_pct = 30 + 20 * batch;
-            lk_ready_pct = 50;
+        if ($test$plusargs("answer_sweep")) begin
+            $display("answer time sweep: fills back to back, reads answered in order");
+            answer_sweep();
+        end else begin
+            // Phase 0: single fills for the latency bound
+            $display("phase 0: latency, one fill at a time");
+            phase = 0;
             l2_latency_min = 1;
-            l2_latency_max = 40;
+            l2_latency_max = 6;
             l2_in_order = 1'b0;
-            rsp_gap_pct = 20;
-            evictions_on = 1'b1;
-            for (int i = 0; i < 400; i++) begin
-                request(active_tiles[$urandom_range(0, ACTIVE - 1)]);
-                if ($urandom_range(0, 60) == 0) begin
-                    fill_hold = 1'b1;
-                    repeat ($urandom_range(1, 12)) @(negedge clk);
-                    fill_hold = 1'b0;
-                end
-                repeat ($urandom_range(0, 6)) @(negedge clk);
+            for (int i = 0; i < 80; i++) begin
+                request(active_tiles[i % ACTIVE]);
+                wait_idle();
+                repeat (3) @(negedge clk);
             end
-            if (batch == 1) begin
-                // Base change: hold requests, wait for the lookups, sweep
-                $display("  base change with a sweep");
-                fill_hold = 1'b1;
-                evictions_on = 1'b0;
-                @(negedge clk);
-                while (fill_lookups_pending || evict_state != 0) @(negedge clk);
-                cfg_base = 28'hfffffff - 28'd200000;
-                truth.delete();
-                size_code.delete();
-                sweep_busy = 1'b1;
-                repeat (40) @(negedge clk);
-                sweep_busy = 1'b0;
-                fill_hold = 1'b0;
-                evictions_on = 1'b1;
-            end
-            wait_idle();
-        end
-        evictions_on = 1'b0;
-        wait_idle();
+            $display("  %0d fills, latency max %0d, mean %0.2f cycles", latency_count[0], latency_max[0],
+                     real'(latency_sum[0]) / latency_count[0]);
 
-        for (int i = 0; i < 4; i++) tally[i] = 0;
-        for (int f = 0; f < accepted_count; f++) tally[(fills[f].sectors == 6) ? 0 : fills[f].sectors]++;
-        $display("fills by sectors: raw %0d, one %0d, two %0d, three %0d", tally[0], tally[1], tally[2], tally[3]);
-        $display("evictions %0d, packer waits on reads in flight %0d cycles", evict_count, rdq_waits);
-        $display("figure bench_fill_latency_cycles %0d", latency_max[0]);
-        $display("figure decode_cycles_per_tile %0.3f", real'(rate_last - rate_first + 1) / rate_fills);
+            // Phase 1: two- and three-sector tiles back to back
+            $display("phase 1: decode rate, two- and three-sector tiles back to back");
+            phase = 1;
+            l2_latency_min = 2;
+            l2_latency_max = 2;
+            l2_in_order = 1'b1;
+            for (int i = 0; i < 8; i++) preload(active_tiles[i], 2 + i % 2);
+            rate_first_fill = accepted_count;
+            for (int i = 0; i < 96; i++) request(active_tiles[$urandom_range(0, 7)]);
+            rate_fills = 96;
+            wait_idle();
+            $display("  %0d tiles in %0d cycles: %0.3f cycles per tile, latency max %0d, mean %0.2f",
+                     rate_fills, rate_last - rate_first + 1, real'(rate_last - rate_first + 1) / rate_fills,
+                     latency_max[1], real'(latency_sum[1]) / latency_count[1]);
+            if (real'(rate_last - rate_first + 1) / rate_fills > 6.0) fail("decode rate above 6 cycles per tile");
+
+            // Phase 2: raw tiles back to back
+            $display("phase 2: raw tiles back to back");
+            phase = 2;
+            for (int i = 8; i < 12; i++) preload(active_tiles[i], 0);
+            for (int i = 0; i < 24; i++) request(active_tiles[8 + i % 4]);
+            wait_idle();
+            $display("  latency max %0d, mean %0.2f", latency_max[2], real'(latency_sum[2]) / latency_count[2]);
+
+            // Phase 3: random traffic with evictions and back-pressure
+            for (batch = 0; batch < 4; batch++) begin
+                $display("phase 3.%0d: random traffic, %0d fills done, %0d evictions, %0d errors",
+                         batch, good_fills + bad_fills, evict_count, errors);
+                phase = 3;
+                rd_ready_pct = 40 + 20 * batch;
+                rop_ready_pct = 30 + 20 * batch;
+                lk_ready_pct = 50;
+                l2_latency_min = 1;
+                l2_latency_max = 40;
+                l2_in_order = 1'b0;
+                rsp_gap_pct = 20;
+                evictions_on = 1'b1;
+                for (int i = 0; i < 400; i++) begin
+                    request(active_tiles[$urandom_range(0, ACTIVE - 1)]);
+                    if ($urandom_range(0, 60) == 0) begin
+                        fill_hold = 1'b1;
+                        repeat ($urandom_range(1, 12)) @(negedge clk);
+                        fill_hold = 1'b0;
+                    end
+                    repeat ($urandom_range(0, 6)) @(negedge clk);
+                end
+                if (batch == 1) begin
+                    // Base change: hold requests, wait for the lookups, sweep
+                    $display("  base change with a sweep");
+                    fill_hold = 1'b1;
+                    evictions_on = 1'b0;
+                    @(negedge clk);
+                    while (fill_lookups_pending || evict_state != 0) @(negedge clk);
+                    cfg_base = 28'hfffffff - 28'd200000;
+                    truth.delete();
+                    size_code.delete();
+                    sweep_busy = 1'b1;
+                    repeat (40) @(negedge clk);
+                    sweep_busy = 1'b0;
+                    fill_hold = 1'b0;
+                    evictions_on = 1'b1;
+                end
+                wait_idle();
+            end
+            evictions_on = 1'b0;
+            wait_idle();
+
+            for (int i = 0; i < 4; i++) tally[i] = 0;
+            for (int f = 0; f < accepted_count; f++) tally[(fills[f].sectors == 6) ? 0 : fills[f].sectors]++;
+            $display("fills by sectors: raw %0d, one %0d, two %0d, three %0d", tally[0], tally[1], tally[2], tally[3]);
+            $display("evictions %0d, packer waits on reads in flight %0d cycles", evict_count, rdq_waits);
+            $display("figure bench_fill_latency_cycles %0d", latency_max[0]);
+            $display("figure decode_cycles_per_tile %0.3f", real'(rate_last - rate_first + 1) / rate_fills);
+        end
         $display("fill path: %0d passed, %0d failed", good_fills, bad_fills + ((errors > 0 && bad_fills == 0) ? 1 : 0));
         if (errors > 0) $fatal(1, "%0d errors", errors);
         $finish;
