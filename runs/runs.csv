@@ -76,3 +76,9 @@ rt27,zc_top,rt25 with the core a row inside the south edge (not adopted): no spe
 so10,zc_top,release 1.0's make signoff from a clean checkout: slice SIGNOFF PASS; top whole run killed twice for memory in the mutants proofs; the other checks run without it: 12 pass; crossings slack electrical fail; ir VDD 1.81%; drc routing lvs levels goals and timing audits unfinished,-84.8,-96120,-7.5,,,,,,538d3a6
 rt21,zc_top,rt20 with the trunk's buffers every 70 um (stopped after the tree stage): slice pins 140 ps later on placement wires; a BUFx24 step costs about 25 ps before any wire,,,,,,,,,a5136f9 with 70 um steps
 ir22,zc_top,sign-off's ir check alone on rt22 (not a whole run): VSS 1.4496% at the west trunk buffer; the build had no slice sign-off report and the slices' current was left out (no drop at the slice nodes) so the reading does not stand,,,,,,,,,82b72fe with rt22's layout
+r05,zc_slice,routed slice of the fill path's admission limit with the core sized from its cells: core 188.136 x 187.920 um and 886 pins moved,10.4,0,7.2,0,0,,,,08b8c98
+rt28,zc_top,top on r05 (not adopted): 360 router violations and 120 extraction faults at slice 0's ROP pins; stopped at the ECO stage,,,,,360,,,,08b8c98
+r06,zc_slice,r05 with the core frozen at r04's size; pins still moved,10.8,0,7.0,0,0,,,,08b8c98 with the frozen core
+rt29,zc_top,top on r06 (not adopted): routed clean; setup -166.1 ps at rop6_fill_ready,-166.1,-139388,0.7,0,0,,,,08b8c98 with the frozen core
+r07,zc_slice,r05 with the core frozen at r04's size and the pins placed from r04's map,7.9,0,5.9,0,0,,23857,67,6835acb
+rt30,zc_top,top on r07: only the ports fail (ROP inputs whose slice hold requirement grew); flat functional setup +7.6 ps; spread 135.1 ps SS without the derate; partner outputs and feed points pass,-131.2,-65044,-1.8,0,0,,,,6835acb
