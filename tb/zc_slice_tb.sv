@@ -1031,7 +1031,9 @@ module zc_slice_tb;
 
     // The same ROP with a packet behind 20 fills, then ten tiles, the first
     // of them the last fill's tile, a packet that restores compression and a
-    // tile that the second packet holds back until the ten are written
+    // tile that the second packet holds back until the ten are written. The
+    // pause lets the first 14 fills reach the staging, so that the last
+    // requests meet an empty queue and arrive on consecutive edges.
     task automatic test_packet_behind_fills();
         int first_record;
         tile_t data;
@@ -1039,13 +1041,13 @@ module zc_slice_tb;
         l2_fast();
         rop_fast();
         fill_ready_hold[slice] = 1'b1;
-        note("20 fills back to back with rop_fill_ready low, the last of tile 860");
+        note("20 fills with rop_fill_ready low, the last six back to back after a pause, the last of tile 860");
         /* verilator unroll_disable */
         for (int i = 0; i < 19; i++) begin
-            fill(3200 + i, 1'($urandom));
+            fill(3200 + i, 1'($urandom), (i == 14) ? 300 : 0);
         end
         fill(860, 1'b0);
-        cycles(300);
+        cycles(600);
 
         note("packet behind the fills, then ten tiles, a packet and a tile");
         first_record = record_count;
