@@ -36,7 +36,9 @@ EQUIV_BUDGET  := 600
 reference = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(6)) $(addprefix -G ,$(4)) \
 	$(addprefix --remove-port ,$(5)) --findings $(2).findings -o $(2) $(3)
 
-# Job file: $(call equiv_job,TOP,GOLDEN,NETLIST,HINTS,LIBERTY,CLOCKS,CONSTANTS,NAME), paths from the run folder
+# Job file: $(call equiv_job,TOP,GOLDEN,NETLIST,HINTS,LIBERTY,CLOCKS,CONSTANTS,NAME,CONTROL_RULE), paths from the
+# run folder. CONTROL_RULE is on, or off for a design of several clocks, whose crossings the checker
+# cannot judge; glitches and crossings are then left to sign-off.
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -45,7 +47,8 @@ yaml_map = {$(subst =,: ,$(subst $(space),$(comma)$(space),$(strip $(1))))}
 equiv_job = sed -e "s|@TOP@|$(1)|g" -e "s|@GOLDEN@|$(2)|g" -e "s|@NETLIST@|$(3)|g" -e "s|@HINTS@|$(4)|g" \
 	-e "s|@LIBRARIES@|$(call yaml_list,$(5))|" -e "s|@CLOCKS@|$(call yaml_list,$(6))|" \
 	-e "s|@CONSTANTS@|$(call yaml_map,$(7))|" -e "s|@NAME@|$(8)|g" \
-	-e "s|@BUDGET@|$(EQUIV_BUDGET)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" tools/eqcheck.yaml
+	-e "s|@CONTROL_RULE@|$(or $(9),on)|" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+	tools/eqcheck.yaml
 
 # $(call prove,FOLDER,JOB): the checker refuses paths through a link and inputs in its own folder, so it
 # runs in the real folder with its inputs one folder below.
