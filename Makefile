@@ -3,7 +3,7 @@
 include tools/tools.mk
 
 .PHONY: synth-slice floor-slice place-slice cts-slice route-slice eco-slice final-slice picture-slice check-slice timing-slice \
-	clock-slice early-slice eq-slice views-slice ci-slice \
+	clock-slice early-slice eq-slice eq-routed-slice views-slice ci-slice \
 	bench model cases ci signoff ir-sum targets-slice clean FORCE
 
 # Slice
@@ -113,12 +113,18 @@ $(SLICE_VIEWS)/zc_slice_%.lib: $(SLICE_BUILD)/final.odb flow/lib/views.tcl $(SLI
 	@mkdir -p $(@D)
 	$(call logged,FLOW_VIEW=$* $(call place_route,zc_slice,$(SLICE_BUILD),flow/lib/views.tcl),$(SLICE_VIEWS)/$*.log)
 
-# Equivalence of the synthesized and placed netlists with the RTL, in the functional mode
+# Equivalence of the synthesized, placed and routed netlists with the RTL, in the functional mode
 SLICE_EQ       := $(SLICE_BUILD)/eq
 SLICE_LIBERTY   = $(shell tclsh flow/lib/liberty.tcl zc_slice SS)
 SLICE_CLOCKS   ?= $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("designs/zc_slice.json"))["clocks"]))')
 SLICE_HELD     := scan_en=0
 SLICE_SCAN_OUT := scan_out
+
+# Write the reference: the RTL without the scan outputs
+define slice_reference
+	@mkdir -p $(SLICE_EQ)
+	$(call logged,$(call reference,zc_slice,$(SLICE_EQ)/ref.v,$(SLICE_RTL),LANES=$(LANES),$(SLICE_SCAN_OUT),$(SLICE_LIBERTY)),$(SLICE_EQ)/ref.log)
+endef
 
 # Prove one netlist of eq/ against the reference: $(call slice_proof,NAME)
 define slice_proof
@@ -129,20 +135,28 @@ define slice_proof
 endef
 
 eq-slice: $(SLICE_NETLIST) $(SLICE_BUILD)/place.odb
-	@mkdir -p $(SLICE_EQ)
-	$(call logged,$(call reference,zc_slice,$(SLICE_EQ)/ref.v,$(SLICE_RTL),LANES=$(LANES),$(SLICE_SCAN_OUT),$(SLICE_LIBERTY)),$(SLICE_EQ)/ref.log)
+	$(slice_reference)
 	@scripts/remove_ports.py $(SLICE_NETLIST) $(SLICE_EQ)/synth.v $(SLICE_SCAN_OUT)
 	@scripts/remove_ports.py $(SLICE_BUILD)/place.v $(SLICE_EQ)/place.v $(SLICE_SCAN_OUT)
 	$(call slice_proof,synth)
 	$(call slice_proof,place)
 
+# The routed netlist, after the clock tree stage's restitch and the repairs of routing and the ECO stage
+eq-routed-slice: $(SLICE_BUILD)/final.odb
+	$(slice_reference)
+	@scripts/remove_ports.py $(SLICE_BUILD)/final.v $(SLICE_EQ)/final.v $(SLICE_SCAN_OUT)
+	$(call slice_proof,final)
+
 # Slice checks for CI, one after another
-SLICE_CI := synth-slice place-slice check-slice timing-slice early-slice eq-slice final-slice clock-slice targets-slice
+SLICE_CI := synth-slice place-slice check-slice timing-slice early-slice eq-slice final-slice eq-routed-slice \
+	clock-slice targets-slice
 ci-slice:
 	@start=$$(date +%s); \
 	for target in $(SLICE_CI); do \
 		echo "ci: $$target"; \
+		step=$$(date +%s); \
 		$(MAKE) --no-print-directory $$target || exit 1; \
+		echo "ci: $$target done in $$(( $$(date +%s) - step )) s"; \
 	done; \
 	echo "ci: slice checks passed in $$(( $$(date +%s) - start )) s"
 

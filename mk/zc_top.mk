@@ -1,6 +1,7 @@
 # Top stages
 
-.PHONY: synth-top floor-top place-top cts-top route-top eco-top final-top picture-top picture-route-top early-top timing-top budgets-top budgets-routed-top ci-top flat-top targets-top clock-outputs-top sources-top
+.PHONY: synth-top floor-top place-top cts-top route-top eco-top final-top picture-top picture-route-top early-top timing-top \
+	timing-routed-top eq-routed-top budgets-top budgets-routed-top ci-top flat-top targets-top clock-outputs-top sources-top
 
 TOP_BUILD    ?= build/zc_top
 SLICE_VIEWS  ?= build/zc_slice/views
@@ -87,13 +88,48 @@ timing-top: $(TOP_BUILD)/place.odb
 	FLOW_LEVEL=zc_top FLOW_BUILD=$(TOP_BUILD) CHECK_DEF=$(TOP_BUILD)/place.def \
 		openroad -no_init -threads 8 -exit scripts/check_flow_timing.tcl
 
+# Setup and hold of the routed top, ports included, with the slices and the PLL as their timing views: each
+# mode at SS and FF, one corner a session
+ROUTED_RUNS := func_SS func_FF shift_SS shift_FF
+timing-routed-top: $(TOP_BUILD)/final.odb $(SLICE_VIEWS)/zc_slice_SS.lib $(SLICE_VIEWS)/zc_slice_FF.lib
+	@mkdir -p $(TOP_BUILD)/routed
+	@failed=0; \
+	for run in $(ROUTED_RUNS); do \
+		FLOW_LEVEL=zc_top FLOW_BUILD=$(TOP_BUILD) CHECK_MODE=$${run%_*} CHECK_CORNER=$${run#*_} \
+		CHECK_DEF=$(TOP_BUILD)/final.def CHECK_SPEF=$(TOP_BUILD)/final.spef CHECK_OUT=$(TOP_BUILD)/routed/$$run.rpt \
+			openroad -no_init -threads 8 -exit scripts/check_routed_timing.tcl > $(TOP_BUILD)/routed/$$run.log 2>&1 \
+			|| failed=$$((failed + 1)); \
+		grep '^routed timing:\|^OPEN \|^    routed timing:\|^pending:' $(TOP_BUILD)/routed/$$run.log \
+			|| { echo "routed timing: $$run left no result"; failed=$$((failed + 1)); }; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "routed timing: $$failed runs FAILED"; exit 1; }
+
+# Equivalence of the routed top with the RTL in the functional mode, the slices and the PLL compared at
+# their pins
+TOP_EQ       := $(TOP_BUILD)/eq
+TOP_LIBERTY   = $(shell tclsh flow/lib/liberty.tcl zc_top SS)
+TOP_CLOCKS   ?= $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("designs/zc_top.json"))["clocks"]))')
+TOP_HELD     := scan_en=0
+TOP_SCAN_OUT := scan_out
+eq-routed-top: $(TOP_BUILD)/final.odb $(SLICE_VIEWS)/zc_slice_SS.lib
+	@mkdir -p $(TOP_EQ)
+	$(call logged,$(call reference,zc_top,$(TOP_EQ)/ref.v,$(TOP_RTL),,$(TOP_SCAN_OUT),$(TOP_LIBERTY)),$(TOP_EQ)/ref.log)
+	@scripts/remove_ports.py $(TOP_BUILD)/final.v $(TOP_EQ)/final.v $(TOP_SCAN_OUT)
+	@$(call equiv_job,zc_top,eq/ref.v,eq/final.v,synth/hints,$(realpath $(TOP_LIBERTY)),$(TOP_CLOCKS),$(TOP_HELD),eq/final,off) \
+		> $(TOP_EQ)/final.yaml
+	$(call logged,$(call prove,$(TOP_BUILD),eq/final.yaml),$(TOP_EQ)/final.out)
+	@grep -o 'Verdict: [A-Z ]* (exit [0-9])' $(TOP_EQ)/final.out
+
 # Top flow through routing, GDS and its checks for CI, after the slice's views
-TOP_CI := views-slice synth-top place-top timing-top early-top final-top targets-top sources-top clock-outputs-top flat-top
+TOP_CI := views-slice synth-top place-top timing-top early-top final-top eq-routed-top timing-routed-top targets-top \
+	sources-top clock-outputs-top flat-top
 ci-top:
 	@start=$$(date +%s); \
 	for target in $(TOP_CI); do \
 		echo "ci: $$target"; \
+		step=$$(date +%s); \
 		$(MAKE) --no-print-directory $$target || exit 1; \
+		echo "ci: $$target done in $$(( $$(date +%s) - step )) s"; \
 	done; \
 	echo "ci: top checks passed in $$(( $$(date +%s) - start )) s"
 
@@ -110,7 +146,7 @@ flat-top: $(TOP_BUILD)/final.odb $(SLICE_BUILD)/final.odb
 		FLAT_SLICE_NETLIST=$(SLICE_BUILD)/final.v FLAT_SLICE_SPEF=$(SLICE_BUILD)/final.spef \
 			$(call place_route,zc_top,$(TOP_BUILD),scripts/flat_timing.tcl) > $(TOP_BUILD)/flat/$$run.log 2>&1 \
 			|| failed=$$((failed + 1)); \
-		grep '^flat timing:\|^OPEN \|^    flat timing:' $(TOP_BUILD)/flat/$$run.log || { echo "flat timing: $$run left no result"; failed=$$((failed + 1)); }; \
+		grep '^flat timing:\|^OPEN \|^    flat timing:\|^pending:' $(TOP_BUILD)/flat/$$run.log || { echo "flat timing: $$run left no result"; failed=$$((failed + 1)); }; \
 	done; \
 	[ $$failed -eq 0 ] || { echo "flat timing: $$failed runs FAILED"; exit 1; }
 

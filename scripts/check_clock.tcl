@@ -6,36 +6,8 @@ if {[info exists layout(signoff_sdc)]} {
     set layout(sdc) $layout(signoff_sdc)
 }
 source flow/$level/clock.tcl
-set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
 set report_file $build/reports/clock_insertion.rpt
-set failures 0
-set listed 0
-
-# Read the keys of the pending list
-set pending_keys {}
-if {[file exists $pending_file]} {
-    set pending [open $pending_file]
-    foreach line [split [read $pending] \n] {
-        if {[regexp {^\s*([^#\s]\S*)} $line -> first]} {
-            lappend pending_keys $first
-        }
-    }
-    close $pending
-}
-
-# Report one check as it runs; a miss listed as LEVEL_clock_CHECK is counted apart
-proc check {name passed detail} {
-    set key $::level\_clock_[string map {" " _} $name]
-    if {$passed} {
-        puts "clock check: $name ok ($detail)"
-    } elseif {$key in $::pending_keys} {
-        puts "clock check: $name FAILED, listed as $key in $::pending_file ($detail)"
-        incr ::listed
-    } else {
-        puts "clock check: $name FAILED ($detail)"
-        incr ::failures
-    }
-}
+source scripts/pending.tcl
 
 # Read the layout at the slow corner with the tree propagated
 read_libraries SS
@@ -84,9 +56,9 @@ report_clock_skew -digits 1 >> $report_file
 report_clock_skew -hold -digits 1 >> $report_file
 puts "clock check: figures in $report_file"
 
-check "latency" [expr {$most <= $clock(max_latency)}] \
+judge_figure "clock check" latency ${level}_clock_latency $most <= $clock(max_latency) \
     [format "min %.1f, max %.1f, mean %.1f ps over %d registers, budget %s ps" $least $most $mean $count $clock(max_latency)]
-check "spread" [expr {$most - $least <= 2 * $clock(max_skew)}] \
+judge_figure "clock check" spread ${level}_clock_spread [expr {$most - $least}] <= [expr {2 * $clock(max_skew)}] \
     [format "%.1f ps between the earliest and latest register, limit %s ps" [expr {$most - $least}] [expr {2 * $clock(max_skew)}]]
 
 if {$failures} {

@@ -6,36 +6,12 @@ if {[info exists layout(signoff_sdc)]} {
     set layout(sdc) $layout(signoff_sdc)
 }
 set sdc_file [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : $layout(sdc)}]
-set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
-set failures 0
+source scripts/pending.tcl
 
-# Read the keys of the pending list
-set pending_keys {}
-if {[file exists $pending_file]} {
-    set pending [open $pending_file]
-    foreach line [split [read $pending] \n] {
-        if {[regexp {^\s*([^#\s]\S*)} $line -> first]} {
-            lappend pending_keys $first
-        }
-    }
-    close $pending
-}
-
-# Report one check as it runs. A miss that the pending list carries under
-# LEVEL_place_CHECK is printed and counted as listed, not as a failure.
+# Report one check as it runs; a miss is listed as LEVEL_place_NAME
 proc check {name passed detail} {
-    set key $::level\_place_[string map {" " _} $name]
-    if {$passed} {
-        puts "timing check: $name ok ($detail)"
-    } elseif {$key in $::pending_keys} {
-        puts "timing check: $name FAILED, listed as $key in $::pending_file ($detail)"
-        incr ::listed
-    } else {
-        puts "timing check: $name FAILED ($detail)"
-        incr ::failures
-    }
+    judge "timing check" $name $::level\_place_[string map {" " _} $name] $passed $detail
 }
-set listed 0
 
 # Read the placed layout
 read_libraries
@@ -67,23 +43,11 @@ foreach line [split $sdc_log \n] {
 check "constraints" [expr {![llength $unmatched]}] \
     "$sdc_file, objects not found: [llength $unmatched] [lrange $unmatched 0 2]"
 
-# Setup slack at placement, unless the pending list carries it
-set key ${level}_place_wns
-set waived 0
-if {[file exists $pending_file]} {
-    set pending [open $pending_file]
-    foreach line [split [read $pending] \n] {
-        if {[regexp {^\s*(\S+)} $line -> first] && $first eq $key} {
-            set waived 1
-        }
-    }
-    close $pending
-}
+# Setup slack at placement
 estimate_parasitics -placement
 set wns [sta::worst_slack -max]
 set tns [sta::total_negative_slack -max]
-check "setup slack" [expr {$wns >= 0 || $waived}] [format "WNS %.2f ps, TNS %.2f ps%s" $wns $tns \
-    [expr {$waived ? ", $key in $pending_file" : ""}]]
+judge_figure "timing check" "setup slack" ${level}_place_wns $wns >= 0 [format "WNS %.1f ps, TNS %.1f ps" $wns $tns]
 
 # Endpoints without a timing check, on the constraints as sign-off reads them
 # With the shift enable free but given no input delay, every scan enable pin would be listed, so the

@@ -79,13 +79,13 @@ puts [format "flat timing: %s at %s, setup WNS %.1f ps, hold WNS %.1f ps, report
 # Setup counts at the slow corner, hold at every corner
 set key zc_flat_${mode}_$corner
 if {$corner eq "SS"} {
-    judge "flat timing" "$mode setup at $corner" ${key}_setup [expr {$setup >= 0}] [format "WNS %.1f ps" $setup]
+    judge_figure "flat timing" "$mode setup at $corner" ${key}_setup $setup >= 0 [format "WNS %.1f ps" $setup]
 }
-judge "flat timing" "$mode hold at $corner" ${key}_hold [expr {$hold >= 0}] [format "WNS %.1f ps" $hold]
+judge_figure "flat timing" "$mode hold at $corner" ${key}_hold $hold >= 0 [format "WNS %.1f ps" $hold]
 
-# Measure the core clock's insertion from the PLL output over the registers and memories of both
-# levels from the propagated arrivals without the OCV derate, which the timing checks carry. The
-# derated spread, the earliest early arrival against the latest late one, is printed beside it.
+# Judge the core clock's insertion and spread from the PLL output over the registers and memories of
+# both levels with the OCV derate that the constraints set: the latest late arrival, and that arrival
+# against the earliest early one, less the common-path credit of the two sinks.
 if {$mode eq "func"} {
     set pattern {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency\n}
     with_output_to_variable derated {report_clock_latency -clock core_clk -digits 1}
@@ -93,6 +93,67 @@ if {$mode eq "func"} {
         puts "flat timing: FAILED, no derated latency of core_clk in the report"
         exit 1
     }
+
+    # Find the two sinks among the register clock pins
+    set latest ""
+    set earliest ""
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        set pin_late [get_property $pin arrival_max_rise]
+        set pin_early [get_property $pin arrival_min_rise]
+        if {$latest eq "" || $pin_late > $latest_time} {
+            set latest $pin
+            set latest_time $pin_late
+        }
+        if {$earliest eq "" || $pin_early < $earliest_time} {
+            set earliest $pin
+            set earliest_time $pin_early
+        }
+    }
+    if {$latest eq "" || abs($latest_time - $late) > 0.1 || abs($earliest_time - $early) > 0.1} {
+        puts "flat timing: FAILED, the register clock pins do not give the report's latency ($early to $late ps)"
+        exit 1
+    }
+
+    # Trace each sink back to u_pll/clk_out, leaving out the other loads of its own net
+    proc clock_path {sink} {
+        set net [get_full_name [get_nets -of_objects $sink]]
+        set path [dict create]
+        foreach pin [get_fanin -to [get_nets -of_objects $sink] -flat] {
+            if {$pin ne $sink && [get_property $pin direction] eq "input"
+                && [get_full_name [get_nets -of_objects $pin]] eq $net} {
+                continue
+            }
+            dict set path [get_full_name $pin] $pin
+        }
+        return $path
+    }
+
+    # Take the credit at the last pin that both paths share, on the edge that gives the smaller one
+    set late_path [clock_path $latest]
+    set branch ""
+    dict for {name pin} [clock_path $earliest] {
+        if {![dict exists $late_path $name]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            continue
+        }
+        if {$branch eq "" || $arrival > $branch_time} {
+            set branch $name
+            set branch_pin $pin
+            set branch_time $arrival
+        }
+    }
+    if {$branch eq ""} {
+        puts "flat timing: FAILED, the latest and the earliest sink share no clock pin"
+        exit 1
+    }
+    set credit [expr {min([get_property $branch_pin arrival_max_rise] - [get_property $branch_pin arrival_min_rise],
+        [get_property $branch_pin arrival_max_fall] - [get_property $branch_pin arrival_min_fall])}]
+    set spread [expr {$late - $early - $credit}]
+
+    # Print the figures without the derate beside them
     unset_timing_derate
     with_output_to_variable text {report_clock_latency -clock core_clk -digits 1}
     if {![regexp $pattern $text -> least most]} {
@@ -100,18 +161,23 @@ if {$mode eq "func"} {
         exit 1
     }
     set report [open $out a]
-    puts $report "Core clock latency without the OCV derate"
-    puts $report $text
     puts $report "Core clock latency with the OCV derate"
     puts $report $derated
+    puts $report "Latest sink [get_full_name $latest], earliest sink [get_full_name $earliest]"
+    puts $report [format "Last shared pin %s, common-path credit %.1f ps, spread %.1f ps" $branch $credit $spread]
+    puts $report "Core clock latency without the OCV derate"
+    puts $report $text
     close $report
-    puts [format "flat timing: core_clk insertion from u_pll/clk_out at %s, %.1f to %.1f ps (spread %.1f ps)" \
-        $corner $least $most [expr {$most - $least}]]
-    puts [format "flat timing: with the OCV derate, %.1f to %.1f ps (spread %.1f ps), for information" \
-        $early $late [expr {$late - $early}]]
-    judge "flat timing" "insertion at $corner" zc_flat_insertion_$corner [expr {$most <= $clock_limit(insertion)}] \
-        [format "latest sink %.1f ps after u_pll/clk_out, limit %s ps" $most $clock_limit(insertion)]
-    judge "flat timing" "spread at $corner" zc_flat_spread_$corner [expr {$most - $least <= $clock_limit(skew)}] \
-        [format "%.1f ps between the earliest and latest sink, limit %s ps" [expr {$most - $least}] $clock_limit(skew)]
+    puts [format "flat timing: core_clk insertion from u_pll/clk_out at %s with the OCV derate, %.1f to %.1f ps" \
+        $corner $early $late]
+    puts [format "flat timing: latest sink %s, earliest %s, last shared pin %s, credit %.1f ps, spread %.1f ps" \
+        [get_full_name $latest] [get_full_name $earliest] $branch $credit $spread]
+    puts [format "flat timing: without the derate, %.1f to %.1f ps (spread %.1f ps)" $least $most [expr {$most - $least}]]
+    judge_figure "flat timing" "insertion at $corner" zc_flat_insertion_$corner $late <= $clock_limit(insertion) \
+        [format "latest late arrival %.1f ps after u_pll/clk_out, %.1f ps without the derate, limit %s ps" \
+        $late $most $clock_limit(insertion)]
+    judge_figure "flat timing" "spread at $corner" zc_flat_spread_$corner $spread <= $clock_limit(skew) \
+        [format "%.1f ps late against early with %.1f ps of common-path credit, %.1f ps without the derate, limit %s ps" \
+        $spread $credit [expr {$most - $least}] $clock_limit(skew)]
 }
 exit [expr {$failures ? 1 : 0}]

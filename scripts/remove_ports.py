@@ -12,6 +12,7 @@ def remove_ports(text, names):
         header = re.sub(r"(\(|,)\s*\\?%s\s*(?=[,)])" % re.escape(name), r"\1", header, count=1)
     header = re.sub(r"\(\s*,", "(", header)
     header = re.sub(r",\s*,", ",", header)
+    header = re.sub(r",\s*\)", ")", header)
     body = text[header_end:]
     for name in names:
         pattern = r"^(\s*)output(\s+(?:wire\s+)?(?:\[[^\]]*\]\s*)?)\\?%s\s*;" % re.escape(name)
