@@ -53,3 +53,6 @@ equiv_job = sed -e "s|@TOP@|$(1)|g" -e "s|@GOLDEN@|$(2)|g" -e "s|@NETLIST@|$(3)|
 # $(call prove,FOLDER,JOB): the checker refuses paths through a link and inputs in its own folder, so it
 # runs in the real folder with its inputs one folder below.
 prove = (cd $(realpath $(1)) && $(EQUIV) --config $(2))
+
+# Print the verdict line of a proof's output: $(call verdict,OUTPUT)
+verdict = grep -o 'Verdict: [A-Z -]* (exit [0-9])' $(1)
