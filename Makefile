@@ -131,7 +131,7 @@ define slice_proof
 	@$(call equiv_job,zc_slice,eq/ref.v,eq/$(1).v,synth/hints,$(SLICE_LIBERTY),$(SLICE_CLOCKS),$(SLICE_HELD),eq/$(1)) \
 		> $(SLICE_EQ)/$(1).yaml
 	$(call logged,$(call prove,$(SLICE_BUILD),eq/$(1).yaml),$(SLICE_EQ)/$(1).out)
-	@grep -o 'Verdict: [A-Z ]* (exit [0-9])' $(SLICE_EQ)/$(1).out
+	@$(call verdict,$(SLICE_EQ)/$(1).out)
 endef
 
 eq-slice: $(SLICE_NETLIST) $(SLICE_BUILD)/place.odb

@@ -118,7 +118,7 @@ eq-routed-top: $(TOP_BUILD)/final.odb $(SLICE_VIEWS)/zc_slice_SS.lib
 	@$(call equiv_job,zc_top,eq/ref.v,eq/final.v,synth/hints,$(realpath $(TOP_LIBERTY)),$(TOP_CLOCKS),$(TOP_HELD),eq/final,off) \
 		> $(TOP_EQ)/final.yaml
 	$(call logged,$(call prove,$(TOP_BUILD),eq/final.yaml),$(TOP_EQ)/final.out)
-	@grep -o 'Verdict: [A-Z ]* (exit [0-9])' $(TOP_EQ)/final.out
+	@$(call verdict,$(TOP_EQ)/final.out)
 
 # Top flow through routing, GDS and its checks for CI, after the slice's views
 TOP_CI := views-slice synth-top place-top timing-top early-top final-top eq-routed-top timing-routed-top targets-top \
