@@ -345,8 +345,10 @@ top hold at FF, L2 response inputs          -4.7 ps (shift mode -7.5 ps)        
 port inputs without a buffer                5 L2 ready and valid inputs                  so10 (rt25)
 flat setup across both levels, functional   +9.9 ps at SS (-49.9 ps on rt27, one row     rt25, rt27
                                             less in the core)
-core clock insertion, budget 650 ps         691.5 to 813.6 ps at SS                      rt25
-core clock spread, budget 120 ps            122.1 ps at SS, 70.3 ps at FF                rt25
+core clock insertion, budget 650 ps         854.3 ps at SS with the 5% derate (691.5     ci01 (rt25)
+                                            to 813.6 ps without it)
+core clock spread, budget 120 ps            155.5 ps at SS with the derate and the       ci01 (rt25)
+                                            common-path credit (122.1 ps without)
 slice clock insertion, budget 200 ps        228 ps mean at the registers                 r04
 top IR drop, share 1.4%                     VDD 1.81% (12.7 mV under slice 0); VSS not   so10 (rt25)
                                             finished

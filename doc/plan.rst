@@ -187,11 +187,14 @@ builder makes the register tree of the top. The budget from the PLL output
 to any register is 650 ps, with at most 120 ps between the earliest and the
 latest register of both levels.
 
-Insertion and spread are measured at SS from the propagated clock arrivals
-with extracted parasitics, over every register and SRAM clock pin of both
-levels (flat timing, ``make flat-top``). The 5% OCV derate is left to the
-setup and hold checks that carry it. The derated early-to-late spread is
-printed beside the figures for information.
+Insertion and spread are judged at SS, 0.63 V and 100 C from the
+propagated clock arrivals with extracted parasitics and the constraints'
+5% OCV derate, over every register and SRAM clock pin of both levels
+(flat timing, ``make flat-top``). The insertion is the latest late arrival
+after the PLL's output pin. The spread is that arrival less the earliest
+early arrival, less the common-path credit of those two sinks, which is
+the difference between late and early arrival at the last pin that their
+clock paths share. The figures without the derate are printed beside them.
 
 On this die the farthest slice pin is about 1,010 um of wire from the PLL
 pin along the trunk and its branch: 230 um down the west column, 400 um
@@ -240,20 +243,26 @@ up to 540 ps of delay cells on the slices' outputs and the L2 inputs,
 which then missed setup. The top therefore repairs hold on the ECO stage's
 extracted wires alone (run rt23).
 
-The structure reached these figures, at SS without the derate, on the
-extracted top of run rt25 (``make flat-top``):
+The structure reached these figures at SS on the extracted top of the
+rt25 flow (``make flat-top``). The judged figures carry the derate and come
+from run ci01 on that layout. The others are without the derate, from rt25
+and, for the insertion and spread, from ci01 too:
 
 =================================== ========== ==============================================
-figure                              rt25       limit
+figure                              rt25 flow  limit
 =================================== ========== ==============================================
 slice clock pins                    539 to     -
                                     561 ps
 top registers' mean                 about      -
                                     750 ps
-insertion, both levels              691.5 to   650 ps (open)
+insertion, latest late arrival,     854.3 ps   650 ps (open; 586.5 ps at FF)
+judged
+insertion without the derate        691.5 to   -
                                     813.6 ps
-spread, both levels                 122.1 ps   120 ps (rt24: 104.6 ps; open at SS, met at
-                                               FF with 70.3 ps)
+spread, late against early less     155.5 ps   120 ps (open; 93.0 ps at FF)
+the common-path credit, judged
+credit, at the trunk's shared pin   41.9 ps    -
+spread without the derate           122.1 ps   - (rt24: 104.6 ps)
 partner outputs against their       all in     42 ps ahead to 25 ps behind
 slice pins, SS and FF               window
 =================================== ========== ==============================================

@@ -76,3 +76,4 @@ rt27,zc_top,rt25 with the core a row inside the south edge (not adopted): no spe
 so10,zc_top,release 1.0's make signoff from a clean checkout: slice SIGNOFF PASS; top whole run killed twice for memory in the mutants proofs; the other checks run without it: 12 pass; crossings slack electrical fail; ir VDD 1.81%; drc routing lvs levels goals and timing audits unfinished,-84.8,-96120,-7.5,,,,,,538d3a6
 rt21,zc_top,rt20 with the trunk's buffers every 70 um (stopped after the tree stage): slice pins 140 ps later on placement wires; a BUFx24 step costs about 25 ps before any wire,,,,,,,,,a5136f9 with 70 um steps
 ir22,zc_top,sign-off's ir check alone on rt22 (not a whole run): VSS 1.4496% at the west trunk buffer; the build had no slice sign-off report and the slices' current was left out (no drop at the slice nodes) so the reading does not stand,,,,,,,,,82b72fe with rt22's layout
+ci01,zc_top,CI checks of 4ad06e6 on the layout of the rt25 flow: routed netlists of both levels proved equal to the RTL; routed top with ports func setup -79.2 ps SS (3076 endpoints) hold -0.9 ps FF; shift hold -9.8 ps SS -12.2 ps FF; core clock at SS with the 5% derate: insertion 854.3 ps and spread 155.5 ps less 41.9 ps of credit,-79.2,-85396,-12.2,,,,,,4ad06e6

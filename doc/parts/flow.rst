@@ -355,8 +355,8 @@ placement. It fails if any of these does not hold:
 - no line of the constraint read reports an object ``not found`` (a warning
   STA-xxxx);
 - the worst setup slack is not negative, unless ``signoff/pending`` has a
-  row whose first word is ``zc_slice_place_wns`` (a project key, which
-  sign-off leaves alone because it has no colon);
+  row ``zc_slice_place_wns`` (a project key, which sign-off leaves alone
+  because it has no colon) whose bound the slack meets;
 - ``check_setup -unconstrained_endpoints`` finds no untimed output or data
   pin;
 - ``check_placement`` passes, and every macro is placed inside the die
@@ -364,9 +364,10 @@ placement. It fails if any of these does not hold:
 - every supply pin of every instance is on a net, and ``check_power_grid``
   finds every shape of VDD and VSS joined.
 
-Any other check that fails is printed as listed, and does not fail the run,
-if the pending list has a row under ``zc_slice_place_`` and the check's name
-with underscores (``zc_slice_place_constrained_endpoints``). You can point
+Any other check that fails is printed as open (``OPEN KEY``), and does not
+fail the run, if the pending list has a row under ``zc_slice_place_`` and
+the check's name with underscores (``zc_slice_place_constrained_endpoints``).
+You can point
 the script at other inputs with ``CHECK_DEF``, ``CHECK_SDC`` and
 ``CHECK_PENDING``. To see it fail, give it a copy of the functional
 constraints with the clock at 600 ps, the output delays of ``scan_out``
@@ -394,23 +395,27 @@ code 1, while the slice's own DEF and constraints pass every check:
    timing check: macro placement FAILED (6 macros, outside the core or overlapping: 1 {u_size_table.g_bank\[0\].u_bank.u_ram over u_ev_staging.u_stage_1.u_ram})
    timing check: 4 FAILED
 
-With a pending list that holds ``zc_slice_place_wns`` the 600 ps clock alone
-passes. Note that ``check_placement`` did not report the moved bank, which
-overlaps standard cells, so the macro check of the script is needed. No fault
-was put into the supplies, so the last two checks have been seen to pass
-only.
+A pending row for ``zc_slice_place_wns`` lets the 600 ps clock alone pass
+only if its bound is at or below that slack (``>= -102.2 ps`` on p06). Note
+that ``check_placement`` did not report the moved bank, which overlaps
+standard cells, so the macro check of the script is needed. No fault was put
+into the supplies, so the last two checks have been seen to pass only.
 
 Equivalence
 -----------
 
 ``make eq-slice`` proves the synthesized netlist and the placed netlist
-(``place.v``, scan stitched, taps left out) equal to the RTL. Synthesis
+(``place.v``, scan stitched, taps left out) equal to the RTL, and ``make
+eq-routed-slice`` the routed netlist (``final.v``), whose chains the clock
+tree stage has stitched again and whose cells the routing and ECO stages
+have repaired. Synthesis
 writes the reference of the RTL without ``scan_out`` and
 ``scripts/remove_ports.py`` takes ``scan_out`` off a copy of each netlist, so
 that the chains are not compared. The proof holds ``scan_en`` at 0, lists
 every clock of ``designs/zc_slice.json`` (only ``clk``) and takes clock gates
 as enables. Each proof has a budget of 600 s, and only a proven equivalence
-passes. On runs p05 and p06 both proofs passed in about 21 s each:
+passes. On runs p05 and p06 both proofs passed in about 21 s each, and
+the routed netlist of the rt25 flow in 27 s with its reference (run ci01):
 
 .. code-block:: text
 
@@ -479,7 +484,8 @@ clock latency midway between early and late, as sign-off takes it, counted
 from the input of the tree's root. The check fails if the latest register
 is over ``clock(max_latency)`` (200 ps) or the spread from earliest to
 latest is over twice ``clock(max_skew)``, unless the pending list has
-``zc_slice_clock_latency`` or ``zc_slice_clock_spread``.
+``zc_slice_clock_latency`` or ``zc_slice_clock_spread`` with a bound that
+the figure meets.
 
 These figures were reached on the placement of run p05 (runs c03 and r03):
 
@@ -535,7 +541,9 @@ Continuous integration
 ----------------------
 
 ``make ci-slice`` runs ``synth-slice``, ``place-slice``, ``check-slice``,
-``timing-slice``, ``early-slice`` and ``eq-slice`` in turn, with 8 threads
-each, and stops at the first failure. The early sign-off writes to
-``build/signoff-early/zc_slice``. From an empty build folder the whole run
-took 315 s on the RTL of run p06.
+``timing-slice``, ``early-slice``, ``eq-slice``, ``final-slice``,
+``eq-routed-slice``, ``clock-slice`` and ``targets-slice`` in turn, with 8
+threads each, prints the time of each and stops at the first failure. The
+early sign-off writes to ``build/signoff-early/zc_slice``. From an empty
+build folder the targets up to ``eq-slice`` took 315 s on the RTL of run
+p06.

@@ -321,8 +321,9 @@ hold WNS (flow's timer, layout margins)     +0.6 ps
 =========================================== ================ ================
 
 The setup misses lie at the ROP and L2 ports alone (the plan's Port timing
-section). The latest register of both levels comes 813.6 ps after the PLL
-pin, over the 650 ps budget (the plan's Clock section).
+section). The latest register of both levels comes 854.3 ps after the PLL
+pin at SS with the OCV derate (813.6 ps without it), over the 650 ps budget
+(the plan's Clock section).
 
 Constraints
 -----------
@@ -489,6 +490,8 @@ target                does
 ``final-top``         writes ``final.odb``, ``final.def``, ``final.v``,
                       ``final.spef`` and ``final.gds``
 ``picture-route-top`` draws the routed top into ``runs/zc_top_route.png``
+``eq-routed-top``     proves the routed netlist equal to the RTL
+``timing-routed-top`` times the routed top's setup and hold, ports included
 ===================== ==========================================================
 
 Signals route on M2 to M7, with a quarter of each layer kept free for
@@ -508,3 +511,25 @@ about 100 s on 8 threads. The ECO stage, extraction and the GDS merge
 follow; the GDS has ``zc_pll`` and the SRAMs as its only empty cells. The
 setup misses that remain after routing lie at the L2 ports' clock gates
 (runs rt06 to rt08).
+
+``make eq-routed-top`` proves ``final.v`` equal to the RTL in the
+functional mode, with the slices and the PLL as boxes compared at their
+pins. As for the slice, the reference and a copy of the netlist leave out
+``scan_out`` and the proof holds ``scan_en`` at 0. ``scan_mode`` stays free.
+The proof lists ``pll_ref_clk`` and ``scan_clk`` from
+``designs/zc_top.json`` and checks no glitches or crossings, which a design
+of several clocks leaves to sign-off. It passed in 16 s on the rt25 flow
+(run ci01).
+
+``make timing-routed-top`` runs ``scripts/check_routed_timing.tcl`` on
+``final.def`` and ``final.spef`` with the slices and the PLL as their
+timing views and the clocks propagated, under the sign-off constraints of
+each mode (``constraints/zc_top.func.sdc`` and ``zc_top.shift.sdc``), one
+corner a session. No port is left out. Setup is judged at SS and hold at SS
+and FF, each by its worst slack and its total negative slack, under the keys
+``zc_top_routed_MODE_CORNER_setup`` (or ``_hold``) and the same with
+``_tns``. A miss passes only within the bound of its pending row. The
+total fails when a port group that does not set the worst slack gets
+worse, unless other endpoints gain as much. The reports are in
+``build/zc_top/routed/``. The four sessions took 8.5 minutes on the rt25
+flow (run ci01).

@@ -41,8 +41,9 @@ flow's grid checks, the top's hold cells no longer raise the slices' output
 budgets as they did (ROP outputs 389 ps against 565 ps on rt19), and only the ROP and L2 ports miss setup in the
 flow's timer (-79.1 ps, TNS -84.5 ns). What stays open is listed in
 `signoff/pending` with its figure, cause and attempts: the core clock's
-insertion (latest sink 813.6 ps against 650 ps) and its spread at SS
-(122.1 ps against 120 ps), the ports, whose budgets the OCV derate over
+insertion at SS (latest late arrival 854.3 ps with the 5% OCV derate,
+against 650 ps) and its spread (155.5 ps, late against early less the
+common-path credit, against 120 ps), the ports, whose budgets the OCV derate over
 that insertion leaves short, the slice budgets read off the routed top,
 the top's abstract and GDS, whose grid reaches 27 nm outside the outline,
 and one top bench run, `reset_together`, which fails on the RTL (the
@@ -50,6 +51,12 @@ interleave copy's rule with both resets at their minimum lengths together)
 and with it the top's mutant and gate-level checks. The flat functional
 margin is thin: a layout one row different (run rt27) missed it by 49.9 ps
 on long stretches between the spine's last stages and the ports.
+
+CI proves the routed netlists of both levels equal to the RTL and times
+the routed top with its ports (run ci01 on the rt25 flow). Its misses stand
+in the pending list with their figures: setup -79.2 ps at SS and hold
+-0.9 ps at FF in the functional mode, and hold -9.8 ps at SS and -12.2 ps
+at FF in the shift mode.
 
 ## Targets and results
 
@@ -67,8 +74,10 @@ on long stretches between the spine's last stages and the ports.
 | top routing | no overflow, no violations | 0 router violations after the ECO stage | rt25, 538d3a6 |
 | flat timing, functional, between registers | WNS >= 0 | setup +9.9 ps at SS; hold +18.2 ps at SS, +7.9 ps at FF | so10 (flat-timing step), 538d3a6 |
 | flat timing, shift, between registers | WNS >= 0 | setup +1487.2 ps at SS; hold +18.2 ps at SS, +7.9 ps at FF | so10, 538d3a6 |
-| core clock insertion over both levels | <= 650 ps | 691.5 to 813.6 ps at SS, 488.3 to 558.6 ps at FF, without the derate (open at SS) | so10, 538d3a6 |
-| core clock spread over both levels | <= 120 ps | 122.1 ps at SS (open), 70.3 ps at FF | so10, 538d3a6 |
+| core clock insertion over both levels, SS with OCV | <= 650 ps | latest late arrival 854.3 ps at SS (open), 586.5 ps at FF, with the 5% derate; 691.5 to 813.6 ps at SS and 488.3 to 558.6 ps at FF without it | ci01 on the rt25 flow, 4ad06e6 |
+| core clock spread over both levels, SS with OCV | <= 120 ps | 155.5 ps at SS (open), 93.0 ps at FF, latest late against earliest early arrival less the common-path credit (41.9 and 29.6 ps); 122.1 and 70.3 ps without the derate | ci01 on the rt25 flow, 4ad06e6 |
+| top setup and hold after routing, project's check (slice views, ports included) | WNS >= 0 | functional: setup -79.2 ps at SS (3,076 endpoints, TNS -85.4 ns), hold +16.8 ps at SS and -0.9 ps at FF (16 endpoints); shift: setup +16.8 ps at SS, hold -9.8 ps at SS (7 endpoints) and -12.2 ps at FF (83 endpoints) (open) | ci01 on the rt25 flow, 4ad06e6 |
+| routed netlists equal to the RTL (functional mode) | proved | slice and top proved equal (27 s and 16 s) | ci01 on the rt25 flow, 4ad06e6 |
 | partner clock outputs against the slice clock pins | within their window | all four within: margins 16.8 to 29.7 ps at SS, 17.9 to 27.4 ps at FF | so10, 538d3a6 |
 | IR drop of both levels together | <= 2% (top 1.4%) | slice 0.409%; top VDD 1.81% (12.7 mV at slice 0's node), VSS not finished; no sum made (open) | so10, 538d3a6 |
 | top outline | die goal 497,300 um2 | 890.688 x 546.558 um (486,813 um2); the grid's M7 straps reach 27 nm below it (open, `zc_top_handoff_layout`) | rt25, 538d3a6 |
@@ -86,6 +95,8 @@ on long stretches between the spine's last stages and the ports.
 Figures name the run in `runs/runs.csv` that made them. so10 is release
 1.0's `make signoff` from a clean checkout of commit 538d3a6, and rt25 is
 the layout that it built (the same databases as the run of that name).
+ci01 is the checks of commit 4ad06e6 run on the layout that the committed
+flow builds, which is the layout of rt25.
 
 ## RTL freeze
 
@@ -108,13 +119,15 @@ checkout if you like; every result is rebuilt from committed files.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutant checks at both levels, the slice flow through routing and GDS and the top flow through routing, ECO and GDS with their checks, early sign-off, equivalence, flat timing and the netlist simulations |
+| `make ci` | the test command: lock, design, bench, coverage and mutant checks at both levels, the slice flow through routing and GDS and the top flow through routing, ECO and GDS with their checks, early sign-off, equivalence of the synthesized, placed and routed netlists, the routed top's timing, flat timing and the netlist simulations |
 | `make signoff` | both levels rebuilt, `signoff run` on the slice, the project's own checks (flat timing, scan flush, four-state reset, layout targets, clock checks), then `signoff run` on the top alone, since it needs most of the memory of a 48 GB machine, and the IR sum |
 | `make bench` | both testbenches (`tb/README.rst`) |
 | `make model` | the two Murphi models of the slice's ordering (outside CI) |
 | `make ci-slice`, `make ci-top` | one level's flow and checks |
 | `make final-slice`, `make final-top` | a level's routed database, netlist, parasitics and GDS |
 | `make views-slice` | the routed slice's LEF and its SS, TT and FF timing models, one corner a session |
+| `make eq-slice`, `make eq-routed-slice`, `make eq-routed-top` | equivalence with the RTL of the slice's synthesized and placed netlists, and of each level's routed netlist |
+| `make timing-routed-top` | setup and hold of the routed top in both modes at SS and FF, ports included, with the slices as their timing views |
 | `make flat-top` | flat timing of the routed top over eight routed slices at SS and FF in both modes, with the clock's insertion and spread |
 | `make scan-slice`, `make scan-top`, `make scan-bad` | scan shift flush of the routed netlists, with every scan enable traced to `scan_en`, and of three damaged slices that must fail |
 | `make xreset-slice`, `make xreset-top` | four-state reset of the routed netlists |
@@ -127,7 +140,10 @@ checkout if you like; every result is rebuilt from committed files.
 | `make budgets-routed-top` | the slice's port budgets read off the routed top with its parasitics, against the slice's sign-off configuration |
 
 A check of the project's own that misses prints `OPEN KEY` and passes when
-KEY stands in `signoff/pending`, and fails otherwise.
+KEY stands in `signoff/pending`, and fails otherwise. A check that judges a
+figure passes a listed miss only within the bound that the row gives after
+its key (`>= -79.2 ps` for a slack, `<= 854.3 ps` for a delay), so a worse
+figure fails.
 
 One pending row is the sign-off command's own (its reason starts with
 `tool:`): `zc_top:mutants:proofs`. The top's whole run runs out of the
