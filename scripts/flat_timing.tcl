@@ -53,9 +53,9 @@ set ::clock_tree_built 1
 read_sdc constraints/zc_top.$mode.sdc
 set_propagated_clock [all_clocks]
 
-# Leave the ports to each level's sign-off. The constraints count port delays from the mean arrival at
-# the registers, which here would take in the slices' registers too, so only paths between registers
-# and memories are judged.
+# Leave the ports to the routed top's check and each level's sign-off. The constraints count port delays
+# from the mean arrival at the registers, which here would take in the slices' registers too, so only
+# paths between registers and memories are judged.
 set_false_path -from [all_inputs]
 set_false_path -to [all_outputs]
 
