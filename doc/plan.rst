@@ -247,26 +247,24 @@ up to 540 ps of delay cells on the slices' outputs and the L2 inputs,
 which then missed setup. The top therefore repairs hold on the ECO stage's
 extracted wires alone (run rt23).
 
-The structure reached these figures at SS on the extracted top of the
-rt25 flow (``make flat-top``). The judged figures carry the derate and come
-from run ci01 on that layout. The others are without the derate, from rt25
-and, for the insertion and spread, from ci01 too:
+The structure reached these figures at SS on the extracted top of run
+rt30 (``make flat-top`` and ``make clock-outputs-top``). The judged figures
+carry the derate; the others are without it:
 
 =================================== ========== ==============================================
-figure                              rt25 flow  limit
+figure                              rt30       limit
 =================================== ========== ==============================================
-slice clock pins                    539 to     -
-                                    561 ps
-top registers' mean                 about      -
-                                    750 ps
-insertion, latest late arrival,     854.3 ps   650 ps (open; 586.5 ps at FF)
+slice clock pins                    535 ps on  -
+                                    average
+top registers' mean                 724.5 ps   -
+insertion, latest late arrival,     851.9 ps   650 ps (open; 592.7 ps at FF)
 judged
-insertion without the derate        691.5 to   -
-                                    813.6 ps
-spread, late against early less     155.5 ps   120 ps (open; 93.0 ps at FF)
+insertion without the derate        676.3 to   -
+                                    811.4 ps
+spread, late against early less     163.9 ps   120 ps (open; 102.0 ps at FF)
 the common-path credit, judged
-credit, at the trunk's shared pin   41.9 ps    -
-spread without the derate           122.1 ps   - (rt24: 104.6 ps)
+credit, at the last shared pin      45.5 ps    -
+spread without the derate           135.1 ps   - (rt25: 122.1 ps)
 partner outputs against their       all in     42 ps ahead to 25 ps behind
 slice pins, SS and FF               window
 =================================== ========== ==============================================
@@ -319,8 +317,12 @@ and the sum of an input's and an output's slack does not move with the
 top's register tree (about -145 ps on rt24); moving the tree only trades
 one for the other. The L2 inputs also carry hold cells sized for the most
 demanding end of a shared net (41.7 ps of hold slack at FF left on an
-``l2p*_rsp_tag`` end that misses setup by 93 ps on rt24). The flow's timer
-reads -79.1 ps on rt25, at the ports alone, and the item stays open with
+``l2p*_rsp_tag`` end that misses setup by 93 ps on rt24). The ROP inputs
+also pay for the slice's hold requirement at its pins, which the slice's
+flow does not bound: on slice layout r07 ``rop_ev_valid`` asks 103 ps of
+hold at FF (79 ps on r04), and the top's hold repair fills it with delay
+cells that setup pays at SS. The flow's timer reads -131.2 ps on rt30, at
+the ports alone (-79.1 ps on rt25, on r04), and the item stays open with
 its attempts in the pending list.
 
 Power
