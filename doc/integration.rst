@@ -338,27 +338,28 @@ Open items
 =========================================== ============================================ ====================
 item                                        figure                                       run
 =========================================== ============================================ ====================
-top sign-off                                no verdict: out of memory in the mutants     so10 (rt25)
-                                            check; see the rows below
-top setup at SS (ports only)                -84.8 ps, 3,329 endpoints, 96.1 ns in all    so10 (rt25)
-top hold at FF, L2 response inputs          -4.7 ps (shift mode -7.5 ps)                 so10 (rt25)
-port inputs without a buffer                5 L2 ready and valid inputs                  so10 (rt25)
-flat setup across both levels, functional   +9.9 ps at SS (-49.9 ps on rt27, one row     rt25, rt27
+top sign-off                                checks run in groups, no verdict; see the    so11 (rt30)
+                                            rows below
+top setup at SS (ports only)                -140.1 ps, 3,669 endpoints, 81.9 ns in all   so11 (rt30)
+top hold, L2 response inputs                -1.5 ps at FF (shift mode -3.9 ps)           so11 (rt30)
+port inputs without a buffer                l2p2_rsp_valid and l2p3_wr_ready             so11 (rt30)
+flat setup across both levels, functional   +7.6 ps at SS (-49.9 ps on rt27, one row     rt30, rt27
                                             less in the core)
-core clock insertion, budget 650 ps         854.3 ps at SS with the 5% derate (691.5     ci01 (rt25)
-                                            to 813.6 ps without it)
-core clock spread, budget 120 ps            155.5 ps at SS with the derate and the       ci01 (rt25)
-                                            common-path credit (122.1 ps without)
-slice clock insertion, budget 200 ps        228 ps mean at the registers                 r04
-top IR drop, share 1.4%                     VDD 1.81% (12.7 mV under slice 0); VSS not   so10 (rt25)
-                                            finished
+core clock insertion, budget 650 ps         851.9 ps at SS with the 5% derate (676.3 to  rt30
+                                            811.4 ps without it)
+core clock spread, budget 120 ps            163.9 ps at SS with the derate and the       rt30
+                                            common-path credit (135.1 ps without)
+slice clock insertion, budget 200 ps        202.8 ps mean, 231.2 ps latest at the        r07
+                                            registers
+top IR drop, share 1.4%                     not finished in so11                         so11 (rt30)
+top DRC                                     no result: the check was stopped for memory  so11 (rt30)
+                                            twice; markers in every window read
 top abstract and GDS                        VSS shapes 27 nm outside the outline         handoff-check, rt25
-scan chain 0 ends on a crossing's source    u_cfg.interleave[0] reaches scan_out[0],     so10 (rt25)
-                                            whose output setup misses by 72.3 ps
+scan chain 0 ends on a crossing's source    u_cfg.interleave[1] reaches scan_out[0]      so11 (rt30)
 both resets together at minimum length      bench run reset_together fails its           bench
                                             interleave-copy rule by 3 to 5 cycles
-slice budgets read off the routed top       ROP inputs 523.4 ps against 310 ps;          rt25
-                                            not adopted
+slice budgets read off the routed top       ROP inputs 523.4 ps against 310 ps; not      rt25
+                                            adopted
 surface save and restore                    not built
 =========================================== ============================================ ====================
 

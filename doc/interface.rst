@@ -328,7 +328,7 @@ item                                        value
 =========================================== ============================================
 edge at ``clk_out_*``, rising and falling   within 50 ps of the same edge at the slice
                                             clock pins, at every corner
-lead of the slice pins over the mean        the slice's own insertion, 200 ps in the
+advance of the slice pins over the mean     the slice's own insertion, 200 ps in the
 arrival at the registers                    budget at the slow corner
 =========================================== ============================================
 

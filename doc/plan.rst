@@ -227,7 +227,7 @@ so that its registers' mean meets the slices' registers. The partner clock
 outputs must each stay within their window of the slice pin beside them
 (42 ps ahead to 25 ps behind), and the west and east outputs, which run
 from the trunk's end to the die's edges, are the latest branches, so the
-slice pins are aimed 20 ps after them (10 ps lead and 10 ps of pad
+slice pins are aimed 20 ps after them (10 ps of advance and 10 ps of pad
 tolerance).
 
 The tree stage sets its pads on placement wires, which time the routed

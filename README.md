@@ -8,95 +8,94 @@ ASAP7 at 1.41 GHz (709 ps) as one hardened slice, `zc_slice`, placed eight
 times, and a top, `zc_top`, with the sector switch, the configuration
 registers, PLL control and the clocking team's PLL.
 
-![Routed top of run rt25: eight slices, the spine with the switch between the rows, the PLL in the northwest corner](runs/zc_top_route.png)
+![Routed top of run rt30: eight slices, the spine with the switch between the rows, the PLL in the northwest corner](runs/zc_top_route.png)
 
 Release 1.0 is commit 538d3a6 (`doc/release.rst`). The design is **not
 signed off**: the slice signs off, and the top does not. Both levels are
 routed to GDS with no router violations.
 
-The release's sign-off run (so10, `runs/so10.rst`) gave SIGNOFF PASS at
-the slice. The top's whole run ran out of this machine's 48 GB twice, the
-second time alone, in the mutants check's equivalence proofs (two of 11
-and 12 GB beside the run's own 13 GB), so it has no verdict; the checks
-that it had not reached were run alone without the mutants check. The top
-passes lock, size, design, structure, equivalence with the RTL, placement,
-rtl, power, grid, parasitics, corners and macros, and misses, each item
-listed in `signoff/pending`: the bench's `reset_together` run (and with it
-coverage and the gate-level runs), crossings and one output (scan chain 0
-ends on the interleave register, which a synchronized crossing starts
-from), setup at the ROP and L2 ports (-84.8 ps at SS, 3,329 endpoints),
-hold at the L2 response inputs at FF (-4.7 ps, shift mode -7.5 ps), and
-five port inputs left without a buffer. Its IR check read 1.81% on VDD
-(12.7 mV at slice 0's node, against the top's 1.4%; the earlier reading of
-this grid on rt22 left the slices' current out). When this record was
-written, its VSS solve, DRC (321 of 990 windows), routing, LVS, levels,
-goals and the four timing audits had not finished, and the IR sum of both
-levels had not been made.
+The current layouts are slice r07 and top rt30, built from the fill path's
+admission limit (a fill is accepted only while the fill staging can hold
+every fill ahead of it, so that no eviction or configuration packet waits
+on `rop_fill_ready`). The slice keeps r04's outline and pins, from a
+frozen core size and pin map, so that the top is built on the same
+abstract. Their sign-off run is so11 (`runs/so11.rst`): the slice's whole
+run gives SIGNOFF PASS. The top's checks ran in groups with `--only`,
+since a whole top run needs more than this machine's 48 GB beside the
+slice's run (the release run's was killed twice for memory) and runs for
+more than six hours. Of the top's checks, lock, design, size, structure,
+placement, equivalence, rtl, power, parasitics, grid, corners, macros,
+levels and goals pass. Bench, coverage and gate-level simulation miss only
+the listed `reset_together` run, crossings the listed end of scan chain 0,
+slack the listed port misses (setup -140.1 ps at SS, hold -1.5 ps at FF and
+-3.9 ps in the shift mode, output setup -70.2 ps at `scan_out[0]`), and
+electrical has two L2 inputs without a port buffer (listed). The ir group and the four timing audits (clocks, sdc, constrained, exceptions) had not finished when this was written. Routing, LVS and DRC have no result: the kernel stopped the
+group that held routing and LVS when its own process reached 38 GB, and
+the DRC group twice beside the others, so the top has no verdict.
 
-What is closed at the top since the last whole run (so07 on rt12): flat
-timing across both levels meets setup and hold in both modes at SS and FF
-(functional setup +9.9 ps at SS), the partner clock outputs lie within
-their window at both corners, the PLL supplies have pins and pass the
-flow's grid checks, the top's hold cells no longer raise the slices' output
-budgets as they did (ROP outputs 389 ps against 565 ps on rt19), and only the ROP and L2 ports miss setup in the
-flow's timer (-79.1 ps, TNS -84.5 ns). What stays open is listed in
-`signoff/pending` with its figure, cause and attempts: the core clock's
-insertion at SS (latest late arrival 854.3 ps with the 5% OCV derate,
-against 650 ps) and its spread (155.5 ps, late against early less the
-common-path credit, against 120 ps), the ports, whose budgets the OCV derate over
-that insertion leaves short, the slice budgets read off the routed top,
-the top's abstract and GDS, whose grid reaches 27 nm outside the outline,
-and one top bench run, `reset_together`, which fails on the RTL (the
-interleave copy's rule with both resets at their minimum lengths together)
-and with it the top's mutant and gate-level checks. The flat functional
-margin is thin: a layout one row different (run rt27) missed it by 49.9 ps
-on long stretches between the spine's last stages and the ports.
+What stays open at the top is listed in `signoff/pending` with its figure,
+cause and attempts: setup at the ROP and L2 ports (-135.0 ps in the
+project's routed-top check, where the slice's hold requirement at its ROP
+inputs grew on r07 and the top's delay cells for it cost setup), hold at
+the L2 response inputs in the shift mode at FF (-10.3 ps), the core
+clock's insertion at SS (latest late arrival 851.9 ps with the 5% OCV
+derate, against 650 ps) and its spread (163.9 ps, late against early less
+the common-path credit, against 120 ps), the slice's own clock insertion
+(231.2 ps latest against 200 ps), scan chain 0 ending on a register that a
+synchronized crossing starts from, the top's abstract and GDS, whose grid
+reaches 27 nm outside the outline, and one top bench run,
+`reset_together`, whose assertion is stricter than the interface's rule
+for overlapping resets, and with it the top's coverage, mutant and
+gate-level checks. Flat timing between the registers of both levels meets
+setup and hold in both modes at SS and FF, with a thin functional margin
+(+7.6 ps at SS).
 
-CI proves the routed netlists of both levels equal to the RTL and times
-the routed top with its ports (run ci01 on the rt25 flow). Its misses stand
-in the pending list with their figures: setup -79.2 ps at SS and hold
--0.9 ps at FF in the functional mode, and hold -9.8 ps at SS and -12.2 ps
-at FF in the shift mode.
+CI proves the routed netlists of both levels equal to the RTL, times the
+routed top with its ports at both corners in both modes, and judges the
+core clock with the OCV derate. A listed miss passes there only up to the
+figure that its row in `signoff/pending` records.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| slice sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed | so10 (release), 538d3a6 |
-| slice setup and hold, sign-off (SS, 5% OCV, 25 ps) | WNS >= 0 | setup +19.6 ps at SS, hold +7.9 ps at FF | so10, 538d3a6 |
-| slice IR drop | 0.6% of the 2% | 0.409% | so10, 538d3a6 |
-| slice utilization, outline | 66%, near-square; die goal 38,100 um2 | 67.8% routed, 192.618 x 192.510 um (37,081 um2) | so10, 538d3a6 |
-| slice clock insertion, pin to register | <= 200 ps | 203.1 ps mean, 229.4 ps latest in the project's clock check; 228.0 ps mean in sign-off (open, `zc_slice_clock_latency`) | so10, 538d3a6 |
-| slice budgets read off the routed top | within the plan's | tighter in every group but the switch inputs' latest arrival, ROP inputs 523.4 ps against 310 ps; not adopted (open) | rt25, 538d3a6 |
-| top sign-off, routed | SIGNOFF PASS | no verdict: the whole run ran out of memory twice (mutants proofs); of the other checks, 12 pass and crossings, slack and electrical fail, bench and gatesim miss only listed items, coverage stops on the failing bench run, and ir (VDD 1.81%), drc, routing, lvs, levels, goals and the timing audits were unfinished when the record was written | so10, 538d3a6 |
-| top setup and hold after routing | WNS >= 0 | setup -84.8 ps at SS (3,329 of 75,455 endpoints, 96.1 ns in all) at the ROP and L2 ports, output setup -72.3 ps at scan_out[0]; hold -4.7 ps at FF (15 endpoints), -7.5 ps in the shift mode at FF (83 endpoints), at L2 response inputs (open) | so10, 538d3a6 |
-| top setup and hold, flow's timer | WNS >= 0 | setup -79.1 ps at SS (ports only), TNS -84.5 ns; hold +0.6 ps | rt25, 538d3a6 |
-| top routing | no overflow, no violations | 0 router violations after the ECO stage | rt25, 538d3a6 |
-| flat timing, functional, between registers | WNS >= 0 | setup +9.9 ps at SS; hold +18.2 ps at SS, +7.9 ps at FF | so10 (flat-timing step), 538d3a6 |
-| flat timing, shift, between registers | WNS >= 0 | setup +1487.2 ps at SS; hold +18.2 ps at SS, +7.9 ps at FF | so10, 538d3a6 |
-| core clock insertion over both levels, SS with OCV | <= 650 ps | latest late arrival 854.3 ps at SS (open), 586.5 ps at FF, with the 5% derate; 691.5 to 813.6 ps at SS and 488.3 to 558.6 ps at FF without it | ci01 on the rt25 flow, 4ad06e6 |
-| core clock spread over both levels, SS with OCV | <= 120 ps | 155.5 ps at SS (open), 93.0 ps at FF, latest late against earliest early arrival less the common-path credit (41.9 and 29.6 ps); 122.1 and 70.3 ps without the derate | ci01 on the rt25 flow, 4ad06e6 |
-| top setup and hold after routing, project's check (slice views, ports included) | WNS >= 0 | functional: setup -79.2 ps at SS (3,076 endpoints, TNS -85.4 ns), hold +16.8 ps at SS and -0.9 ps at FF (16 endpoints); shift: setup +16.8 ps at SS, hold -9.8 ps at SS (7 endpoints) and -12.2 ps at FF (83 endpoints) (open) | ci01 on the rt25 flow, 4ad06e6 |
-| routed netlists equal to the RTL (functional mode) | proved | slice and top proved equal (27 s and 16 s) | ci01 on the rt25 flow, 4ad06e6 |
-| partner clock outputs against the slice clock pins | within their window | all four within: margins 16.8 to 29.7 ps at SS, 17.9 to 27.4 ps at FF | so10, 538d3a6 |
-| IR drop of both levels together | <= 2% (top 1.4%) | slice 0.409%; top VDD 1.81% (12.7 mV at slice 0's node), VSS not finished; no sum made (open) | so10, 538d3a6 |
-| top outline | die goal 497,300 um2 | 890.688 x 546.558 um (486,813 um2); the grid's M7 straps reach 27 nm below it (open, `zc_top_handoff_layout`) | rt25, 538d3a6 |
-| top channels, PLL keep-out, layers | plan | all pass (`make targets-top`) | so10, 538d3a6 |
-| scan flush and four-state reset, routed netlists | pass | slice and top pass (8 chains at the top); three damaged slices fail as required | so10, 538d3a6 |
-| top cells of its own (synthesis) | 38,000 planned, 76,000 limit | 80,155 by synthesis's count (35,647 registers); sign-off's size check passes | so10, 538d3a6 |
-| slice cells at first synthesis (LANES = 32) | 35,000 planned, 70,000 limit | 84,771 | so10, 538d3a6 |
-| encode, two-plane tiles (slice, top) | <= 6.0 cycles a tile | 6.0 (672 / 112), 6.0 (192 / 32) | bench `test=workload`, so10, 538d3a6 |
-| decode (slice, top) | <= 6.0 cycles a tile | 6.0 (672 / 112), 6.0 (192 / 32) | bench `test=workload`, so10, 538d3a6 |
-| fill latency, last sector in to first beat out | <= 8 cycles | 7 | slice bench `test=workload`, so10, 538d3a6 |
-| sector latency, slice pin to L2 port | <= 5 cycles | 5 | top bench `test=workload`, so10, 538d3a6 |
-| coverage (slice, top) | 90% lines and branches | slice 100% and 100%; top no figure: coverage stops on the failing `reset_together` run (99.9% and 99.8% before it was added) | so10, 538d3a6 |
-| mutants caught (slice, top) | sign-off's bars | slice 93.3% (control 100%); top no figure: the check needs every bench run to pass, and its proofs ran the machine out of memory | so10, 538d3a6 |
+| slice sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed | so11, ae343e5 |
+| slice setup and hold, sign-off (SS, 5% OCV, 25 ps) | WNS >= 0 | setup +15.7 ps at SS, hold +6.3 ps at FF | so11, ae343e5 |
+| slice IR drop | 0.6% of the 2% | 0.455% (VSS; VDD 0.426%) | so11, ae343e5 |
+| slice utilization, outline | 66%, near-square; die goal 38,100 um2 | 67.3% routed, 192.618 x 192.510 um (37,081 um2), the core frozen at r04's size | r07, so11, ae343e5 |
+| slice clock insertion, pin to register | <= 200 ps | 202.8 ps mean, 231.2 ps latest in the project's clock check; 239.9 ps mean at the port registers in sign-off (open, `zc_slice_clock_latency`) | r07, so11, ae343e5 |
+| slice budgets read off the routed top | within the plan's | tighter in every group but the switch inputs' latest arrival, ROP inputs 523.4 ps against 310 ps; not adopted, not read again on rt30 (open) | rt25, 538d3a6 |
+| top sign-off, routed | SIGNOFF PASS | no verdict: checks run in groups; 14 pass, bench, coverage, gatesim, crossings, slack and electrical miss only listed items, ir and the timing audits unfinished, and routing, lvs and drc without a result (the kernel stopped them for memory) | so11, ae343e5 |
+| top setup and hold after routing, sign-off | WNS >= 0 | setup -140.1 ps at SS (3,669 of 75,455 endpoints, 81.9 ns in all) at the ROP and L2 ports, output setup -70.2 ps at scan_out[0]; hold -1.5 ps at FF (4 endpoints), -3.9 ps in the shift mode at FF (21 endpoints), at L2 response inputs (open) | so11, ae343e5 |
+| top setup and hold after routing, project's check (slice views, ports included) | WNS >= 0 | functional: setup -135.0 ps at SS (3,489 endpoints, TNS -77.2 ns), hold +24.4 ps at SS and +4.6 ps at FF; shift: setup +25.9 ps at SS, hold +2.9 ps at SS and -10.3 ps at FF (94 endpoints) (open) | rt30, ae343e5 |
+| top setup and hold, flow's timer | WNS >= 0 | setup -131.2 ps at SS (ports only), TNS -65.0 ns; hold -1.8 ps | rt30, ae343e5 |
+| top routing | no overflow, no violations | 0 router violations after the ECO stage | rt30, ae343e5 |
+| routed netlists equal to the RTL (functional mode) | proved | slice and top proved equal | rt30, ae343e5 |
+| flat timing, functional, between registers | WNS >= 0 | setup +7.6 ps at SS; hold +20.4 ps at SS, +5.9 ps at FF | rt30, ae343e5 |
+| flat timing, shift, between registers | WNS >= 0 | setup +1480.3 ps at SS; hold +20.4 ps at SS, +5.9 ps at FF | rt30, ae343e5 |
+| core clock insertion over both levels, SS with OCV | <= 650 ps | latest late arrival 851.9 ps at SS (open), 592.7 ps at FF, with the 5% derate; 676.3 to 811.4 ps at SS and 483.1 to 564.5 ps at FF without it | rt30, ae343e5 |
+| core clock spread over both levels, SS with OCV | <= 120 ps | 163.9 ps at SS (open), 102.0 ps at FF, latest late against earliest early arrival less the common-path credit (45.5 and 31.7 ps); 135.1 and 81.4 ps without the derate | rt30, ae343e5 |
+| partner clock outputs against the slice clock pins | within their window | all four within 50 ps of the slice clock pins at SS and FF | rt30, ae343e5 |
+| IR drop of both levels together | <= 2% (top 1.4%) | slice 0.455%; top not measured on rt30 (its ir group had not finished; rt25's VDD read 1.81% in so10) (open) | so11, ae343e5 |
+| top outline | die goal 497,300 um2 | 890.688 x 546.558 um (486,813 um2); the grid's M7 straps reach 27 nm below it (open, `zc_top_handoff_layout`, read on rt25) | rt25, 538d3a6 |
+| top channels, PLL keep-out, layers, feed points | plan | all pass (`make targets-top`, `make sources-top`) | rt30, ae343e5 |
+| scan flush and four-state reset, routed netlists | pass | slice and top pass (8 chains at the top); three damaged slices fail as required | rt30, ae343e5 |
+| top cells of its own (synthesis) | 38,000 planned, 76,000 limit | 80,224 by synthesis's count (35,647 registers); sign-off's size check passes | so11, ae343e5 |
+| slice cells at synthesis (LANES = 32) | 35,000 planned, 70,000 limit | 84,306 | so11, ae343e5 |
+| encode, two-plane tiles (slice, top) | <= 6.0 cycles a tile | 6.0 (672 / 112), 6.0 (192 / 32) | bench `test=workload`, so11, ae343e5 |
+| decode (slice, top) | <= 6.0 cycles a tile | 6.0 (672 / 112), 6.0 (192 / 32) | bench `test=workload`, so11, ae343e5 |
+| fill latency, last sector in to first beat out | <= 8 cycles | 7 | slice bench `test=workload`, so11, ae343e5 |
+| sector latency, slice pin to L2 port | <= 5 cycles | 5 | top bench `test=workload`, so11, ae343e5 |
+| coverage (slice, top) | 90% lines and branches | slice 100% and 100%; top no figure: coverage stops on the failing `reset_together` run (99.9% and 99.8% before it was added) | so11, ae343e5 |
+| mutants caught (slice, top) | sign-off's bars | slice 93.3% (28 of 30; control 100%); top no figure: the check stops on the failing `reset_together` run | so11, ae343e5 |
 
-Figures name the run in `runs/runs.csv` that made them. so10 is release
-1.0's `make signoff` from a clean checkout of commit 538d3a6, and rt25 is
-the layout that it built (the same databases as the run of that name).
-ci01 is the checks of commit 4ad06e6 run on the layout that the committed
-flow builds, which is the layout of rt25.
+Figures name the run in `runs/runs.csv` that made them. r07 and rt30 are
+the layouts that the flow builds from commit ae343e5 (the RTL, flow and
+benches have not changed since), and so11 is their sign-off
+(`runs/so11.rst`). The flat timing, clock, routed-timing
+and netlist figures come from the project's checks on rt30 (`make
+flat-top`, `make timing-routed-top`, `make clock-outputs-top`, `make
+eq-routed-slice eq-routed-top`, the scan and reset targets).
 
 ## RTL freeze
 
