@@ -20,7 +20,10 @@ clock-outputs-top``, ``make targets-top`` and ``make sources-top``.
   831.0 ps of register clock against rt30's 771.7 ps.
 * r07 (commit 6835acb) also places the pins from a map of r04's LEF
   (``flow/zc_slice/pins.txt``, written by ``scripts/freeze_pins.py``). Its
-  LEF has every pin where r04 had it. rt30 is the top built on r07.
+  LEF has every pin where r04 had it. rt30 is the top built on r07. The
+  floorplan stops on a map that leaves a pin out (seen with 899 of the 909
+  pins) and on cells that need more than a point away from 66% of the
+  frozen core (seen at 186.03 um square: 67.25%).
 
 ================================================ ============ ============
 figure (flow's timer at SS unless named)         rt25 (r04)   rt30 (r07)
