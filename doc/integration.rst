@@ -351,7 +351,7 @@ core clock spread, budget 120 ps            163.9 ps at SS with the derate and t
                                             common-path credit (135.1 ps without)
 slice clock insertion, budget 200 ps        202.8 ps mean, 231.2 ps latest at the        r07
                                             registers
-top IR drop, share 1.4%                     not finished in so11                         so11 (rt30)
+top IR drop, share 1.4%                     VDD 1.80% (12.6 mV under slice 0); VSS 1.36% so11 (rt30)
 top DRC                                     no result: the check was stopped for memory  so11 (rt30)
                                             twice; markers in every window read
 top abstract and GDS                        VSS shapes 27 nm outside the outline         handoff-check, rt25

@@ -46,7 +46,8 @@ coverage, gatesim                               OPEN: stop on, or fail, the same
 crossings                                       OPEN: 9 of 11; chain 0 ends on ``u_cfg.interleave[1]``
 slack                                           OPEN: 32 of 36, every miss listed
 electrical                                      OPEN: 12 of 13; two L2 inputs without a port buffer
-ir                                              not finished when this was written
+ir                                              OPEN: VDD 1.7956% (12.6 mV at u_slice_0), listed;
+                                                VSS 1.3606%, VDDPLL 1.2161%, VSSPLL 0.88443% pass
 levels, goals                                   pass (levels and goals in runs of their own)
 routing, lvs                                    no result: killed for memory
 clocks, sdc, constrained, exceptions            not finished when this was written

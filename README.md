@@ -25,11 +25,11 @@ since a whole top run needs more than this machine's 48 GB beside the
 slice's run (the release run's was killed twice for memory) and runs for
 more than six hours. Of the top's checks, lock, design, size, structure,
 placement, equivalence, rtl, power, parasitics, grid, corners, macros,
-levels and goals pass. Bench, coverage and gate-level simulation miss only
+levels and goals pass, and ir passes on VSS and the PLL supplies. Bench, coverage and gate-level simulation miss only
 the listed `reset_together` run, crossings the listed end of scan chain 0,
 slack the listed port misses (setup -140.1 ps at SS, hold -1.5 ps at FF and
 -3.9 ps in the shift mode, output setup -70.2 ps at `scan_out[0]`), and
-electrical has two L2 inputs without a port buffer (listed). The ir group and the four timing audits (clocks, sdc, constrained, exceptions) had not finished when this was written. Routing, LVS and DRC have no result: the kernel stopped the
+electrical has two L2 inputs without a port buffer (listed). The ir check misses on VDD (1.80%, 12.6 mV at slice 0, against the top's 1.4%; listed), and the four timing audits (clocks, sdc, constrained, exceptions) had not finished when this was written. Routing, LVS and DRC have no result: the kernel stopped the
 group that held routing and LVS when its own process reached 38 GB, and
 the DRC group twice beside the others, so the top has no verdict.
 
@@ -65,7 +65,7 @@ figure that its row in `signoff/pending` records.
 | slice utilization, outline | 66%, near-square; die goal 38,100 um2 | 67.3% routed, 192.618 x 192.510 um (37,081 um2), the core frozen at r04's size | r07, so11, ae343e5 |
 | slice clock insertion, pin to register | <= 200 ps | 202.8 ps mean, 231.2 ps latest in the project's clock check; 239.9 ps mean at the port registers in sign-off (open, `zc_slice_clock_latency`) | r07, so11, ae343e5 |
 | slice budgets read off the routed top | within the plan's | tighter in every group but the switch inputs' latest arrival, ROP inputs 523.4 ps against 310 ps; not adopted, not read again on rt30 (open) | rt25, 538d3a6 |
-| top sign-off, routed | SIGNOFF PASS | no verdict: checks run in groups; 14 pass, bench, coverage, gatesim, crossings, slack and electrical miss only listed items, ir and the timing audits unfinished, and routing, lvs and drc without a result (the kernel stopped them for memory) | so11, ae343e5 |
+| top sign-off, routed | SIGNOFF PASS | no verdict: checks run in groups; 14 pass, bench, coverage, gatesim, crossings, slack and electrical miss only listed items, ir misses on VDD (listed), the timing audits unfinished, and routing, lvs and drc without a result (the kernel stopped them for memory) | so11, ae343e5 |
 | top setup and hold after routing, sign-off | WNS >= 0 | setup -140.1 ps at SS (3,669 of 75,455 endpoints, 81.9 ns in all) at the ROP and L2 ports, output setup -70.2 ps at scan_out[0]; hold -1.5 ps at FF (4 endpoints), -3.9 ps in the shift mode at FF (21 endpoints), at L2 response inputs (open) | so11, ae343e5 |
 | top setup and hold after routing, project's check (slice views, ports included) | WNS >= 0 | functional: setup -135.0 ps at SS (3,489 endpoints, TNS -77.2 ns), hold +24.4 ps at SS and +4.6 ps at FF; shift: setup +25.9 ps at SS, hold +2.9 ps at SS and -10.3 ps at FF (94 endpoints) (open) | rt30, ae343e5 |
 | top setup and hold, flow's timer | WNS >= 0 | setup -131.2 ps at SS (ports only), TNS -65.0 ns; hold -1.8 ps | rt30, ae343e5 |
@@ -76,7 +76,7 @@ figure that its row in `signoff/pending` records.
 | core clock insertion over both levels, SS with OCV | <= 650 ps | latest late arrival 851.9 ps at SS (open), 592.7 ps at FF, with the 5% derate; 676.3 to 811.4 ps at SS and 483.1 to 564.5 ps at FF without it | rt30, ae343e5 |
 | core clock spread over both levels, SS with OCV | <= 120 ps | 163.9 ps at SS (open), 102.0 ps at FF, latest late against earliest early arrival less the common-path credit (45.5 and 31.7 ps); 135.1 and 81.4 ps without the derate | rt30, ae343e5 |
 | partner clock outputs against the slice clock pins | within their window | all four within 50 ps of the slice clock pins at SS and FF | rt30, ae343e5 |
-| IR drop of both levels together | <= 2% (top 1.4%) | slice 0.455%; top not measured on rt30 (its ir group had not finished; rt25's VDD read 1.81% in so10) (open) | so11, ae343e5 |
+| IR drop of both levels together | <= 2% (top 1.4%) | slice 0.455%; top VDD 1.80% (12.6 mV at slice 0's node), VSS 1.36%, PLL supplies 1.22% and 0.88%; 2.22% on VDD and 1.82% on VSS with the slice's own (open) | so11, ae343e5 |
 | top outline | die goal 497,300 um2 | 890.688 x 546.558 um (486,813 um2); the grid's M7 straps reach 27 nm below it (open, `zc_top_handoff_layout`, read on rt25) | rt25, 538d3a6 |
 | top channels, PLL keep-out, layers, feed points | plan | all pass (`make targets-top`, `make sources-top`) | rt30, ae343e5 |
 | scan flush and four-state reset, routed netlists | pass | slice and top pass (8 chains at the top); three damaged slices fail as required | rt30, ae343e5 |
