@@ -12,8 +12,8 @@ Slice
 -----
 
 The first whole run (``-j 5``) was killed by the kernel's out-of-memory
-handler at 03:26 UTC, beside the top's flow, a flat-timing session and two
-other tools' sessions. The second (``-j 5``, 03:44 to 04:28) failed only
+handler at 03:26 UTC, beside the top's DRC group, the project's checks of
+rt30 and other sessions. The second (``-j 5``, 03:44 to 04:28) failed only
 ``record``: the slice's wire length (1.0425e6 um) was more than 2% under
 the figure that release run so10 had recorded for r04 (1.0954e6 um). The
 third (``-j 4 --record``, 04:29 to 05:20) wrote this run's figures to
@@ -85,7 +85,9 @@ was not read, so the top's DRC has no verdict.
 The mutants check was not run in so11. Alone with ``-j 2`` on the RTL of
 commit 8cca67e (the top's RTL is the same, the slice's fill path older),
 its two equivalence proofs finished and the check stopped in 642 s on the
-failing ``reset_together`` run, as the pending list records.
+failing ``reset_together`` run (run mu01). The pending list's memory row for the
+proofs was removed, since they finished when run alone; the top's checks
+that ran out of memory in so11 are listed each under its own check.
 
 Project checks on the same layouts
 ----------------------------------

@@ -14,41 +14,49 @@ Release 1.0 is commit 538d3a6 (`doc/release.rst`). The design is **not
 signed off**: the slice signs off, and the top does not. Both levels are
 routed to GDS with no router violations.
 
-The current layouts are slice r07 and top rt30, built from the fill path's
-admission limit (a fill is accepted only while the fill staging can hold
-every fill ahead of it, so that no eviction or configuration packet waits
-on `rop_fill_ready`). The slice keeps r04's outline and pins, from a
-frozen core size and pin map, so that the top is built on the same
-abstract. Their sign-off run is so11 (`runs/so11.rst`): the slice's whole
-run gives SIGNOFF PASS. The top's checks ran in groups with `--only`,
-since a whole top run needs more than this machine's 48 GB beside the
-slice's run (the release run's was killed twice for memory) and runs for
-more than six hours. Of the top's checks, lock, design, size, structure,
-placement, equivalence, rtl, power, parasitics, grid, corners, macros,
-levels and goals pass, and ir passes on VSS and the PLL supplies. Bench, coverage and gate-level simulation miss only
-the listed `reset_together` run, crossings the listed end of scan chain 0,
-slack the listed port misses (setup -140.1 ps at SS, hold -1.5 ps at FF and
--3.9 ps in the shift mode, output setup -70.2 ps at `scan_out[0]`), and
-electrical has two L2 inputs without a port buffer (listed). The ir check misses on VDD (1.80%, 12.6 mV at slice 0, against the top's 1.4%; listed), and the four timing audits (clocks, sdc, constrained, exceptions) had not finished when this was written. Routing, LVS and DRC have no result: the kernel stopped the
-group that held routing and LVS when its own process reached 38 GB, and
-the DRC group twice beside the others, so the top has no verdict.
+The current layouts are slice r07 and top rt30 (`runs/rt30.rst`), built
+from commit ae343e5 with the fill path's admission limit (a fill is
+accepted only while the fill staging can hold every fill ahead of it, so
+that no eviction or configuration packet waits on `rop_fill_ready`). The
+slice keeps r04's outline and pins, from a frozen core size and pin map,
+so that the top is built on the same abstract.
 
-What stays open at the top is listed in `signoff/pending` with its figure,
-cause and attempts: setup at the ROP and L2 ports (-135.0 ps in the
-project's routed-top check, where the slice's hold requirement at its ROP
-inputs grew on r07 and the top's delay cells for it cost setup), hold at
-the L2 response inputs in the shift mode at FF (-10.3 ps), the core
-clock's insertion at SS (latest late arrival 851.9 ps with the 5% OCV
-derate, against 650 ps) and its spread (163.9 ps, late against early less
-the common-path credit, against 120 ps), the slice's own clock insertion
-(231.2 ps latest against 200 ps), scan chain 0 ending on a register that a
-synchronized crossing starts from, the top's abstract and GDS, whose grid
-reaches 27 nm outside the outline, and one top bench run,
-`reset_together`, whose assertion is stricter than the interface's rule
-for overlapping resets, and with it the top's coverage, mutant and
-gate-level checks. Flat timing between the registers of both levels meets
-setup and hold in both modes at SS and FF, with a thin functional margin
-(+7.6 ps at SS).
+Their sign-off run is so11 (`runs/so11.rst`). The slice's whole run gives
+SIGNOFF PASS. The top's checks ran in groups with `--only`, since a whole
+top run needs more than this machine's 48 GB beside another run (the
+release run's was killed twice for memory) and runs for more than six
+hours. The top has no verdict:
+
+* lock, design, size, structure, placement, equivalence, rtl, power,
+  parasitics, grid, corners, macros, levels and goals pass;
+* bench, coverage and gate-level simulation miss only the listed
+  `reset_together` run, crossings the listed end of scan chain 0, slack
+  the listed port misses (setup -140.1 ps at SS, hold -1.5 ps at FF and
+  -3.9 ps in the shift mode, output setup -70.2 ps at `scan_out[0]`),
+  electrical two listed L2 inputs without a port buffer, and ir the listed
+  VDD drop (1.80%, 12.6 mV at slice 0, against the top's 1.4%; VSS and the
+  PLL supplies pass);
+* routing, LVS and DRC have no result: the kernel stopped the group that
+  held routing and LVS when its own process reached 38 GB, and the DRC
+  group twice beside the others;
+* the four timing audits (clocks, sdc, constrained, exceptions) had not
+  finished when this was written, and the mutants check was not run.
+
+What stays open is listed in `signoff/pending` with its figure, cause and
+attempts: the top's misses above; setup at the ROP and L2 ports in the
+project's routed-top check (-135.0 ps on rt30), where the slice's hold
+requirement at its ROP inputs grew on r07 and the top's delay cells for it
+cost setup; hold at the L2 response inputs in the shift mode at FF
+(-10.3 ps on rt30); the core clock's insertion at SS (latest late arrival
+851.9 ps with the 5% OCV derate, against 650 ps) and its spread (163.9 ps,
+late against early less the common-path credit, against 120 ps), both on
+rt30; the slice's own clock insertion (231.2 ps latest against 200 ps on
+r07); the top's abstract and GDS, whose grid reached 27 nm outside the
+outline when read back on rt25; and the `reset_together` bench run, whose
+assertion is stricter than the interface's rule for overlapping resets,
+and with it the top's coverage, mutant and gate-level checks. Flat timing
+between the registers of both levels meets setup and hold in both modes at
+SS and FF on rt30, with a thin functional margin (+7.6 ps at SS).
 
 CI proves the routed netlists of both levels equal to the RTL, times the
 routed top with its ports at both corners in both modes, and judges the
@@ -67,14 +75,14 @@ figure that its row in `signoff/pending` records.
 | slice budgets read off the routed top | within the plan's | tighter in every group but the switch inputs' latest arrival, ROP inputs 523.4 ps against 310 ps; not adopted, not read again on rt30 (open) | rt25, 538d3a6 |
 | top sign-off, routed | SIGNOFF PASS | no verdict: checks run in groups; 14 pass, bench, coverage, gatesim, crossings, slack and electrical miss only listed items, ir misses on VDD (listed), the timing audits unfinished, and routing, lvs and drc without a result (the kernel stopped them for memory) | so11, ae343e5 |
 | top setup and hold after routing, sign-off | WNS >= 0 | setup -140.1 ps at SS (3,669 of 75,455 endpoints, 81.9 ns in all) at the ROP and L2 ports, output setup -70.2 ps at scan_out[0]; hold -1.5 ps at FF (4 endpoints), -3.9 ps in the shift mode at FF (21 endpoints), at L2 response inputs (open) | so11, ae343e5 |
-| top setup and hold after routing, project's check (slice views, ports included) | WNS >= 0 | functional: setup -135.0 ps at SS (3,489 endpoints, TNS -77.2 ns), hold +24.4 ps at SS and +4.6 ps at FF; shift: setup +25.9 ps at SS, hold +2.9 ps at SS and -10.3 ps at FF (94 endpoints) (open) | rt30, ae343e5 |
+| top setup and hold after routing, project's check (slice views, ports included) | WNS >= 0 | functional: setup -135.0 ps at SS (3,489 endpoints, TNS -77.2 ns), hold +24.4 ps at SS and +4.6 ps at FF; shift: setup +25.9 ps at SS, hold +2.9 ps at SS and -10.3 ps at FF (94 endpoints) (open) | rt30, checks of 6b0fd59 |
 | top setup and hold, flow's timer | WNS >= 0 | setup -131.2 ps at SS (ports only), TNS -65.0 ns; hold -1.8 ps | rt30, ae343e5 |
 | top routing | no overflow, no violations | 0 router violations after the ECO stage | rt30, ae343e5 |
-| routed netlists equal to the RTL (functional mode) | proved | slice and top proved equal | rt30, ae343e5 |
-| flat timing, functional, between registers | WNS >= 0 | setup +7.6 ps at SS; hold +20.4 ps at SS, +5.9 ps at FF | rt30, ae343e5 |
-| flat timing, shift, between registers | WNS >= 0 | setup +1480.3 ps at SS; hold +20.4 ps at SS, +5.9 ps at FF | rt30, ae343e5 |
-| core clock insertion over both levels, SS with OCV | <= 650 ps | latest late arrival 851.9 ps at SS (open), 592.7 ps at FF, with the 5% derate; 676.3 to 811.4 ps at SS and 483.1 to 564.5 ps at FF without it | rt30, ae343e5 |
-| core clock spread over both levels, SS with OCV | <= 120 ps | 163.9 ps at SS (open), 102.0 ps at FF, latest late against earliest early arrival less the common-path credit (45.5 and 31.7 ps); 135.1 and 81.4 ps without the derate | rt30, ae343e5 |
+| routed netlists equal to the RTL (functional mode) | proved | slice and top proved equal | rt30, checks of 6b0fd59 |
+| flat timing, functional, between registers | WNS >= 0 | setup +7.6 ps at SS; hold +20.4 ps at SS, +5.9 ps at FF | rt30, checks of 6b0fd59 |
+| flat timing, shift, between registers | WNS >= 0 | setup +1480.3 ps at SS; hold +20.4 ps at SS, +5.9 ps at FF | rt30, checks of 6b0fd59 |
+| core clock insertion over both levels, SS with OCV | <= 650 ps | latest late arrival 851.9 ps at SS (open), 592.7 ps at FF, with the 5% derate; 676.3 to 811.4 ps at SS and 483.1 to 564.5 ps at FF without it | rt30, checks of 6b0fd59 |
+| core clock spread over both levels, SS with OCV | <= 120 ps | 163.9 ps at SS (open), 102.0 ps at FF, latest late against earliest early arrival less the common-path credit (45.5 and 31.7 ps); 135.1 and 81.4 ps without the derate | rt30, checks of 6b0fd59 |
 | partner clock outputs against the slice clock pins | within their window | all four within 50 ps of the slice clock pins at SS and FF | rt30, ae343e5 |
 | IR drop of both levels together | <= 2% (top 1.4%) | slice 0.455%; top VDD 1.80% (12.6 mV at slice 0's node), VSS 1.36%, PLL supplies 1.22% and 0.88%; 2.22% on VDD and 1.82% on VSS with the slice's own (open) | so11, ae343e5 |
 | top outline | die goal 497,300 um2 | 890.688 x 546.558 um (486,813 um2); the grid's M7 straps reach 27 nm below it (open, `zc_top_handoff_layout`, read on rt25) | rt25, 538d3a6 |
@@ -93,7 +101,8 @@ Figures name the run in `runs/runs.csv` that made them. r07 and rt30 are
 the layouts that the flow builds from commit ae343e5 (the RTL, flow and
 benches have not changed since), and so11 is their sign-off
 (`runs/so11.rst`). The flat timing, clock, routed-timing
-and netlist figures come from the project's checks on rt30 (`make
+and netlist figures come from the project's checks on rt30, those that CI
+added after ae343e5 from commit 6b0fd59 (`make
 flat-top`, `make timing-routed-top`, `make clock-outputs-top`, `make
 eq-routed-slice eq-routed-top`, the scan and reset targets).
 
