@@ -177,15 +177,18 @@ port                            low after         note
 ``rst_out_n``                   4 (5) edges       output budget 355 ps
 ROP readies                     5 (6)             stay low for the 256-cycle sweep after
                                                   release
-L2 response readies             4 to 6 (5 to 7)
+L2 response readies             5 or 6 (6 or 7)
 ROP fill valid                  6 (7)
-L2 write and read valids        5 or 6 (6 or 7)
+L2 write and read valids        6 or 7 (7 or 8)
 =============================== ================= ======================================
 
-Every ROP and L2 ready and valid is therefore low within seven core cycles,
-and from the third cycle in which ``rst_out_n`` is low. While ``rst_out_n``
-is low, your L2 ports must drop every outstanding read and partial
-transfer and drive no valid. The ROP readies fall one edge after
+The later figure of a pair holds when a switch register takes the reset one
+edge late, as its two-cycle path allows. Every ROP and L2 ready and every ROP
+fill valid is therefore low within seven core cycles, and from the third
+cycle in which ``rst_out_n`` is low. The L2 write and read valids are low
+within eight, and from the fourth cycle in which ``rst_out_n`` is low. While
+``rst_out_n`` is low, your L2 ports must drop every outstanding read and
+partial transfer and drive no valid. The ROP readies fall one edge after
 ``rst_out_n``, so the slices accept nothing from your ROP partners during
 the reset. After release each slice sweeps its size table to raw for 256
 cycles, with its ROP ports not ready. A reset loses every compressed

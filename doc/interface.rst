@@ -462,16 +462,18 @@ pipelined to its loads, so both its edges take effect a fixed number of core
 cycles after the pin. The synchronizer takes 2 core edges (3 when its first
 stage is metastable) and each branch 2 more, so ``rst_out_n`` falls within 5
 core cycles. Each slice registers its reset at the pin, one more edge, and the
-switch's reset has 2 cycles to reach every switch register. Every ROP and L2
-ready and valid is therefore low within 7 core cycles of the reset falling,
-and from the third cycle in which ``rst_out_n`` is low. ``rst_out_n`` rises 4
-or 5 core cycles after the reset rises. After it, each slice sweeps its size
-table to raw, which takes 256 cycles, with its ports not ready. Every
-compressed surface is lost. The 40-cycle minimum lets the reference domain
-see the core in reset (two reference cycles through its synchronizer, 28 core
-cycles, after a synchronizer that can shorten the reset by one cycle) with
-margin. A slice, which needs 8 cycles, and the switch, which needs 2, are
-covered with it.
+switch's reset has 2 cycles to reach every switch register, whose L2 valids
+clear one edge later at their output registers. Every ROP and L2 ready and
+every ROP fill valid is therefore low within 7 core cycles of the reset
+falling, and from the third cycle in which ``rst_out_n`` is low. The L2 write
+and read valids are low within 8, and from the fourth cycle in which
+``rst_out_n`` is low. ``rst_out_n`` rises 4 or 5 core cycles after the reset
+rises. After it, each slice sweeps its size table to raw, which takes 256
+cycles, with its ports not ready. Every compressed surface is lost. The
+40-cycle minimum lets the reference domain see the core in reset (two
+reference cycles through its synchronizer, 28 core cycles, after a
+synchronizer that can shorten the reset by one cycle) with margin. A slice,
+which needs 8 cycles, and the switch, which needs 2, are covered with it.
 
 An ``interleave`` write made while the core is held in reset takes effect
 when the core leaves reset, provided that you release ``rst_n`` after the

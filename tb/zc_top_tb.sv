@@ -291,6 +291,19 @@ module zc_top_tb;
     longint interleave_change_cycle;
     int     releases_checked;
 
+    // Reset fall figures
+    localparam int FALL_GROUPS = 5;
+    localparam int FALL_WINDOW = 12;
+    string  fall_name [FALL_GROUPS] = '{"rst_out_n", "rop_ready", "rop_fill_valid", "l2_rsp_ready", "l2_valid"};
+    int     fall_expected [FALL_GROUPS] = '{4, 5, 6, 5, 6};
+    int     fall_edge;
+    bit     fall_pin_before;
+    logic [15:0] fall_high [FALL_GROUPS];
+    int     fall_last [FALL_GROUPS][16];
+    int     fall_worst [FALL_GROUPS];
+    int     fall_counted [FALL_GROUPS];
+    int     falls_measured;
+
     task automatic initialize();
         clear_bench();
         sector_order_visible = 1'b0;
@@ -490,6 +503,62 @@ module zc_top_tb;
                 end
             end
         end
+    end
+
+    // Count the core edges that each output takes to fall when rst_n falls
+    // Edge 1 is the first that samples rst_n low. An output counts only if it
+    // was high before that edge, and its figure is the last edge before which
+    // it is still high. A fall is measured only from a running core and while
+    // rst_n stays low for the whole window.
+    always @(posedge clk_out_west) begin
+        logic [15:0] sampled [FALL_GROUPS];
+        sampled[0] = {15'd0, rst_out_n};
+        sampled[1] = {rop_fill_req_ready, rop_ev_ready};
+        sampled[2] = {8'd0, rop_fill_valid};
+        sampled[3] = {8'd0, l2_rsp_ready};
+        sampled[4] = {l2_rd_valid, l2_wr_valid};
+        if (fall_edge == 0) begin
+            if (!rst_n && fall_pin_before && rst_out_n === 1'b1 && models_on && !lock_fallen
+                && !zc_pll_env::force_unlock) begin
+                fall_edge = 1;
+                for (int g = 0; g < FALL_GROUPS; g++) begin
+                    for (int b = 0; b < 16; b++) begin
+                        fall_high[g][b] = sampled[g][b] === 1'b1;
+                        fall_last[g][b] = 1;
+                    end
+                end
+            end
+        end else if (rst_n) begin
+            fall_edge = 0;
+        end else begin
+            fall_edge++;
+            for (int g = 0; g < FALL_GROUPS; g++) begin
+                for (int b = 0; b < 16; b++) begin
+                    if (fall_high[g][b] && sampled[g][b] !== 1'b0) begin
+                        fall_last[g][b] = fall_edge;
+                    end
+                end
+            end
+
+            // Judge every output at the end of the window
+            if (fall_edge == FALL_WINDOW) begin
+                falls_measured++;
+                for (int g = 0; g < FALL_GROUPS; g++) begin
+                    for (int b = 0; b < 16; b++) begin
+                        if (fall_high[g][b]) begin
+                            fall_counted[g]++;
+                            fall_worst[g] = fall_last[g][b] > fall_worst[g] ? fall_last[g][b] : fall_worst[g];
+                            if (fall_last[g][b] > fall_expected[g]) begin
+                                fail($sformatf("%s bit %0d low only after core edge %0d of a reset from rst_n, expected %0d",
+                                               fall_name[g], b, fall_last[g][b], fall_expected[g]));
+                            end
+                        end
+                    end
+                end
+                fall_edge = 0;
+            end
+        end
+        fall_pin_before = rst_n;
     end
 
     // Assert what the switch-reset and interleave multicycle paths rely on
@@ -1441,6 +1510,15 @@ module zc_top_tb;
         if (out_falls != 3) begin
             fail($sformatf("rst_out_n fell %0d times for three core resets", out_falls));
         end
+
+        // Every reset fall figure must be reached, not only bounded
+        /* verilator unroll_disable */
+        for (int g = 0; g < FALL_GROUPS; g++) begin
+            if (fall_worst[g] != fall_expected[g]) begin
+                fail($sformatf("%s low after core edge %0d at the latest in %0d resets from rst_n, expected %0d",
+                               fall_name[g], fall_worst[g], falls_measured, fall_expected[g]));
+            end
+        end
     endtask
 
     // Both resets together, from a random start and then in mid-traffic
@@ -2221,6 +2299,15 @@ module zc_top_tb;
                            sweeps_checked, shortest_sweep));
         end
         note($sformatf("%0d switch releases checked", releases_checked));
+        if (falls_measured > 0) begin
+            $display("FIGURE reset_falls %0d", falls_measured);
+            /* verilator unroll_disable */
+            for (int g = 0; g < FALL_GROUPS; g++) begin
+                if (fall_counted[g] > 0) begin
+                    $display("FIGURE reset_fall_%s %0d", fall_name[g], fall_worst[g]);
+                end
+            end
+        end
         finish_run();
     end
 

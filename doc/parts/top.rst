@@ -144,16 +144,21 @@ port                            low after         path
 =============================== ================= ==============================================
 ``rst_out_n``                   4 (5)             synchronizer 2 (3), branch registers 2
 ROP readies                     5 (6)             as ``rst_out_n``, slice pin register 1
-L2 response readies             4 to 6 (5 to 7)   as ``rst_out_n``, switch reset up to 2
+L2 response readies             5 or 6 (6 or 7)   as ``rst_out_n``, switch reset up to 2
 ROP fill valid                  6 (7)             slice pin register 1, output register 1
-L2 write and read valids        5 or 6 (6 or 7)   switch reset up to 2, output register
+L2 write and read valids        6 or 7 (7 or 8)   as ``rst_out_n``, switch reset up to 2, output
+                                                  register 1
 =============================== ================= ==============================================
 
-Every ROP and L2 ready and valid is therefore low within seven core cycles,
-and from the third cycle in which ``rst_out_n`` is low. When the request
-rises, ``rst_out_n`` rises 4 (5) core edges later, and the switch's readies
-5 or 6 (6 or 7). The slices' readies stay low for the 256-cycle sweep after
-their own release.
+The later figure of a pair holds when a switch register takes the reset one
+edge late, as its two-cycle path allows. The simulation takes it on time, so
+the top bench measures the earlier figure (Testbenches, What is checked).
+Every ROP and L2 ready and every ROP fill valid is low within seven core
+cycles, and from the third cycle in which ``rst_out_n`` is low. The L2 write
+and read valids are low within eight, and from the fourth cycle in which
+``rst_out_n`` is low. When the request rises, ``rst_out_n`` rises 4 (5) core
+edges later, and the switch's readies 5 or 6 (6 or 7). The slices' readies
+stay low for the 256-cycle sweep after their own release.
 
 Reference-domain reset
 ~~~~~~~~~~~~~~~~~~~~~~
