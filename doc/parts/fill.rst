@@ -248,21 +248,14 @@ the sectors after the eviction is complete.
 Timing
 ------
 
-The unit was synthesized alone at the slow corner with LVT and RVT cells. The
-slice's port budgets were used for the ``rop_fill_req``, ``rop_fill_ready`` and
-``sw_*`` inputs. Ports that connect inside the slice were left unbudgeted, as
-were the registered outputs. By the synthesis estimate of the layout the
-clock of 709 ps is met with 13 ps to spare.
-
-============================================================== ==========
-path                                                           slack (ps)
-============================================================== ==========
-``sw_rsp`` pin register to a request's read-in-flight flag     13
-queue entry to ``rdq_probe_hit``                               21
-============================================================== ==========
-
-The unit has about 29,400 cells, of which 8,800 are registers (4,096 in the
-sector buffer), and 7,400 um2 including the two SRAMs.
+The fill path is timed as part of the slice, with the slice's port budgets
+on the ``rop_fill_req``, ``rop_fill_ready`` and ``sw_*`` pins. In the slice's
+sign-off of layout r07 (run so11) every path meets the 709 ps clock at SS with
+OCV. Read with the flow's timer on r07's extracted wires at SS, without the
+derate, the fill path's worst setup path is the read address increment
+(``sw_rd_addr``) with 21.6 ps to spare, followed by the decoder's prediction
+adders with 22.6 ps. The unit holds 8,863 of the slice's registers in r07, 4,096 of
+them in the sector buffer.
 
 Unit testbench
 --------------
