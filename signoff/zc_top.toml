@@ -111,6 +111,16 @@ modes = ["func"]
 to = ["u_pll_ctrl.u_lock_sync.meta*", "u_core_reset_sync.u_sync.meta*"]
 reason = "the PLL's lock, synchronized on ref_clk for status bit 0, and joined with rst_n in the core reset request that u_core_reset_sync synchronizes on core_clk"
 
+# Scan output of chain 0
+# Entries take crossings in order, so this one stands ahead of the synchronizer whose source flop can end
+# the chain.
+[[crossing]]
+scheme = "other"
+from = ["u_cfg.*"]
+modes = ["func"]
+to = ["scan_out"]
+reason = "chain 0 ends on a reference-domain flop (u_cfg.interleave[1] in rt30), whose scan output no partner reads in this mode"
+
 # Clock domain crossings
 [[crossing]]
 scheme = "synchroniser"
@@ -137,13 +147,6 @@ from = ["scan_in"]
 modes = ["func"]
 to = ["u_slice_*.scan_in"]
 reason = "each scan input reaches only its slice's first scan flop, at the scan input that scan_en at 0 leaves unselected in this mode"
-
-[[crossing]]
-scheme = "other"
-from = ["u_cfg.*"]
-modes = ["func"]
-to = ["scan_out"]
-reason = "chain 0 ends on a reference-domain flop (u_cfg.ready in rt12), whose scan output no partner reads in this mode"
 
 # Supplies: a feed point on each M9 strap under a bump's 16 um pad, bumps every 40 um for each rail,
 # the two rails half a pitch apart. The PLL's 3 mW comes from the limits.
