@@ -82,6 +82,7 @@ r06,zc_slice,r05 with the core frozen at r04's size; pins still moved,10.8,0,7.0
 rt29,zc_top,top on r06 (not adopted): routed clean; setup -166.1 ps at rop6_fill_ready,-166.1,-139388,0.7,0,0,,,,08b8c98 with the frozen core
 r07,zc_slice,r05 with the core frozen at r04's size and the pins placed from r04's map,7.9,0,5.9,0,0,,23857,67,6835acb
 rt30,zc_top,top on r07: only the ports fail (ROP inputs whose slice hold requirement grew); flat functional setup +7.6 ps; spread 135.1 ps SS without the derate; partner outputs and feed points pass,-131.2,-65044,-1.8,0,0,,,,6835acb
+rt31,zc_top,top on r07 with a middle M7 pair over every slice column (branch ir-column0; not adopted): sign-off ir passes every supply (VDD 1.33%); flat functional setup -23.0 ps at SS; insertion 866.4 ps and spread 169.1 ps with the derate,-101.0,-52724,-12.1,0,0,,,,ceff155
 ci01,zc_top,CI checks of 4ad06e6 on the layout of the rt25 flow: routed netlists of both levels proved equal to the RTL; routed top with ports func setup -79.2 ps SS (3076 endpoints) hold -0.9 ps FF; shift hold -9.8 ps SS -12.2 ps FF; core clock at SS with the 5% derate: insertion 854.3 ps and spread 155.5 ps less 41.9 ps of credit,-79.2,-85396,-12.2,,,,,,4ad06e6
 so11,zc_slice,whole sign-off of r07: SIGNOFF PASS (28 checks) on the third run (the first killed for memory and the second failing record on the wire length that so10 recorded for r04),15.7,0,6.3,,,84306,16135,,ae343e5
 so11,zc_top,sign-off of rt30 in groups with --only: 14 pass; bench coverage gatesim crossings slack electrical miss only listed items; routing lvs drc killed for memory; no verdict,-140.1,-81930,-3.9,,,,,,ae343e5

@@ -192,8 +192,8 @@ add_pdn_stripe -grid core -layer M7 -width $grid(m7_width) -spacing $grid(m7_spa
     -pitch $grid(m7_pitch) -offset $grid(m7_offset)
 
 # Put a pair of M7 straps on each slice column's middle line, where sign-off takes in the slice's
-# current. The pair stands 0.388 um left of the middle so that it clears the regular straps by more
-# than the 0.072 um spacing in every column.
+# current. Over column 0 the pair comes within the wide-metal spacing of a regular strap, and the grid
+# generator drops it without a message, so that column has no pair.
 add_pdn_stripe -grid core -layer M7 -width $grid(m7_width) -spacing $grid(m7_spacing) \
     -pitch $pitch -offset [expr {$column + $slice_width / 2 + $grid(m7_middle)}]
 
