@@ -341,8 +341,8 @@ Open items
 =========================================== ============================================ ====================
 item                                        figure                                       run
 =========================================== ============================================ ====================
-top sign-off                                checks run in groups, no verdict; see the    so11 (rt30)
-                                            rows below
+top sign-off                                not signed off; checks run in groups, every  so11, so12 (rt30)
+                                            miss listed; see the rows below
 top setup at SS (ports only)                -140.1 ps, 3,669 endpoints, 81.9 ns in all   so11 (rt30)
 top hold, L2 response inputs                -1.5 ps at FF (shift mode -3.9 ps)           so11 (rt30)
 port inputs without a buffer                l2p2_rsp_valid and l2p3_wr_ready             so11 (rt30)
@@ -354,24 +354,24 @@ core clock spread, budget 120 ps            163.9 ps at SS with the derate and t
                                             common-path credit (135.1 ps without)
 slice clock insertion, budget 200 ps        202.8 ps mean, 231.2 ps latest at the        r07
                                             registers
-top IR drop, share 1.4%                     VDD 1.80% (12.6 mV under slice 0); VSS 1.36% so11 (rt30)
-top DRC                                     no result: the check was stopped for memory  so11 (rt30)
-                                            twice; markers in every window read
-top abstract and GDS                        VSS shapes 27 nm outside the outline         handoff-check, rt25
-scan chain 0 ends on a crossing's source    u_cfg.interleave[1] reaches scan_out[0]      so11 (rt30)
+top IR drop, share 1.4%                     VDD 1.80% (12.6 mV under slice 0, which has  so11 (rt30), rt31
+                                            no M7 pair on its middle line); 1.33% with
+                                            the pair (rt31, not adopted)
+top abstract and GDS                        VSS shapes 27 nm outside the outline         handoff-check, rt30
+scan output of chain 0                      -70.2 ps at SS from u_cfg.interleave[1]      so11 (rt30)
 both resets together at minimum length      bench run reset_together fails its           bench
                                             interleave-copy rule by 3 to 5 cycles
-slice budgets read off the routed top       ROP inputs 523.4 ps against 310 ps; not      rt25
+slice budgets read off the routed top       ROP inputs 526.6 ps against 310 ps; not      rt30
                                             adopted
 surface save and restore                    not built
 =========================================== ============================================ ====================
 
-The slice budgets come from the routed top of run rt25 (Implementation
+The slice budgets come from the routed top of run rt30 (Implementation
 flow, Budgets from the routed top). Since the top repairs hold on
 extracted wires, its delay cells no longer raise the slice's output
-budgets as they did on rt19 (ROP 565 ps, switch 525 ps): rt25 asks 389.0
-ps of the ROP outputs and 345.4 ps of the switch outputs, against the
-plan's 310 and 340 ps. The ROP inputs ask 523.4 ps against 310 ps, since
+budgets as they did on rt19 (ROP 565 ps, switch 525 ps): rt30 asks 421.7
+ps of the ROP outputs and 337.9 ps of the switch outputs, against the
+plan's 310 and 340 ps. The ROP inputs ask 526.6 ps against 310 ps, since
 the top's register tree, from which the ROP partners' budgets count, and
 the slices' registers are timed with the OCV derate late against early
 over some 750 ps of insertion. Those budgets are not adopted, and the
