@@ -359,6 +359,8 @@ top IR drop, share 1.4%                     VDD 1.80% (12.6 mV under slice 0, wh
                                             the pair (rt31, not adopted)
 top abstract and GDS                        VSS shapes 27 nm outside the outline         handoff-check, rt30
 scan output of chain 0                      -70.2 ps at SS from u_cfg.interleave[1]      so11 (rt30)
+port skew on scan_clk, shift mode           0.661 ns at SS against 0.5 ns, at the        so12 (rt30)
+                                            reference domain's port registers
 both resets together at minimum length      bench run reset_together fails its           bench
                                             interleave-copy rule by 3 to 5 cycles
 slice budgets read off the routed top       ROP inputs 526.6 ps against 310 ps; not      rt30

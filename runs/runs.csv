@@ -86,4 +86,5 @@ rt31,zc_top,top on r07 with a middle M7 pair over every slice column (branch ir-
 ci01,zc_top,CI checks of 4ad06e6 on the layout of the rt25 flow: routed netlists of both levels proved equal to the RTL; routed top with ports func setup -79.2 ps SS (3076 endpoints) hold -0.9 ps FF; shift hold -9.8 ps SS -12.2 ps FF; core clock at SS with the 5% derate: insertion 854.3 ps and spread 155.5 ps less 41.9 ps of credit,-79.2,-85396,-12.2,,,,,,4ad06e6
 so11,zc_slice,whole sign-off of r07: SIGNOFF PASS (28 checks) on the third run (the first killed for memory and the second failing record on the wire length that so10 recorded for r04),15.7,0,6.3,,,84306,16135,,ae343e5
 so11,zc_top,sign-off of rt30 in groups with --only: 14 pass; bench coverage gatesim crossings slack electrical miss only listed items; routing lvs drc killed for memory; no verdict,-140.1,-81930,-3.9,,,,,,ae343e5
+so12,zc_top,the top checks that so11 left without a result on rt30 run alone with --only: routing lvs drc crossings sdc constrained exceptions pass; clocks misses the shift-mode port skew on scan_clk (0.661 ns at SS against 0.5); bench coverage gatesim miss only reset_together,,,,,0,,,,ae343e5
 mu01,zc_top,sign-off's mutants check alone (--only mutants -j 2) on commit 8cca67e's RTL: its two equivalence proofs finished (642 s in all) and it stopped OPEN on the failing reset_together run; the memory row of the whole run at -j 12 removed from the pending list,,,,,,,,,8cca67e

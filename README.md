@@ -21,26 +21,26 @@ that no eviction or configuration packet waits on `rop_fill_ready`). The
 slice keeps r04's outline and pins, from a frozen core size and pin map,
 so that the top is built on the same abstract.
 
-Their sign-off run is so11 (`runs/so11.rst`). The slice's whole run gives
-SIGNOFF PASS. The top's checks ran in groups with `--only`, since a whole
-top run needs more than this machine's 48 GB beside another run (the
-release run's was killed twice for memory) and runs for more than six
-hours. The top has no verdict:
+Their sign-off runs are so11 and so12 (`runs/so11.rst`, `runs/so12.rst`).
+The slice's whole run gives SIGNOFF PASS. The top's checks ran in groups
+with `--only`, one memory-heavy group at a time, since a whole top run
+needs more than this machine's 48 GB (the release run's was killed twice
+for memory) and runs for more than six hours. The top is not signed off:
 
 * lock, design, size, structure, placement, equivalence, rtl, power,
-  parasitics, grid, corners, macros, levels and goals pass;
+  parasitics, grid, corners, macros, levels and goals pass (so11), and so
+  do routing, LVS, DRC, crossings, sdc, constrained and exceptions (so12);
 * bench, coverage and gate-level simulation miss only the listed
-  `reset_together` run, crossings the listed end of scan chain 0, slack
-  the listed port misses (setup -140.1 ps at SS, hold -1.5 ps at FF and
-  -3.9 ps in the shift mode, output setup -70.2 ps at `scan_out[0]`),
-  electrical two listed L2 inputs without a port buffer, and ir the listed
-  VDD drop (1.80%, 12.6 mV at slice 0, against the top's 1.4%; VSS and the
-  PLL supplies pass);
-* routing, LVS and DRC have no result: the kernel stopped the group that
-  held routing and LVS when its own process reached 38 GB, and the DRC
-  group twice beside the others;
-* the four timing audits (clocks, sdc, constrained, exceptions) had not
-  finished when this was written, and the mutants check was not run.
+  `reset_together` run, slack the listed port misses (setup -140.1 ps at
+  SS, hold -1.5 ps at FF and -3.9 ps in the shift mode, output setup
+  -70.2 ps at `scan_out[0]`), electrical two listed L2 inputs without a
+  port buffer, and ir the listed VDD drop (1.80%, 12.6 mV at slice 0,
+  against the top's 1.4%; VSS and the PLL supplies pass);
+* clocks misses the listed port skew of the shift mode (0.661 ns at SS
+  against 0.5 ns at 40 port registers, as many as the reference domain
+  has, whose `scan_clk` comes some 0.66 ns before the mean);
+* the mutants check stops at once on the failing `reset_together` run and
+  was not run.
 
 What stays open is listed in `signoff/pending` with its figure, cause and
 attempts: the top's misses above; setup at the ROP and L2 ports in the
@@ -51,8 +51,11 @@ cost setup; hold at the L2 response inputs in the shift mode at FF
 851.9 ps with the 5% OCV derate, against 650 ps) and its spread (163.9 ps,
 late against early less the common-path credit, against 120 ps), both on
 rt30; the slice's own clock insertion (231.2 ps latest against 200 ps on
-r07); the top's abstract and GDS, whose grid reached 27 nm outside the
-outline when read back on rt25; and the `reset_together` bench run, whose
+r07); the top's abstract and GDS, whose grid reaches 27 nm outside the
+outline (read back on rt30); the top's VDD drop, whose cause is a missing
+M7 pair over slice column 0 (fixed on branch ir-column0 and shown in run
+rt31, `runs/rt31.rst`, which passes every supply but lost the flat
+functional margin and is not adopted); and the `reset_together` bench run, whose
 assertion is stricter than the interface's rule for overlapping resets,
 and with it the top's coverage, mutant and gate-level checks. Flat timing
 between the registers of both levels meets setup and hold in both modes at
@@ -72,20 +75,20 @@ figure that its row in `signoff/pending` records.
 | slice IR drop | 0.6% of the 2% | 0.455% (VSS; VDD 0.426%) | so11, ae343e5 |
 | slice utilization, outline | 66%, near-square; die goal 38,100 um2 | 67.3% routed, 192.618 x 192.510 um (37,081 um2), the core frozen at r04's size | r07, so11, ae343e5 |
 | slice clock insertion, pin to register | <= 200 ps | 202.8 ps mean, 231.2 ps latest in the project's clock check; 239.9 ps mean at the port registers in sign-off (open, `zc_slice_clock_latency`) | r07, so11, ae343e5 |
-| slice budgets read off the routed top | within the plan's | tighter in every group but the switch inputs' latest arrival, ROP inputs 523.4 ps against 310 ps; not adopted, not read again on rt30 (open) | rt25, 538d3a6 |
-| top sign-off, routed | SIGNOFF PASS | no verdict: checks run in groups; 14 pass, bench, coverage, gatesim, crossings, slack and electrical miss only listed items, ir misses on VDD (listed), the timing audits unfinished, and routing, lvs and drc without a result (the kernel stopped them for memory) | so11, ae343e5 |
+| slice budgets read off the routed top | within the plan's | tighter in the ROP groups and in every input group's earliest arrival, ROP inputs 526.6 ps against 310 ps; not adopted (open) | rt30, ae343e5 |
+| top sign-off, routed | SIGNOFF PASS | not signed off: checks run in groups; 21 pass (routing, lvs, drc, crossings, sdc, constrained and exceptions in so12), bench, coverage, gatesim, slack and electrical miss only listed items, ir misses on VDD and clocks on the shift mode's port skew (listed), mutants not run | so11, so12, ae343e5 |
 | top setup and hold after routing, sign-off | WNS >= 0 | setup -140.1 ps at SS (3,669 of 75,455 endpoints, 81.9 ns in all) at the ROP and L2 ports, output setup -70.2 ps at scan_out[0]; hold -1.5 ps at FF (4 endpoints), -3.9 ps in the shift mode at FF (21 endpoints), at L2 response inputs (open) | so11, ae343e5 |
 | top setup and hold after routing, project's check (slice views, ports included) | WNS >= 0 | functional: setup -135.0 ps at SS (3,489 endpoints, TNS -77.2 ns), hold +24.4 ps at SS and +4.6 ps at FF; shift: setup +25.9 ps at SS, hold +2.9 ps at SS and -10.3 ps at FF (94 endpoints) (open) | rt30, checks of 6b0fd59 |
 | top setup and hold, flow's timer | WNS >= 0 | setup -131.2 ps at SS (ports only), TNS -65.0 ns; hold -1.8 ps | rt30, ae343e5 |
-| top routing | no overflow, no violations | 0 router violations after the ECO stage | rt30, ae343e5 |
+| top routing | no overflow, no violations | 0 router violations after the ECO stage; sign-off's routing check 0 opens, shorts and rule violations; LVS and DRC pass | rt30, so12, ae343e5 |
 | routed netlists equal to the RTL (functional mode) | proved | slice and top proved equal | rt30, checks of 6b0fd59 |
 | flat timing, functional, between registers | WNS >= 0 | setup +7.6 ps at SS; hold +20.4 ps at SS, +5.9 ps at FF | rt30, checks of 6b0fd59 |
 | flat timing, shift, between registers | WNS >= 0 | setup +1480.3 ps at SS; hold +20.4 ps at SS, +5.9 ps at FF | rt30, checks of 6b0fd59 |
 | core clock insertion over both levels, SS with OCV | <= 650 ps | latest late arrival 851.9 ps at SS (open), 592.7 ps at FF, with the 5% derate; 676.3 to 811.4 ps at SS and 483.1 to 564.5 ps at FF without it | rt30, checks of 6b0fd59 |
 | core clock spread over both levels, SS with OCV | <= 120 ps | 163.9 ps at SS (open), 102.0 ps at FF, latest late against earliest early arrival less the common-path credit (45.5 and 31.7 ps); 135.1 and 81.4 ps without the derate | rt30, checks of 6b0fd59 |
 | partner clock outputs against the slice clock pins | within their window | all four within 50 ps of the slice clock pins at SS and FF | rt30, ae343e5 |
-| IR drop of both levels together | <= 2% (top 1.4%) | slice 0.455%; top VDD 1.80% (12.6 mV at slice 0's node), VSS 1.36%, PLL supplies 1.22% and 0.88%; 2.22% on VDD and 1.82% on VSS with the slice's own (open) | so11, ae343e5 |
-| top outline | die goal 497,300 um2 | 890.688 x 546.558 um (486,813 um2); the grid's M7 straps reach 27 nm below it (open, `zc_top_handoff_layout`, read on rt25) | rt25, 538d3a6 |
+| IR drop of both levels together | <= 2% (top 1.4%) | slice 0.455%; top VDD 1.80% (12.6 mV at slice 0's node), VSS 1.36%, PLL supplies 1.22% and 0.88%; 2.22% on VDD and 1.82% on VSS with the slice's own (open; `scripts/ir_sum.py` on the ir group's report); rt31, not adopted, reads VDD 1.33% and VSS 0.95% at the top | so11, so12, ae343e5; rt31, ceff155 |
+| top outline | die goal 497,300 um2 | 890.688 x 546.558 um (486,813 um2); the grid's M7 straps reach 27 nm below it (open, `zc_top_handoff_layout`, `make handoff-check`) | rt30, ae343e5 |
 | top channels, PLL keep-out, layers, feed points | plan | all pass (`make targets-top`, `make sources-top`) | rt30, ae343e5 |
 | scan flush and four-state reset, routed netlists | pass | slice and top pass (8 chains at the top); three damaged slices fail as required | rt30, ae343e5 |
 | top cells of its own (synthesis) | 38,000 planned, 76,000 limit | 80,224 by synthesis's count (35,647 registers); sign-off's size check passes | so11, ae343e5 |
@@ -98,9 +101,11 @@ figure that its row in `signoff/pending` records.
 | mutants caught (slice, top) | sign-off's bars | slice 93.3% (28 of 30; control 100%); top no figure: the check stops on the failing `reset_together` run | so11, ae343e5 |
 
 Figures name the run in `runs/runs.csv` that made them. r07 and rt30 are
-the layouts that the flow builds from commit ae343e5 (the RTL, flow and
-benches have not changed since), and so11 is their sign-off
-(`runs/so11.rst`). The flat timing, clock, routed-timing
+the layouts that the flow builds from commit ae343e5 (the RTL and the
+flow's commands have not changed since), and so11 and so12 are their
+sign-off (`runs/so11.rst`, `runs/so12.rst`); so12's bench, coverage and
+gate-level runs used the top bench of commit 8894876, which also measures
+the reset fall at every ROP and L2 output. The flat timing, clock, routed-timing
 and netlist figures come from the project's checks on rt30, those that CI
 added after ae343e5 from commit 6b0fd59 (`make
 flat-top`, `make timing-routed-top`, `make clock-outputs-top`, `make
