@@ -89,7 +89,7 @@ T3    the clock budget does not add up with its own  high     budget the latest 
       figures. The segments sum to 1,010 um, not              derate (650 / 1.05 = 619 ps), which puts the   813.6 ps, spread 122.1 ps at SS
       940. The trunk end gets 45 ps against 58 ps             slice pins near 374 ps, and give the 120 ps    (open)
       in rt19. The slice gets 240 ps, though its              spread its own table (slice tree, top tree,
-      latest register stays at 245 ps or later                branch mismatch, partner lead)
+      latest register stays at 245 ps or later                branch mismatch, partner skew)
       (the top's sign-off configuration allows
       300). To the latest slice register that is
       645 to 651 ps, and 677 to 683 ps with the
@@ -99,7 +99,7 @@ T4    the stage still aims the slice pins 205 ps     medium   take the aim from 
       ahead of the top registers' mean                        insertion and name its run in the settings     on, with routed offsets (rt23); flat
       (``clock(slice_insertion)``, run r03), while                                                           hold +7.9 ps at FF on rt25
       the plan takes 228 ps (r04). The top's
-      registers then lead the slice registers by
+      registers then precede the slice registers by
       about 23 ps on average, which adds to the
       spread and costs hold on top-to-slice paths,
       whose slice budgets start at 0 ps
@@ -121,16 +121,16 @@ T6    sign-off's feed points are still rt12's. On    low      write the points f
       land on a VDD strap, 194 fall on VSS straps
       and 182 between straps, and the row at
       y = 540 um is missing
-T7    the middle-line pair clears the regular        low      derive the offset in the floorplan script      open
-      straps by 0.079 um in column 0 and 0.241 um             from the regular straps, and stop with an
-      in column 3 (2.72 and 2.88 um in columns 1              error below 0.072 um
+T7    the middle-line pair clears the regular        low      derive the offset in the floorplan script      open: the grid generator dropped
+      straps by 0.079 um in column 0 and 0.241 um             from the regular straps, and stop with an      column 0's pair (rt30); per-column
+      in column 3 (2.72 and 2.88 um in columns 1              error below 0.072 um                           offsets in rt31 pass ir, not adopted
       and 2), 7 nm above the 0.072 um rule, with an
       offset set by hand for a 192.618 um slice
       that nothing checks
 T8    the branches now carry a legal rule (double    low      measure the partner outputs' lag after         make clock-outputs-top on rt25 with
-      spacing), where rt19 routed them with the               routing again on the first route with the      a 10 ps lead and the routed offsets:
+      spacing), where rt19 routed them with the               routing again on the first route with the      a 10 ps advance and the routed offsets:
       illegal double-width rule dropped. The 20 ps            new rules before keeping 20 ps                 margins 16.8 ps at SS and 17.9 ps at
-      partner lead was set on that routing (rt13,                                                            FF
+      partner offset was set on that routing (rt13,                                                          FF
       rt19), whose margins are 22.0 ps at SS and
       16.3 ps at FF
 T9    Top flow still gives the rt19 grid (1.6 um     low      bring Top flow (Power grid, Bumps, Clock       Top flow Clock brought in line

@@ -57,7 +57,7 @@ clock gates, from ``l2p*_wr_ready`` (-66.4 ps), and at the response ingress
 FIFOs beside the slices (-64.1 ps). Its worst hold paths are the ROP inputs
 into ``u_slice_*/rop_ev_data[49]`` (-34.8 ps at SS, -25.0 ps at FF), whose
 nets are don't-touch. The registers' insertion is over the plan's 650 ps,
-and the slice pins lead them by 190 ps against the slice's 205 ps, because
+and the slice pins run 190 ps ahead of them against the slice's 205 ps, because
 the east partner branch cannot arrive earlier. Neither the sign-off clock
 check nor extraction has run on the tree, since the top does not route
 (run rt01).

@@ -1,5 +1,5 @@
 rt09 and rt10: scan order at the top, and the partner clock pins
-===============================================================
+================================================================
 
 The top's sign-off had failed ``equiv`` and ``rtl`` on the eight slices'
 ``scan_in[0]`` (run so02), because the stitch put the top's own flops

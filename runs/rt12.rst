@@ -1,5 +1,5 @@
 rt11 and rt12: buffered ROP ports, and hold margins for the shift mode
-=====================================================================
+======================================================================
 
 Sign-off of rt10 (run so04) failed ``parasitics`` and
 ``electrical:port_buffers`` on the 4,456 ROP nets, which the floorplan wired
@@ -126,4 +126,4 @@ figures: setup -77.5 ps, TNS -54.2 ns, hold -2.5 ps, 0 router violations.
 Its flat timing was not run (an attempt from a separate checkout began to
 rebuild the slice's stages in the main build folder, because the stages'
 checksums name the build folder's path, and was stopped), so the change is
-left for the next layout, with rt13's partner clock lead.
+left for the next layout, with rt13's partner clock advance.

@@ -1,5 +1,5 @@
-rt15 to rt19: V6 cut pitch, partner clock lead, port buffers kept
-==================================================================
+rt15 to rt19: V6 cut pitch, partner clock advance, port buffers kept
+====================================================================
 
 Sign-off runs so06 and so07 of rt12 left three items that the layout can
 settle without touching timing closure: V6 cuts 34 nm apart in the core
@@ -20,7 +20,7 @@ commits 226f20c, b713ec1 and f0d14f2 build.
 ================================================ =========== =========== =========== ===========
 figure (flow's timer at SS unless named)          rt12        rt15        rt16        rt17
 ================================================ =========== =========== =========== ===========
-change against the run before                     (base)      see above   gate clones useful skew
+change against the run before                     (base)      see above   gate copy   useful skew
 detailed route violations after the ECO stage     0           0           0           0
 final setup WNS                                   -69.9 ps    -67.5 ps    -104.8 ps   -85.9 ps
 final setup TNS                                   -36.59 ns   -33.06 ns   -53.96 ns   -63.31 ns

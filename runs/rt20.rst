@@ -33,19 +33,19 @@ With ``GATED = 0`` each port's valid or ready drives the load enables of
 its stage's 280 to 320 registers through a buffer tree. That tree cost more
 than the gate's early clock saved:
 
-================================================ =========== ===========
-figure (flow's timer at SS unless named)          rt19        rt20
-================================================ =========== ===========
-setup WNS after the ECO stage                     -65.7 ps    -148.7 ps
-setup TNS                                         -56.2 ns    -387.8 ns
-hold WNS                                          -22.7 ps    -0.7 ps
-worst class                                       spine FIFO  l2p0_rsp_valid into 285
-                                                  read slot   ingress registers
-flat functional setup at SS                       -59.4 ps    -38.8 ps
-flat hold at SS and FF                            +14.6, +7.0 +12.8, +0.1
-core clock insertion at SS, without the derate    691.6-789.9 684.1-839.8
-spread at SS, without the derate                  98.3 ps     155.7 ps
-================================================ =========== ===========
+================================================ ============ ===========
+figure (flow's timer at SS unless named)          rt19         rt20
+================================================ ============ ===========
+setup WNS after the ECO stage                     -65.7 ps     -148.7 ps
+setup TNS                                         -56.2 ns     -387.8 ns
+hold WNS                                          -22.7 ps     -0.7 ps
+worst class                                       spine FIFO   l2p0_rsp_valid into 285
+                                                  read slot    ingress registers
+flat functional setup at SS                       -59.4 ps     -38.8 ps
+flat hold at SS and FF                            +14.6, +7.0  +12.8, +0.1
+core clock insertion at SS, without the derate    691.6-789.9  684.1-839.8
+spread at SS, without the derate                  98.3 ps      155.7 ps
+================================================ ============ ===========
 
 The per-group read select took the spine's FIFO-to-egress paths from the
 list of failing classes (worst -9.7 ps, from -59.4). The port stages go

@@ -35,7 +35,7 @@ Changes
 * The top repairs hold on the ECO stage's extracted wires, not at global
   route (``route(hold_stage)``); the slice's flow is unchanged.
 * The tree stage aims its pads on the placement estimate corrected by the
-  offsets above (``clock(routed_*)``), and the partner outputs lead their
+  offsets above (``clock(routed_*)``), and the partner outputs run ahead of their
   slice pins by 10 ps in place of 20.
 
 Figures

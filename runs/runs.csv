@@ -58,7 +58,7 @@ so05,zc_slice,whole sign-off of r04 with --record: SIGNOFF PASS,19.6,0,7.9,,0,,1
 rt13,zc_top,experiment on rt12 with clock(partner_lead) 20 (not committed): all four partner clock outputs within their window at SS and FF; slices 1 and 2 padded 24 ps later; ROP and flat timing not read,-77.3,-17747,-16.4,0,0,,,66,e270a60 with partner_lead 20
 so06,zc_top,whole sign-off of rt12 on 12 cores: 14 checks passed; crossings parasitics slack drc failed; electrical open; ended with the session in its timing audits without a verdict,-74.1,-17370,-26.3,,179411,,,,a4fdb85
 rt14,zc_top,experiment on rt12 with a cut pitch of 0.078 um on the core grid's M2-to-M7 via stacks (not committed): no V6.S.1-2-3 marker in the probe window that held 592 on rt12; flat timing and sign-off not run,-77.5,-54191,-2.5,0,0,,,66,5b24bfa with the cut pitch
-rt15,zc_top,experiment on c763f97 (not committed as such): cut pitch 0.078 um on the core grid's M2-to-M7 stacks; partner lead 20 ps; port buffer step; clk_out_east and clk_out_west 2.8 and 1.3 ps outside their window at SS; flat functional setup -43.2 ps at SS,-67.5,-33057,-20.7,0,0,,321180,66,c763f97 with the three changes
+rt15,zc_top,experiment on c763f97 (not committed as such): cut pitch 0.078 um on the core grid's M2-to-M7 stacks; partner advance 20 ps; port buffer step; clk_out_east and clk_out_west 2.8 and 1.3 ps outside their window at SS; flat functional setup -43.2 ps at SS,-67.5,-33057,-20.7,0,0,,321180,66,c763f97 with the three changes
 rt16,zc_top,experiment on rt15 with -clone_clock_gates: 2482 gate copies; enables miss setup by more (dropped),-104.8,-53964,-23.4,0,0,,320953,66,rt15 with gate clones
 rt17,zc_top,experiment on rt15 with -useful_skew 70: register tree 50 to 65 ps later; skew 39.2 ps (dropped),-85.9,-63312,-25.2,0,0,,321417,66,rt15 with useful skew
 rt18,zc_top,experiment on rt15 with the pad tolerance added to the slice pins' aim; stopped after the tree stage (a pad left clk_out_west and clk_out_east 10 ps ahead),,,,,,,,,rt15 with the aim allowance

@@ -84,7 +84,7 @@ puts [format "clock outputs: slice clock pins at %.1f ps on average (%d pins, sp
     $pin_mean [llength $pin_arrivals] $pin_spread [expr {$mean - $pin_mean}]]
 
 # Measure each output against the slice clock pins
-puts [format "%-16s %9s %8s %8s %9s %9s  %s" output arrival offset lead setup hold result]
+puts [format "%-16s %9s %8s %8s %9s %9s  %s" output arrival offset advance setup hold result]
 set arrivals {}
 foreach port [lsort [lmap object [get_ports clk_out_*] {get_full_name $object}]] {
     set arrival [rise_arrival [get_ports $port]]
@@ -95,7 +95,7 @@ foreach port [lsort [lmap object [get_ports clk_out_*] {get_full_name $object}]]
     }
     lappend arrivals $arrival
     set offset [expr {$arrival - $pin_mean}]
-    set lead [expr {$mean - $arrival}]
+    set advance [expr {$mean - $arrival}]
     set setup [window_slack $port max]
     set hold [window_slack $port min]
     set result ok
@@ -109,7 +109,7 @@ foreach port [lsort [lmap object [get_ports clk_out_*] {get_full_name $object}]]
         set result "FAILED, outside the window that the constraints set"
         incr failures
     }
-    puts [format "%-16s %9.1f %+8.1f %8.1f %9s %9s  %s" $port $arrival $offset $lead \
+    puts [format "%-16s %9.1f %+8.1f %8.1f %9s %9s  %s" $port $arrival $offset $advance \
         [expr {$setup eq "" ? "-" : [format %.1f $setup]}] [expr {$hold eq "" ? "-" : [format %.1f $hold]}] $result]
 }
 

@@ -263,7 +263,7 @@ for {set round 0} {$round < $clock(pad_rounds)} {incr round} {
             set slice_aim [expr {max($slice_aim, [dict get $arrivals slice_$column])}]
         }
         # A slice column may stay up to the pad tolerance short of its aim, which would eat into the
-        # partner outputs' lead (run rt15: columns 0 and 3 left 9 ps short, clk_out_west and
+        # partner outputs' advance (run rt15: columns 0 and 3 left 9 ps short, clk_out_west and
         # clk_out_east 1.3 and 2.8 ps outside their window after routing), so the aim allows for it.
         foreach {side slice} $references {
             set slice_aim [expr {max($slice_aim, [dict get $arrivals partner_$side] + $clock(partner_lead) + $clock(pad_tolerance))}]
