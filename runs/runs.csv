@@ -87,4 +87,5 @@ ci01,zc_top,CI checks of 4ad06e6 on the layout of the rt25 flow: routed netlists
 so11,zc_slice,whole sign-off of r07: SIGNOFF PASS (28 checks) on the third run (the first killed for memory and the second failing record on the wire length that so10 recorded for r04),15.7,0,6.3,,,84306,16135,,ae343e5
 so11,zc_top,sign-off of rt30 in groups with --only: 14 pass; bench coverage gatesim crossings slack electrical miss only listed items; routing lvs drc killed for memory; no verdict,-140.1,-81930,-3.9,,,,,,ae343e5
 so12,zc_top,the top checks that so11 left without a result on rt30 run alone with --only: routing lvs drc crossings sdc constrained exceptions pass; clocks misses the shift-mode port skew on scan_clk (0.661 ns at SS against 0.5); bench coverage gatesim miss only reset_together,,,,,0,,,,ae343e5
+ci02,zc_top,.ci/run with an empty HOME on commit dae301b from an empty build folder (65 min): no failed step; four steps open on listed items only; both levels rebuilt exactly to the pending bounds,,,,,,,,,dae301b
 mu01,zc_top,sign-off's mutants check alone (--only mutants -j 2) on commit 8cca67e's RTL: its two equivalence proofs finished (642 s in all) and it stopped OPEN on the failing reset_together run; the memory row of the whole run at -j 12 removed from the pending list,,,,,,,,,8cca67e

@@ -7,6 +7,10 @@ signoff/zc_top.toml --only ... --out build/signoff/zc_top_GROUP`` on the
 same layouts (slice r07, top rt30, built from commit ae343e5; the flow
 has not changed since), on a machine of 15 cores and 48 GB, one memory-heavy
 group at a time. A memory sampler beside the runs read every 30 seconds.
+The groups ran from the checkout at commits 1c24ff8 to 81d991f. Of what
+the checks read, only the top bench (8894876, for the bench, coverage and
+gate-level runs) and the order of the crossing entries (81d991f, for the
+crossings run) changed in that span.
 
 =============================== ===== ============ ======== ===================================
 group                           cores time         largest  result
@@ -112,6 +116,39 @@ earliest ``u_cfg.pll_ctrl_rsp_data[11]`` at 0.123 ns against a mean of
 while the core registers sit at the end of the core tree. The item is now
 on the pending list with its figures; balancing the two branches needs a
 new layout.
+
+Project checks on rt30
+----------------------
+
+``make budgets-routed-top`` read the slice's port budgets off the routed
+top again (SS: ROP inputs 526.6 ps with hold down to -42.9 ps, ROP
+outputs 421.7 ps, switch inputs 302.3 ps with hold down to -39.0 ps,
+switch outputs 337.9 ps, ``rst_n`` 155.8 ps). It fails, as on rt25, since
+the ROP groups and every input group's earliest arrival are tighter than
+the plan's budgets, which stay (``zc_slice_budgets_routed``).
+
+``make handoff-check`` read every hand-off view back. The slice's LEF and
+GDS, the timing views of both levels and the top's models pass (38 arcs
+at each corner within 1.16 ps of the routed top's own timing, against
+2 ps). The top's LEF and GDS fail as on rt25, with VSS shapes 27 nm below
+the outline (``zc_top_handoff_layout``).
+
+``scripts/ir_sum.py`` on the two ir reports is given above. ``make
+clock-outputs-top`` ran again after its column was renamed and passes
+(spread 12.4 ps between the outputs at FF).
+
+Local CI run ci02
+-----------------
+
+``.ci/run`` with an empty ``HOME`` on commit dae301b, in a new worktree
+whose build folder started empty, took 65 minutes (12:24 to 13:29 UTC,
+beside the audits) and ended with no failed step: slice-function,
+slice-mutants and netlist pass, and top-function, top-mutants, slice-flow
+and top-flow are open only on listed items. The rebuilt layouts met every
+bound of the pending list to 0.1 ps (the slice clock's 231.2 ps, the
+flat spread's 163.9 ps), so the rebuild of both levels was exact again.
+The later commits of this record change text, pending rows, a comment of
+the tree stage and a column name of the clock-output check.
 
 Not run
 -------

@@ -64,7 +64,9 @@ SS and FF on rt30, with a thin functional margin (+7.6 ps at SS).
 CI proves the routed netlists of both levels equal to the RTL, times the
 routed top with its ports at both corners in both modes, and judges the
 core clock with the OCV derate. A listed miss passes there only up to the
-figure that its row in `signoff/pending` records.
+figure that its row in `signoff/pending` records. A local run of `.ci/run` on commit dae301b from an empty build folder
+ended with no failed step and met every recorded bound exactly (run ci02,
+`runs/so12.rst`).
 
 ## Targets and results
 
@@ -75,20 +77,20 @@ figure that its row in `signoff/pending` records.
 | slice IR drop | 0.6% of the 2% | 0.455% (VSS; VDD 0.426%) | so11, ae343e5 |
 | slice utilization, outline | 66%, near-square; die goal 38,100 um2 | 67.3% routed, 192.618 x 192.510 um (37,081 um2), the core frozen at r04's size | r07, so11, ae343e5 |
 | slice clock insertion, pin to register | <= 200 ps | 202.8 ps mean, 231.2 ps latest in the project's clock check; 239.9 ps mean at the port registers in sign-off (open, `zc_slice_clock_latency`) | r07, so11, ae343e5 |
-| slice budgets read off the routed top | within the plan's | tighter in the ROP groups and in every input group's earliest arrival, ROP inputs 526.6 ps against 310 ps; not adopted (open) | rt30, ae343e5 |
-| top sign-off, routed | SIGNOFF PASS | not signed off: checks run in groups; 21 pass (routing, lvs, drc, crossings, sdc, constrained and exceptions in so12), bench, coverage, gatesim, slack and electrical miss only listed items, ir misses on VDD and clocks on the shift mode's port skew (listed), mutants not run | so11, so12, ae343e5 |
+| slice budgets read off the routed top | within the plan's | tighter in the ROP groups and in every input group's earliest arrival, ROP inputs 526.6 ps against 310 ps; not adopted (open, `make budgets-routed-top`) | rt30, so12, ae343e5 |
+| top sign-off, routed | SIGNOFF PASS | not signed off: checks run in groups; 21 pass (routing, lvs, drc, crossings, sdc, constrained and exceptions in so12), bench, coverage, gatesim, slack and electrical miss only listed items, ir misses on VDD and clocks on the shift mode's port skew (listed), mutants not run | so11 (ae343e5); so12 (layout of ae343e5, sign-off configuration of 1c24ff8 and, for crossings, 81d991f) |
 | top setup and hold after routing, sign-off | WNS >= 0 | setup -140.1 ps at SS (3,669 of 75,455 endpoints, 81.9 ns in all) at the ROP and L2 ports, output setup -70.2 ps at scan_out[0]; hold -1.5 ps at FF (4 endpoints), -3.9 ps in the shift mode at FF (21 endpoints), at L2 response inputs (open) | so11, ae343e5 |
 | top setup and hold after routing, project's check (slice views, ports included) | WNS >= 0 | functional: setup -135.0 ps at SS (3,489 endpoints, TNS -77.2 ns), hold +24.4 ps at SS and +4.6 ps at FF; shift: setup +25.9 ps at SS, hold +2.9 ps at SS and -10.3 ps at FF (94 endpoints) (open) | rt30, checks of 6b0fd59 |
 | top setup and hold, flow's timer | WNS >= 0 | setup -131.2 ps at SS (ports only), TNS -65.0 ns; hold -1.8 ps | rt30, ae343e5 |
-| top routing | no overflow, no violations | 0 router violations after the ECO stage; sign-off's routing check 0 opens, shorts and rule violations; LVS and DRC pass | rt30, so12, ae343e5 |
+| top routing | no overflow, no violations | 0 router violations after the ECO stage; sign-off's routing check 0 opens, shorts and rule violations; LVS and DRC pass | rt30, so12 (layout of ae343e5, sign-off configuration of 1c24ff8) |
 | routed netlists equal to the RTL (functional mode) | proved | slice and top proved equal | rt30, checks of 6b0fd59 |
 | flat timing, functional, between registers | WNS >= 0 | setup +7.6 ps at SS; hold +20.4 ps at SS, +5.9 ps at FF | rt30, checks of 6b0fd59 |
 | flat timing, shift, between registers | WNS >= 0 | setup +1480.3 ps at SS; hold +20.4 ps at SS, +5.9 ps at FF | rt30, checks of 6b0fd59 |
 | core clock insertion over both levels, SS with OCV | <= 650 ps | latest late arrival 851.9 ps at SS (open), 592.7 ps at FF, with the 5% derate; 676.3 to 811.4 ps at SS and 483.1 to 564.5 ps at FF without it | rt30, checks of 6b0fd59 |
 | core clock spread over both levels, SS with OCV | <= 120 ps | 163.9 ps at SS (open), 102.0 ps at FF, latest late against earliest early arrival less the common-path credit (45.5 and 31.7 ps); 135.1 and 81.4 ps without the derate | rt30, checks of 6b0fd59 |
 | partner clock outputs against the slice clock pins | within their window | all four within 50 ps of the slice clock pins at SS and FF | rt30, ae343e5 |
-| IR drop of both levels together | <= 2% (top 1.4%) | slice 0.455%; top VDD 1.80% (12.6 mV at slice 0's node), VSS 1.36%, PLL supplies 1.22% and 0.88%; 2.22% on VDD and 1.82% on VSS with the slice's own (open; `scripts/ir_sum.py` on the ir group's report); rt31, not adopted, reads VDD 1.33% and VSS 0.95% at the top | so11, so12, ae343e5; rt31, ceff155 |
-| top outline | die goal 497,300 um2 | 890.688 x 546.558 um (486,813 um2); the grid's M7 straps reach 27 nm below it (open, `zc_top_handoff_layout`, `make handoff-check`) | rt30, ae343e5 |
+| IR drop of both levels together | <= 2% (top 1.4%) | slice 0.455%; top VDD 1.80% (12.6 mV at slice 0's node), VSS 1.36%, PLL supplies 1.22% and 0.88%; 2.22% on VDD and 1.82% on VSS with the slice's own (open, `zc_ir_sum_VDD`; `scripts/ir_sum.py` on the ir group's report); rt31, not adopted, reads VDD 1.33% and VSS 0.95% at the top | so11, so12, ae343e5; rt31, ceff155 |
+| top outline | die goal 497,300 um2 | 890.688 x 546.558 um (486,813 um2); the grid's M7 straps reach 27 nm below it (open, `zc_top_handoff_layout`, `make handoff-check`) | rt30, so12, ae343e5 |
 | top channels, PLL keep-out, layers, feed points | plan | all pass (`make targets-top`, `make sources-top`) | rt30, ae343e5 |
 | scan flush and four-state reset, routed netlists | pass | slice and top pass (8 chains at the top); three damaged slices fail as required | rt30, ae343e5 |
 | top cells of its own (synthesis) | 38,000 planned, 76,000 limit | 80,224 by synthesis's count (35,647 registers); sign-off's size check passes | so11, ae343e5 |
