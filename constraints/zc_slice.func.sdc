@@ -27,13 +27,29 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
+# Earliest input arrivals, from the top's budget (requirement 7)
+# The top's registers take the core clock ahead of the slices' registers at FF, so the top's data can
+# reach a slice pin ahead of the slice's mean register clock: the switch's registers reach the switch
+# inputs up to 39 ps ahead of it and the reset branches reach rst_n 9 ps ahead (make budgets-routed-top),
+# and a ROP input, with only its port buffer between the top's port and the slice's pin, reaches the pin
+# 50 to 70 ps ahead. Each input's hold is checked from these arrivals, so that the slice's own hold
+# repair pads the short branches behind a pin, and the hold requirement that the slice's timing view
+# gives the top stays small enough for the top to meet without delay cells at the pin, which an input's
+# longest branch would pay in setup at SS. The ROP inputs are held to 40 ps: beyond it the hold repair
+# pads the trunk of rop_fill_ready, and its fill staging registers miss setup. The interleave setting is
+# a four-cycle path at the top, slice_id is tied there and scan_in is bounded there to 2 ns, so their
+# earliest arrival stays at the mean.
+set rop_earliest    -40
+set switch_earliest -40
+set reset_earliest  -10
+
 # ROP interface
 set rop_inputs [get_ports {rop_ev_valid rop_ev_data rop_ev_tile rop_ev_cfg rop_ev_last
     rop_fill_req_valid rop_fill_req_tile rop_fill_req_kind rop_fill_req_tag rop_fill_ready}]
 set rop_outputs [get_ports {rop_ev_ready rop_fill_req_ready
     rop_fill_valid rop_fill_data rop_fill_kind rop_fill_tag rop_fill_last}]
 set_input_delay {*}$outside -max 310 $rop_inputs
-set_input_delay {*}$outside -min 0 $rop_inputs
+set_input_delay {*}$outside -min $rop_earliest $rop_inputs
 set_output_delay {*}$outside -max 310 $rop_outputs
 set_output_delay {*}$outside -min 0 $rop_outputs
 
@@ -43,13 +59,13 @@ set switch_inputs [get_ports {sw_wr_ready sw_wr_done sw_rd_ready
 set switch_outputs [get_ports {sw_wr_valid sw_wr_data sw_wr_addr sw_wr_last
     sw_rd_valid sw_rd_addr sw_rd_tag sw_rsp_ready}]
 set_input_delay {*}$outside -max 370 $switch_inputs
-set_input_delay {*}$outside -min 0 $switch_inputs
+set_input_delay {*}$outside -min $switch_earliest $switch_inputs
 set_output_delay {*}$outside -max 340 $switch_outputs
 set_output_delay {*}$outside -min 0 $switch_outputs
 
 # Reset and slice number
 set_input_delay {*}$outside -max 200 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min $reset_earliest [get_ports rst_n]
 set_input_delay {*}$outside -max 150 [get_ports slice_id*]
 set_input_delay {*}$outside -min 0 [get_ports slice_id*]
 

@@ -203,7 +203,7 @@ proc next_stops {net} {
             set master [[$inst getMaster] getName]
             if {[$pin getMTerm] ne "NULL" && [[$pin getMTerm] getName] eq "SI"} {
                 lappend stops [list flop $inst]
-            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                         lappend queue [$out getNet]

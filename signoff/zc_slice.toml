@@ -37,6 +37,9 @@ reason = "scan flops replace the plain ones after the floorplan and the chains a
 # 193.1 ps. Each budget below, with the driver that the slice's constraints put on it, covers them, and
 # rst_n moves from 150 to 200 ps for that. interleave is a four-cycle path at the top. The outputs keep
 # the budgets derived in the flow guide, and the top meets timing on the slice's own timing view.
+# The ROP, switch and reset inputs may arrive 40, 40 and 10 ps ahead of the mean register clock, because
+# the top's registers take the edge ahead of the slice's at FF (the functional constraints give the
+# reason).
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
@@ -51,13 +54,13 @@ output_ns = [0.0, 2.0]
 [[timing.port]]
 name = "rop_*"
 modes = ["func"]
-input_ns = [0.0, 0.310]
+input_ns = [-0.040, 0.310]
 output_ns = [0.0, 0.310]
 
 [[timing.port]]
 name = "sw_*"
 modes = ["func"]
-input_ns = [0.0, 0.370]
+input_ns = [-0.040, 0.370]
 output_ns = [0.0, 0.340]
 
 [[timing.port]]
@@ -69,7 +72,7 @@ output_ns = [0.0, 0.340]
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.200]
+input_ns = [-0.010, 0.200]
 
 [[timing.port]]
 name = "slice_id"

@@ -112,7 +112,9 @@ foreach entry $macro_pins {
         [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
-# Flops whose SI a net reaches through buffers and inverters, and whether it reaches a scan output
+# Flops whose SI a net reaches through buffers and inverters, and whether it reaches a scan output.
+# Placement repair may rebuffer a flop's output with a clock inverter (CKINVDC), which counts as an
+# inverter here (seen with a chain 1 flop of the slice, whose walk stopped there).
 proc scan_loads {net} {
     set flops {}
     set port 0
@@ -131,7 +133,7 @@ proc scan_loads {net} {
             set inst [$pin getInst]
             if {[[$pin getMTerm] getName] eq "SI"} {
                 lappend flops $inst
-            } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+            } elseif {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
                 lappend queue [[$inst findITerm Y] getNet]
             }
         }
@@ -157,7 +159,7 @@ proc remove_dangling {nets} {
         }
         foreach pin [$net getITerms] {
             set inst [$pin getInst]
-            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
                 set input [[$inst findITerm A] getNet]
                 odb::dbInst_destroy $inst
                 if {$input ne "NULL"} {

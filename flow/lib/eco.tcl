@@ -69,7 +69,10 @@ global_route -start_incremental
 set bare_before [bare_ports]
 allow_slvt
 unset_dont_use [get_lib_cells $clock(hold_cells)]
-repair_timing -setup -setup_margin $clock(setup_margin) -max_utilization $repair(max_utilization)
+# The wires are extracted here, so the repair keeps the routing stage's margin rather than the tree
+# stage's allowance for wires still to be routed, which made it resize hundreds of cells for the last
+# few picoseconds and, timed in full, end worse than it began.
+repair_timing -setup -setup_margin $route(setup_margin) -max_utilization $repair(max_utilization)
 
 # Repair hold only if it fell below the lower of its own level before the stage and the tree's margin.
 # A hold repair that runs at all also pads a few hundred ends that meet hold narrowly, which the ECO

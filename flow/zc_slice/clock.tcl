@@ -15,8 +15,10 @@ set clock(max_latency) 200
 # Port registers must lie within 30 ps of the mean arrival.
 set clock(max_skew)    30
 
-# Clock pin slew and leaf clusters
-set clock(max_slew)    60
+# Clock pin slew and leaf clusters. The latest registers sit behind the fitter's word clock gates,
+# whose subtrees ran three stages of some 45 ps at SS with a slew aim of 60 ps (latest register
+# 229.5 ps); an aim of 50 ps drives those leaves harder and brings the latest register to 218 ps.
+set clock(max_slew)    50
 set clock(sink_cluster_size)     24
 set clock(sink_cluster_diameter) 50
 

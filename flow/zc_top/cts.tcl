@@ -326,12 +326,17 @@ report_clock_latency -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair setup, then hold at both corners with the delay cells freed
+# Repair setup, then hold at both corners with the delay cells freed. Hold waits for the ECO stage's
+# extracted wires (route(hold_stage)): the placement wires misjudge the routed tree as the global
+# router's estimate does, and the delay cells that they asked for here at the ROP and L2 inputs
+# outlived routing with 40 ps and more of hold slack at FF, which those inputs then paid in setup at SS.
 repair_timing -setup -setup_margin $clock(setup_margin) -max_utilization $repair(max_utilization)
 allow_slvt
 repair_timing -setup -setup_margin $clock(setup_margin) -max_utilization $repair(max_utilization)
 unset_dont_use [get_lib_cells $clock(hold_cells)]
-repair_timing -hold -hold_margin $clock(hold_margin) -max_utilization $repair(max_utilization)
+if {![info exists route(hold_stage)] || $route(hold_stage) ne "eco"} {
+    repair_timing -hold -hold_margin $clock(hold_margin) -max_utilization $repair(max_utilization)
+}
 limit_slvt $layout(slvt_cap)
 
 detailed_placement
