@@ -10,7 +10,7 @@ include tools/tools.mk
 SLICE_BUILD    ?= build/zc_slice
 LANES          ?= 32
 SLICE_RTL      ?= $(if $(wildcard designs/zc_slice.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/zc_slice.json"))["files"]))'))
-SLICE_SETTINGS := flow/lib/platform.tcl flow/zc_slice/setup.tcl constraints/zc_slice.func.sdc
+SLICE_SETTINGS := flow/lib/platform.tcl flow/zc_slice/setup.tcl constraints/zc_slice.func.sdc constraints/zc_slice.layout.sdc
 SLICE_NETLIST  := $(SLICE_BUILD)/synth/zc_slice.v
 
 synth-slice: $(SLICE_NETLIST)

@@ -35,13 +35,24 @@ set outside [at_mean_arrival core_clk]
 # 50 to 70 ps ahead. Each input's hold is checked from these arrivals, so that the slice's own hold
 # repair pads the short branches behind a pin, and the hold requirement that the slice's timing view
 # gives the top stays small enough for the top to meet without delay cells at the pin, which an input's
-# longest branch would pay in setup at SS. The ROP inputs are held to 40 ps: beyond it the hold repair
-# pads the trunk of rop_fill_ready, and its fill staging registers miss setup. The interleave setting is
-# a four-cycle path at the top, slice_id is tied there and scan_in is bounded there to 2 ns, so their
-# earliest arrival stays at the mean.
-set rop_earliest    -40
-set switch_earliest -40
-set reset_earliest  -10
+# longest branch would pay in setup at SS. The ROP and switch inputs are held to 20 ps: 40 ps in the
+# layout stages (below) is as far as the slice's setup allows, since beyond it the hold repair pads the
+# trunk of rop_fill_ready and its fill staging registers miss setup. The interleave setting is a
+# four-cycle path at the top, slice_id is tied there and scan_in is bounded there to 2 ns, so their
+# earliest arrival is the mean.
+#
+# The layout stages check each input's hold from further ahead (constraints/zc_slice.layout.sdc): the
+# ROP and switch inputs from 20 ps further, the others from 10 ps. The layout's timer takes the reference
+# register nearest the mean of the corners that a session reads, SS and FF together, and sign-off the
+# register nearest each corner's own mean; on the slice layouts of run rt33 sign-off's reference at FF
+# came up to 14 ps earlier, and inputs that the layout met with 3.0 ps and more to spare missed hold in
+# sign-off by up to 4.7 ps. scan_en is held at 0 and keeps its arrival.
+set hold_margin     [expr {[info exists ::layout_hold_margin] ? $::layout_hold_margin : 0}]
+set bus_hold_margin [expr {[info exists ::layout_bus_hold_margin] ? $::layout_bus_hold_margin : 0}]
+set rop_earliest    [expr {-20 - $bus_hold_margin}]
+set switch_earliest [expr {-20 - $bus_hold_margin}]
+set reset_earliest  [expr {-10 - $hold_margin}]
+set mean_earliest   [expr {-$hold_margin}]
 
 # ROP interface
 set rop_inputs [get_ports {rop_ev_valid rop_ev_data rop_ev_tile rop_ev_cfg rop_ev_last
@@ -67,17 +78,18 @@ set_output_delay {*}$outside -min 0 $switch_outputs
 set_input_delay {*}$outside -max 200 [get_ports rst_n]
 set_input_delay {*}$outside -min $reset_earliest [get_ports rst_n]
 set_input_delay {*}$outside -max 150 [get_ports slice_id*]
-set_input_delay {*}$outside -min 0 [get_ports slice_id*]
+set_input_delay {*}$outside -min $mean_earliest [get_ports slice_id*]
 
 # Interleave setting, static out of reset
 set static_inputs [get_ports interleave]
 set_input_delay {*}$outside -max 370 $static_inputs
-set_input_delay {*}$outside -min 0 $static_inputs
+set_input_delay {*}$outside -min $mean_earliest $static_inputs
 
 # Scan ports
 set scan_inputs [get_ports {scan_en scan_in}]
 set scan_outputs [get_ports scan_out]
 set_input_delay {*}$outside -max 370 $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
+set_input_delay {*}$outside -min $mean_earliest [get_ports scan_in]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_output_delay {*}$outside -max 340 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs

@@ -37,7 +37,7 @@ reason = "scan flops replace the plain ones after the floorplan and the chains a
 # 193.1 ps. Each budget below, with the driver that the slice's constraints put on it, covers them, and
 # rst_n moves from 150 to 200 ps for that. interleave is a four-cycle path at the top. The outputs keep
 # the budgets derived in the flow guide, and the top meets timing on the slice's own timing view.
-# The ROP, switch and reset inputs may arrive 40, 40 and 10 ps ahead of the mean register clock, because
+# The ROP, switch and reset inputs may arrive 20, 20 and 10 ps ahead of the mean register clock, because
 # the top's registers take the edge ahead of the slice's at FF (the functional constraints give the
 # reason).
 [[timing.port]]
@@ -54,13 +54,13 @@ output_ns = [0.0, 2.0]
 [[timing.port]]
 name = "rop_*"
 modes = ["func"]
-input_ns = [-0.040, 0.310]
+input_ns = [-0.020, 0.310]
 output_ns = [0.0, 0.310]
 
 [[timing.port]]
 name = "sw_*"
 modes = ["func"]
-input_ns = [-0.040, 0.370]
+input_ns = [-0.020, 0.370]
 output_ns = [0.0, 0.340]
 
 [[timing.port]]

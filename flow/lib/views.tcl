@@ -19,10 +19,10 @@ set corner [string toupper $view]
 read_libraries $corner
 read_db $build/final.odb
 
-# Time from the functional constraints without their port drivers. A driving cell on the clock port
-# would be counted into every arc of the model.
+# Time from the functional constraints, which sign-off reads, without their port drivers. A driving
+# cell on the clock port would be counted into every arc of the model.
 set sdc $views/$design(top).views.sdc
-set source [open $layout(sdc)]
+set source [open [expr {[info exists layout(signoff_sdc)] ? $layout(signoff_sdc) : $layout(sdc)}]]
 set target [open $sdc w]
 foreach line [split [read $source] \n] {
     if {![string match set_driving_cell* [string trim $line]]} {

@@ -17,7 +17,8 @@ set synth(clock_gate_bits) 8
 # The HB delay cells wait for hold repair. SLVT comes in only after a first repair with LVT and
 # RVT, and stays under its cap.
 set layout(vts)         {LVT RVT SLVT}
-set layout(sdc)         constraints/zc_slice.func.sdc
+set layout(signoff_sdc) constraints/zc_slice.func.sdc
+set layout(sdc)         constraints/zc_slice.layout.sdc
 set layout(dont_use)    {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DFF*_R DFF*_SL SDF*_R SDF*_SL DHL* DLL* HB*}
 set layout(slvt_barred) {*_SL}
 set layout(slvt_cap)    0.28
