@@ -136,27 +136,28 @@ registers as the block does between ``clk_out_*`` and its registers. The
 residual error, within the window, and the skew of your own tree come out
 of your share of each port budget.
 
-These are the figures of run rt25 at SS and FF on the extracted wires. The
-offset is the output's edge against the mean of the eight slice clock pins,
-the advance is its distance ahead of the mean register arrival, and the margin
-is the smaller of the setup and hold slack of the 50 ps window.
+These are the figures of run rt33 at SS and FF on the extracted wires
+(``make clock-outputs-top``). The offset is the output's edge against the
+mean of the eight slice clock pins, the advance is its distance ahead of the
+mean register arrival, and the margin is the smaller of the setup and hold
+slack of the 50 ps window.
 
 ================= ========================== ================== ========= ========= ======== ======== ========= =========
 output            partners                   reference pin      offset SS offset FF ahead SS ahead FF margin SS margin FF
 ================= ========================== ================== ========= ========= ======== ======== ========= =========
-``clk_out_north`` ROP of slices 0 to 3       ``u_slice_1/clk``  +10.4 ps  +5.0 ps   177.1 ps 126.9 ps 17.3 ps   18.2 ps
-``clk_out_south`` ROP of slices 4 to 7       ``u_slice_5/clk``  +10.9 ps  +5.4 ps   176.6 ps 126.5 ps 16.8 ps   17.9 ps
-``clk_out_west``  L2 ports 0 to 3            ``u_slice_0/clk``  -13.9 ps  -1.4 ps   201.4 ps 133.3 ps 29.7 ps   21.0 ps
-``clk_out_east``  L2 ports 4 to 7            ``u_slice_3/clk``  -23.8 ps  -10.2 ps  211.3 ps 142.1 ps 29.0 ps   27.4 ps
+``clk_out_north`` ROP of slices 0 to 3       ``u_slice_1/clk``  +6.5 ps   +1.1 ps   186.6 ps 127.6 ps 24.7 ps   26.5 ps
+``clk_out_south`` ROP of slices 4 to 7       ``u_slice_5/clk``  +6.6 ps   +1.0 ps   186.5 ps 127.7 ps 24.0 ps   26.0 ps
+``clk_out_west``  L2 ports 0 to 3            ``u_slice_0/clk``  -15.5 ps  -1.1 ps   208.6 ps 129.8 ps 26.6 ps   16.2 ps
+``clk_out_east``  L2 ports 4 to 7            ``u_slice_3/clk``  -26.2 ps  -11.1 ps  219.3 ps 139.8 ps 26.7 ps   27.1 ps
 ================= ========================== ================== ========= ========= ======== ======== ========= =========
 
-In the same run the block's registers are clocked 738.4 ps after the PLL
-output on average at SS (521.5 ps at FF), and the slice clock pins come
-ahead of them by 187.5 ps (131.9 ps at FF). The advance shrinks from the slow to the
+In the same run the block's registers are clocked 720.8 ps after the PLL
+output on average at SS (503.1 ps at FF), and the slice clock pins come
+ahead of them by 193.1 ps (128.7 ps at FF). The advance shrinks from the slow to the
 fast corner, and your partner's tree shrinks with it, which is why the
 window is specified against the slice pins rather than as a fixed advance.
-Note that the slice's own registers sit 229.6 ps after its clock pin at SS
-(r04, as the slice budgets count it), so they clock about 40 ps after the
+Note that the slice's own registers sit 223.9 ps after its clock pin at SS
+(r09, as the slice budgets count it), so they clock about 30 ps after the
 block's other registers.
 
 While ``scan_mode`` is 1, the outputs carry ``scan_clk``.
@@ -346,13 +347,13 @@ top sign-off                                not signed off; checks run in groups
 top setup at SS (ports only)                -140.1 ps, 3,669 endpoints, 81.9 ns in all   so11 (rt30)
 top hold, L2 response inputs                -1.5 ps at FF (shift mode -3.9 ps)           so11 (rt30)
 port inputs without a buffer                l2p2_rsp_valid and l2p3_wr_ready             so11 (rt30)
-flat setup across both levels, functional   +7.6 ps at SS (-49.9 ps on rt27, one row     rt30, rt27
+flat setup across both levels, functional   +4.9 ps at SS (-49.9 ps on rt27, one row     rt33, rt27
                                             less in the core)
-core clock insertion, budget 650 ps         851.9 ps at SS with the 5% derate (676.3 to  rt30
-                                            811.4 ps without it)
-core clock spread, budget 120 ps            163.9 ps at SS with the derate and the       rt30
-                                            common-path credit (135.1 ps without)
-slice clock insertion, budget 200 ps        202.8 ps mean, 231.2 ps latest at the        r07
+core clock insertion, budget 650 ps         821.7 ps at SS with the 5% derate (674.6 to  rt33
+                                            782.6 ps without it)
+core clock spread, budget 120 ps            135.9 ps at SS with the derate and the       rt33
+                                            common-path credit (108.0 ps without)
+slice clock insertion, budget 200 ps        192.5 ps mean, 215.5 ps latest at the        r09
                                             registers
 top IR drop, share 1.4%                     VDD 1.80% (12.6 mV under slice 0, which has  so11 (rt30), rt31
                                             no M7 pair on its middle line); 1.33% with
@@ -363,19 +364,21 @@ port skew on scan_clk, shift mode           0.661 ns at SS against 0.5 ns, at th
                                             reference domain's port registers
 both resets together at minimum length      bench run reset_together fails its           bench
                                             interleave-copy rule by 3 to 5 cycles
-slice budgets read off the routed top       ROP inputs 526.6 ps against 310 ps; not      rt30
-                                            adopted
+slice budgets read off the routed top       ROP inputs 434.4 ps against 310 ps; only     rt33
+                                            the earliest input arrivals adopted
 surface save and restore                    not built
 =========================================== ============================================ ====================
 
-The slice budgets come from the routed top of run rt30 (Implementation
+The slice budgets come from the routed top of run rt33 (Implementation
 flow, Budgets from the routed top). Since the top repairs hold on
 extracted wires, its delay cells no longer raise the slice's output
-budgets as they did on rt19 (ROP 565 ps, switch 525 ps): rt30 asks 421.7
-ps of the ROP outputs and 337.9 ps of the switch outputs, against the
-plan's 310 and 340 ps. The ROP inputs ask 526.6 ps against 310 ps, since
+budgets as they did on rt19 (ROP 565 ps, switch 525 ps): rt33 asks 387.3
+ps of the ROP outputs and 330.3 ps of the switch outputs, against the
+plan's 310 and 340 ps. The ROP inputs ask 434.4 ps against 310 ps, since
 the top's register tree, from which the ROP partners' budgets count, and
 the slices' registers are timed with the OCV derate late against early
-over some 750 ps of insertion. Those budgets are not adopted, and the
-slice keeps the plan's. These rows and the top's setup rows are one
-problem seen from the two levels.
+over some 750 ps of insertion. The slice keeps the plan's latest arrivals
+and takes from the top only the earliest input arrivals, as far as its
+own setup allows (20 ps ahead of its mean register clock at the ROP and
+switch inputs in sign-off, 40 ps in its layout). These rows and the top's
+setup and hold rows are one problem seen from the two levels.

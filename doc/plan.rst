@@ -317,13 +317,20 @@ and the sum of an input's and an output's slack does not move with the
 top's register tree (about -145 ps on rt24); moving the tree only trades
 one for the other. The L2 inputs also carry hold cells sized for the most
 demanding end of a shared net (41.7 ps of hold slack at FF left on an
-``l2p*_rsp_tag`` end that misses setup by 93 ps on rt24). The ROP inputs
-also pay for the slice's hold requirement at its pins, which the slice's
-flow does not bound: on slice layout r07 ``rop_ev_valid`` asks 103 ps of
-hold at FF (79 ps on r04), and the top's hold repair fills it with delay
-cells that setup pays at SS. The flow's timer reads -131.2 ps on rt30, at
-the ports alone (-79.1 ps on rt25, on r04), and the item stays open with
-its attempts in the pending list.
+``l2p*_rsp_tag`` end that misses setup by 93 ps on rt24). The slice's
+flow bounds the hold requirement at its input pins from the top's budget
+(earliest arrivals 20 ps ahead of its mean register clock at the ROP and
+switch inputs in sign-off, 40 ps in the layout stages, 10 ps at
+``rst_n``), and the top's clock tree stage leaves hold to the ECO stage's
+extracted wires, so the ROP inputs reach the slices through their port
+buffers alone. The routed-top check reads -30.0 ps of functional setup at
+SS on rt33, at the ports alone (-79.2 ps on rt25, -135.0 ps on rt30). What
+the ports' window lacks falls on hold instead: the shift mode's hold at the
+same inputs, whose reference is the scan clock's mean (-17.9 ps at FF), and
+the functional hold at six registers behind one L2 tag input (-25.0 ps at
+FF), which the ECO stage's hold repair left because the input's buffers
+also feed registers that miss setup (``runs/rt33.rst``). The item stays
+open with its attempts in the pending list.
 
 Power
 -----

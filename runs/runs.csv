@@ -89,3 +89,7 @@ so11,zc_top,sign-off of rt30 in groups with --only: 14 pass; bench coverage gate
 so12,zc_top,the top checks that so11 left without a result on rt30 run alone with --only: routing lvs drc crossings sdc constrained exceptions pass; clocks misses the shift-mode port skew on scan_clk (0.661 ns at SS against 0.5); bench coverage gatesim miss only reset_together,,,,,0,,,,ae343e5
 ci02,zc_top,.ci/run with an empty HOME on commit dae301b from an empty build folder (65 min): no failed step; four steps open on listed items only; both levels rebuilt exactly to the pending bounds,,,,,,,,,dae301b
 mu01,zc_top,sign-off's mutants check alone (--only mutants -j 2) on commit 8cca67e's RTL: its two equivalence proofs finished (642 s in all) and it stopped OPEN on the failing reset_together run; the memory row of the whole run at -j 12 removed from the pending list,,,,,,,,,8cca67e
+r08,zc_slice,r07's RTL with every input's hold bounded from the top's budget (ROP and switch 40 ps ahead of the mean register clock) and a 50 ps clock slew aim: latest register 218.0 ps; sign-off (stopped after timing) missed hold at FF at five inputs by up to 4.7 ps; not adopted,2.8,0,7.6,0,0,,23904,67,4f8bb94
+rt32,zc_top,top on r08 with no tree-stage hold repair: routed-top check functional setup -73.1 ps; shift hold -20.5 ps at SS and -18.2 ps at FF; pll_ctrl_ready shift setup -129.9 ps; flat spread 140.2 ps; not adopted (its slice r08 failed sign-off),-78.9,-44131,-28.8,,0,,321740,66,4f8bb94
+r09,zc_slice,r08 with the layout stages holding every other input 10 ps further ahead than sign-off; ROP and switch inputs held from 20 ps ahead in sign-off and 40 ps in the layout (6347025 builds it byte for byte); latest register 215.5 ps,4.9,0,3.0,0,0,,23784,67,6347025
+rt33,zc_top,top on r09 with no tree-stage hold repair: routed-top check functional setup -30.0 ps (TNS -12.1 ns); functional hold -29.9 ps at SS and -25.0 ps at FF behind l2p5_rsp_tag[6]; shift hold -17.9 ps at FF; pll_ctrl_ready shift setup -611.4 ps; flat setup +4.9 ps; flat spread 135.9 ps; insertion 821.7 ps,-21.3,-2902,-52.3,,0,,321366,66,6347025

@@ -109,9 +109,12 @@ on the SRAMs, whose Liberty is typical only. Every port is driven by a
 BUFx4 and loaded with 5 fF, and every budget counts from the mean clock
 arrival at the registers (``at_mean_arrival``).
 
-The flow reads the functional constraints with ``scan_en`` left free, so that
-the chains get hold repair in the same run, and drops the setup paths that
-start at ``scan_en``, which is static in the functional mode.
+The layout stages read ``constraints/zc_slice.layout.sdc``, the functional
+constraints with the inputs' earliest arrivals further ahead (Port budgets
+above), with ``scan_en`` left free, so that the chains get hold repair in
+the same run, and drop the setup paths that start at ``scan_en``, which is
+static in the functional mode. Synthesis, the timing views and sign-off
+read the functional constraints.
 
 Floorplan
 ---------
@@ -234,6 +237,23 @@ so the reset must meet the registered ready at the last gate before the
 output. The budgets stand as ``[[timing.port]]`` entries in
 ``signoff/zc_slice.toml``, and the top's flow must hold its side to them.
 
+The earliest arrivals come from the top. Its registers take the core clock
+ahead of the slices' registers at FF, so its data can reach a slice pin
+before the slice's mean register clock: the ROP, switch and reset inputs
+are held from 30, 30 and 10 ps ahead of that mean (``input_ns[0]``), the
+other inputs from the mean. Hold at these inputs is then the slice's: its
+own hold repair pads the short branches behind a pin, and the timing view
+gives the top a hold requirement that a ROP input meets through its port
+buffer alone (``rop_ev_valid`` 74 ps at FF on r09, 103 ps on r07, where
+the earliest arrival was the mean and the top padded the pin with delay
+cells that setup paid at SS). The layout stages hold every input but
+``scan_en`` from 10 ps further ahead (``constraints/zc_slice.layout.sdc``),
+because the layout's timer and sign-off pick different reference registers
+for the mean (the layout's nearest the mean of SS and FF together,
+sign-off's nearest each corner's own). The ROP inputs stop at 40 ps in the
+layout stages: from 50 ps the hold repair pads the trunk of
+``rop_fill_ready``, and the fill staging's registers behind it miss setup.
+
 Budgets from the routed top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -286,13 +306,13 @@ group       direction  before       latest at SS       earliest      worst pin a
 
 Rounded outward to 5 ps these would be ROP inputs -65 to 415 ps and
 outputs 565 ps, switch inputs -20 to 330 ps and outputs 525 ps, ``rst_n``
--5 to 185 ps and ``scan_out`` 320 ps. They are not set in the slice's
-constraints or its sign-off configuration, which keep the plan's budgets
-(ROP 310 ps, switch 370 ps in and 340 ps out), because the routed slice
-r04 misses them (run so08) and most of each output figure is a fault of
-the top rather than a need of the slice, as below. ``make
-budgets-routed-top`` therefore fails on the current top, and the pending
-list carries ``zc_slice_budgets_routed``.
+-5 to 185 ps and ``scan_out`` 320 ps. Apart from the earliest input
+arrivals above, they are not set in the slice's constraints or its sign-off
+configuration, which keep the plan's budgets (ROP 310 ps, switch 370 ps in
+and 340 ps out), because the routed slice r04 misses them (run so08) and
+most of each output figure is a fault of the top rather than a need of the
+slice, as below. ``make budgets-routed-top`` therefore fails on the current
+top, and the pending list carries ``zc_slice_budgets_routed``.
 
 Most of each output figure is delay cells that the top's hold repair put
 behind the slice pins. The worst ROP output passes three of them (216 ps)
@@ -434,18 +454,20 @@ Clock tree and routing
 The clock tree is built from the ``clk`` pin at the middle of the south edge
 with the settings of ``flow/zc_slice/clock.tcl``. The tree uses SLVT buffers
 from BUFx4 to BUFx24, with leaves of up to 24 registers within 50 um, a slew
-aim of 60 ps and a skew limit of 30 ps. Clock wires are estimated as M5
+aim of 50 ps and a skew limit of 30 ps. Clock wires are estimated as M5
 (``set_wire_rc -clock -layer M5``), and the upper levels get double width and
 spacing. The tree builder would put the six SRAM clock pins on a branch of
 their own, ahead of the registers, so the stage takes them off the clock
 first. It then joins each to the nearest leaf of the ungated register tree
 and gives that leaf a BUFx12f, because the SRAM's pin and wire would
-otherwise slow the clock edge of the leaf's registers beyond 60 ps.
+otherwise slow the clock edge of the leaf's registers beyond the aim.
 
 The scan chains are stitched by place before the tree, and neighbours in a
 chain often sit on different leaves, where their SI path sees the skew
 between the two. The clock tree stage therefore stitches each chain again
-with the same flops, keeping the first and the last in place. It visits the
+with the same flops, keeping the first and the last in place. It follows
+each chain from its ``scan_in`` through buffers, inverters and delay cells,
+clock inverters included, which placement repair may use as rebuffers. It visits the
 leaves up the west half of the chain's strip and down the east half in
 12 um bands (``clock(restitch_band)``), and within a leaf goes to the
 nearest flop each time. A synchronizer's two stages stay together. On the
@@ -464,9 +486,13 @@ antenna rules and no diode cell, so only the router's own antenna cure runs.
 
 The ECO stage then mends the setup misses that are left on the routed slice.
 It extracts the wires, reads the parasitics at SS and FF, and repairs setup
-at SS to ``clock(setup_margin)`` by sizing and threshold swaps. The repaired
-nets are timed without wires until they are routed again, which the margin
-covers. Hold is repaired only if it falls below the lower of its level
+at SS to ``route(setup_margin)`` (5 ps) by sizing and threshold swaps. The
+repaired nets are timed without wires until they are routed again, which
+the margin covers. The tree stage's 10 ps (``clock(setup_margin)``) is
+meant for wires still to be routed; on a trial of run rt33 with it the
+repair resized 567 cells for the last few picoseconds and, timed in full,
+ended worse than it began, so it was taken back and a port path stayed at
+-5.7 ps. Hold is repaired only if it falls below the lower of its level
 before the stage and ``clock(hold_margin)``, because a hold repair that runs
 at all also pads a few hundred ends that meet hold narrowly. Every cell that
 kept its master is locked while the legalizer runs, so only resized and new
@@ -510,7 +536,12 @@ tree took 293 to 311 ps by the tree builder's own estimate, which includes
 the driving cell on the clock port (run c01). With SLVT buffers no cluster
 size, slew aim or set of buffer sizes that was tried brought its latest
 register under 245 ps in that estimate, because 24,731 registers need five
-to seven levels at about 35 ps a level at SS.
+to seven levels at about 35 ps a level at SS. The latest registers sit
+behind the fitter's word clock gates, whose subtrees add three stages; with
+a slew aim of 50 ps (``clock(max_slew)``, 60 ps before) those stages are
+driven harder, and on r09 the insertion is 176.1 to 215.5 ps, mean 192.5 ps
+(``make clock-slice``, run rt33; 229.5 ps latest with the 60 ps aim in one
+of that run's trials).
 
 Views for the top
 -----------------

@@ -296,34 +296,38 @@ Each partner output aims 10 ps ahead of its slice pin, inside its window
 ahead of its aim. The partner branches start at the trunk's end like the
 slice branches, because a west branch from the west column, padded with
 eleven small buffers, was 39 ps early at FF while it met the window at SS.
-Setup repair follows at SS and FF, and hold repair with 5 ps of margin.
+Setup repair follows at SS and FF. Hold is repaired only on extracted
+wires, in the ECO stage, to 5 ps of margin. The global router's estimate of
+the register tree was 114 ps too late at SS on run rt22, and the hold repair
+of that stage put delay cells on the slices' outputs and the L2 inputs that
+then failed setup (run rt23). The clock tree stage's placement wires misjudge
+the routed tree in the same way: the delay cells that its hold repair put at
+the ROP and L2 inputs kept 40 ps and more of hold slack at FF once routed,
+and the inputs paid them in setup at SS (run rt33's trials). The top's setup
+repair goes on past the ports' misses, which it cannot reach, to close the
+paths between its own registers (run rt24).
 
-Hold is repaired again only on extracted wires, in the ECO stage. The
-global router's estimate of the register tree was 114 ps too late at SS on
-run rt22, and the hold repair of that stage put delay cells on the slices'
-outputs and the L2 inputs that then failed setup (run rt23). The top's
-setup repair goes on past the ports' misses, which it cannot reach, to
-close the paths between its own registers (run rt24).
-
-These figures are for run rt25, extracted, at SS unless named:
+These figures are for run rt33, extracted, at SS unless named:
 
 =========================================== ================ ================
 figure                                      SS               FF
 =========================================== ================ ================
-registers, mean arrival from the PLL pin    738.4 ps         521.5 ps
-slice clock pins (8)                        540.7 to 558.7   386.0 to 391.4
+registers, mean arrival from the PLL pin    720.8 ps         503.1 ps
+slice clock pins (8)                        517.6 to 538.7   370.4 to 380.0
                                             ps               ps
-partner outputs from their slice pin        -23.8 to +10.9   -10.2 to +5.4
+partner outputs from their slice pin        -26.2 to +6.6    -11.1 to +1.1
                                             ps               ps
-setup WNS, TNS (flow's timer)               -79.1 ps,
-                                            -84.5 ns
-hold WNS (flow's timer, layout margins)     +0.6 ps
+setup WNS, TNS (flow's timer)               -21.3 ps,
+                                            -2.9 ns
+hold WNS (flow's timer, layout margins)     -52.3 ps
 =========================================== ================ ================
 
 The setup misses lie at the ROP and L2 ports alone (the plan's Port timing
-section). The latest register of both levels comes 854.3 ps after the PLL
-pin at SS with the OCV derate (813.6 ps without it), over the 650 ps budget
-(the plan's Clock section).
+section); the hold figure with the layout margins is the shift-mode stand-in
+at the reference domain's outputs, which the ECO stage stops short of where
+a cell would break setup. The latest register of both levels comes 821.7 ps
+after the PLL pin at SS with the OCV derate (782.6 ps without it), over the
+650 ps budget (the plan's Clock section).
 
 Constraints
 -----------
