@@ -45,8 +45,7 @@ slice trial                                   setup WNS    hold WNS     latest r
 ROP and switch inputs 90 ps ahead             -96.7 ps     -54.6 ps     not read
 ROP 75 ps, switch 40, rst_n 10                -72.4 ps     -18.4 ps     not read
 ROP 60 ps                                     -25.4 ps     +0.6 ps      not read
-ROP 50 ps and 40 ps (first try)               the tree stage stopped: a chain walk met a
-                                              clock inverter (now an inverter to the walk)
+ROP 50 ps and 40 ps (first try)               stopped      stopped      not read
 ROP 50 ps                                     -27.5 ps     +0.2 ps      not read
 ROP 40 ps, slew aim 60 ps                     +4.0 ps      +9.0 ps      229.5 ps
 ROP 40 ps, slew aim 50 ps, ECO margin 10 ps   -5.7 ps      +7.6 ps      218.1 ps
@@ -54,7 +53,10 @@ ROP 40 ps, slew aim 50 ps, ECO margin 5 ps    +2.8 ps      +7.6 ps      218.0 ps
 r08 with 10 ps more at every other input      +4.9 ps      +3.0 ps      215.5 ps (r09)
 ============================================= ============ ============ ===============
 
-From 50 ps on, the slice's hold repair pads the trunk of
+The first tries at 50 and 40 ps stopped in the tree stage, where a scan
+chain walk met a clock inverter that placement repair had used as a
+rebuffer; the walks now take it as an inverter. From 50 ps on, the slice's
+hold repair pads the trunk of
 ``rop_fill_ready`` behind its port buffer, and the fill staging's
 registers that the same net reaches miss setup. The latest registers sit
 behind the fitter's word clock gates, whose subtrees ran three stages of

@@ -8,110 +8,128 @@ ASAP7 at 1.41 GHz (709 ps) as one hardened slice, `zc_slice`, placed eight
 times, and a top, `zc_top`, with the sector switch, the configuration
 registers, PLL control and the clocking team's PLL.
 
-![Routed top of run rt30: eight slices, the spine with the switch between the rows, the PLL in the northwest corner](runs/zc_top_route.png)
+![Routed top of run rt33: eight slices, the spine with the switch between the rows, the PLL in the northwest corner](runs/zc_top_route.png)
 
 Release 1.0 is commit 538d3a6 (`doc/release.rst`). The design is **not
 signed off**: the slice signs off, and the top does not. Both levels are
 routed to GDS with no router violations.
 
-The current layouts are slice r07 and top rt30 (`runs/rt30.rst`), built
-from commit ae343e5 with the fill path's admission limit (a fill is
-accepted only while the fill staging can hold every fill ahead of it, so
-that no eviction or configuration packet waits on `rop_fill_ready`). The
-slice keeps r04's outline and pins, from a frozen core size and pin map,
-so that the top is built on the same abstract.
+The current layouts are slice r09 and top rt33 (`runs/rt33.rst`), built
+from commit 6347025. The slice bounds the hold requirement at its input
+pins from the top's budget: its sign-off holds the ROP and switch inputs
+from 20 ps and `rst_n` from 10 ps ahead of its mean register clock, and
+its layout stages hold the ROP and switch inputs from 40 ps and the others
+from 10 ps further ahead than sign-off.
+Its clock tree aims at a 50 ps slew, and the top's clock tree stage leaves
+hold to the ECO stage's extracted wires. The ROP inputs thus reach the
+slices through their port buffers alone, and the routed top's functional
+setup at SS, ports included, is -30.0 ps in the project's routed-top check
+(-135.0 ps on the previous layouts r07/rt30, -79.2 ps on the release's).
+The slice keeps r04's outline and pins, from a frozen core size and pin
+map, so that the top is built on the same abstract.
 
-Their sign-off runs are so11 and so12 (`runs/so11.rst`, `runs/so12.rst`).
-The slice's whole run gives SIGNOFF PASS. The top's checks ran in groups
-with `--only`, one memory-heavy group at a time, since a whole top run
-needs more than this machine's 48 GB (the release run's was killed twice
-for memory) and runs for more than six hours. The top is not signed off:
+Their sign-off is run so13 (`runs/so13.rst`). The slice's whole run gives
+SIGNOFF PASS. The top's checks ran in groups with `--only`, one or two
+memory-heavy groups at a time, since a whole top run needs more than this
+machine's 48 GB beside anything else and runs for more than six hours. The
+top is not signed off:
 
-* lock, design, size, structure, placement, equivalence, rtl, power,
-  parasitics, grid, corners, macros, levels and goals pass (so11), and so
-  do routing, LVS, DRC, crossings, sdc, constrained and exceptions (so12);
-* bench, coverage and gate-level simulation miss only the listed
-  `reset_together` run, slack the listed port misses (setup -140.1 ps at
-  SS, hold -1.5 ps at FF and -3.9 ps in the shift mode, output setup
-  -70.2 ps at `scan_out[0]`), electrical two listed L2 inputs without a
-  port buffer, and ir the listed VDD drop (1.80%, 12.6 mV at slice 0,
-  against the top's 1.4%; VSS and the PLL supplies pass);
-* clocks misses the listed port skew of the shift mode (0.661 ns at SS
-  against 0.5 ns at 40 port registers, as many as the reference domain
-  has, whose `scan_clk` comes some 0.66 ns before the mean);
-* the mutants check stops at once on the failing `reset_together` run and
-  was not run.
+* lock, design, size, structure, placement, macros, grid, power, equiv,
+  rtl, corners, parasitics, levels, goals, crossings, routing and LVS
+  pass; DRC had no result when this was written (see `runs/so13.rst`);
+* slack misses at the ports, each miss listed: functional setup -40.9 ps
+  at SS (2,257 endpoints; -140.1 ps on rt30, -84.8 ps on the release's
+  rt25), functional hold -25.3 ps at FF and -27.7 ps at SS and shift-mode
+  hold -28.4 ps at FF, worst behind `l2p5_rsp_tag[6]` (worse than rt30's
+  -1.5 and -3.9 ps and the release's -4.7 and -7.5 ps), and the shift
+  mode's output setup at `pll_ctrl_ready` (-582.7 ps, new); `scan_out[0]`
+  now meets its functional output setup;
+* electrical misses on two listed L2 inputs without a port buffer; bench,
+  coverage and gate-level simulation miss only the listed `reset_together`
+  run, and the mutants check stops at once on that run; ir misses on VDD
+  (1.79% against 1.4%, listed; VSS and the PLL supplies pass);
+* the four timing audits (clocks, sdc, constrained, exceptions), which took
+  4.5 hours on rt30, were not run on rt33; on rt30 sdc, constrained and
+  exceptions passed and clocks missed the listed shift-mode port skew.
 
 What stays open is listed in `signoff/pending` with its figure, cause and
-attempts: the top's misses above; setup at the ROP and L2 ports in the
-project's routed-top check (-135.0 ps on rt30), where the slice's hold
-requirement at its ROP inputs grew on r07 and the top's delay cells for it
-cost setup; hold at the L2 response inputs in the shift mode at FF
-(-10.3 ps on rt30); the core clock's insertion at SS (latest late arrival
-851.9 ps with the 5% OCV derate, against 650 ps) and its spread (163.9 ps,
-late against early less the common-path credit, against 120 ps), both on
-rt30; the slice's own clock insertion (231.2 ps latest against 200 ps on
-r07); the top's abstract and GDS, whose grid reaches 27 nm outside the
-outline (read back on rt30); the top's VDD drop, whose cause is a missing
-M7 pair over slice column 0 (fixed on branch ir-column0 and shown in run
-rt31, `runs/rt31.rst`, which passes every supply but lost the flat
-functional margin and is not adopted); and the `reset_together` bench run, whose
+attempts: the top's sign-off misses above; in the project's routed-top
+check, setup at the ROP and L2 ports (-30.0 ps at SS), functional hold at
+six ingress registers behind `l2p5_rsp_tag[6]` (-29.9 ps at SS, -25.0 ps
+at FF), which the ECO stage's hold repair left because the input's buffers
+also feed registers that miss setup,
+shift-mode hold at the ROP and L2 inputs (-17.9 ps at FF, -10.3 ps on
+rt30) and shift-mode setup at `pll_ctrl_ready` (-611.4 ps, from the 600 ps
+hold margin that stands in for the reference domain's early scan clock);
+the core clock's insertion at SS (latest late arrival 821.7 ps with the 5%
+OCV derate, against 650 ps) and its spread (135.9 ps, late against early
+less the common-path credit, against 120 ps; the release's 155.5 ps); the
+slice's own clock insertion (215.5 ps latest against 200 ps; the
+release's 229.4 ps); the top's abstract and GDS, whose grid reaches 27 nm
+outside the outline (read back on rt30); the top's VDD drop, whose cause
+is a missing M7 pair over slice column 0 (shown in run rt31,
+`runs/rt31.rst`, which passes every supply but lost the flat functional
+margin and is not adopted); and the `reset_together` bench run, whose
 assertion is stricter than the interface's rule for overlapping resets,
 and with it the top's coverage, mutant and gate-level checks. Flat timing
 between the registers of both levels meets setup and hold in both modes at
-SS and FF on rt30, with a thin functional margin (+7.6 ps at SS).
+SS and FF on rt33 (+4.9 ps functional setup at SS).
 
 CI proves the routed netlists of both levels equal to the RTL, times the
 routed top with its ports at both corners in both modes, and judges the
 core clock with the OCV derate. A listed miss passes there only up to the
-figure that its row in `signoff/pending` records. A local run of `.ci/run` on commit dae301b from an empty build folder
-ended with no failed step and met every recorded bound exactly (run ci02,
-`runs/so12.rst`).
+figure that its row in `signoff/pending` records; the rows of the routed
+top's functional setup, the core clock's spread and the slice's clock
+insertion hold the release's figures, which the previous layouts r07/rt30
+missed. No ECO script or metal patch of an earlier layout is left that
+r09/rt33 no longer needs.
+`.ci/run` was not run locally on the final commit; the layouts that it
+rebuilds came out byte for byte the same in every rebuild of this work
+(seven and eight threads, and the slice again after the constraints'
+rewrite of 6347025). The last local run, ci02 on commit dae301b
+(`runs/so12.rst`), ended with no failed step.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| slice sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed | so11, ae343e5 |
-| slice setup and hold, sign-off (SS, 5% OCV, 25 ps) | WNS >= 0 | setup +15.7 ps at SS, hold +6.3 ps at FF | so11, ae343e5 |
-| slice IR drop | 0.6% of the 2% | 0.455% (VSS; VDD 0.426%) | so11, ae343e5 |
-| slice utilization, outline | 66%, near-square; die goal 38,100 um2 | 67.3% routed, 192.618 x 192.510 um (37,081 um2), the core frozen at r04's size | r07, so11, ae343e5 |
-| slice clock insertion, pin to register | <= 200 ps | 202.8 ps mean, 231.2 ps latest in the project's clock check; 239.9 ps mean at the port registers in sign-off (open, `zc_slice_clock_latency`) | r07, so11, ae343e5 |
-| slice budgets read off the routed top | within the plan's | tighter in the ROP groups and in every input group's earliest arrival, ROP inputs 526.6 ps against 310 ps; not adopted (open, `make budgets-routed-top`) | rt30, so12, ae343e5 |
-| top sign-off, routed | SIGNOFF PASS | not signed off: checks run in groups; 21 pass (routing, lvs, drc, crossings, sdc, constrained and exceptions in so12), bench, coverage, gatesim, slack and electrical miss only listed items, ir misses on VDD and clocks on the shift mode's port skew (listed), mutants not run | so11 (ae343e5); so12 (layout of ae343e5, sign-off configuration of 1c24ff8 and, for crossings, 81d991f) |
-| top setup and hold after routing, sign-off | WNS >= 0 | setup -140.1 ps at SS (3,669 of 75,455 endpoints, 81.9 ns in all) at the ROP and L2 ports, output setup -70.2 ps at scan_out[0]; hold -1.5 ps at FF (4 endpoints), -3.9 ps in the shift mode at FF (21 endpoints), at L2 response inputs (open) | so11, ae343e5 |
-| top setup and hold after routing, project's check (slice views, ports included) | WNS >= 0 | functional: setup -135.0 ps at SS (3,489 endpoints, TNS -77.2 ns), hold +24.4 ps at SS and +4.6 ps at FF; shift: setup +25.9 ps at SS, hold +2.9 ps at SS and -10.3 ps at FF (94 endpoints) (open) | rt30, checks of 6b0fd59 |
-| top setup and hold, flow's timer | WNS >= 0 | setup -131.2 ps at SS (ports only), TNS -65.0 ns; hold -1.8 ps | rt30, ae343e5 |
-| top routing | no overflow, no violations | 0 router violations after the ECO stage; sign-off's routing check 0 opens, shorts and rule violations; LVS and DRC pass | rt30, so12 (layout of ae343e5, sign-off configuration of 1c24ff8) |
-| routed netlists equal to the RTL (functional mode) | proved | slice and top proved equal | rt30, checks of 6b0fd59 |
-| flat timing, functional, between registers | WNS >= 0 | setup +7.6 ps at SS; hold +20.4 ps at SS, +5.9 ps at FF | rt30, checks of 6b0fd59 |
-| flat timing, shift, between registers | WNS >= 0 | setup +1480.3 ps at SS; hold +20.4 ps at SS, +5.9 ps at FF | rt30, checks of 6b0fd59 |
-| core clock insertion over both levels, SS with OCV | <= 650 ps | latest late arrival 851.9 ps at SS (open), 592.7 ps at FF, with the 5% derate; 676.3 to 811.4 ps at SS and 483.1 to 564.5 ps at FF without it | rt30, checks of 6b0fd59 |
-| core clock spread over both levels, SS with OCV | <= 120 ps | 163.9 ps at SS (open), 102.0 ps at FF, latest late against earliest early arrival less the common-path credit (45.5 and 31.7 ps); 135.1 and 81.4 ps without the derate | rt30, checks of 6b0fd59 |
-| partner clock outputs against the slice clock pins | within their window | all four within 50 ps of the slice clock pins at SS and FF | rt30, ae343e5 |
-| IR drop of both levels together | <= 2% (top 1.4%) | slice 0.455%; top VDD 1.80% (12.6 mV at slice 0's node), VSS 1.36%, PLL supplies 1.22% and 0.88%; 2.22% on VDD and 1.82% on VSS with the slice's own (open, `zc_ir_sum_VDD`; `scripts/ir_sum.py` on the ir group's report); rt31, not adopted, reads VDD 1.33% and VSS 0.95% at the top | so11, so12, ae343e5; rt31, ceff155 |
-| top outline | die goal 497,300 um2 | 890.688 x 546.558 um (486,813 um2); the grid's M7 straps reach 27 nm below it (open, `zc_top_handoff_layout`, `make handoff-check`) | rt30, so12, ae343e5 |
-| top channels, PLL keep-out, layers, feed points | plan | all pass (`make targets-top`, `make sources-top`) | rt30, ae343e5 |
-| scan flush and four-state reset, routed netlists | pass | slice and top pass (8 chains at the top); three damaged slices fail as required | rt30, ae343e5 |
-| top cells of its own (synthesis) | 38,000 planned, 76,000 limit | 80,224 by synthesis's count (35,647 registers); sign-off's size check passes | so11, ae343e5 |
-| slice cells at synthesis (LANES = 32) | 35,000 planned, 70,000 limit | 84,306 | so11, ae343e5 |
-| encode, two-plane tiles (slice, top) | <= 6.0 cycles a tile | 6.0 (672 / 112), 6.0 (192 / 32) | bench `test=workload`, so11, ae343e5 |
-| decode (slice, top) | <= 6.0 cycles a tile | 6.0 (672 / 112), 6.0 (192 / 32) | bench `test=workload`, so11, ae343e5 |
-| fill latency, last sector in to first beat out | <= 8 cycles | 7 | slice bench `test=workload`, so11, ae343e5 |
-| sector latency, slice pin to L2 port | <= 5 cycles | 5 | top bench `test=workload`, so11, ae343e5 |
-| coverage (slice, top) | 90% lines and branches | slice 100% and 100%; top no figure: coverage stops on the failing `reset_together` run (99.9% and 99.8% before it was added) | so11, ae343e5 |
-| mutants caught (slice, top) | sign-off's bars | slice 93.3% (28 of 30; control 100%); top no figure: the check stops on the failing `reset_together` run | so11, ae343e5 |
+| slice sign-off, routed | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed | so13, 6347025 |
+| slice setup and hold, sign-off (SS, 5% OCV, 25 ps) | WNS >= 0 | setup +21.0 ps at SS, hold +7.8 ps at FF | so13, 6347025 |
+| slice IR drop | 0.6% of the 2% | 0.503% (3.52 mV) | so13, 6347025 |
+| slice utilization, outline | 66%, near-square; die goal 38,100 um2 | 67.1% routed, 192.618 x 192.510 um (37,081 um2), the core frozen at r04's size | r09, so13, 6347025 |
+| slice clock insertion, pin to register | <= 200 ps (no worse than the release's 229.4 ps) | 192.5 ps mean, 215.5 ps latest in the project's clock check; 222.3 ps mean at the registers in sign-off (open, `zc_slice_clock_latency`; r07 231.2 and 239.9 ps) | r09, so13, 6347025 |
+| slice budgets read off the routed top | within the plan's | ROP inputs 434.4 ps against 310 ps and 70 ps ahead of the slice's mean at SS; the slice takes the earliest input arrivals only, as far as its setup allows (open, `make budgets-routed-top`) | rt33, 6347025 |
+| top sign-off, routed | SIGNOFF PASS | not signed off: checks run in groups; 17 pass (routing, LVS, crossings among them); slack, electrical, ir, bench, coverage, gatesim and mutants miss, each on listed items, slack also on the shift mode's output setup at `pll_ctrl_ready` (new, now listed); DRC without a result at this commit; the four timing audits not run | so13, 6347025 |
+| top setup and hold after routing, sign-off | WNS >= 0 (no worse than the release's -84.8 ps and -4.7 ps) | setup -40.9 ps at SS (2,257 of 75,455 endpoints, 22.05 ns in all) at the ROP and L2 ports (rt30 -140.1 ps); hold -25.3 ps at FF (70 endpoints) and -27.7 ps at SS, -28.4 ps at FF and -37.8 ps at SS in the shift mode, worst behind `l2p5_rsp_tag[6]` (worse than rt30 and the release); output setup in the shift mode -582.7 ps at `pll_ctrl_ready`; `scan_out[0]` meets its functional output setup (open) | so13, 6347025 |
+| top setup and hold after routing, project's check (slice views, ports included) | WNS >= 0 | functional: setup -30.0 ps at SS (1,658 endpoints, TNS -12.1 ns), hold -29.9 ps at SS and -25.0 ps at FF; shift: setup -611.4 ps at SS (`pll_ctrl_ready`), hold -1.4 ps at SS and -17.9 ps at FF (52 endpoints) (open) | rt33, 6347025 |
+| top setup and hold, flow's timer | WNS >= 0 | setup -21.3 ps at SS (ports only), TNS -2.9 ns; hold -52.3 ps with the layout margins | rt33, 6347025 |
+| top routing | no overflow, no violations | 0 router violations after the ECO stage; sign-off's routing check passes (0 opens, shorts and rule violations, 3.28e6 um of wire); LVS passes; DRC without a result at this commit (it passed on rt30 in so12) | rt33, so13, 6347025 |
+| routed netlists equal to the RTL (functional mode) | proved | slice (synthesized, placed, routed) and top (routed) proved equal (`make eq-slice eq-routed-slice eq-routed-top`); sign-off's equiv and rtl checks pass at both levels | rt33, so13, 6347025 |
+| flat timing, functional, between registers | WNS >= 0 | setup +4.9 ps at SS; hold +15.1 ps at SS, +3.3 ps at FF | rt33, 6347025 |
+| flat timing, shift, between registers | WNS >= 0 | setup +1442.3 ps at SS; hold +15.1 ps at SS, +3.3 ps at FF | rt33, 6347025 |
+| core clock insertion over both levels, SS with OCV | <= 650 ps | latest late arrival 821.7 ps at SS (open), 571.2 ps at FF, with the 5% derate; 674.6 to 782.6 ps at SS and 477.8 to 544.0 ps at FF without it | rt33, 6347025 |
+| core clock spread over both levels, SS with OCV | <= 120 ps (no worse than the release's 155.5 ps) | 135.9 ps at SS (open), 81.9 ps at FF, latest late against earliest early arrival less the common-path credit (45.0 and 35.4 ps); 108.0 and 66.2 ps without the derate | rt33, 6347025 |
+| partner clock outputs against the slice clock pins | within their window | all four within 50 ps of the slice clock pins at SS and FF | rt33, 6347025 |
+| IR drop of both levels together | <= 2% (top 1.4%) | slice 0.503% (VSS; VDD 0.431%); top VDD 1.79% (12.5 mV at slice 0's node, open), VSS 1.35%, PLL supplies 1.22% and 0.88%; 2.22% on VDD (open, `zc_ir_sum_VDD`) and 1.86% on VSS with the slice's own (`scripts/ir_sum.py` on the ir group's report); rt31, not adopted, read VDD 1.33% at the top | so13, 6347025; rt31 |
+| top outline | die goal 497,300 um2 | 890.688 x 546.558 um (486,813 um2); the grid's M7 straps reach 27 nm below it (open, `zc_top_handoff_layout`, read back on rt30 with `make handoff-check`, not rerun on rt33) | rt33, 6347025 |
+| top channels, PLL keep-out, layers, feed points | plan | all pass (`make targets-top`, `make sources-top`) | rt33, 6347025 |
+| scan flush and four-state reset, routed netlists | pass | slice and top pass (8 chains at the top); three damaged slices fail as required | rt33, 6347025 |
+| top cells of its own (synthesis) | 38,000 planned, 76,000 limit | 80,224 by synthesis's count (35,647 registers); sign-off's size check passes | so13, 6347025 |
+| slice cells at synthesis (LANES = 32) | 35,000 planned, 70,000 limit | 84,306 | so13, 6347025 |
+| encode, two-plane tiles (slice, top) | <= 6.0 cycles a tile | 6.0 (672 / 112), 6.0 (192 / 32) | bench `test=workload`, so13, 6347025 |
+| decode (slice, top) | <= 6.0 cycles a tile | 6.0 (672 / 112), 6.0 (192 / 32) | bench `test=workload`, so13, 6347025 |
+| fill latency, last sector in to first beat out | <= 8 cycles | 7 | slice bench `test=workload`, so13, 6347025 |
+| sector latency, slice pin to L2 port | <= 5 cycles | 5 | top bench `test=workload`, so13, 6347025 |
+| coverage (slice, top) | 90% lines and branches | slice 100% and 100%; top no figure: coverage stops on the failing `reset_together` run (99.9% and 99.8% before it was added) | so13, 6347025 |
+| mutants caught (slice, top) | sign-off's bars | slice 93.3% (28 of 30; control 100%); top no figure: the check stops on the failing `reset_together` run | so13, 6347025 |
 
-Figures name the run in `runs/runs.csv` that made them. r07 and rt30 are
-the layouts that the flow builds from commit ae343e5 (the RTL and the
-flow's commands have not changed since), and so11 and so12 are their
-sign-off (`runs/so11.rst`, `runs/so12.rst`); so12's bench, coverage and
-gate-level runs used the top bench of commit 8894876, which also measures
-the reset fall at every ROP and L2 output. The flat timing, clock, routed-timing
-and netlist figures come from the project's checks on rt30, those that CI
-added after ae343e5 from commit 6b0fd59 (`make
-flat-top`, `make timing-routed-top`, `make clock-outputs-top`, `make
-eq-routed-slice eq-routed-top`, the scan and reset targets).
+Figures name the run in `runs/runs.csv` that made them. r09 and rt33 are
+the layouts that the flow builds from commit 6347025 (`runs/rt33.rst`), and
+so13 is their sign-off (`runs/so13.rst`). The flat timing, clock,
+routed-timing, target, scan and reset figures come from the project's
+checks on rt33 (`make flat-top`, `make timing-routed-top`, `make
+clock-slice`, `make clock-outputs-top`, `make targets-top`, `make
+sources-top`, the scan and reset targets), run from the same commit.
 
 ## RTL freeze
 
@@ -163,12 +181,11 @@ figure passes a listed miss only within the bound that the row gives after
 its key (`>= -79.2 ps` for a slack, `<= 854.3 ps` for a delay), so a worse
 figure fails.
 
-One pending row is the sign-off command's own (its reason starts with
-`tool:`): `zc_top:mutants:proofs`. The top's whole run runs out of the
-48 GB of this machine in the mutants check's equivalence proofs, so that
-check has no figure at the top and the top's other checks are run with
-`signoff run --only`, leaving it out. Nothing of the project's own stands
-in for the mutant figures.
+No pending row is the sign-off command's own (none starts with `tool:`).
+The top's whole run needs more than the 48 GB of this machine beside
+anything else and runs for more than six hours, so the top's checks are
+run in groups with `signoff run --only`, one memory-heavy group at a time
+(`runs/so13.rst`).
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`.
 
