@@ -342,11 +342,12 @@ Open items
 =========================================== ============================================ ====================
 item                                        figure                                       run
 =========================================== ============================================ ====================
-top sign-off                                not signed off; checks run in groups, every  so11, so12 (rt30)
+top sign-off                                not signed off; checks run in groups, every  so13 (rt33)
                                             miss listed; see the rows below
-top setup at SS (ports only)                -140.1 ps, 3,669 endpoints, 81.9 ns in all   so11 (rt30)
-top hold, L2 response inputs                -1.5 ps at FF (shift mode -3.9 ps)           so11 (rt30)
-port inputs without a buffer                l2p2_rsp_valid and l2p3_wr_ready             so11 (rt30)
+top setup at SS (ports only)                -40.9 ps, 2,257 endpoints, 22.05 ns in all   so13 (rt33)
+top hold at the ports                       -25.3 ps at FF (shift mode -28.4 ps), worst  so13 (rt33)
+                                            behind l2p5_rsp_tag[6]
+port inputs without a buffer                l2p0_rsp_valid and l2p3_wr_ready             so13 (rt33)
 flat setup across both levels, functional   +4.9 ps at SS (-49.9 ps on rt27, one row     rt33, rt27
                                             less in the core)
 core clock insertion, budget 650 ps         821.7 ps at SS with the 5% derate (674.6 to  rt33
@@ -355,13 +356,14 @@ core clock spread, budget 120 ps            135.9 ps at SS with the derate and t
                                             common-path credit (108.0 ps without)
 slice clock insertion, budget 200 ps        192.5 ps mean, 215.5 ps latest at the        r09
                                             registers
-top IR drop, share 1.4%                     VDD 1.80% (12.6 mV under slice 0, which has  so11 (rt30), rt31
+top IR drop, share 1.4%                     VDD 1.79% (12.5 mV under slice 0, which has  so13 (rt33), rt31
                                             no M7 pair on its middle line); 1.33% with
                                             the pair (rt31, not adopted)
 top abstract and GDS                        VSS shapes 27 nm outside the outline         handoff-check, rt30
-scan output of chain 0                      -70.2 ps at SS from u_cfg.interleave[1]      so11 (rt30)
-port skew on scan_clk, shift mode           0.661 ns at SS against 0.5 ns, at the        so12 (rt30)
-                                            reference domain's port registers
+shift-mode output pll_ctrl_ready            -582.7 ps at SS, from its 600 ps hold        so13 (rt33)
+                                            margin
+port skew on scan_clk, shift mode           0.661 ns at SS against 0.5 ns, at the        so12 (rt30; not
+                                            reference domain's port registers            rerun on rt33)
 both resets together at minimum length      bench run reset_together fails its           bench
                                             interleave-copy rule by 3 to 5 cycles
 slice budgets read off the routed top       ROP inputs 434.4 ps against 310 ps; only     rt33

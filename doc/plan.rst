@@ -248,23 +248,23 @@ which then missed setup. The top therefore repairs hold on the ECO stage's
 extracted wires alone (run rt23).
 
 The structure reached these figures at SS on the extracted top of run
-rt30 (``make flat-top`` and ``make clock-outputs-top``). The judged figures
+rt33 (``make flat-top`` and ``make clock-outputs-top``). The judged figures
 carry the derate; the others are without it:
 
 =================================== ========== ==============================================
-figure                              rt30       limit
+figure                              rt33       limit
 =================================== ========== ==============================================
-slice clock pins                    535 ps on  -
-                                    average
-top registers' mean                 724.5 ps   -
-insertion, latest late arrival,     851.9 ps   650 ps (open; 592.7 ps at FF)
+slice clock pins                    527.7 ps   -
+                                    on average
+top registers' mean                 720.8 ps   -
+insertion, latest late arrival,     821.7 ps   650 ps (open; 571.2 ps at FF)
 judged
-insertion without the derate        676.3 to   -
-                                    811.4 ps
-spread, late against early less     163.9 ps   120 ps (open; 102.0 ps at FF)
+insertion without the derate        674.6 to   -
+                                    782.6 ps
+spread, late against early less     135.9 ps   120 ps (open; 81.9 ps at FF)
 the common-path credit, judged
-credit, at the last shared pin      45.5 ps    -
-spread without the derate           135.1 ps   - (rt25: 122.1 ps)
+credit, at the last shared pin      45.0 ps    -
+spread without the derate           108.0 ps   - (rt25: 122.1 ps)
 partner outputs against their       all in     42 ps ahead to 25 ps behind
 slice pins, SS and FF               window
 =================================== ========== ==============================================
