@@ -323,9 +323,12 @@ hold WNS (flow's timer, layout margins)     -52.3 ps
 =========================================== ================ ================
 
 The setup misses lie at the ROP and L2 ports alone (the plan's Port timing
-section); the hold figure with the layout margins is the shift-mode stand-in
-at the reference domain's outputs, which the ECO stage stops short of where
-a cell would break setup. The latest register of both levels comes 821.7 ps
+section). The hold figure with the layout margins lies at ``scan_out[0]``,
+whose 600 ps margin stands in for the shift mode's early reference-domain
+clock and which the ECO stage pads only as far as setup allows; among the
+core registers the worst are six ingress[5] registers behind
+``l2p5_rsp_tag[6]`` (-34.4 ps at SS), whose buffers also feed registers
+that miss setup. The latest register of both levels comes 821.7 ps
 after the PLL pin at SS with the OCV derate (782.6 ps without it), over the
 650 ps budget (the plan's Clock section).
 
