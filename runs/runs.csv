@@ -94,4 +94,4 @@ rt32,zc_top,top on r08 with no tree-stage hold repair: routed-top check function
 r09,zc_slice,r08 with the layout stages holding every other input 10 ps further ahead than sign-off; ROP and switch inputs held from 20 ps ahead in sign-off and 40 ps in the layout (6347025 builds it byte for byte); latest register 215.5 ps,4.9,0,3.0,0,0,,23784,67,6347025
 rt33,zc_top,top on r09 with no tree-stage hold repair: routed-top check functional setup -30.0 ps (TNS -12.1 ns); functional hold -29.9 ps at SS and -25.0 ps at FF behind l2p5_rsp_tag[6]; shift hold -17.9 ps at FF; pll_ctrl_ready shift setup -611.4 ps; flat setup +4.9 ps; flat spread 135.9 ps; insertion 821.7 ps,-21.3,-2902,-52.3,,0,,321366,66,6347025
 so13,zc_slice,whole sign-off of r09 (-j 4 --record): SIGNOFF PASS (28 checks); the registers' mean clock arrival 222.3 ps at SS,21.0,0,7.8,,0,84306,16062,67.1,6347025
-so13,zc_top,sign-off of rt33 in groups with --only: 17 checks pass (routing and LVS among them); slack misses at the ports (setup -40.9 ps at SS; hold -25.3 ps at FF and -28.4 ps in the shift mode behind l2p5_rsp_tag[6]; pll_ctrl_ready shift output setup -582.7 ps); electrical ir bench coverage gatesim mutants miss on listed items; DRC without a result at this commit; the timing audits not run,-40.9,-22050,-37.8,,,,,,6347025
+so13,zc_top,sign-off of rt33 in groups with --only: 18 checks pass (routing LVS and DRC among them); slack misses at the ports (setup -40.9 ps at SS; hold -25.3 ps at FF and -28.4 ps in the shift mode behind l2p5_rsp_tag[6]; pll_ctrl_ready shift output setup -582.7 ps); electrical ir bench coverage gatesim mutants miss on listed items; the timing audits not run,-40.9,-22050,-37.8,,,,,,6347025

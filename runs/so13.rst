@@ -50,18 +50,18 @@ ir                              2     2,139 s      OPEN: VDD 1.7864% (12.5 mV at
                                                    VSS 1.3531%, VDDPLL 1.2161%, VSSPLL 0.88443% pass
 lvs                             3     1,139 s      pass
 routing                         3     2,382 s      pass (3.28e6 um of wire)
-drc                             10    not ended    no result when this was written: started 19:32 UTC,
-                                                   188 of 990 windows checked by 20:03
+drc                             10    5,075 s      pass (0 judged markers; 1,484,591 in 18 rules
+                                                   that stock blocks break too, on 990 of 4,950 windows)
 mutants                         2     733 s        OPEN: stops at once on the listed ``reset_together``
                                                    run
 =============================== ===== ============ =====================================================
 
-The groups ran from 17:53 UTC on. The first ir group started
+The groups ran from 17:53 to 20:57 UTC. The first ir group started
 beside the slice's whole run, which had emptied the slice's report folder,
 so the check took the slices' nodes without their current and read VDD
 1.3551%; it was run again once the slice's report stood (the row above).
 The first DRC group stopped at 19:11 when the disk filled (the trial builds
-of the relayout were then removed) and was run again.
+of the relayout were then removed) and was run again from 19:32.
 
 Slack
 ~~~~~

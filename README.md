@@ -35,8 +35,8 @@ machine's 48 GB beside anything else and runs for more than six hours. The
 top is not signed off:
 
 * lock, design, size, structure, placement, macros, grid, power, equiv,
-  rtl, corners, parasitics, levels, goals, crossings, routing and LVS
-  pass; DRC had no result when this was written (see `runs/so13.rst`);
+  rtl, corners, parasitics, levels, goals, crossings, routing, LVS and DRC
+  pass;
 * slack misses at the ports, each miss listed: functional setup -40.9 ps
   at SS (2,257 endpoints; -140.1 ps on rt30, -84.8 ps on the release's
   rt25), functional hold -25.3 ps at FF and -27.7 ps at SS and shift-mode
@@ -99,11 +99,11 @@ rewrite of 6347025). The last local run, ci02 on commit dae301b
 | slice utilization, outline | 66%, near-square; die goal 38,100 um2 | 67.1% routed, 192.618 x 192.510 um (37,081 um2), the core frozen at r04's size | r09, so13, 6347025 |
 | slice clock insertion, pin to register | <= 200 ps (no worse than the release's 229.4 ps) | 192.5 ps mean, 215.5 ps latest in the project's clock check; 222.3 ps mean at the registers in sign-off (open, `zc_slice_clock_latency`; r07 231.2 and 239.9 ps) | r09, so13, 6347025 |
 | slice budgets read off the routed top | within the plan's | ROP inputs 434.4 ps against 310 ps and 70 ps ahead of the slice's mean at SS; the slice takes the earliest input arrivals only, as far as its setup allows (open, `make budgets-routed-top`) | rt33, 6347025 |
-| top sign-off, routed | SIGNOFF PASS | not signed off: checks run in groups; 17 pass (routing, LVS, crossings among them); slack, electrical, ir, bench, coverage, gatesim and mutants miss, each on listed items, slack also on the shift mode's output setup at `pll_ctrl_ready` (new, now listed); DRC without a result at this commit; the four timing audits not run | so13, 6347025 |
+| top sign-off, routed | SIGNOFF PASS | not signed off: checks run in groups; 18 pass (routing, LVS, DRC, crossings among them); slack, electrical, ir, bench, coverage, gatesim and mutants miss, each on listed items, slack also on the shift mode's output setup at `pll_ctrl_ready` (new, now listed); the four timing audits not run | so13, 6347025 |
 | top setup and hold after routing, sign-off | WNS >= 0 (no worse than the release's -84.8 ps and -4.7 ps) | setup -40.9 ps at SS (2,257 of 75,455 endpoints, 22.05 ns in all) at the ROP and L2 ports (rt30 -140.1 ps); hold -25.3 ps at FF (70 endpoints) and -27.7 ps at SS, -28.4 ps at FF and -37.8 ps at SS in the shift mode, worst behind `l2p5_rsp_tag[6]` (worse than rt30 and the release); output setup in the shift mode -582.7 ps at `pll_ctrl_ready`; `scan_out[0]` meets its functional output setup (open) | so13, 6347025 |
 | top setup and hold after routing, project's check (slice views, ports included) | WNS >= 0 | functional: setup -30.0 ps at SS (1,658 endpoints, TNS -12.1 ns), hold -29.9 ps at SS and -25.0 ps at FF; shift: setup -611.4 ps at SS (`pll_ctrl_ready`), hold -1.4 ps at SS and -17.9 ps at FF (52 endpoints) (open) | rt33, 6347025 |
 | top setup and hold, flow's timer | WNS >= 0 | setup -21.3 ps at SS (ports only), TNS -2.9 ns; hold -52.3 ps with the layout margins | rt33, 6347025 |
-| top routing | no overflow, no violations | 0 router violations after the ECO stage; sign-off's routing check passes (0 opens, shorts and rule violations, 3.28e6 um of wire); LVS passes; DRC without a result at this commit (it passed on rt30 in so12) | rt33, so13, 6347025 |
+| top routing | no overflow, no violations | 0 router violations after the ECO stage; sign-off's routing check passes (0 opens, shorts and rule violations, 3.28e6 um of wire); LVS and DRC pass | rt33, so13, 6347025 |
 | routed netlists equal to the RTL (functional mode) | proved | slice (synthesized, placed, routed) and top (routed) proved equal (`make eq-slice eq-routed-slice eq-routed-top`); sign-off's equiv and rtl checks pass at both levels | rt33, so13, 6347025 |
 | flat timing, functional, between registers | WNS >= 0 | setup +4.9 ps at SS; hold +15.1 ps at SS, +3.3 ps at FF | rt33, 6347025 |
 | flat timing, shift, between registers | WNS >= 0 | setup +1442.3 ps at SS; hold +15.1 ps at SS, +3.3 ps at FF | rt33, 6347025 |
