@@ -89,7 +89,8 @@ and L2 inputs
 r09, without tree-stage hold repair (rt33)        -21.3 ps    -52.3 ps   see below  see below
 ================================================ =========== ========== ========== ==========
 
-The ROP and L2 worst figures were read with the sign-off constraints and
+The runs table lists the four trials other than rt32 and rt33 as rt33t1 to
+rt33t4, in the order of this table. The ROP and L2 worst figures were read with the sign-off constraints and
 the slice views of the same trial, in one session at SS and FF. On the
 first top the tree stage's delay cells at ``rop7_fill_ready`` (an HB1 and
 an HB2, 98 ps at SS) left 45.7 ps of hold slack at FF once routed, and at

@@ -95,3 +95,11 @@ r09,zc_slice,r08 with the layout stages holding every other input 10 ps further 
 rt33,zc_top,top on r09 with no tree-stage hold repair: routed-top check functional setup -30.0 ps (TNS -12.1 ns); functional hold -29.9 ps at SS and -25.0 ps at FF behind l2p5_rsp_tag[6]; shift hold -17.9 ps at FF; pll_ctrl_ready shift setup -611.4 ps; flat setup +4.9 ps; flat spread 135.9 ps; insertion 821.7 ps,-21.3,-2902,-52.3,,0,,321366,66,6347025
 so13,zc_slice,whole sign-off of r09 (-j 4 --record): SIGNOFF PASS (28 checks); the registers' mean clock arrival 222.3 ps at SS,21.0,0,7.8,,0,84306,16062,67.1,6347025
 so13,zc_top,sign-off of rt33 in groups with --only: 18 checks pass (routing LVS and DRC among them); slack misses at the ports (setup -40.9 ps at SS; hold -25.3 ps at FF and -28.4 ps in the shift mode behind l2p5_rsp_tag[6]; pll_ctrl_ready shift output setup -582.7 ps); electrical ir bench coverage gatesim mutants miss on listed items; the timing audits not run,-40.9,-22050,-37.8,,,,,,6347025
+rt33t1,zc_top,trial of run rt33 (not kept): top on the slice trial with a 60 ps clock slew aim (latest register 229.5 ps) with tree-stage hold repair; ROP inputs -116.7 ps and L2 inputs -119.8 ps in setup at SS,-119.8,-78230,0.7,,0,,,,4f8bb94
+rt33t2,zc_top,trial of run rt33 (not kept): the same slice without tree-stage hold repair; ROP -94.2 ps and L2 -75.1 ps in setup at SS; hold -23.9 ps with the layout margins,-94.2,-142428,-23.9,,0,,,,4f8bb94
+rt33t3,zc_top,trial of run rt33 (not kept): r08 with tree-stage hold repair; routed-top check functional setup -92.8 ps and shift hold -17.6 ps at FF,-96.4,-59924,0.1,,0,,,,4f8bb94
+rt33t4,zc_top,trial of run rt33 (not kept): r08 with tree-stage hold repair kept off the ROP and L2 inputs; routed-top check functional setup -81.9 ps and pll_ctrl_ready shift setup -937.0 ps,-86.6,-40942,-1.8,,0,,,,4f8bb94
+so13a,zc_slice,whole sign-off of r08 stopped after its timing checks: hold at FF missed at five inputs by up to 4.7 ps (reference register 132.1 ps at FF); r08 not adopted,,,-4.7,,,,,,4f8bb94
+so13b,zc_slice,whole sign-off of r09 with the ROP and switch inputs held from 30 ps ahead in sign-off stopped after its timing checks: hold at FF missed at rop_fill_req_tile[2] by 0.9 ps; sign-off's hold arrival moved to 20 ps ahead in 6347025; run from the uncommitted tree after 4f8bb94,,,-0.9,,,,,,4f8bb94+
+so13c,zc_top,sign-off ir group of rt33 run beside the slice's whole run whose report folder it emptied: the slices' nodes taken without their current (VDD 1.3551%); not counted; run again in so13 with the slice's report (VDD 1.7864%),,,,,,,,,6347025
+so13d,zc_top,sign-off DRC group of rt33 stopped at 19:11 UTC by a full disk (trial builds); no result; run again in so13 (pass),,,,,,,,,6347025

@@ -13,7 +13,8 @@ Slice
 -----
 
 Two earlier whole runs of this session were stopped after their timing
-checks, because the slice's hold at its inputs failed: on r08 at five
+checks (so13a and so13b in the runs table), because the slice's hold at
+its inputs failed: on r08 at five
 inputs by up to 4.7 ps at FF, and on r09 with the ROP and switch inputs
 held from 30 ps ahead in sign-off at one input by 0.9 ps at FF (the cause
 and the mend are in ``runs/rt33.rst``). The run of 6347025 (``-j 4

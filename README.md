@@ -110,8 +110,8 @@ rewrite of 6347025). The last local run, ci02 on commit dae301b
 | core clock insertion over both levels, SS with OCV | <= 650 ps | latest late arrival 821.7 ps at SS (open), 571.2 ps at FF, with the 5% derate; 674.6 to 782.6 ps at SS and 477.8 to 544.0 ps at FF without it | rt33, 6347025 |
 | core clock spread over both levels, SS with OCV | <= 120 ps (no worse than the release's 155.5 ps) | 135.9 ps at SS (open), 81.9 ps at FF, latest late against earliest early arrival less the common-path credit (45.0 and 35.4 ps); 108.0 and 66.2 ps without the derate | rt33, 6347025 |
 | partner clock outputs against the slice clock pins | within their window | all four within 50 ps of the slice clock pins at SS and FF | rt33, 6347025 |
-| IR drop of both levels together | <= 2% (top 1.4%) | slice 0.503% (VSS; VDD 0.431%); top VDD 1.79% (12.5 mV at slice 0's node, open), VSS 1.35%, PLL supplies 1.22% and 0.88%; 2.22% on VDD (open, `zc_ir_sum_VDD`) and 1.86% on VSS with the slice's own (`scripts/ir_sum.py` on the ir group's report); rt31, not adopted, read VDD 1.33% at the top | so13, 6347025; rt31 |
-| top outline | die goal 497,300 um2 | 890.688 x 546.558 um (486,813 um2); the grid's M7 straps reach 27 nm below it (open, `zc_top_handoff_layout`, read back on rt30 with `make handoff-check`, not rerun on rt33) | rt33, 6347025 |
+| IR drop of both levels together | <= 2% (top 1.4%) | slice 0.503% (VSS; VDD 0.431%); top VDD 1.79% (12.5 mV at slice 0's node, open), VSS 1.35%, PLL supplies 1.22% and 0.88%; 2.22% on VDD (open, `zc_ir_sum_VDD`) and 1.86% on VSS with the slice's own (`scripts/ir_sum.py` on the ir group's report); rt31, not adopted, read VDD 1.33% at the top | so13, 6347025; rt31, ceff155 (a branch no longer kept) |
+| top outline | die goal 497,300 um2 | 890.688 x 546.558 um (486,813 um2); the grid's M7 straps reach 27 nm below it (open, `zc_top_handoff_layout`, read back on rt30 with `make handoff-check`, not rerun on rt33) | rt33, 6347025; read-back rt30, ae343e5 |
 | top channels, PLL keep-out, layers, feed points | plan | all pass (`make targets-top`, `make sources-top`) | rt33, 6347025 |
 | scan flush and four-state reset, routed netlists | pass | slice and top pass (8 chains at the top); three damaged slices fail as required | rt33, 6347025 |
 | top cells of its own (synthesis) | 38,000 planned, 76,000 limit | 80,224 by synthesis's count (35,647 registers); sign-off's size check passes | so13, 6347025 |
