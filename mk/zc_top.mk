@@ -9,7 +9,7 @@ export SLICE_VIEWS
 TOP_RTL      := rtl/zc_top.v rtl/zc_switch.v $(sort $(wildcard rtl/zc_sw_*.v)) rtl/zc_cfg.v rtl/zc_pll_ctrl.v \
 	rtl/zc_clock_mux.v rtl/zc_scan_mux.v rtl/zc_reset_sync.v rtl/zc_sync.v rtl/zc_clock_gate.v
 TOP_VIEWS    := $(SLICE_VIEWS)/zc_slice.lef $(SLICE_VIEWS)/zc_slice_SS.lib views/zc_pll.lef views/zc_pll_ss.lib
-TOP_SETTINGS := flow/lib/platform.tcl flow/zc_top/setup.tcl tools/repair_options.tcl constraints/zc_top.func.sdc constraints/zc_top.layout.sdc
+TOP_SETTINGS := flow/lib/platform.tcl flow/zc_top/setup.tcl tools/repair_options.tcl constraints/zc_top.func.sdc
 TOP_NETLIST  := $(TOP_BUILD)/synth/zc_top.v
 
 synth-top: $(TOP_NETLIST)
@@ -46,7 +46,7 @@ $(eval $(call top_stage,place,repair.odb,flow/lib/place.tcl))
 $(eval $(call top_stage,cts,place.odb,flow/zc_top/cts.tcl,flow/zc_top/clock.tcl))
 $(eval $(call top_stage,global_route,cts.odb,flow/lib/global_route.tcl,flow/zc_top/clock.tcl flow/lib/ports.tcl))
 $(eval $(call top_stage,route,global_route.odb,flow/lib/route.tcl,flow/zc_top/clock.tcl))
-$(eval $(call top_stage,eco,route.odb,flow/lib/eco.tcl,flow/zc_top/clock.tcl flow/lib/ports.tcl))
+$(eval $(call top_stage,eco,route.odb,flow/lib/eco.tcl,flow/zc_top/clock.tcl flow/lib/ports.tcl constraints/zc_top.shift.sdc))
 $(eval $(call top_stage,final,eco.odb,flow/lib/final.tcl,flow/zc_top/clock.tcl))
 
 # GDS of the routed top, with the cells' layouts and the slice's own GDS merged in

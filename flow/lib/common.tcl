@@ -50,20 +50,10 @@ proc read_views {} {
 }
 
 # Read the constraints and wire values
-proc read_constraints {} {
+proc read_constraints {{mode ""}} {
     global platform layout
 
-    # Keep the clock settings aside while the constraints are read, because the top's loop over its
-    # clocks uses the same name and fails on an array
-    if {[array exists ::clock]} {
-        set settings [array get ::clock]
-        unset ::clock
-        read_sdc $layout(sdc)
-        unset -nocomplain ::clock
-        array set ::clock $settings
-    } else {
-        read_sdc $layout(sdc)
-    }
+    read_sdc_file $layout(sdc) $mode
 
     # Free the shift enable so that the scan paths get hold repair in the same run. It is static in the
     # functional mode and slow in shift, so its own setup paths are left out.
@@ -74,6 +64,58 @@ proc read_constraints {} {
     set_wire_rc -clock -layer M5
     set_dont_use $layout(dont_use)
     set_dont_use $layout(slvt_barred)
+}
+
+# Read one constraints file, into a named mode if one is given. Keep the clock settings aside while it is
+# read, because the top's loop over its clocks uses the same name and fails on an array.
+proc read_sdc_file {file {mode ""}} {
+    set options [expr {$mode eq "" ? {} : [list -mode $mode]}]
+    if {[array exists ::clock]} {
+        set settings [array get ::clock]
+        unset ::clock
+        read_sdc {*}$options $file
+        unset -nocomplain ::clock
+        array set ::clock $settings
+    } else {
+        read_sdc {*}$options $file
+    }
+}
+
+# Time the functional and the shift mode in one session, each at every corner: mode func on the corners'
+# own scenes and mode shift on a scene CORNER_shift for each corner, with the same cells. The modes are
+# made first with no constraints, so that the wires' parasitics can be read for every scene before the
+# constraints (read_modes), whose port budgets count from the mean clock arrival that they measure.
+proc make_modes {corners} {
+    global layout design build
+    set empty [open $build/empty.sdc w]
+    close $empty
+    read_sdc -mode func $build/empty.sdc
+    read_sdc -mode shift $build/empty.sdc
+    foreach corner $corners {
+        set files {}
+        foreach vt $layout(vts) {
+            lappend files {*}[platform_libs $corner $vt]
+        }
+        foreach macro $design(macros) {
+            lappend files [platform_macro_lib $macro $corner]
+        }
+        define_scene ${corner}_shift -mode shift -liberty [lsort -unique $files]
+    }
+    if {[llength [get_scenes *]] != 2 * [llength $corners]} {
+        error "flow: [llength [get_scenes *]] scenes in the two modes, not [expr {2 * [llength $corners]}]"
+    }
+}
+
+# Read both modes' constraints into the modes of make_modes: the functional constraints with the freed
+# shift enable of read_constraints, and the shift constraints. Clocks are propagated in both.
+proc read_modes {shift_sdc} {
+    set_mode func
+    read_constraints func
+    set_propagated_clock [all_clocks]
+    set_mode shift
+    read_sdc_file $shift_sdc shift
+    set_propagated_clock [all_clocks]
+    set_mode func
 }
 
 # Let SLVT cells in, flops and delay cells aside

@@ -311,6 +311,75 @@ for {set round 0} {$round < $clock(pad_rounds)} {incr round} {
     detailed_placement
 }
 
+# Shift-mode arrivals at SS: the mean of all the top's registers and that of the reference domain's.
+# In the shift mode scan_mode gives both clock muxes scan_clk: the core registers take it at the end of
+# the core tree, the reference-domain registers through the reference mux's short branch. The functional
+# constraints hold scan_mode at 0, so a probe clock on scan_clk with scan_mode at 1 stands in for the
+# shift mode here, and the functional setting is put back after it.
+proc shift_arrivals {reference_pins} {
+    unset_case_analysis [get_ports scan_mode]
+    set_case_analysis 1 [get_ports scan_mode]
+    create_clock -name shift_probe -period 10000 [get_ports scan_clk]
+    set_propagated_clock [get_clocks shift_probe]
+    set mean [mean_clock_arrival shift_probe SS]
+    set total 0.0
+    foreach pin $reference_pins {
+        with_output_to_variable text [list report_arrival -scene SS -digits 2 $pin]
+        if {![regexp {\(shift_probe \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            error "cts: no rising edge of scan_clk at [get_full_name $pin] in the shift probe"
+        }
+        set total [expr {$total + ($early + $late) / 2}]
+    }
+    delete_clock [get_clocks shift_probe]
+    unset_case_analysis [get_ports scan_mode]
+    set_case_analysis 0 [get_ports scan_mode]
+    list $mean [expr {$total / [llength $reference_pins]}]
+}
+
+# Delay the reference mux's scan branch until the reference domain meets the mean of the top's registers
+# in the shift mode. Without it these registers took scan_clk 550 to 660 ps ahead of that mean at SS
+# (runs so04 and so12), past the shift mode's 0.5 ns port skew, and their outputs (the PLL control
+# responses, its ready and scan_out[0]) needed 600 ps of hold delay. The chain is of the pad buffer,
+# like the tree's own cells, so that it keeps its share of the tree's delay at every corner. The branch
+# carries scan_clk alone: the functional reference clock enters the mux at its other input.
+set reference_pins [all_registers -rise_clock ref_clk -edge_triggered -clock_pins]
+set reference_mux [$block findInst u_ref_clock_mux.u_mux]
+set reference_point [centre [[$reference_mux findITerm B1] getBBox]]
+set reference_last ""
+set reference_count 0
+# The first round adds half of what the BUFx4 step asks, and each later round counts by the delay that
+# a pad of the rounds before added (run rt34t1: 36 pads for 663 ps gave 754 ps, 20.9 ps a pad at SS).
+set rate $step
+set previous ""
+for {set round 0} {$round < $clock(pad_rounds)} {incr round} {
+    estimate_parasitics -placement
+    lassign [shift_arrivals $reference_pins] mean reference
+    if {$previous ne "" && $reference_count > 0} {
+        set rate [expr {($reference - $first) / $reference_count}]
+    }
+    if {$previous eq ""} {
+        set first $reference
+    }
+    set previous $reference
+    set short [expr {$mean - $reference}]
+    set count [expr {$short > $clock(pad_tolerance) ? max(1, int($short / $rate)) : 0}]
+    if {$round == 0 && $count > 1} {
+        set count [expr {$count / 2}]
+    }
+    puts [format "cts: shift round %d, registers at %.1f ps on average, reference domain at %.1f ps, %d pads" \
+        $round $mean $reference $count]
+    for {set pad 0} {$pad < $count} {incr pad} {
+        set load [expr {$reference_last eq "" ? "u_ref_clock_mux.u_mux/B1" : "[$reference_last getName]/A"}]
+        set reference_last [buffer_loads [list $load] $clock(pad_buffer) $reference_point shift_reference_$reference_count]
+        incr reference_count
+    }
+    if {$count == 0} {
+        break
+    }
+    detailed_placement
+}
+puts "cts: $reference_count pads on the reference mux's scan branch"
+
 # Hold the branches and give the trunk and branch nets their rule
 foreach inst $placed_buffers {
     $inst setPlacementStatus LOCKED

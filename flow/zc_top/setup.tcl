@@ -43,10 +43,9 @@ set synth(dont_use) {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DFF*_R DFF*_SL DHL* DLL* 
 # The HB delay cells wait for hold repair. SLVT comes in only after a first repair with LVT and
 # RVT, and stays under its cap.
 set layout(vts)         {LVT RVT SLVT}
-# The layout stages read the functional constraints with margins for the shift mode; checks read the
-# functional constraints alone.
+# The layout stages, sign-off and the checks read the functional constraints.
 set layout(signoff_sdc) constraints/zc_top.func.sdc
-set layout(sdc)         constraints/zc_top.layout.sdc
+set layout(sdc)         constraints/zc_top.func.sdc
 # The DC clock gates ask about 107 ps of enable setup at SS against 58 ps for the plain ones, and the
 # L2 inputs reach the port FIFOs' gates late in the cycle.
 set layout(dont_use)    {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DFF*_R DFF*_SL SDF*_R SDF*_SL DHL* DLL* HB* ICGx*DC_*}
@@ -138,6 +137,16 @@ set route(time_limit)   5400
 # register and every L2 response input with some 100 ps (FF) of delay cells that hold did not need,
 # and those cells made the setup paths fail (sw_wr_data[58]: five cells, 540 ps at SS).
 set route(hold_stage)   eco
+# Ends that the ECO stage's hold repair leaves under its margin get delay cells at their own pins, up to
+# six each, while setup keeps the routing margin, or -45 ps on a path from an input port: the ports'
+# functional setup at SS was -40.9 ps in sign-off (run so13) against the release's -84.8 ps, and their
+# hold at FF needs about half as much delay as the same cells cost at SS.
+# The ECO stage times the shift mode beside the functional one, so that both get hold repair on the
+# extracted wires.
+set route(shift_sdc)        constraints/zc_top.shift.sdc
+set route(branch_hold_cell) HB1xp67_ASAP7_75t_R
+set route(branch_hold_most) 6
+set route(pad_setup_floor)  -45
 
 # Repair options that belong to the place-and-route tool alone
 source tools/repair_options.tcl
