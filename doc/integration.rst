@@ -136,7 +136,7 @@ registers as the block does between ``clk_out_*`` and its registers. The
 residual error, within the window, and the skew of your own tree come out
 of your share of each port budget.
 
-These are the figures of run rt33 at SS and FF on the extracted wires
+These are the figures of run rt34 at SS and FF on the extracted wires
 (``make clock-outputs-top``). The offset is the output's edge against the
 mean of the eight slice clock pins, the advance is its distance ahead of the
 mean register arrival, and the margin is the smaller of the setup and hold
@@ -145,19 +145,19 @@ slack of the 50 ps window.
 ================= ========================== ================== ========= ========= ======== ======== ========= =========
 output            partners                   reference pin      offset SS offset FF ahead SS ahead FF margin SS margin FF
 ================= ========================== ================== ========= ========= ======== ======== ========= =========
-``clk_out_north`` ROP of slices 0 to 3       ``u_slice_1/clk``  +6.5 ps   +1.1 ps   186.6 ps 127.6 ps 24.7 ps   26.5 ps
-``clk_out_south`` ROP of slices 4 to 7       ``u_slice_5/clk``  +6.6 ps   +1.0 ps   186.5 ps 127.7 ps 24.0 ps   26.0 ps
-``clk_out_west``  L2 ports 0 to 3            ``u_slice_0/clk``  -15.5 ps  -1.1 ps   208.6 ps 129.8 ps 26.6 ps   16.2 ps
-``clk_out_east``  L2 ports 4 to 7            ``u_slice_3/clk``  -26.2 ps  -11.1 ps  219.3 ps 139.8 ps 26.7 ps   27.1 ps
+``clk_out_north`` ROP of slices 0 to 3       ``u_slice_1/clk``  +4.7 ps   -0.5 ps   196.7 ps 137.2 ps 28.1 ps   29.4 ps
+``clk_out_south`` ROP of slices 4 to 7       ``u_slice_5/clk``  +6.2 ps   +0.9 ps   195.2 ps 135.8 ps 20.9 ps   22.2 ps
+``clk_out_west``  L2 ports 0 to 3            ``u_slice_0/clk``  -12.9 ps  +1.9 ps   214.3 ps 134.8 ps 27.0 ps   16.1 ps
+``clk_out_east``  L2 ports 4 to 7            ``u_slice_3/clk``  -31.0 ps  -15.3 ps  232.4 ps 152.0 ps 23.4 ps   31.1 ps
 ================= ========================== ================== ========= ========= ======== ======== ========= =========
 
-In the same run the block's registers are clocked 720.8 ps after the PLL
-output on average at SS (503.1 ps at FF), and the slice clock pins come
-ahead of them by 193.1 ps (128.7 ps at FF). The advance shrinks from the slow to the
+In the same run the block's registers are clocked 734.6 ps after the PLL
+output on average at SS (516.0 ps at FF), and the slice clock pins come
+ahead of them by 201.4 ps (136.7 ps at FF). The advance shrinks from the slow to the
 fast corner, and your partner's tree shrinks with it, which is why the
 window is specified against the slice pins rather than as a fixed advance.
 Note that the slice's own registers sit 223.9 ps after its clock pin at SS
-(r09, as the slice budgets count it), so they clock about 30 ps after the
+(r09, as the slice budgets count it), so they clock about 22 ps after the
 block's other registers.
 
 While ``scan_mode`` is 1, the outputs carry ``scan_clk``.

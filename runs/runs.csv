@@ -103,3 +103,6 @@ so13a,zc_slice,whole sign-off of r08 stopped after its timing checks: hold at FF
 so13b,zc_slice,whole sign-off of r09 with the ROP and switch inputs held from 30 ps ahead in sign-off stopped after its timing checks: hold at FF missed at rop_fill_req_tile[2] by 0.9 ps; sign-off's hold arrival moved to 20 ps ahead in 6347025; run from the uncommitted tree after 4f8bb94,,,-0.9,,,,,,4f8bb94+
 so13c,zc_top,sign-off ir group of rt33 run beside the slice's whole run whose report folder it emptied: the slices' nodes taken without their current (VDD 1.3551%); not counted; run again in so13 with the slice's report (VDD 1.7864%),,,,,,,,,6347025
 so13d,zc_top,sign-off DRC group of rt33 stopped at 19:11 UTC by a full disk (trial builds); no result; run again in so13 (pass),,,,,,,,,6347025
+rt34t1,zc_top,trial of run rt34 on the previous machine (not kept; build lost with it): the reference mux's scan branch padded with the whole estimate at once (36 pads; reference domain 874.9 ps against the registers' 785.6 ps at SS); ECO stage's hold repair in the functional mode only,-60.4,-12034,0.3,,,,,,35283e0+
+rt34a1,zc_top,trial of run rt34 (not kept): ECO stage in both modes with the constraints read before the extraction; routed-top check functional setup -43.7 ps and hold -10.8 ps at FF (487 endpoints); shift hold -13.2 ps at FF; its budgets counted from a register 16 ps late at FF,-61.5,-16010,-2.3,,0,,,,35283e0+
+rt34,zc_top,top on r09 with the shift-mode scan clock balanced at the reference mux (32 pads) and the ECO stage's hold repair in both modes on extracted wires with 552 delay cells at the ends' pins; routed-top check functional setup -48.9 ps (TNS -26.5 ns); hold met at SS in both modes and -2.7 ps at FF in both; shift setup met; flat setup +4.6 ps; flat spread 138.2 ps; insertion 828.8 ps (figures of the ECO stage's report),-49.2,-26826,-5.3,,0,,321396,66,7ad1628

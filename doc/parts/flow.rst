@@ -28,8 +28,9 @@ clock tree      ``flow/lib/cts.tcl`` with        ``cts.odb``: tree, SRAM clocks,
 global route    ``flow/lib/global_route.tcl``    ``global_route.odb``: routes, repair on them,
                 with ``flow/lib/ports.tcl``      port buffers that the repair took out put back
 detailed route  ``flow/lib/route.tcl``           ``route.odb``: fillers, decaps, wires
-ECO             ``flow/lib/eco.tcl``             ``eco.odb``: setup repair on extracted wires,
-                with ``flow/lib/ports.tcl``      port buffers put back as above
+ECO             ``flow/lib/eco.tcl``             ``eco.odb``: setup and hold repair on extracted
+                with ``flow/lib/ports.tcl``      wires (the top's in both modes, then delay
+                                                 cells at the pins), port buffers put back
 final           ``flow/lib/final.tcl``           ``final.odb``, ``final.def``, ``final.v``,
                                                  ``final.spef``
 GDS             ``flow/lib/stream.tcl``,         ``final.gds``

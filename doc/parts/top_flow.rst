@@ -296,8 +296,29 @@ Each partner output aims 10 ps ahead of its slice pin, inside its window
 ahead of its aim. The partner branches start at the trunk's end like the
 slice branches, because a west branch from the west column, padded with
 eleven small buffers, was 39 ps early at FF while it met the window at SS.
+After the branches the stage balances the shift mode. There ``scan_mode``
+gives both clock muxes ``scan_clk``: the core registers take it at the end
+of the core tree, the reference-domain registers through the reference
+mux's short branch beside the scan clock pin, which came 550 to 660 ps
+early at SS (runs so04 and so12) and spread the shift mode's port
+registers past the clocks check's 0.5 ns. A probe clock on ``scan_clk``
+with ``scan_mode`` at 1 measures both means at SS, and the stage pads the
+mux's scan input with BUFx4 cells, half of the estimate in the first round
+and then at the delay that the pads gave, until the reference domain meets
+the registers' mean (rt34: 32 pads, 793.1 ps against 785.5 ps on the
+placement's wires). The branch carries ``scan_clk`` alone, so the
+functional mode does not see the pads.
+
 Setup repair follows at SS and FF. Hold is repaired only on extracted
-wires, in the ECO stage, to 5 ps of margin. The global router's estimate of
+wires, in the ECO stage, to 5 ps of margin, in the functional and the shift
+mode together at SS and FF; the stage extracts the wires before it reads
+the constraints, so that the port budgets count from the routed tree's
+mean arrival. The repair adds no delay where a net feeds ends that miss
+hold and ends that miss setup, so each end that it leaves under the margin
+then gets HB1 cells at its own pin, while its setup keeps 5 ps or, on a
+path from an input port, -45 ps (``route(pad_setup_floor)``): there the
+functional setup at SS and the hold at FF share one path (run rt34: 552
+cells). The global router's estimate of
 the register tree was 114 ps too late at SS on run rt22, and the hold repair
 of that stage put delay cells on the slices' outputs and the L2 inputs that
 then failed setup (run rt23). The clock tree stage's placement wires misjudge
@@ -307,30 +328,31 @@ and the inputs paid them in setup at SS (run rt33's trials). The top's setup
 repair goes on past the ports' misses, which it cannot reach, to close the
 paths between its own registers (run rt24).
 
-These figures are for run rt33, extracted, at SS unless named:
+These figures are for run rt34, extracted, at SS unless named; the setup
+and hold figures are the ECO stage's, which reads the extracted wires
+before the constraints:
 
 =========================================== ================ ================
 figure                                      SS               FF
 =========================================== ================ ================
-registers, mean arrival from the PLL pin    720.8 ps         503.1 ps
-slice clock pins (8)                        517.6 to 538.7   370.4 to 380.0
+registers, mean arrival from the PLL pin    734.6 ps         516.0 ps
+slice clock pins (8)                        522.0 to 545.5   374.5 to 385.9
                                             ps               ps
-partner outputs from their slice pin        -26.2 to +6.6    -11.1 to +1.1
+partner outputs from their slice pin        -31.0 to +6.2    -15.3 to +1.9
                                             ps               ps
-setup WNS, TNS (flow's timer)               -21.3 ps,
-                                            -2.9 ns
-hold WNS (flow's timer, layout margins)     -52.3 ps
+setup WNS, TNS (flow's timer)               -49.2 ps,
+                                            -26.8 ns
+hold WNS, worst of both modes and corners   -5.3 ps
 =========================================== ================ ================
 
 The setup misses lie at the ROP and L2 ports alone (the plan's Port timing
-section). The hold figure with the layout margins lies at ``scan_out[0]``,
-whose 600 ps margin stands in for the shift mode's early reference-domain
-clock and which the ECO stage pads only as far as setup allows; among the
-core registers the worst are six ingress[5] registers behind
-``l2p5_rsp_tag[6]`` (-34.4 ps at SS), whose buffers also feed registers
-that miss setup. The latest register of both levels comes 821.7 ps
-after the PLL pin at SS with the OCV derate (782.6 ps without it), over the
-650 ps budget (the plan's Clock section).
+section); the delay cells that the ECO stage put at these inputs for their
+hold at FF account for most of the total. The hold figure lies at
+``clk_out_east``, a partner clock output, which the stage does not pad;
+the registers' worst is +0.2 ps, at ingress registers behind L2 response
+inputs whose setup kept further cells off. The latest register of both
+levels comes 828.8 ps after the PLL pin at SS with the OCV derate (789.3 ps
+without it), over the 650 ps budget (the plan's Clock section).
 
 Constraints
 -----------
@@ -340,17 +362,14 @@ picoseconds and femtofarads. Both set 25 ps of setup and 8 ps of hold
 uncertainty on every clock, 5% early and late derates on cells and nets, a
 BUFx4 driver on every input and 5 fF on every output.
 
-The layout stages time the functional mode only, and read
-``constraints/zc_top.layout.sdc``: the functional constraints and a margin
-for the shift mode. There the reference-domain registers get ``scan_clk``
-some 550 ps ahead of the mean arrival of all scan registers, which the port
-budgets count from, and their outputs (``pll_ctrl_rsp_*``, ``pll_ctrl_ready``
-and ``scan_out[0]``, where the stitch ends chain 0 with them) missed output
-hold by up to 487.6 ps at SS (run so04). The margin asks 600 ps of hold delay
-at those outputs against the reference clock; in the functional mode they
-have 5.3 ns of setup slack. Sign-off, flat timing and the project's checks
-read the functional and shift constraints alone; the final stage's report
-includes the margin.
+The layout stages read the functional constraints, as sign-off, flat
+timing and the project's checks do; the ECO stage reads the shift
+constraints beside them as a second mode. In the shift mode the
+reference-domain registers take ``scan_clk`` through the reference clock
+mux, and the tree stage pads that branch to the mean arrival of the top's
+registers (Clock tree above), so their outputs (``pll_ctrl_rsp_*``,
+``pll_ctrl_ready`` and ``scan_out[0]``, where the stitch ends chain 0 with
+them) need no margin of their own.
 
 ========== ================================= =========== ======================
 clock      source                            period      modes
@@ -414,8 +433,8 @@ In the shift mode the resets and the lock are bounded to 2 ns with no hold
 check, and the control word into the PLL (``scan_clk`` to ``ref_clk``) to
 10 ns. The interleave setting's path from ``u_cfg.interleave`` into the D pins
 of the first stages of ``u_pll_ctrl.u_interleave_sync`` has no hold check in
-this mode: both domains run on ``scan_clk``, the core registers some 560 ps
-after the reference ones at SS, and ``scan_en`` at 1 holds every scan flop's
+this mode: both domains run on ``scan_clk``, balanced at their mean arrival
+but through two branches of the tree, and ``scan_en`` at 1 holds every scan flop's
 SE at 1, with which the SDFH cell's next state is its SI alone (the
 Liberty's ``next_state`` of ``IQN`` reduces to ``!SI``). The scan flush's
 trace checks on each routed netlist that every SE pin comes from ``scan_en``
