@@ -105,9 +105,9 @@ set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks ref_clk]
 
 # Interleave setting into the core domain
 # u_cfg.interleave (reference domain) feeds the first stages of u_pll_ctrl.u_interleave_sync (core
-# domain) at their D pins. Both domains run on scan_clk in this mode, the core registers some 560 ps
-# later at SS, and scan_en at 1 holds the SE pin of every scan flop at 1: with SE at 1 the SDFH cell's
-# next state is SI alone, so those first stages read nothing at D. The scan flush's trace checks on
-# each routed netlist that every SE pin comes from scan_en without inversion. The path to those D pins
-# therefore has no hold check in this mode; its setup stays timed.
+# domain) at their D pins. Both domains run on scan_clk in this mode, through two branches of the tree
+# that the layout balances at their mean arrival, and scan_en at 1 holds the SE pin of every scan flop
+# at 1: with SE at 1 the SDFH cell's next state is SI alone, so those first stages read nothing at D.
+# The scan flush's trace checks on each routed netlist that every SE pin comes from scan_en without
+# inversion. The path to those D pins therefore has no hold check in this mode; its setup stays timed.
 set_false_path -hold -from [get_cells {u_cfg.interleave[*}] -to [get_pins {u_pll_ctrl.u_interleave_sync.meta[*/D}]

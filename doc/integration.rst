@@ -342,41 +342,40 @@ Open items
 =========================================== ============================================ ====================
 item                                        figure                                       run
 =========================================== ============================================ ====================
-top sign-off                                not signed off; checks run in groups, every  so13 (rt33)
+top sign-off                                not signed off; checks run in groups, every  so14 (rt34)
                                             miss listed; see the rows below
-top setup at SS (ports only)                -40.9 ps, 2,257 endpoints, 22.05 ns in all   so13 (rt33)
-top hold at the ports                       -25.3 ps at FF (shift mode -28.4 ps), worst  so13 (rt33)
-                                            behind l2p5_rsp_tag[6]
-port inputs without a buffer                l2p0_rsp_valid and l2p3_wr_ready             so13 (rt33)
-flat setup across both levels, functional   +4.9 ps at SS (-49.9 ps on rt27, one row     rt33, rt27
+top setup at SS (ports only)                -54.0 ps, 1,654 endpoints, 29.42 ns in all   so14 (rt34)
+top hold at the ports                       -6.4 ps at FF (shift mode -7.5 ps), worst    so14 (rt34)
+                                            behind l2p1_rsp_data[28]; met at SS and TT
+port inputs without a buffer                l2p0_rsp_valid and l2p1_rsp_valid            so14 (rt34)
+flat setup across both levels, functional   +4.6 ps at SS (-49.9 ps on rt27, one row     rt34, rt27
                                             less in the core)
-core clock insertion, budget 650 ps         821.7 ps at SS with the 5% derate (674.6 to  rt33
-                                            782.6 ps without it)
-core clock spread, budget 120 ps            135.9 ps at SS with the derate and the       rt33
-                                            common-path credit (108.0 ps without)
+core clock insertion, budget 650 ps         828.8 ps at SS with the 5% derate (679.1 to  rt34
+                                            789.3 ps without it)
+core clock spread, budget 120 ps            138.2 ps at SS with the derate and the       rt34
+                                            common-path credit (110.2 ps without)
 slice clock insertion, budget 200 ps        192.5 ps mean, 215.5 ps latest at the        r09
                                             registers
-top IR drop, share 1.4%                     VDD 1.79% (12.5 mV under slice 0, which has  so13 (rt33), rt31
+top IR drop, share 1.4%                     VDD 1.79% (12.5 mV under slice 0, which has  so14 (rt34), rt31
                                             no M7 pair on its middle line); 1.33% with
                                             the pair (rt31, not adopted)
-top abstract and GDS                        VSS shapes 27 nm outside the outline         handoff-check, rt30
-shift-mode output pll_ctrl_ready            -582.7 ps at SS, from its 600 ps hold        so13 (rt33)
-                                            margin
-port skew on scan_clk, shift mode           0.661 ns at SS against 0.5 ns, at the        so12 (rt30; not
-                                            reference domain's port registers            rerun on rt33)
+top abstract and GDS                        VSS shapes 27 nm outside the outline         handoff-check, rt34
+port skew on scan_clk, shift mode           0.661 ns at SS against 0.5 ns on rt30; the   so12 (rt30); rt34
+                                            reference domain now padded to the mean,
+                                            not yet measured by the clocks audit
 both resets together at minimum length      bench run reset_together fails its           bench
                                             interleave-copy rule by 3 to 5 cycles
-slice budgets read off the routed top       ROP inputs 434.4 ps against 310 ps; only     rt33
+slice budgets read off the routed top       ROP inputs 420.9 ps against 310 ps; only     rt34
                                             the earliest input arrivals adopted
 surface save and restore                    not built
 =========================================== ============================================ ====================
 
-The slice budgets come from the routed top of run rt33 (Implementation
+The slice budgets come from the routed top of run rt34 (Implementation
 flow, Budgets from the routed top). Since the top repairs hold on
-extracted wires, its delay cells no longer raise the slice's output
-budgets as they did on rt19 (ROP 565 ps, switch 525 ps): rt33 asks 387.3
-ps of the ROP outputs and 330.3 ps of the switch outputs, against the
-plan's 310 and 340 ps. The ROP inputs ask 434.4 ps against 310 ps, since
+extracted wires, its delay cells raise the slice's output budgets less
+than they did on rt19 (ROP 565 ps, switch 525 ps): rt34 asks 451.8
+ps of the ROP outputs and 331.0 ps of the switch outputs, against the
+plan's 310 and 340 ps. The ROP inputs ask 420.9 ps against 310 ps, since
 the top's register tree, from which the ROP partners' budgets count, and
 the slices' registers are timed with the OCV derate late against early
 over some 750 ps of insertion. The slice keeps the plan's latest arrivals

@@ -106,3 +106,6 @@ so13d,zc_top,sign-off DRC group of rt33 stopped at 19:11 UTC by a full disk (tri
 rt34t1,zc_top,trial of run rt34 on the previous machine (not kept; build lost with it): the reference mux's scan branch padded with the whole estimate at once (36 pads; reference domain 874.9 ps against the registers' 785.6 ps at SS); ECO stage's hold repair in the functional mode only,-60.4,-12034,0.3,,,,,,35283e0+
 rt34a1,zc_top,trial of run rt34 (not kept): ECO stage in both modes with the constraints read before the extraction; routed-top check functional setup -43.7 ps and hold -10.8 ps at FF (487 endpoints); shift hold -13.2 ps at FF; its budgets counted from a register 16 ps late at FF,-61.5,-16010,-2.3,,0,,,,35283e0+
 rt34,zc_top,top on r09 with the shift-mode scan clock balanced at the reference mux (32 pads) and the ECO stage's hold repair in both modes on extracted wires with 552 delay cells at the ends' pins; routed-top check functional setup -48.9 ps (TNS -26.5 ns); hold met at SS in both modes and -2.7 ps at FF in both; shift setup met; flat setup +4.6 ps; flat spread 138.2 ps; insertion 828.8 ps (figures of the ECO stage's report),-49.2,-26826,-5.3,,0,,321396,66,7ad1628
+so14a,zc_slice,whole sign-off of r09 killed by the kernel for memory at 00:29 UTC (its own process at 15.6 GB beside the top's main group and audits); no result; run again,,,,,,,,,7ad1628
+so14b,zc_slice,whole sign-off of r09 killed by the kernel for memory at 01:56 UTC (13.4 GB beside the top's DRC group and audits); no result; run again,,,,,,,,,7ad1628
+so14,zc_slice,whole sign-off of r09: SIGNOFF PASS (28 passed); the same figures as so13,21.0,,7.8,,,,,,7ad1628
