@@ -109,3 +109,4 @@ rt34,zc_top,top on r09 with the shift-mode scan clock balanced at the reference 
 so14a,zc_slice,whole sign-off of r09 killed by the kernel for memory at 00:29 UTC (its own process at 15.6 GB beside the top's main group and audits); no result; run again,,,,,,,,,7ad1628
 so14b,zc_slice,whole sign-off of r09 killed by the kernel for memory at 01:56 UTC (13.4 GB beside the top's DRC group and audits); no result; run again,,,,,,,,,7ad1628
 so14,zc_slice,whole sign-off of r09: SIGNOFF PASS (28 passed); the same figures as so13,21.0,,7.8,,,,,,7ad1628
+so14,zc_top,sign-off of rt34 in groups with --only: 16 checks pass (LVS crossings levels goals among them); slack misses at the ports (setup -54.0 ps at SS; hold -6.4 ps at FF functional and -7.5 ps in the shift mode; met at SS and TT) and on a stale pending row; electrical ir bench coverage gatesim mutants miss on listed items; the four timing audits DRC and routing did not finish,-54.0,-29420,-7.5,,,,,,7ad1628
