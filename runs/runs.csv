@@ -110,3 +110,6 @@ so14a,zc_slice,whole sign-off of r09 killed by the kernel for memory at 00:29 UT
 so14b,zc_slice,whole sign-off of r09 killed by the kernel for memory at 01:56 UTC (13.4 GB beside the top's DRC group and audits); no result; run again,,,,,,,,,7ad1628
 so14,zc_slice,whole sign-off of r09: SIGNOFF PASS (28 passed); the same figures as so13,21.0,,7.8,,,,,,7ad1628
 so14,zc_top,sign-off of rt34 in groups with --only: 16 checks pass (LVS crossings levels goals among them); slack misses at the ports (setup -54.0 ps at SS; hold -6.4 ps at FF functional and -7.5 ps in the shift mode; met at SS and TT) and on a stale pending row; electrical ir bench coverage gatesim mutants miss on listed items; the four timing audits DRC and routing did not finish,-54.0,-29420,-7.5,,,,,,7ad1628
+so14c,zc_top,sign-off routing group of rt34 killed by the kernel for memory at 04:22 UTC (its own process at 13.0 GB beside lvs and the audits); no result,,,,,,,,,7ad1628
+so14d,zc_top,sign-off routing group of rt34 run again with oom_score_adj 1000 and killed for memory at 04:42 UTC (12.7 GB); a third run on 12 cores was stopped after 41 minutes for the end of the session; no result,,,,,,,,,7ad1628
+so14e,zc_top,sign-off DRC group of rt34 stopped at 434 of 990 windows after 88 minutes and the four timing audits stopped after 5.3 hours (1419 and 2074 of 7198 ports) for the end of the session; no result,,,,,,,,,7ad1628

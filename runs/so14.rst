@@ -59,7 +59,8 @@ routing group (04:22, its own process at 13.0 GB) and a second
 (04:42, 12.7 GB, beside LVS and the audits). A first ir group and a first
 bench group, started before the slice's report stood, were stopped, as
 were a first mutants group (10.7 GB of synthesis beside the slice's run)
-and a run of the slack check alone with the restated pending list.
+and a run of the slack check alone with the restated pending list. The runs table lists the
+killed and stopped runs as so14a to so14e.
 
 Slack
 ~~~~~

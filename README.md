@@ -78,16 +78,20 @@ margin and is not adopted); and the `reset_together` bench run, whose
 assertion is stricter than the interface's rule for overlapping resets,
 and with it the top's coverage, mutant and gate-level checks. Flat timing
 between the registers of both levels meets setup and hold in both modes at
-SS and FF on rt34 (+4.6 ps functional setup at SS).
+SS and FF on rt34 (+4.6 ps functional setup at SS). The shift mode's port skew on
+`scan_clk`, 0.661 ns on rt30, stays open until the clocks audit has read it
+on rt34.
 
 CI proves the routed netlists of both levels equal to the RTL, times the
 routed top with its ports at both corners in both modes, and judges the
 core clock with the OCV derate. A listed miss passes there only up to the
 figure that its row in `signoff/pending` records; the rows of the routed
-top's functional setup, the core clock's spread and the slice's clock
-insertion hold the release's figures, and the rows of the routed top's
-hold hold rt34's, which are the release's or better but for the
-functional hold at FF. No ECO script or metal patch of an earlier layout
+top's functional setup (its worst slack), the core clock's spread and the
+slice's clock insertion hold the release's figures; the rows of the routed
+top's setup total, its hold, the insertion and the placement check hold
+rt34's, which are the release's or better but for the functional hold at
+FF (-2.7 ps against -0.9 ps) and the setup total (-26.5 ns against rt33's
+-12.1 ns). No ECO script or metal patch of an earlier layout
 is left that r09/rt34 no longer needs.
 `.ci/run` was not run locally on the final commit; the layouts that it
 rebuilds came out byte for byte the same in every rebuild of this work;
